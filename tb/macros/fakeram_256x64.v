@@ -1,0 +1,21 @@
+module fakeram_256x64 (
+  output reg [63:0] rd_out,
+  input [7:0] addr_in,
+  input we_in,
+  input [63:0] wd_in,
+  input clk,
+  input ce_in
+);
+
+  reg [63:0] mem [0:255];
+
+  // a write returns the old word, as the macro's read comes first
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
