@@ -325,7 +325,7 @@ Each slice has its own copy. The formats of the geometry fields are given in the
 Camera parameter store
 ----------------------
 
-Each slice serves three cameras, held in slots: slot 0 is its own camera (the slice's index), slot 1 the camera of the slice to its left (index − 1 modulo 4) and slot 2 the camera to its right (index + 1 modulo 4). Word 21·s + w holds parameter w of slot s, and word 63 holds the seam band. The parameter order and formats are in the specification (Camera model). The store is read into the slice's parameter registers at each view start, so writes take effect at the next view.
+Each slice serves three cameras, held in slots: slot 0 is its own camera (the slice's index), slot 1 the camera of the slice to its left (index − 1 modulo 4) and slot 2 the camera to its right (index + 1 modulo 4). Word 21·s + w holds parameter w of slot s, and word 63 holds the seam band. The parameter order and formats are in the specification (Projector, Parameter words). The store is read into the slice's parameter registers at each view start, so writes take effect at the next view.
 
 Range samples
 -------------

@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second reading of the plan and the requirements added the cases SR-1 to SR-6. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run in this repository that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A projection needs 21 parameter words at once, and the single-port parameter store gives 8 words in an interval of 8 cycles (42 are needed at a seam).
+     - high
+     - The 63 words are copied into parameter registers at view start (1,764 flops). The store stays the configuration target.
+     - bench run params; per-unit count of the first synthesis
+   * - DR-2
+     - With a 24-cycle pass at an interval of 8, four pixels enter the loop in one cycle and later slots stay empty.
+     - medium
+     - The pass length is set from PIXEL_INTERVAL so that 0, L, 2L and 3L fall in different slots (26 at 8).
+     - assertion in the secant loop; bench run workload (throughput figure); placed timing of the loop
+   * - DR-3
+     - Four passes give three secant steps when both start residuals need a pass, and a ray just below the horizon hits the floor 10 km out.
+     - medium
+     - The first step's second residual comes without a pass, and the floor hit is clamped to FAR_T.
+     - model accuracy check (make model); bench run horizon
+   * - DR-4
+     - With two alternating grids, a sector sampled in views n and n+3 shows an old radius on alternate views.
+     - high
+     - The grid copy also writes each word into the new next grid.
+     - bench run range
+   * - DR-5
+     - A 64-bit fill flit of pairs 0 and 1 would overwrite pairs 2 and 3 of a bank word, since the banks have no write mask.
+     - medium
+     - Each fill flit is one whole bank word, {pair q+2, pair q} of one row.
+     - bench runs workload and misses; cache unit bench
+   * - DR-6
+     - Tags survive a view start, so a block cached in one view hits in the next against a new frame base.
+     - medium
+     - A view start clears every line's valid bit.
+     - bench run rebase; cache unit bench
+   * - DR-7
+     - A reset of one domain alone leaves the range FIFO with a false count on the other side.
+     - high
+     - Each reset is synchronized into both domains and either one clears both pointers. range_tready stays low until both sides are out of reset.
+     - bench runs reset_core and reset_range
+   * - DR-8
+     - A phase counter cleared only when scan_en falls counts the capture pulses, so the next load fires the wrong group first. Before the first fall it is unknown.
+     - medium
+     - The counter is held at state 0 whenever scan_en is low or the core is in reset.
+     - shift simulation of the final netlist (load, two capture pulses, unload)
+   * - DR-9
+     - With VDD and VSS bumps alternating on one 50 um array, each rail gets 11 bumps and the drop reaches about 3%.
+     - high
+     - Each rail has its own 50 um array, VSS offset by 25 um, and the IR share is 0.75% in the slice and 2.25% in the top.
+     - early IR estimate at placement; sign-off ir at both levels; shift IR script
+   * - DR-10
+     - At an interval of 8 a pixel needs about 122 wide products, 26,000 cells before any state.
+     - medium
+     - The first synthesis counts each unit and PIXEL_INTERVAL is chosen by the rule of DR-11.
+     - per-unit count of the first synthesis
+   * - DR-11
+     - At an interval of 12 the peak rate is 333.3 pixels per 1000 cycles, so one miss stall per tile drops it under the goal.
+     - medium
+     - PIXEL_INTERVAL is the value nearest 26,000 cells among those that meet the goal with the workload's misses, and the miss queue covers a 120-cycle read latency.
+     - bench run workload (FIGURE px_per_kcycle)
+   * - SR-1
+     - cmd_irq carries both an AXI error and view completion, and the host cannot read which. A clear after an error also removes a completion that arrived in between, and the host waits forever.
+     - high
+     - cmd_status shows the sticky causes, an interrupt clear takes a mask, cmd_irq stays high while an enabled cause remains, and a new event wins over a simultaneous clear.
+     - bench run axi_errors
+   * - SR-2
+     - The range grids are never initialized, so a sector that gets no sample keeps a random radius in every view.
+     - high
+     - After each core reset both grids are filled with the far radius before range samples and view starts are taken.
+     - bench runs reset_core and range
+   * - SR-3
+     - A core reset in mid-traffic leaves AXI reads and a write address open, and their late beats corrupt the next view.
+     - high
+     - core_rst_n must also reset the attached NoC port, which discards the open transactions (interface manual, Integration).
+     - bench run reset_core, whose memory model discards open transactions at the reset
+   * - SR-4
+     - Rejecting a ray by its residual at t4 needs a fifth grid read that the loop does not have, so model and RTL would disagree.
+     - medium
+     - A ray is accepted when the pass-four residual and the last step are both within their configured bounds, in the specification, the model and the RTL alike.
+     - secant unit bench; bench run horizon
+   * - SR-5
+     - The range domain's test clock multiplexer selected by scan_mode alone keeps the range flops on the 1 GHz top-group clock during capture.
+     - high
+     - The multiplexer selects the test clock only while scan_mode and scan_en are both high, and the tester stops both clocks low whenever scan_en changes.
+     - capture-mode constraints; shift simulation of the final netlist
+   * - SR-6
+     - A core reset shorter than a clk_range period clears the read pointer long before the write pointer, and the core reads 16 false samples.
+     - high
+     - Each synchronized reset is stretched until the other domain acknowledges that its pointer is cleared, and both FIFO sides stay in reset until then.
+     - bench run reset_short; range FIFO unit bench
