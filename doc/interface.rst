@@ -152,7 +152,7 @@ Every input except clk_range, range_rst_n and the range_* stream is sampled on c
 Resets
 ------
 
-Both resets are active low. Each is synchronized into both domains inside the block, so the pins may be asserted and released at any time and for any length. The block stretches each synchronized reset until the other domain has seen it, so a pulse shorter than a clk_range period still clears both sides of the range FIFO.
+Both resets are active low. Each is synchronized into both domains inside the block, so the pins may be asserted and released at any time. A pulse takes effect when it covers at least one rising edge of clk_core. The block stretches each synchronized reset until the other domain has seen it, so a pulse shorter than a clk_range period still clears both sides of the range FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -160,11 +160,11 @@ Both resets are active low. Each is synchronized into both domains inside the bl
    * - event
      - effect
    * - core_rst_n low
-     - Every clk_core register is cleared, the slices included. The AXI port raises no valid and no ready, cmd_tready is low, and range_tready is held low until both domains are out of reset. Outstanding AXI transactions are abandoned, so the attached NoC port must be reset with core_rst_n (see Integration). After release the block writes the far radius into all 256 words of both grids (512 cycles) before it accepts a view start or a range sample.
+     - Every clk_core register is cleared, the slices included. The AXI port raises no valid and no ready, cmd_tready is low, and range_tready is held low until both domains are out of reset. Outstanding AXI transactions are abandoned, so the attached NoC port must be reset with core_rst_n (see Integration). After release the block writes the far radius, 0xffff (255.996 m), into all 256 words of both grids (256 cycles, both grids at once) before it accepts a command word or a range sample.
    * - range_rst_n low
      - The range FIFO is emptied on both sides and range_tready is low. The grids, the filter history and all clk_core state are kept. A sample in the first clk_range cycle after range_tready rises is taken.
    * - both released
-     - cmd_tready rises within 4 cycles of the core reset's release. range_tready rises once both domains have left reset and the grid initialization is done.
+     - cmd_tready rises when the grid initialization is done, 260 cycles after the core reset's release. range_tready rises once both domains have left reset and the grid initialization is done.
 
 Command stream
 --------------
@@ -211,14 +211,14 @@ Every command word stands alone. A packet is one or more words ended by cmd_tlas
      - interrupt clear
      - clears the cause bits set in *data[5:0]*
 
-A word is malformed when its opcode is not listed, a reserved field is not zero, the address is past the last register of its kind, or the mask of a slice write, parameter write or view start is zero. A malformed word and the rest of its packet, up to and including the word with cmd_tlast, are dropped, and the cause MALFORMED is set. Words before it in the packet have taken effect.
+A word is malformed when its opcode is not listed, a reserved field is not zero, the address holds no register of its kind, or the mask of a slice write, parameter write or view start is zero. A malformed word and the rest of its packet, up to and including the word with cmd_tlast, are dropped, and the cause MALFORMED is set. Words before it in the packet have taken effect.
 
 While a view runs, cmd_tready stays low on every word but an interrupt clear, so configuration and a second view start wait until the running view is complete. An interrupt clear is always taken.
 
 Top registers
 -------------
 
-All registers are write-only and reset to the values shown.
+All registers are write-only and reset to the values shown. Addresses 0x0f and 0x11 hold no register.
 
 .. list-table::
    :header-rows: 1
@@ -263,11 +263,6 @@ All registers are write-only and reset to the values shown.
      - 2:0
      - 2
      - range filter gain as a right shift (see Range samples)
-   * - 0x11
-     - FAR_RADIUS
-     - 15:0
-     - 0xffff
-     - radius written into both grids after a core reset, unsigned 8.8 m
    * - 0x12
      - IRQ_ENABLE
      - 5:0
@@ -496,7 +491,7 @@ Where requests meet
    * - the grid copy and a range sample
      - the sample waits until the copy is done, and then updates the new next grid
    * - a range sample and the grid initialization after a core reset
-     - the sample waits in the FIFO, and range_tready falls when it is full
+     - the sample waits at the port, because range_tready stays low until the initialization is done
    * - a write response and view completion
      - the view is complete only after the last write response; responses after that are not possible, since none are outstanding
    * - an interrupt clear and a new event of the same cause

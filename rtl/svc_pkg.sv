@@ -19,7 +19,6 @@ package svc_pkg;
   localparam logic [7:0] TOP_OUT_BASE_HI = 8'h0d;
   localparam logic [7:0] TOP_OUT_PITCH = 8'h0e;
   localparam logic [7:0] TOP_RANGE_SHIFT = 8'h10;
-  localparam logic [7:0] TOP_FAR_RADIUS = 8'h11;
   localparam logic [7:0] TOP_IRQ_ENABLE = 8'h12;
   localparam logic [7:0] TOP_LAST = 8'h12;
 
