@@ -21,21 +21,32 @@ module svc_filter (
 );
 
   // pair select and chroma alignment: pixel k = {dy, dx}, channel 0 Y, 1 U, 2 V
+  // Pixels are picked from each bank row first and the rows are swapped last, because the
+  // footprint's top row can sit in either row bank.
   logic [7:0] pixel [4][3];
+  logic [7:0] row_pixel [2][2][3];
 
   always_comb begin
+    for (int row = 0; row < 2; row++) begin
+      logic [31:0] pairs [4];
+      logic [31:0] left;
+      logic [1:0]  following;
+      logic [23:0] right;
+      for (int pair = 0; pair < 4; pair++) begin
+        pairs[pair] = footprint_words[64 * (2 * row + pair % 2) + 32 * (pair / 2) +: 32];
+      end
+      left = pairs[footprint_select[3:2]];
+      following = footprint_select[3:2] + 2'd1;
+      right = {pairs[following][31:24], pairs[following][15:0]};
+      row_pixel[row][0][0] = footprint_select[1] ? left[23:16] : left[7:0];
+      row_pixel[row][0][1] = left[15:8];
+      row_pixel[row][0][2] = left[31:24];
+      row_pixel[row][1][0] = footprint_select[1] ? right[7:0] : left[23:16];
+      row_pixel[row][1][1] = footprint_select[1] ? right[15:8] : left[15:8];
+      row_pixel[row][1][2] = footprint_select[1] ? right[23:16] : left[31:24];
+    end
     for (int k = 0; k < 4; k++) begin
-      logic [2:0] x;
-      logic row_parity;
-      logic [63:0] word;
-      logic [31:0] pair;
-      x = footprint_select[3:1] + 3'(k & 1);
-      row_parity = footprint_select[0] ^ 1'(k >> 1);
-      word = footprint_words[64 * {row_parity, x[1]} +: 64];
-      pair = x[2] ? word[63:32] : word[31:0];
-      pixel[k][0] = x[0] ? pair[23:16] : pair[7:0];
-      pixel[k][1] = pair[15:8];
-      pixel[k][2] = pair[31:24];
+      pixel[k] = row_pixel[footprint_select[0] ^ 1'(k >> 1)][k & 1];
     end
   end
 
