@@ -74,7 +74,6 @@ module svc_multiply #(
   // carry-save tree
   for (genvar level = 0; level <= LEVELS; level++) begin : g_level
     localparam int COUNT = rows_after(level);
-    localparam int GROUPS = COUNT / 3;
     logic [WIDTH-1:0] sum [COUNT];
     if (level == 0) begin : g_input
       assign sum = rows;
