@@ -1,0 +1,368 @@
+Secant loop
+-----------
+
+Each output pixel is a ray P(t) = E + t·D from the virtual eye E. The ray generator (svc_ray_gen) walks the output rectangle and forms D by increments, and the secant loop (svc_secant_loop) finds where the ray meets the bowl in four passes of fixed length, then returns the hit point and its azimuth. The ray parameter t is in metres when |D| = 1. The bit-exact definition of every step, rounding and table is model/secant.py (``trace``), and the RTL equals it bit for bit.
+
+Bowl
+~~~~
+
+The bowl is the floor z = 0 where ρ ≤ R(θ) and the wall z = k·(ρ² − R(θ)²) where ρ > R(θ), with ρ² = x² + y² and θ the azimuth counter-clockwise from +x. Sector s covers θ from s/256 to (s + 1)/256 of a turn. Grid word s holds {R(s + 1), R(s)} as two unsigned 8.8 m radii, and R(θ) is interpolated linearly in θ between them. The hit is the first point of the ray on the bowl.
+
+Start and steps
+~~~~~~~~~~~~~~~
+
+The start estimate t0 is the floor hit −E_z/D_z, formed with a seed reciprocal (8-bit table, about 2⁻⁹ relative error) and clamped to FAR_T. A ray with D_z ≥ 0 starts at FAR_T.
+
+Pass 1 evaluates the point at t0, reads the grid word of its sector and classifies the ray. A ray is a floor ray when R² ≥ ρ² at t0 and t0 < FAR_T, otherwise a wall ray. The class is kept for the later passes.
+
+* A floor ray iterates on the floor residual z, which is linear in t. Its first step is a Newton step with the slope D_z, so the seed error is removed at once.
+* A wall ray iterates on G = (w − ρ² + R²)/(b + c), where w = z/k, b = max(|x|, |y|) and c is the residual scale from BOWL_K. G has the same zeros as z − k·(ρ² − R²), since b + c > 0, and it grows about linearly in t far from the wall, where z − k·(ρ² − R²) grows with t². Its first step is a Newton step with the slope formed in pass 1, Δt = H·(b + c)/((w′ − 2·P·D)(b + c) − H·b′), where H = w − ρ² + R² is the numerator of G, w′ = D_z/k and b′ is the rate of the major leg (the sign of that coordinate times its direction component). The change of R along the ray is left out of the slope.
+
+Passes 2 to 4 take the secant step t ← t − F·(t − t_prev)/(F − F_prev) on the residual F of the ray's class. A zero difference F − F_prev holds t. Every new t is clamped to [0, FAR_T], and a step is saturated to ±2²⁵ units before it is applied. The divides are a reciprocal from a 256-entry table (the 8 bits below the leading one, midpoint values) followed by a product, and no square root is formed.
+
+The start was chosen with the model. The eye as a view-constant start (t = 0 with residual E_z) leaves wall rays near the horizon unconverged after four steps, because the chord from the eye to a far floor hit lands near the eye when the residual grows with t². A first step whose slope omits the −H·b′ term of the divisor also lands near the eye from a far start, and the full slope above removes that.
+
+A ray is accepted when the residual of pass 4, |F(t3)|, is at most RESIDUAL_BOUND and the last step |t4 − t3| is at most STEP_BOUND. F is G for a wall ray and z for a floor ray, both in 2⁻¹² m. After pass 4 the point P(t4) and its azimuth are formed by the front of the loop (point and azimuth steps) in a slot that no pass uses.
+
+Registers
+~~~~~~~~~
+
+The slice registers of the secant stream have these formats. Unused high bits are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - format
+   * - 0x00 to 0x02
+     - EYE_X, EYE_Y, EYE_Z
+     - 23:0
+     - signed, 2⁻¹² m; EYE_Z must be positive
+   * - 0x03 to 0x05
+     - DIR0_X, DIR0_Y, DIR0_Z
+     - 31:0
+     - signed, 2⁻²⁸
+   * - 0x06 to 0x08
+     - DIRU_X, DIRU_Y, DIRU_Z
+     - 31:0
+     - signed, 2⁻²⁸
+   * - 0x09 to 0x0b
+     - DIRV_X, DIRV_Y, DIRV_Z
+     - 31:0
+     - signed, 2⁻²⁸
+   * - 0x0e
+     - BOWL_K
+     - 23:0
+     - 1/k, unsigned, 2⁻¹² m
+   * - 0x0e
+     - BOWL_K
+     - 31:24
+     - residual scale c, unsigned, 2⁻² m, at least 1 m (8 m by default)
+   * - 0x0f
+     - FAR_T
+     - 23:0
+     - unsigned, 2⁻¹³
+   * - 0x10
+     - RESIDUAL_BOUND
+     - 23:0
+     - unsigned, 2⁻¹² m
+   * - 0x11
+     - STEP_BOUND
+     - 23:0
+     - unsigned, 2⁻¹³
+
+Every direction component of the rectangle must stay below 8 in magnitude, and |E| + FAR_T·|D| must stay below 2047 m on each axis, so that no point leaves the ±2048 m range. ``encode_registers`` rejects values outside the register ranges and ``check_view_range`` rejects a view that breaks this rule.
+
+Internal formats
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - format
+   * - ray direction D, per axis
+     - signed 22 bits, 2⁻¹⁸ (the 32-bit increment sum, bits 31:10)
+   * - t
+     - unsigned 24 bits, 2⁻¹³
+   * - point x, y, z
+     - signed 24 bits, 2⁻¹² m, rounded to nearest
+   * - azimuth θ
+     - unsigned 18 bits, 2⁻¹⁸ turn; sector θ[17:10], fraction θ[9:0]
+   * - R
+     - unsigned 20 bits, 2⁻¹² m
+   * - ρ², w, H
+     - signed, 2⁻¹² m²
+   * - b + c
+     - unsigned 24 bits, 2⁻¹² m
+   * - wall residual G, floor residual z
+     - signed 26 bits, 2⁻¹² m, G saturating
+   * - step
+     - signed 26 bits, 2⁻¹³, saturating
+
+The azimuth folds (x, y) into the first octant with ones' complement magnitudes, divides the minor by the major leg with a seed reciprocal, and reads a 129-entry arctangent table indexed by the top 7 fraction bits of the ratio. The table value is interpolated linearly with the low 9 bits, and the seed error b·y0 − 1 is corrected with a third table of r/(1 + r²). The output azimuth is θ[17:2].
+
+Pass schedule
+~~~~~~~~~~~~~
+
+Stage Sn is the register n cycles after the t register S0. Products take two cycles, and a sum that follows a product is taken in the product's second cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stages
+     - step
+     - cycles
+   * - S1 to S2
+     - point t·D + E
+     - 2
+   * - S3 to S10
+     - azimuth: fold, normalize, seed reciprocal, ratio and seed check, table, interpolation and correction
+     - 8
+   * - S11 to S12
+     - grid read: address register S10, macro, output register
+     - 2
+   * - S13 to S14
+     - radius interpolation R0·(1024 − f) + R1·f
+     - 2
+   * - S15 to S18
+     - numerator H = R² + w − ρ², floor test, G = H·(b + c)⁻¹ and its difference with the previous residual, Newton denominator
+     - 4
+   * - S19 to S24
+     - residual select, quotient normalize, reciprocal, residual × interval, × reciprocal, step shift
+     - 6
+   * - S25
+     - update of t, clamp, entry into S0 of the next pass
+     - 1
+   * - 
+     - one pass, estimate to next estimate
+     - 25
+
+The point products w = z·(1/k), ρ², P·D, the divisor b + c and its reciprocal, and the first-step slope run beside the azimuth and meet the pass at S14 to S18.
+
+A pixel enters at S0 every PIXEL_INTERVAL cycles (I) and returns after L, 2L and 3L cycles, so L must put 0, L, 2L and 3L in different slots modulo I. L is 26 at I = 8 and 27 at I = 12, and otherwise the smallest value from 25 to 28 that meets the rule. The datapath is 25 cycles and is padded to L. The final point enters 4L + d cycles after the pixel, where d is the smallest delay that gives it a slot of its own. The ray generator releases a ray only in slot 0 of its interval counter, so every pass keeps its slot through stalls. An assertion in svc_secant_loop fails when two entries meet at S0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - I
+     - L
+     - pad
+     - d
+     - latency ray_valid to hit_valid
+     - pixels in the passes
+   * - 6
+     - 25
+     - 0
+     - 0
+     - 119
+     - 16.7
+   * - 8
+     - 26
+     - 1
+     - 1
+     - 124
+     - 13
+   * - 12
+     - 27
+     - 2
+     - 1
+     - 128
+     - 9
+
+The latency is 19 + 4L + d cycles: 7 cycles for the start estimate, four passes, the final point (10 cycles) and the output register. Hits leave in ray order, one per interval at most.
+
+Accuracy
+~~~~~~~~
+
+A hit error δ seen from a camera at distance d with a focal length of f pixels moves the source coordinate by at most f·δ/d pixels. Half of the 1/16 pixel budget is given to the loop, so δ/d must stay below 1/(32·f), which is 1·10⁻⁴ at f = 312 pixels. The output step of 2⁻¹² m alone gives δ up to 0.21 mm, which meets the share from about 2 m at f = 300. A floor hit is limited by the floor residual in 2⁻¹² m to a relative error of about 2⁻¹³/E_z.
+
+``tests/unit/secant/measure_accuracy.py`` compares ``trace`` with an exact first crossing (dense bracketing and bisection in double precision) on 400 random pixels of each bench view, with the error taken relative to the distance from the eye.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - area
+     - hits
+     - rays
+     - median
+     - 90 %
+     - largest
+     - within 1·10⁻⁴
+   * - horizon
+     - bench rectangle
+     - wall
+     - 400
+     - 1.3·10⁻⁵
+     - 2.5·10⁻⁵
+     - 4.2·10⁻⁵
+     - 100 %
+   * - horizon
+     - whole view
+     - floor
+     - 216
+     - 2.7·10⁻⁵
+     - 4.7·10⁻⁵
+     - 7.6·10⁻⁵
+     - 100 %
+   * - horizon
+     - whole view
+     - wall
+     - 184
+     - 1.9·10⁻⁵
+     - 3.9·10⁻⁵
+     - 2.6·10⁻⁴
+     - 99 %
+   * - floor
+     - bench rectangle
+     - floor
+     - 400
+     - 1.8·10⁻⁵
+     - 3.4·10⁻⁵
+     - 5.5·10⁻⁵
+     - 100 %
+   * - floor
+     - whole view
+     - floor
+     - 295
+     - 2.2·10⁻⁵
+     - 4.0·10⁻⁵
+     - 5.6·10⁻⁵
+     - 100 %
+   * - floor
+     - whole view
+     - wall
+     - 105
+     - 2.4·10⁻⁵
+     - 5.6·10⁻³
+     - 2.1·10⁻¹
+     - 65 %
+
+The horizon view has its eye on the bowl axis at 2.5 m. The floor view has its eye 6 m behind the axis at 3 m, and there the azimuth of a wall ray sweeps across sectors of different radii, so R changes along the ray and four steps do not always reach the first crossing. These wall rays miss the share, and the acceptance rule must reject them.
+
+Ray generator
+~~~~~~~~~~~~~
+
+A view_go pulse starts the walk. The rectangle is walked in 8×8 tiles, tiles row-major across the rectangle and pixels row-major inside a tile. D is kept per axis in four 32-bit registers (current pixel, row start, tile start, tile-row start) and advanced by DIRU, DIRV, 8·DIRU or 8·DIRV, so D = DIR0 + u·DIRU + v·DIRV modulo 2³², exactly as the model computes it. A ray leaves in slot 0 of a free-running interval counter while advance is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - function
+   * - clk, rst_n
+     - in
+     - 1, 1
+     - clk_core and the synchronous reset, active low
+   * - view_go
+     - in
+     - 1
+     - starts the walk from the rectangle's first pixel
+   * - advance
+     - in
+     - 1
+     - a ray may leave in this cycle
+   * - dir0_x to dirv_z
+     - in
+     - 32 each
+     - DIR0, DIRU and DIRV registers
+   * - rect_origin
+     - in
+     - 32
+     - RECT_ORIGIN register
+   * - rect_tiles_x, rect_tiles_y
+     - in
+     - 10, 10
+     - RECT_TILES bits 9:0 and 25:16
+   * - ray_valid
+     - out
+     - 1
+     - one ray in this cycle
+   * - ray_x, ray_y
+     - out
+     - 16, 16
+     - output pixel coordinates
+   * - ray_direction
+     - out
+     - 66
+     - {D_x, D_y, D_z}, each signed 22 bits, 2⁻¹⁸
+   * - ray_last
+     - out
+     - 1
+     - last pixel of the view
+   * - busy
+     - out
+     - 1
+     - the walk has pixels left
+
+Loop ports
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - function
+   * - clk, rst_n
+     - in
+     - 1, 1
+     - clk_core and the synchronous reset, active low
+   * - ray_valid, ray_x, ray_y, ray_direction, ray_last
+     - in
+     - 1, 16, 16, 66, 1
+     - ray from svc_ray_gen, at most one per interval and only in its slot
+   * - eye_x, eye_y, eye_z
+     - in
+     - 24 each
+     - EYE registers, bits 23:0
+   * - bowl_k
+     - in
+     - 32
+     - BOWL_K register
+   * - far_t, residual_bound, step_bound
+     - in
+     - 24 each
+     - FAR_T, RESIDUAL_BOUND and STEP_BOUND, bits 23:0
+   * - grid_write, grid_address, grid_data
+     - in
+     - 1, 8, 32
+     - grid copy write port, used between views; a write takes the macro in its cycle
+   * - hit_valid
+     - out
+     - 1
+     - one hit in this cycle
+   * - hit_x, hit_y, hit_z
+     - out
+     - 24 each
+     - P(t4), signed, 2⁻¹² m, saturating
+   * - hit_azimuth
+     - out
+     - 16
+     - azimuth of P(t4), unsigned, full turn 2¹⁶, counter-clockwise from +x
+   * - hit_accepted
+     - out
+     - 1
+     - the acceptance rule holds
+   * - hit_ray_x, hit_ray_y, hit_ray_last
+     - out
+     - 16, 16, 1
+     - the ray's pixel and last flag
+
+The grid copy macro svc_ram_256x32 is placed inside the loop. Its read port reads the sector of every pass at S10, and grid_write takes the port whenever it is high.
+
+Verification
+~~~~~~~~~~~~
+
+``tests/unit/secant/run.sh`` generates two views into build/secant/ with ``gen_vectors.py`` (the horizon rows of an eye on the axis with obstacles and far sectors in the grid, 1,024 rays, and a view from behind the car with floor hits inside the wall radius, 960 rays), runs svc_ray_gen and svc_secant_loop under Verilator and compares every hit with ``trace`` bit for bit. Each view runs at intervals 6, 8 and 12 (package copies in build/secant/) and with and without random back-pressure on advance. The script also drives two rays one pass length apart into the loop and expects the collision assertion to fail.
+
+Size
+~~~~
+
+A generic yosys synthesis (``synth``, macro as a blackbox) gives 82,981 cells for svc_secant_loop, of which 11,563 are flops, and 4,479 cells for svc_ray_gen. The loop has 22 products, and none is shared between passes in different slots.

@@ -1,0 +1,353 @@
+"""Bit-accurate model of the ray generator and the secant loop (svc_ray_gen, svc_secant_loop)."""
+
+import math
+
+EYE_X = 0x00
+EYE_Y = 0x01
+EYE_Z = 0x02
+DIR0_X = 0x03
+DIRU_X = 0x06
+DIRV_X = 0x09
+RECT_ORIGIN = 0x0C
+BOWL_K = 0x0E
+FAR_T = 0x0F
+RESIDUAL_BOUND = 0x10
+STEP_BOUND = 0x11
+
+PASSES = 4
+DEFAULT_SCALE_M = 8.0
+
+
+def _recip_entry(index):
+    return int(math.floor(2 ** 24 / (256 + index + 0.5) + 0.5))
+
+
+RECIP = [_recip_entry(i) for i in range(256)]
+
+ATAN_A = [int(round(math.atan(i / 128) * 2 ** 18 / (2 * math.pi))) for i in range(129)]
+ATAN_S = [ATAN_A[i + 1] - ATAN_A[i] for i in range(128)] + [0]
+ATAN_W = [int(round((i / 128) / (1 + (i / 128) ** 2) * 2 ** 18 / (2 * math.pi))) for i in range(129)]
+
+
+def _signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def _clamp(value, low, high):
+    return low if value < low else high if value > high else value
+
+
+def _fold(value):
+    # ones' complement magnitude, as in the rtl
+    return value if value >= 0 else ~value
+
+
+def _normalize(magnitude, width):
+    """Leading-one position and 16-bit mantissa of a magnitude below 2**width."""
+    position = magnitude.bit_length() - 1 if magnitude else 0
+    shifted = magnitude << (width - 1 - position)
+    return position, shifted >> (width - 16)
+
+
+def _recip(mantissa):
+    return RECIP[(mantissa >> 7) & 0xFF]
+
+
+def _shift(value, amount):
+    return value >> amount if amount >= 0 else value << -amount
+
+
+# register encoders
+
+def _fixed(value, fraction_bits, bits, signed=True, name="value"):
+    word = int(round(value * (1 << fraction_bits)))
+    low = -(1 << (bits - 1)) if signed else 0
+    high = (1 << (bits - 1)) - 1 if signed else (1 << bits) - 1
+    if not low <= word <= high:
+        raise ValueError(f"{name} = {value} is outside its register range")
+    return word
+
+
+def encode_registers(view):
+    """Register words of the secant stream from physical values (metres, 1/m)."""
+    regs = {}
+    for axis in range(3):
+        regs[EYE_X + axis] = _fixed(view["eye"][axis], 12, 24, name="eye") & 0xFFFFFFFF
+        regs[DIR0_X + axis] = _fixed(view["dir0"][axis], 28, 32, name="dir0") & 0xFFFFFFFF
+        regs[DIRU_X + axis] = _fixed(view["diru"][axis], 28, 32, name="diru") & 0xFFFFFFFF
+        regs[DIRV_X + axis] = _fixed(view["dirv"][axis], 28, 32, name="dirv") & 0xFFFFFFFF
+    if view["eye"][2] <= 0:
+        raise ValueError("the eye must lie above the floor")
+    if view["bowl_k"] <= 0:
+        raise ValueError("bowl_k must be positive")
+    inverse_k = _fixed(1.0 / view["bowl_k"], 12, 24, signed=False, name="1/bowl_k")
+    scale = _fixed(view.get("residual_scale_m", DEFAULT_SCALE_M), 2, 8, signed=False, name="residual_scale_m")
+    if scale < 4:
+        raise ValueError("residual_scale_m must be at least 1 m")
+    regs[BOWL_K] = (scale << 24) | inverse_k
+    regs[FAR_T] = _fixed(view["far_t"], 13, 24, signed=False, name="far_t")
+    regs[RESIDUAL_BOUND] = _fixed(view["residual_bound_m"], 12, 24, signed=False, name="residual_bound_m")
+    regs[STEP_BOUND] = _fixed(view["step_bound_m"], 13, 24, signed=False, name="step_bound_m")
+    return regs
+
+
+def check_view_range(view, width, height):
+    """Raise when a ray of a width x height rectangle could leave the point range of 2048 m."""
+    worst = 0.0
+    for u in (0, width - 1):
+        for v in (0, height - 1):
+            direction = [view["dir0"][a] + u * view["diru"][a] + v * view["dirv"][a] for a in range(3)]
+            if max(abs(c) for c in direction) >= 8:
+                raise ValueError("a ray direction component reaches 8")
+            for axis in range(3):
+                worst = max(worst, abs(view["eye"][axis]) + view["far_t"] * abs(direction[axis]))
+    if worst >= 2047:
+        raise ValueError("far_t times the largest direction reaches the 2048 m point range")
+
+
+# ray generator
+
+def ray_direction(regs, x, y):
+    origin = regs.get(RECT_ORIGIN, 0)
+    u = x - (origin & 0xFFFF)
+    v = y - (origin >> 16)
+    direction = []
+    for axis in range(3):
+        start = _signed(regs[DIR0_X + axis], 32)
+        step_u = _signed(regs[DIRU_X + axis], 32)
+        step_v = _signed(regs[DIRV_X + axis], 32)
+        total = _signed(start + u * step_u + v * step_v, 32)
+        direction.append(total >> 10)
+    return direction
+
+
+# secant loop pieces
+
+def start_t(eye_z, dz, far_t):
+    if dz >= 0:
+        return far_t
+    magnitude = -dz
+    position, mantissa = _normalize(magnitude, 22)
+    product = eye_z * _recip(mantissa)
+    return _clamp(_shift(product, position - 3), 0, far_t)
+
+
+def point(eye, direction, t):
+    full = [eye[a] + ((t * direction[a] + (1 << 18)) >> 19) for a in range(3)]
+    return full, [_signed(c, 24) for c in full]
+
+
+def azimuth(x, y):
+    ax = _fold(x)
+    ay = _fold(y)
+    swap = ay > ax
+    b, a = (ay, ax) if swap else (ax, ay)
+    position = b.bit_length() - 1 if b else 0
+    b_mantissa = (b << (22 - position)) >> 7
+    a_mantissa = (a << (22 - position)) >> 7
+    reciprocal = _recip(b_mantissa)
+    ratio = (a_mantissa * reciprocal) >> 15
+    error = b_mantissa * reciprocal - (1 << 31)
+    ratio = min(ratio, 1 << 16)
+    index = ratio >> 9
+    low = ratio & 0x1FF
+    base, sign = _octant(x < 0, y < 0, swap)
+    total = (base << 23) + sign * (ATAN_A[index] << 23) + sign * ATAN_S[index] * low * (1 << 14) \
+        - sign * ATAN_W[index] * _signed(error >> 8, 18)
+    return (total >> 23) & 0x3FFFF, b
+
+
+def _octant(x_negative, y_negative, swap):
+    table = {
+        (False, False, False): (0, 1),
+        (False, False, True): (1 << 16, -1),
+        (True, False, False): (1 << 17, -1),
+        (True, False, True): (1 << 16, 1),
+        (True, True, False): (1 << 17, 1),
+        (True, True, True): (3 << 16, -1),
+        (False, True, False): (1 << 18, -1),
+        (False, True, True): (3 << 16, 1),
+    }
+    return table[(x_negative, y_negative, swap)]
+
+
+def radius(grid_word, fraction):
+    near = grid_word & 0xFFFF
+    far = grid_word >> 16
+    return (near * (1024 - fraction) + far * fraction) >> 6
+
+
+def _pass(regs, grid, eye, direction, state, first):
+    inverse_k = regs[BOWL_K] & 0xFFFFFF
+    scale = regs[BOWL_K] >> 24
+    far_t = regs[FAR_T] & 0xFFFFFF
+    t = state["t"]
+
+    full, (x, y, z) = point(eye, direction, t)
+    theta, b = azimuth(x, y)
+
+    rho2 = (x * x + y * y) >> 12
+    w = (z * inverse_k) >> 12
+    wr = w - rho2
+    dot = (x >> 6) * (direction[0] >> 8) + (y >> 6) * (direction[1] >> 8)
+    divisor = b + (scale << 10)
+    divisor_position, divisor_mantissa = _normalize(divisor, 24)
+    divisor_shift = divisor_position + 4
+
+    grid_word = grid[theta >> 10]
+    r = radius(grid_word, theta & 0x3FF)
+    r2 = r * r
+    hw = wr + (r2 >> 12)
+    on_floor = (r2 >> 12) >= rho2
+
+    if first:
+        floor = on_floor and t < far_t
+    else:
+        floor = state["floor"]
+
+    g_raw = hw * _recip(divisor_mantissa)
+    g = _clamp(g_raw >> divisor_shift, -(1 << 25), (1 << 25) - 1)
+    residual = z if floor else g
+
+    step_residual = residual
+    if first and floor:
+        magnitude, negative, exponent_offset = _fold(direction[2]), direction[2] < 0, -6
+        dt = 1 << 13
+    elif first:
+        # newton step on the wall: hw (b + c) / ((w' - 2 p.d)(b + c) - hw b')
+        slope = ((direction[2] * inverse_k) >> 14) - 2 * dot
+        term = (slope >> 10) * (divisor >> 6)
+        major_is_y = _fold(y) > _fold(x)
+        coordinate, rate = (y, direction[1]) if major_is_y else (x, direction[0])
+        rate_negated = rate if coordinate < 0 else -rate
+        denominator = (term << 2) + (hw >> 8) * (rate_negated >> 8)
+        hw_position = _fold(hw).bit_length() - 1 if _fold(hw) else 0
+        hw_shift = max(0, hw_position - 24)
+        step_residual = hw >> hw_shift
+        magnitude, negative, exponent_offset = _fold(denominator), denominator < 0, -2 - hw_shift
+        dt = 2 * divisor
+    elif floor:
+        difference = z - state["residual"]
+        magnitude, negative, exponent_offset = _fold(difference), difference < 0, 0
+        dt = t - state["t_previous"]
+    else:
+        difference = g_raw - (state["residual"] << divisor_shift)
+        magnitude, negative, exponent_offset = _fold(difference), difference < 0, -divisor_shift
+        dt = t - state["t_previous"]
+    position, mantissa = _normalize(magnitude, 64)
+    zero = magnitude == 0
+
+    reciprocal = _recip(mantissa)
+    if negative:
+        reciprocal = -reciprocal
+    product = step_residual * dt
+    quotient = product * reciprocal
+    step = _clamp(_shift(quotient, position + exponent_offset + 16), -(1 << 25), (1 << 25) - 1)
+    if zero:
+        step = 0
+    t_next = _clamp(t - step, 0, far_t)
+
+    return {
+        "t": t_next,
+        "t_previous": t,
+        "residual": residual,
+        "floor": floor,
+    }
+
+
+def trace(regs, grid_words, x, y):
+    """Hit point of the output pixel (x, y): x, y, z in 2**-12 m, azimuth in 2**-16 turn."""
+    eye = [_signed(regs[EYE_X + a], 24) for a in range(3)]
+    direction = ray_direction(regs, x, y)
+    far_t = regs[FAR_T] & 0xFFFFFF
+    state = {"t": start_t(eye[2], direction[2], far_t), "t_previous": 0, "residual": 0, "floor": False}
+    for index in range(PASSES):
+        previous = state
+        state = _pass(regs, grid_words, eye, direction, state, index == 0)
+    residual_bound = regs[RESIDUAL_BOUND] & 0xFFFFFF
+    step_bound = regs[STEP_BOUND] & 0xFFFFFF
+    accepted = abs(state["residual"]) <= residual_bound and abs(state["t"] - previous["t"]) <= step_bound
+    full, _ = point(eye, direction, state["t"])
+    hit = [_clamp(c, -(1 << 23), (1 << 23) - 1) for c in full]
+    theta, _ = azimuth(_signed(full[0], 24), _signed(full[1], 24))
+    return {"x": hit[0], "y": hit[1], "z": hit[2], "azimuth": theta >> 2, "accepted": accepted, "t": state["t"]}
+
+
+# double precision
+
+def bowl_radius(radii, px, py):
+    angle = math.atan2(py, px) % (2 * math.pi)
+    position = angle / (2 * math.pi) * 256
+    sector = int(position) % 256
+    fraction = position - math.floor(position)
+    return radii[sector] + (radii[(sector + 1) % 256] - radii[sector]) * fraction
+
+
+def trace_double(view, radii, u, v):
+    """The same start and secant steps in double precision; u, v are offsets inside the rectangle."""
+    eye = view["eye"]
+    k = view["bowl_k"]
+    scale = view.get("residual_scale_m", DEFAULT_SCALE_M)
+    far_t = view["far_t"]
+    d = [view["dir0"][a] + u * view["diru"][a] + v * view["dirv"][a] for a in range(3)]
+    t = min(-eye[2] / d[2], far_t) if d[2] < 0 else far_t
+
+    def evaluate(t):
+        p = [eye[a] + t * d[a] for a in range(3)]
+        rho2 = p[0] ** 2 + p[1] ** 2
+        r = bowl_radius(radii, p[0], p[1])
+        b = max(abs(p[0]), abs(p[1]))
+        return p, (p[2] / k - rho2 + r * r) / (b + scale), r * r >= rho2, b
+
+    p, g, on_floor, b = evaluate(t)
+    floor = on_floor and t < far_t
+    if floor:
+        residual, slope = p[2], d[2]
+    else:
+        major = p[1] if abs(p[1]) > abs(p[0]) else p[0]
+        rate = d[1] if abs(p[1]) > abs(p[0]) else d[0]
+        major_rate = -rate if major < 0 else rate
+        residual = g
+        slope = (d[2] / k - 2 * (p[0] * d[0] + p[1] * d[1]) - g * major_rate) / (b + scale)
+    history = [t]
+    for index in range(PASSES):
+        if index > 0:
+            p, g, _, _ = evaluate(t)
+            value = p[2] if floor else g
+            slope = (value - residual) / (t - t_previous) if t != t_previous else 0.0
+            residual = value
+        step = residual / slope if slope != 0 else 0.0
+        t_previous = t
+        t = _clamp(t - step, 0.0, far_t)
+        history.append(t)
+    p = [eye[a] + t * d[a] for a in range(3)]
+    return {"x": p[0], "y": p[1], "z": p[2], "t": t, "history": history, "residual": residual}
+
+
+def exact_hit(view, radii, u, v, samples=40000):
+    """First bowl crossing along the ray by dense bracketing and bisection."""
+    eye = view["eye"]
+    k = view["bowl_k"]
+    far_t = view["far_t"]
+    d = [view["dir0"][a] + u * view["diru"][a] + v * view["dirv"][a] for a in range(3)]
+
+    def f(t):
+        p = [eye[a] + t * d[a] for a in range(3)]
+        r = bowl_radius(radii, p[0], p[1])
+        return p[2] - k * max(0.0, p[0] ** 2 + p[1] ** 2 - r * r)
+
+    previous = 0.0
+    for index in range(1, samples + 1):
+        t = far_t * (index / samples) ** 2
+        if f(t) <= 0:
+            low, high = previous, t
+            for _ in range(60):
+                middle = 0.5 * (low + high)
+                if f(middle) > 0:
+                    low = middle
+                else:
+                    high = middle
+            return 0.5 * (low + high)
+        previous = t
+    return far_t

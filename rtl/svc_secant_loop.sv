@@ -1,0 +1,867 @@
+module svc_secant_loop
+  import svc_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic ray_valid,
+  input  logic [15:0] ray_x,
+  input  logic [15:0] ray_y,
+  input  logic [65:0] ray_direction,
+  input  logic ray_last,
+
+  input  logic [23:0] eye_x,
+  input  logic [23:0] eye_y,
+  input  logic [23:0] eye_z,
+  input  logic [31:0] bowl_k,
+  input  logic [23:0] far_t,
+  input  logic [23:0] residual_bound,
+  input  logic [23:0] step_bound,
+
+  input  logic grid_write,
+  input  logic [7:0] grid_address,
+  input  logic [31:0] grid_data,
+
+  output logic hit_valid,
+  output logic signed [23:0] hit_x,
+  output logic signed [23:0] hit_y,
+  output logic signed [23:0] hit_z,
+  output logic [15:0] hit_azimuth,
+  output logic hit_accepted,
+  output logic [15:0] hit_ray_x,
+  output logic [15:0] hit_ray_y,
+  output logic hit_ray_last
+);
+
+  localparam int DATAPATH_LENGTH = 25;
+
+  // pass length: 0, L, 2L and 3L must fall in different slots of the interval
+  function automatic logic slots_distinct(int length, int interval);
+    int first;
+    int second;
+    int third;
+    first = length % interval;
+    second = (2 * length) % interval;
+    third = (3 * length) % interval;
+    return first != 0 && second != 0 && third != 0 && first != second && first != third && second != third;
+  endfunction
+
+  function automatic int pass_length(int interval);
+    if (interval == 8) begin
+      return 26;
+    end
+    if (interval == 12) begin
+      return 27;
+    end
+    for (int length = DATAPATH_LENGTH; length <= 28; length++) begin
+      if (slots_distinct(length, interval)) begin
+        return length;
+      end
+    end
+    return 0;
+  endfunction
+
+  // the final point takes a slot that no pass uses
+  function automatic int final_delay(int length, int interval);
+    for (int delay = 0; delay < interval; delay++) begin
+      int slot;
+      slot = (4 * length + delay) % interval;
+      if (slot != 0 && slot != length % interval && slot != (2 * length) % interval
+          && slot != (3 * length) % interval) begin
+        return delay;
+      end
+    end
+    return 0;
+  endfunction
+
+  localparam int PASS_LENGTH = pass_length(PIXEL_INTERVAL);
+  localparam int PAD = PASS_LENGTH - DATAPATH_LENGTH;
+  localparam int FINAL_DELAY = final_delay(PASS_LENGTH, PIXEL_INTERVAL);
+  localparam int STAGES = DATAPATH_LENGTH;
+
+  typedef struct packed {
+    logic final_pass;
+    logic [1:0] pass;
+    logic floor;
+    logic bound;
+    logic last;
+    logic [15:0] ray_x;
+    logic [15:0] ray_y;
+    logic signed [21:0] dx;
+    logic signed [21:0] dy;
+    logic signed [21:0] dz;
+    logic [23:0] estimate;
+    logic [23:0] previous;
+    logic signed [25:0] residual;
+  } record_t;
+
+  typedef struct packed {
+    logic zero;
+    logic negative;
+    logic signed [7:0] exponent;
+    logic [7:0] index;
+  } quotient_t;
+
+  logic signed [23:0] eye_x_value;
+  logic signed [23:0] eye_y_value;
+  logic signed [23:0] eye_z_value;
+  logic [23:0] inverse_k;
+  logic [7:0] scale;
+  logic [23:0] far_value;
+  logic signed [25:0] residual_limit;
+  logic signed [25:0] step_limit;
+
+  assign eye_x_value = eye_x;
+  assign eye_y_value = eye_y;
+  assign eye_z_value = eye_z;
+  assign inverse_k = bowl_k[23:0];
+  assign scale = bowl_k[31:24];
+  assign far_value = far_t;
+  assign residual_limit = $signed({2'b00, residual_bound});
+  assign step_limit = $signed({2'b00, step_bound});
+
+  // start estimate: floor hit from a seed reciprocal of -dz
+
+  logic start_valid [7];
+  record_t start_record [7];
+  logic start_upward;
+  logic [4:0] start_position;
+  logic [7:0] start_index;
+  logic [21:0] drop;
+  logic [4:0] drop_position;
+  logic [7:0] drop_index;
+  logic [15:0] drop_reciprocal;
+  logic [15:0] start_reciprocal;
+  logic [4:0] start_position_table;
+  logic start_upward_table;
+  logic [4:0] start_position_product [2];
+  logic start_upward_product [2];
+  logic signed [40:0] start_product;
+  logic [24:0] start_shifted;
+  logic start_upward_shifted;
+  logic signed [47:0] start_wide;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 7; i++) begin
+        start_valid[i] <= 1'b0;
+      end
+    end else begin
+      start_valid[0] <= ray_valid;
+      for (int i = 1; i < 7; i++) begin
+        start_valid[i] <= start_valid[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_record[0] <= '0;
+    start_record[0].ray_x <= ray_x;
+    start_record[0].ray_y <= ray_y;
+    start_record[0].last <= ray_last;
+    start_record[0].dx <= ray_direction[65:44];
+    start_record[0].dy <= ray_direction[43:22];
+    start_record[0].dz <= ray_direction[21:0];
+    for (int i = 1; i < 7; i++) begin
+      start_record[i] <= start_record[i-1];
+    end
+    start_record[6].estimate <= start_upward_shifted ? far_value
+      : (start_shifted > {1'b0, far_value}) ? far_value : start_shifted[23:0];
+  end
+
+  assign drop = -start_record[0].dz;
+
+  svc_normalize #(.WIDTH(22)) u_drop_normalize (
+    .magnitude(drop),
+    .position(drop_position),
+    .fraction(drop_index)
+  );
+
+  always_ff @(posedge clk) begin
+    start_upward <= !start_record[0].dz[21];
+    start_position <= drop_position;
+    start_index <= drop_index;
+  end
+
+  svc_reciprocal u_drop_reciprocal (
+    .index(start_index),
+    .value(drop_reciprocal)
+  );
+
+  always_ff @(posedge clk) begin
+    start_reciprocal <= drop_reciprocal;
+    start_position_table <= start_position;
+    start_upward_table <= start_upward;
+    start_position_product[0] <= start_position_table;
+    start_upward_product[0] <= start_upward_table;
+    start_position_product[1] <= start_position_product[0];
+    start_upward_product[1] <= start_upward_product[0];
+  end
+
+  svc_multiply #(.A_WIDTH(24), .B_WIDTH(17)) u_start_product (
+    .clk(clk),
+    .a(eye_z_value),
+    .b({1'b0, start_reciprocal}),
+    .product(start_product)
+  );
+
+  // position - 3 sets the scale, a left shift of at most 3
+  always_comb begin
+    if (start_position_product[1] >= 5'd3) begin
+      start_wide = 48'(start_product) >>> (start_position_product[1] - 5'd3);
+    end else begin
+      start_wide = 48'(start_product) <<< (5'd3 - start_position_product[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_upward_shifted <= start_upward_product[1];
+    if (start_wide < 0) begin
+      start_shifted <= '0;
+    end else if (start_wide > 48'sd33554431) begin
+      start_shifted <= 25'h1ffffff;
+    end else begin
+      start_shifted <= start_wide[24:0];
+    end
+  end
+
+  // pass stages
+
+  logic stage_valid [STAGES];
+  record_t stage [STAGES];
+  logic entry_valid;
+  record_t entry_record;
+  logic loop_valid;
+  record_t loop_record;
+  logic final_valid;
+  record_t final_record;
+  logic update_valid;
+  record_t update_record;
+
+  // point
+  logic signed [28:0] full_x;
+  logic signed [28:0] full_y;
+  logic signed [28:0] full_z;
+  logic signed [23:0] point_x;
+  logic signed [23:0] point_y;
+  logic signed [23:0] point_z;
+
+  svc_product_sum #(
+    .A1_WIDTH(25), .B1_WIDTH(22), .C_WIDTH(43), .OUT_WIDTH(48), .DROP(19)
+  ) u_point_x (
+    .clk(clk), .a1({1'b0, stage[0].estimate}), .b1(stage[0].dx), .a2(2'sd0), .b2(2'sd0),
+    .addend({eye_x_value, 1'b1, 18'd0}), .sum(full_x)
+  );
+
+  svc_product_sum #(
+    .A1_WIDTH(25), .B1_WIDTH(22), .C_WIDTH(43), .OUT_WIDTH(48), .DROP(19)
+  ) u_point_y (
+    .clk(clk), .a1({1'b0, stage[0].estimate}), .b1(stage[0].dy), .a2(2'sd0), .b2(2'sd0),
+    .addend({eye_y_value, 1'b1, 18'd0}), .sum(full_y)
+  );
+
+  svc_product_sum #(
+    .A1_WIDTH(25), .B1_WIDTH(22), .C_WIDTH(43), .OUT_WIDTH(48), .DROP(19)
+  ) u_point_z (
+    .clk(clk), .a1({1'b0, stage[0].estimate}), .b1(stage[0].dz), .a2(2'sd0), .b2(2'sd0),
+    .addend({eye_z_value, 1'b1, 18'd0}), .sum(full_z)
+  );
+
+  assign point_x = full_x[23:0];
+  assign point_y = full_y[23:0];
+  assign point_z = full_z[23:0];
+
+  // step between the last two estimates
+  logic signed [25:0] difference;
+  logic signed [25:0] difference_late;
+  logic step_within;
+
+  always_ff @(posedge clk) begin
+    difference <= $signed({2'b00, stage[0].estimate}) - $signed({2'b00, stage[0].previous});
+  end
+
+  assign step_within = difference <= step_limit && difference >= -step_limit;
+
+  svc_delay #(.WIDTH(26), .DEPTH(17)) u_difference_delay (
+    .clk(clk), .in(difference), .out(difference_late)
+  );
+
+  // azimuth
+  logic [22:0] major;
+  logic major_is_y;
+  logic [17:0] angle;
+
+  svc_azimuth u_azimuth (
+    .clk(clk),
+    .x(point_x),
+    .y(point_y),
+    .major(major),
+    .major_is_y(major_is_y),
+    .angle(angle)
+  );
+
+  // squares, wall height and radial slope
+  logic signed [37:0] radius_square;
+  logic signed [36:0] height;
+  logic signed [32:0] dot_sum;
+
+  svc_product_sum #(
+    .A1_WIDTH(24), .B1_WIDTH(24), .A2_WIDTH(24), .B2_WIDTH(24), .C_WIDTH(2), .OUT_WIDTH(50), .DROP(12)
+  ) u_radius_square (
+    .clk(clk), .a1(point_x), .b1(point_x), .a2(point_y), .b2(point_y), .addend(2'sd0), .sum(radius_square)
+  );
+
+  svc_product_sum #(.A1_WIDTH(24), .B1_WIDTH(25), .OUT_WIDTH(49), .DROP(12)) u_height (
+    .clk(clk), .a1(point_z), .b1({1'b0, inverse_k}), .a2(2'sd0), .b2(2'sd0), .addend(2'sd0), .sum(height)
+  );
+
+  svc_product_sum #(
+    .A1_WIDTH(18), .B1_WIDTH(14), .A2_WIDTH(18), .B2_WIDTH(14), .C_WIDTH(2), .OUT_WIDTH(33)
+  ) u_dot (
+    .clk(clk), .a1(point_x[23:6]), .b1(stage[2].dx[21:8]), .a2(point_y[23:6]), .b2(stage[2].dy[21:8]),
+    .addend(2'sd0), .sum(dot_sum)
+  );
+
+  logic signed [36:0] height_late;
+  logic signed [37:0] wall_base;
+  logic signed [37:0] wall_base_late;
+  logic signed [23:0] point_z_late;
+  logic [23:0] divisor;
+  logic [23:0] divisor_late;
+
+  always_ff @(posedge clk) begin
+    divisor <= {1'b0, major} + {6'd0, scale, 10'd0};
+    wall_base <= 38'(height) - radius_square;
+  end
+
+  svc_delay #(.WIDTH(37), .DEPTH(12)) u_height_delay (
+    .clk(clk), .in(height), .out(height_late)
+  );
+
+  svc_delay #(.WIDTH(38), .DEPTH(9)) u_wall_base_delay (
+    .clk(clk), .in(wall_base), .out(wall_base_late)
+  );
+
+  svc_delay #(.WIDTH(24), .DEPTH(16)) u_point_z_delay (
+    .clk(clk), .in(point_z), .out(point_z_late)
+  );
+
+  svc_delay #(.WIDTH(24), .DEPTH(14)) u_divisor_delay (
+    .clk(clk), .in(divisor), .out(divisor_late)
+  );
+
+  // residual divisor b + c
+  logic [4:0] divisor_position_raw;
+  logic [7:0] divisor_index_raw;
+  logic [5:0] divisor_shift;
+  logic [7:0] divisor_index;
+  logic [15:0] divisor_reciprocal_value;
+  logic [15:0] divisor_reciprocal;
+  logic [15:0] divisor_reciprocal_late;
+  logic [5:0] divisor_shift_table;
+  logic [5:0] divisor_shift_residual;
+  logic [5:0] divisor_shift_late;
+
+  svc_normalize #(.WIDTH(24)) u_divisor_normalize (
+    .magnitude(divisor), .position(divisor_position_raw), .fraction(divisor_index_raw)
+  );
+
+  always_ff @(posedge clk) begin
+    divisor_shift <= {1'b0, divisor_position_raw} + 6'd4;
+    divisor_index <= divisor_index_raw;
+  end
+
+  svc_reciprocal u_divisor_reciprocal (
+    .index(divisor_index), .value(divisor_reciprocal_value)
+  );
+
+  always_ff @(posedge clk) begin
+    divisor_reciprocal <= divisor_reciprocal_value;
+    divisor_shift_table <= divisor_shift;
+  end
+
+  svc_delay #(.WIDTH(16), .DEPTH(10)) u_divisor_reciprocal_delay (
+    .clk(clk), .in(divisor_reciprocal), .out(divisor_reciprocal_late)
+  );
+
+  svc_delay #(.WIDTH(6), .DEPTH(9)) u_divisor_shift_residual_delay (
+    .clk(clk), .in(divisor_shift_table), .out(divisor_shift_residual)
+  );
+
+  svc_delay #(.WIDTH(6), .DEPTH(3)) u_divisor_shift_late_delay (
+    .clk(clk), .in(divisor_shift_residual), .out(divisor_shift_late)
+  );
+
+  // floor quotient: slope dz in pass 1, residual difference later
+  logic signed [26:0] floor_difference;
+  logic [25:0] floor_magnitude;
+  logic [4:0] floor_position;
+  logic [7:0] floor_index;
+  logic [20:0] drop_magnitude;
+  logic [4:0] drop_slope_position;
+  logic [7:0] drop_slope_index;
+  quotient_t floor_candidate;
+  quotient_t floor_candidate_late;
+
+  always_ff @(posedge clk) begin
+    floor_difference <= 27'(point_z) - 27'(stage[2].residual);
+  end
+
+  assign floor_magnitude = floor_difference[26] ? ~floor_difference[25:0] : floor_difference[25:0];
+  assign drop_magnitude = stage[3].dz[21] ? ~stage[3].dz[20:0] : stage[3].dz[20:0];
+
+  svc_normalize #(.WIDTH(26)) u_floor_normalize (
+    .magnitude(floor_magnitude), .position(floor_position), .fraction(floor_index)
+  );
+
+  svc_normalize #(.WIDTH(21)) u_drop_slope_normalize (
+    .magnitude(drop_magnitude), .position(drop_slope_position), .fraction(drop_slope_index)
+  );
+
+  always_ff @(posedge clk) begin
+    if (stage[3].pass == 2'd0) begin
+      floor_candidate.zero <= drop_magnitude == '0;
+      floor_candidate.negative <= stage[3].dz[21];
+      floor_candidate.exponent <= $signed({3'b000, drop_slope_position}) - 8'sd6;
+      floor_candidate.index <= drop_slope_index;
+    end else begin
+      floor_candidate.zero <= floor_magnitude == '0;
+      floor_candidate.negative <= floor_difference[26];
+      floor_candidate.exponent <= $signed({3'b000, floor_position});
+      floor_candidate.index <= floor_index;
+    end
+  end
+
+  // first wall step: newton on hw / (b + c), slope (w' - 2 p.d)(b + c) - hw b'
+  logic signed [32:0] height_rate;
+  logic signed [24:0] wall_slope;
+  logic [17:0] divisor_slope;
+  logic signed [43:0] slope_term;
+  logic signed [43:0] slope_term_late;
+  logic x_negative;
+  logic y_negative;
+  logic signed [14:0] major_rate;
+  logic signed [14:0] major_rate_late;
+
+  svc_product_sum #(.A1_WIDTH(22), .B1_WIDTH(25), .OUT_WIDTH(47), .DROP(14)) u_height_rate (
+    .clk(clk), .a1(stage[2].dz), .b1({1'b0, inverse_k}), .a2(2'sd0), .b2(2'sd0), .addend(2'sd0),
+    .sum(height_rate)
+  );
+
+  always_ff @(posedge clk) begin
+    wall_slope <= 25'((35'(height_rate) - (35'(dot_sum) <<< 1)) >>> 10);
+    divisor_slope <= divisor[23:6];
+    x_negative <= point_x[23];
+    y_negative <= point_y[23];
+  end
+
+  svc_product_sum #(.A1_WIDTH(25), .B1_WIDTH(19), .OUT_WIDTH(44)) u_slope_term (
+    .clk(clk), .a1(wall_slope), .b1({1'b0, divisor_slope}), .a2(2'sd0), .b2(2'sd0),
+    .addend(2'sd0), .sum(slope_term)
+  );
+
+  svc_delay #(.WIDTH(44), .DEPTH(9)) u_slope_term_delay (
+    .clk(clk), .in(slope_term), .out(slope_term_late)
+  );
+
+  // minus the rate of the major leg, b' with the sign flipped
+  always_ff @(posedge clk) begin
+    if (major_is_y) begin
+      major_rate <= 15'((y_negative ? 23'(stage[3].dy) : -23'(stage[3].dy)) >>> 8);
+    end else begin
+      major_rate <= 15'((x_negative ? 23'(stage[3].dx) : -23'(stage[3].dx)) >>> 8);
+    end
+  end
+
+  svc_delay #(.WIDTH(15), .DEPTH(12)) u_major_rate_delay (
+    .clk(clk), .in(major_rate), .out(major_rate_late)
+  );
+
+  svc_delay #(.WIDTH(18), .DEPTH(14)) u_floor_candidate_delay (
+    .clk(clk), .in(floor_candidate), .out(floor_candidate_late)
+  );
+
+  // grid copy macro, read port owned by the loop during a view
+  logic [31:0] grid_read_data;
+  logic [9:0] fraction;
+  logic [10:0] fraction_complement;
+  logic [9:0] fraction_grid;
+  logic [10:0] fraction_complement_grid;
+  logic [15:0] radius_near;
+  logic [15:0] radius_far;
+
+  svc_ram_256x32 u_grid (
+    .clk(clk),
+    .enable(grid_write || (stage_valid[10] && !stage[10].final_pass)),
+    .write(grid_write),
+    .address(grid_write ? grid_address : angle[17:10]),
+    .write_data(grid_data),
+    .read_data(grid_read_data)
+  );
+
+  always_ff @(posedge clk) begin
+    fraction <= angle[9:0];
+    fraction_complement <= 11'd1024 - {1'b0, angle[9:0]};
+    fraction_grid <= fraction;
+    fraction_complement_grid <= fraction_complement;
+    radius_near <= grid_read_data[15:0];
+    radius_far <= grid_read_data[31:16];
+  end
+
+  // radius interpolation
+  logic [19:0] radius;
+
+  svc_product_sum #(
+    .A1_WIDTH(17), .B1_WIDTH(12), .A2_WIDTH(17), .B2_WIDTH(11), .C_WIDTH(2), .OUT_WIDTH(26), .DROP(6)
+  ) u_radius (
+    .clk(clk), .a1({1'b0, radius_near}), .b1({1'b0, fraction_complement_grid}),
+    .a2({1'b0, radius_far}), .b2({1'b0, fraction_grid}), .addend(2'sd0), .sum(radius)
+  );
+
+  // residual numerator w - rho^2 + R^2
+  logic signed [39:0] numerator;
+
+  svc_product_sum #(
+    .A1_WIDTH(21), .B1_WIDTH(21), .C_WIDTH(50), .OUT_WIDTH(52), .DROP(12)
+  ) u_numerator (
+    .clk(clk), .a1({1'b0, radius}), .b1({1'b0, radius}), .a2(2'sd0), .b2(2'sd0),
+    .addend({wall_base_late, 12'd0}), .sum(numerator)
+  );
+
+  logic on_floor;
+
+  assign on_floor = numerator >= 40'(height_late);
+
+  logic signed [47:0] newton_denominator;
+  logic [38:0] numerator_magnitude;
+  logic [5:0] numerator_position;
+  logic [3:0] numerator_shift;
+  logic [3:0] numerator_shift_late;
+  logic signed [39:0] numerator_held;
+  logic signed [25:0] numerator_scaled;
+
+  svc_product_sum #(.A1_WIDTH(32), .B1_WIDTH(15), .C_WIDTH(46), .OUT_WIDTH(48)) u_newton (
+    .clk(clk), .a1(numerator[39:8]), .b1(major_rate_late), .a2(2'sd0), .b2(2'sd0),
+    .addend({slope_term_late, 2'b00}), .sum(newton_denominator)
+  );
+
+  assign numerator_magnitude = numerator[39] ? ~numerator[38:0] : numerator[38:0];
+
+  always_comb begin
+    numerator_position = '0;
+    for (int i = 0; i < 39; i++) begin
+      if (numerator_magnitude[i]) begin
+        numerator_position = 6'(i);
+      end
+    end
+  end
+
+  // numerator scaled into 26 bits for the step product
+  always_ff @(posedge clk) begin
+    numerator_shift <= (numerator_position > 6'd24) ? 4'(numerator_position - 6'd24) : 4'd0;
+    numerator_held <= numerator;
+    numerator_scaled <= 26'(numerator_held >>> numerator_shift);
+    numerator_shift_late <= numerator_shift;
+  end
+
+  // previous residual aligned to this pass's divisor scale
+  logic signed [26:0] residual_negated;
+  logic signed [55:0] residual_aligned;
+
+  always_ff @(posedge clk) begin
+    residual_negated <= -27'(stage[14].residual);
+    residual_aligned <= 56'(residual_negated) <<< divisor_shift_residual;
+  end
+
+  // residual and its difference
+  logic signed [57:0] change_raw;
+  logic signed [57:0] residual_raw;
+
+  svc_product_pair #(.A_WIDTH(40), .B_WIDTH(17), .OUT_WIDTH(58)) u_residual (
+    .clk(clk), .a(numerator), .b({1'b0, divisor_reciprocal_late}), .addend(58'(residual_aligned)),
+    .product(residual_raw), .sum(change_raw)
+  );
+
+  logic signed [57:0] residual_shifted;
+  logic signed [25:0] wall_residual;
+  logic [56:0] change_magnitude;
+  logic [5:0] change_position;
+  logic [7:0] change_index;
+  quotient_t change_candidate;
+  quotient_t newton_candidate;
+  quotient_t quotient_select;
+  logic signed [25:0] residual_select;
+  logic signed [25:0] step_residual_select;
+  logic signed [25:0] interval_select;
+  logic [46:0] newton_magnitude;
+  logic [5:0] newton_position;
+  logic [7:0] newton_index;
+
+  assign residual_shifted = residual_raw >>> divisor_shift_late;
+  assign wall_residual = (residual_shifted > 58'sd33554431) ? 26'sd33554431
+    : (residual_shifted < -58'sd33554432) ? -26'sd33554432 : residual_shifted[25:0];
+  assign change_magnitude = change_raw[57] ? ~change_raw[56:0] : change_raw[56:0];
+
+  svc_normalize #(.WIDTH(57)) u_change_normalize (
+    .magnitude(change_magnitude), .position(change_position), .fraction(change_index)
+  );
+
+  assign newton_magnitude = newton_denominator[47] ? ~newton_denominator[46:0] : newton_denominator[46:0];
+
+  svc_normalize #(.WIDTH(47)) u_newton_normalize (
+    .magnitude(newton_magnitude), .position(newton_position), .fraction(newton_index)
+  );
+
+  always_comb begin
+    change_candidate.zero = change_magnitude == '0;
+    change_candidate.negative = change_raw[57];
+    change_candidate.exponent = $signed({2'b00, change_position}) - $signed({2'b00, divisor_shift_late});
+    change_candidate.index = change_index;
+    newton_candidate.zero = newton_magnitude == '0;
+    newton_candidate.negative = newton_denominator[47];
+    newton_candidate.exponent = $signed({2'b00, newton_position}) - 8'sd2 - $signed({4'b0000, numerator_shift_late});
+    newton_candidate.index = newton_index;
+    if (stage[18].floor) begin
+      quotient_select = floor_candidate_late;
+      residual_select = 26'(point_z_late);
+      step_residual_select = 26'(point_z_late);
+    end else if (stage[18].pass == 2'd0) begin
+      quotient_select = newton_candidate;
+      residual_select = wall_residual;
+      step_residual_select = numerator_scaled;
+    end else begin
+      quotient_select = change_candidate;
+      residual_select = wall_residual;
+      step_residual_select = wall_residual;
+    end
+    if (stage[18].pass != 2'd0) begin
+      interval_select = difference_late;
+    end else if (stage[18].floor) begin
+      interval_select = 26'sd8192;
+    end else begin
+      interval_select = $signed({1'b0, divisor_late, 1'b0});
+    end
+  end
+
+  // secant quotient
+  quotient_t quotient;
+  logic signed [25:0] step_residual;
+  quotient_t quotient_table;
+  quotient_t quotient_product [3];
+  logic signed [25:0] interval;
+  logic [15:0] quotient_reciprocal_value;
+  logic signed [17:0] quotient_reciprocal;
+  logic signed [17:0] quotient_reciprocal_product;
+  logic signed [51:0] numerator_product;
+  logic signed [69:0] step_product;
+  logic signed [25:0] step;
+  logic signed [83:0] step_wide;
+  logic signed [7:0] step_shift;
+
+  always_ff @(posedge clk) begin
+    quotient <= quotient_select;
+    interval <= interval_select;
+    step_residual <= step_residual_select;
+  end
+
+  svc_reciprocal u_quotient_reciprocal (
+    .index(quotient.index), .value(quotient_reciprocal_value)
+  );
+
+  always_ff @(posedge clk) begin
+    quotient_reciprocal <= quotient.negative ? -$signed({2'b00, quotient_reciprocal_value})
+      : $signed({2'b00, quotient_reciprocal_value});
+    quotient_table <= quotient;
+    quotient_reciprocal_product <= quotient_reciprocal;
+    quotient_product[0] <= quotient_table;
+    quotient_product[1] <= quotient_product[0];
+    quotient_product[2] <= quotient_product[1];
+  end
+
+  svc_product_sum #(.A1_WIDTH(26), .B1_WIDTH(26), .OUT_WIDTH(52)) u_numerator_product (
+    .clk(clk), .a1(step_residual), .b1(interval), .a2(2'sd0), .b2(2'sd0), .addend(2'sd0),
+    .sum(numerator_product)
+  );
+
+  svc_multiply #(.A_WIDTH(52), .B_WIDTH(18)) u_step_product (
+    .clk(clk), .a(numerator_product), .b(quotient_reciprocal_product), .product(step_product)
+  );
+
+  // exponent + 16 is the right shift of the step, negative values shift left
+  assign step_shift = quotient_product[2].exponent + 8'sd16;
+
+  always_comb begin
+    if (step_shift >= 0) begin
+      step_wide = 84'(step_product) >>> step_shift;
+    end else begin
+      step_wide = 84'(step_product) <<< (-step_shift);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (quotient_product[2].zero) begin
+      step <= '0;
+    end else if (step_wide > 84'sd33554431) begin
+      step <= 26'sd33554431;
+    end else if (step_wide < -84'sd33554432) begin
+      step <= -26'sd33554432;
+    end else begin
+      step <= step_wide[25:0];
+    end
+  end
+
+  // update and clamp to [0, FAR_T]
+  logic signed [26:0] candidate;
+  logic [23:0] estimate_next;
+
+  assign candidate = $signed({3'b000, stage[24].estimate}) - 27'(step);
+  assign estimate_next = (candidate < 0) ? 24'd0
+    : (candidate > $signed({3'b000, far_value})) ? far_value : candidate[23:0];
+
+  always_comb begin
+    update_valid = stage_valid[24] && !stage[24].final_pass;
+    update_record = stage[24];
+    update_record.previous = stage[24].estimate;
+    update_record.estimate = estimate_next;
+    update_record.pass = stage[24].pass + 2'd1;
+    update_record.final_pass = stage[24].pass == 2'd3;
+  end
+
+  // pad to the pass length, then split passes from the final point
+  logic chain_valid [PAD+1];
+  record_t chain_record [PAD+1];
+
+  always_comb begin
+    chain_valid[0] = update_valid;
+    chain_record[0] = update_record;
+  end
+
+  for (genvar i = 1; i <= PAD; i++) begin : g_pad
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        chain_valid[i] <= 1'b0;
+      end else begin
+        chain_valid[i] <= chain_valid[i-1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      chain_record[i] <= chain_record[i-1];
+    end
+  end
+
+  logic final_chain_valid [FINAL_DELAY+1];
+  record_t final_chain_record [FINAL_DELAY+1];
+
+  always_comb begin
+    final_chain_valid[0] = chain_valid[PAD] && chain_record[PAD].final_pass;
+    final_chain_record[0] = chain_record[PAD];
+  end
+
+  for (genvar i = 1; i <= FINAL_DELAY; i++) begin : g_final
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        final_chain_valid[i] <= 1'b0;
+      end else begin
+        final_chain_valid[i] <= final_chain_valid[i-1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      final_chain_record[i] <= final_chain_record[i-1];
+    end
+  end
+
+  assign loop_valid = chain_valid[PAD] && !chain_record[PAD].final_pass;
+  assign loop_record = chain_record[PAD];
+  assign final_valid = final_chain_valid[FINAL_DELAY];
+  assign final_record = final_chain_record[FINAL_DELAY];
+
+  // entry into the first stage
+  always_comb begin
+    entry_valid = start_valid[6] || loop_valid || final_valid;
+    if (start_valid[6]) begin
+      entry_record = start_record[6];
+    end else if (loop_valid) begin
+      entry_record = loop_record;
+    end else begin
+      entry_record = final_record;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(start_valid[6] && loop_valid) && !(start_valid[6] && final_valid) && !(loop_valid && final_valid))
+        else $error("two passes enter the secant loop in one cycle");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < STAGES; i++) begin
+        stage_valid[i] <= 1'b0;
+      end
+    end else begin
+      stage_valid[0] <= entry_valid;
+      for (int i = 1; i < STAGES; i++) begin
+        stage_valid[i] <= stage_valid[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage[0] <= entry_record;
+    for (int i = 1; i < STAGES; i++) begin
+      stage[i] <= stage[i-1];
+    end
+    if (stage[1].final_pass) begin
+      stage[2].bound <= stage[1].bound && step_within;
+    end
+    if (stage[16].pass == 2'd0 && !stage[16].final_pass) begin
+      stage[17].floor <= on_floor && stage[16].estimate < far_value;
+    end
+    stage[19].residual <= residual_select;
+    if (stage[19].pass == 2'd3) begin
+      stage[20].bound <= stage[19].residual <= residual_limit && stage[19].residual >= -residual_limit;
+    end
+  end
+
+  // hit point from the final pass
+  logic signed [28:0] output_x;
+  logic signed [28:0] output_y;
+  logic signed [28:0] output_z;
+
+  svc_delay #(.WIDTH(87), .DEPTH(8)) u_output_delay (
+    .clk(clk), .in({full_x, full_y, full_z}), .out({output_x, output_y, output_z})
+  );
+
+  function automatic logic signed [23:0] saturate(logic signed [28:0] value);
+    if (value > 29'sd8388607) begin
+      return 24'sd8388607;
+    end
+    if (value < -29'sd8388608) begin
+      return -24'sd8388608;
+    end
+    return value[23:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_valid <= 1'b0;
+    end else begin
+      hit_valid <= stage_valid[10] && stage[10].final_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_x <= saturate(output_x);
+    hit_y <= saturate(output_y);
+    hit_z <= saturate(output_z);
+    hit_azimuth <= angle[17:2];
+    hit_accepted <= stage[10].bound;
+    hit_ray_x <= stage[10].ray_x;
+    hit_ray_y <= stage[10].ray_y;
+    hit_ray_last <= stage[10].last;
+  end
+
+endmodule
