@@ -272,7 +272,7 @@ All registers are write-only and reset to the values shown. Addresses 0x0f and 0
 Slice registers
 ---------------
 
-Each slice has its own copy. The formats of the geometry fields are given in the specification (Fixed-point formats). Registers reset to zero.
+Each slice has its own copy. The formats of the geometry fields are given in the specification (Secant loop, Registers). Registers reset to zero.
 
 .. list-table::
    :header-rows: 1
@@ -297,10 +297,10 @@ Each slice has its own copy. The formats of the geometry fields are given in the
      - output pixel of the rectangle's first pixel: x in 15:0, y in 31:16, x and y multiples of 8
    * - 0x0d
      - RECT_TILES
-     - rectangle size in 8x8 tiles: width in 15:0, height in 31:16, each 1 to 1023
+     - rectangle size in 8x8 tiles: width in 9:0 and height in 25:16, each 1 to 1023
    * - 0x0e
      - BOWL_K
-     - bowl wall constant k
+     - bowl wall constant, as 1/k in 23:0 and the residual scale c in 31:24
    * - 0x0f
      - FAR_T
      - largest ray parameter t; floor hits beyond it are clamped
