@@ -74,19 +74,33 @@ module svc_secant_loop
     return 0;
   endfunction
 
+  // two products can share a multiplier one stage apart when no two passes enter in adjacent cycles
+  function automatic logic slots_apart(int length, int interval);
+    for (int first = 0; first < 4; first++) begin
+      for (int second = 0; second < 4; second++) begin
+        if (((first - second) * length % interval + interval) % interval == 1) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
   localparam int PASS_LENGTH = pass_length(PIXEL_INTERVAL);
   localparam int PAD = PASS_LENGTH - DATAPATH_LENGTH;
   localparam int FINAL_DELAY = final_delay(PASS_LENGTH, PIXEL_INTERVAL);
   localparam int STAGES = DATAPATH_LENGTH;
+  localparam bit SHARED = slots_apart(PASS_LENGTH, PIXEL_INTERVAL);
+  localparam int LATENCY = 19 + 4 * PASS_LENGTH + FINAL_DELAY;
+  localparam int DEPTH = LATENCY / PIXEL_INTERVAL + 1;
+  localparam int TAG_WIDTH = $clog2(DEPTH);
 
   typedef struct packed {
     logic final_pass;
     logic [1:0] pass;
     logic floor;
     logic bound;
-    logic last;
-    logic [15:0] ray_x;
-    logic [15:0] ray_y;
+    logic [TAG_WIDTH-1:0] tag;
     logic signed [21:0] dx;
     logic signed [21:0] dy;
     logic signed [21:0] dz;
@@ -94,6 +108,15 @@ module svc_secant_loop
     logic [23:0] previous;
     logic signed [25:0] residual;
   } record_t;
+
+  typedef struct packed {
+    logic last;
+    logic [15:0] ray_x;
+    logic [15:0] ray_y;
+    logic signed [21:0] dx;
+    logic signed [21:0] dy;
+    logic signed [21:0] dz;
+  } pixel_t;
 
   typedef struct packed {
     logic zero;
@@ -119,6 +142,24 @@ module svc_secant_loop
   assign far_value = far_t;
   assign residual_limit = $signed({2'b00, residual_bound});
   assign step_limit = $signed({2'b00, step_bound});
+
+  // pixel store, indexed by the tag that travels with every pass
+  pixel_t pixels [DEPTH];
+  logic [TAG_WIDTH-1:0] write_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_tag <= '0;
+    end else if (ray_valid) begin
+      write_tag <= (int'(write_tag) == DEPTH - 1) ? '0 : write_tag + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ray_valid) begin
+      pixels[write_tag] <= {ray_last, ray_x, ray_y, ray_direction};
+    end
+  end
 
   // start estimate: floor hit from a seed reciprocal of -dz
 
@@ -156,11 +197,7 @@ module svc_secant_loop
 
   always_ff @(posedge clk) begin
     start_record[0] <= '0;
-    start_record[0].ray_x <= ray_x;
-    start_record[0].ray_y <= ray_y;
-    start_record[0].last <= ray_last;
-    start_record[0].dx <= ray_direction[65:44];
-    start_record[0].dy <= ray_direction[43:22];
+    start_record[0].tag <= write_tag;
     start_record[0].dz <= ray_direction[21:0];
     for (int i = 1; i < 7; i++) begin
       start_record[i] <= start_record[i-1];
@@ -300,27 +337,83 @@ module svc_secant_loop
     .angle(angle)
   );
 
-  // squares, wall height and radial slope
+  // squares and wall height at S2, radial slope and height rate at S3
+  logic pass_at_point;
+  logic signed [17:0] dot_x;
+  logic signed [17:0] dot_y;
+  logic signed [49:0] square_product;
+  logic signed [49:0] dot_product;
+  logic signed [48:0] height_product;
+  logic signed [48:0] height_rate_product;
   logic signed [37:0] radius_square;
   logic signed [36:0] height;
   logic signed [32:0] dot_sum;
+  logic signed [32:0] height_rate;
 
-  svc_product_sum #(
-    .A1_WIDTH(24), .B1_WIDTH(24), .A2_WIDTH(24), .B2_WIDTH(24), .C_WIDTH(2), .OUT_WIDTH(50), .DROP(12)
-  ) u_radius_square (
-    .clk(clk), .a1(point_x), .b1(point_x), .a2(point_y), .b2(point_y), .addend(2'sd0), .sum(radius_square)
-  );
+  assign pass_at_point = stage_valid[2] && !stage[2].final_pass;
 
-  svc_product_sum #(.A1_WIDTH(24), .B1_WIDTH(25), .OUT_WIDTH(49), .DROP(12)) u_height (
-    .clk(clk), .a1(point_z), .b1({1'b0, inverse_k}), .a2(2'sd0), .b2(2'sd0), .addend(2'sd0), .sum(height)
-  );
+  always_ff @(posedge clk) begin
+    dot_x <= point_x[23:6];
+    dot_y <= point_y[23:6];
+  end
 
-  svc_product_sum #(
-    .A1_WIDTH(18), .B1_WIDTH(14), .A2_WIDTH(18), .B2_WIDTH(14), .C_WIDTH(2), .OUT_WIDTH(33)
-  ) u_dot (
-    .clk(clk), .a1(point_x[23:6]), .b1(stage[2].dx[21:8]), .a2(point_y[23:6]), .b2(stage[2].dy[21:8]),
-    .addend(2'sd0), .sum(dot_sum)
-  );
+  if (SHARED) begin : g_shared
+    logic signed [23:0] square_x;
+    logic signed [23:0] square_y;
+    logic signed [23:0] square_dx;
+    logic signed [23:0] square_dy;
+    logic signed [23:0] height_operand;
+
+    assign square_x = pass_at_point ? point_x : 24'(dot_x);
+    assign square_y = pass_at_point ? point_y : 24'(dot_y);
+    assign square_dx = pass_at_point ? point_x : 24'($signed(stage[3].dx[21:8]));
+    assign square_dy = pass_at_point ? point_y : 24'($signed(stage[3].dy[21:8]));
+    assign height_operand = pass_at_point ? point_z : 24'($signed(stage[3].dz));
+
+    svc_product_sum #(
+      .A1_WIDTH(24), .B1_WIDTH(24), .A2_WIDTH(24), .B2_WIDTH(24), .C_WIDTH(2), .OUT_WIDTH(50)
+    ) u_square (
+      .clk(clk), .a1(square_x), .b1(square_dx), .a2(square_y), .b2(square_dy), .addend(2'sd0),
+      .sum(square_product)
+    );
+
+    svc_product_sum #(.A1_WIDTH(24), .B1_WIDTH(25), .OUT_WIDTH(49)) u_height (
+      .clk(clk), .a1(height_operand), .b1({1'b0, inverse_k}), .a2(2'sd0), .b2(2'sd0), .addend(2'sd0),
+      .sum(height_product)
+    );
+
+    assign dot_product = square_product;
+    assign height_rate_product = height_product;
+  end else begin : g_separate
+    svc_product_sum #(
+      .A1_WIDTH(24), .B1_WIDTH(24), .A2_WIDTH(24), .B2_WIDTH(24), .C_WIDTH(2), .OUT_WIDTH(50)
+    ) u_square (
+      .clk(clk), .a1(point_x), .b1(point_x), .a2(point_y), .b2(point_y), .addend(2'sd0), .sum(square_product)
+    );
+
+    svc_product_sum #(
+      .A1_WIDTH(18), .B1_WIDTH(14), .A2_WIDTH(18), .B2_WIDTH(14), .C_WIDTH(2), .OUT_WIDTH(50)
+    ) u_dot (
+      .clk(clk), .a1(dot_x), .b1(stage[3].dx[21:8]), .a2(dot_y), .b2(stage[3].dy[21:8]),
+      .addend(2'sd0), .sum(dot_product)
+    );
+
+    svc_product_sum #(.A1_WIDTH(24), .B1_WIDTH(25), .OUT_WIDTH(49)) u_height (
+      .clk(clk), .a1(point_z), .b1({1'b0, inverse_k}), .a2(2'sd0), .b2(2'sd0), .addend(2'sd0),
+      .sum(height_product)
+    );
+
+    svc_product_sum #(.A1_WIDTH(22), .B1_WIDTH(25), .OUT_WIDTH(49)) u_height_rate (
+      .clk(clk), .a1(stage[3].dz), .b1({1'b0, inverse_k}), .a2(2'sd0), .b2(2'sd0), .addend(2'sd0),
+      .sum(height_rate_product)
+    );
+  end
+
+  // squares and height at S4, slope terms at S5
+  assign radius_square = square_product[49:12];
+  assign height = height_product[48:12];
+  assign dot_sum = dot_product[32:0];
+  assign height_rate = height_rate_product[46:14];
 
   logic signed [36:0] height_late;
   logic signed [37:0] wall_base;
@@ -433,8 +526,8 @@ module svc_secant_loop
   end
 
   // first wall step: newton on hw / (b + c), slope (w' - 2 p.d)(b + c) - hw b'
-  logic signed [32:0] height_rate;
   logic signed [24:0] wall_slope;
+  logic [17:0] divisor_step;
   logic [17:0] divisor_slope;
   logic signed [43:0] slope_term;
   logic signed [43:0] slope_term_late;
@@ -443,14 +536,10 @@ module svc_secant_loop
   logic signed [14:0] major_rate;
   logic signed [14:0] major_rate_late;
 
-  svc_product_sum #(.A1_WIDTH(22), .B1_WIDTH(25), .OUT_WIDTH(47), .DROP(14)) u_height_rate (
-    .clk(clk), .a1(stage[2].dz), .b1({1'b0, inverse_k}), .a2(2'sd0), .b2(2'sd0), .addend(2'sd0),
-    .sum(height_rate)
-  );
-
   always_ff @(posedge clk) begin
     wall_slope <= 25'((35'(height_rate) - (35'(dot_sum) <<< 1)) >>> 10);
-    divisor_slope <= divisor[23:6];
+    divisor_step <= divisor[23:6];
+    divisor_slope <= divisor_step;
     x_negative <= point_x[23];
     y_negative <= point_y[23];
   end
@@ -460,7 +549,7 @@ module svc_secant_loop
     .addend(2'sd0), .sum(slope_term)
   );
 
-  svc_delay #(.WIDTH(44), .DEPTH(9)) u_slope_term_delay (
+  svc_delay #(.WIDTH(44), .DEPTH(8)) u_slope_term_delay (
     .clk(clk), .in(slope_term), .out(slope_term_late)
   );
 
@@ -484,11 +573,9 @@ module svc_secant_loop
   // grid copy macro, read port owned by the loop during a view
   logic [31:0] grid_read_data;
   logic [9:0] fraction;
-  logic [10:0] fraction_complement;
   logic [9:0] fraction_grid;
-  logic [10:0] fraction_complement_grid;
   logic [15:0] radius_near;
-  logic [15:0] radius_far;
+  logic signed [16:0] radius_change;
 
   svc_ram_256x32 u_grid (
     .clk(clk),
@@ -501,21 +588,19 @@ module svc_secant_loop
 
   always_ff @(posedge clk) begin
     fraction <= angle[9:0];
-    fraction_complement <= 11'd1024 - {1'b0, angle[9:0]};
     fraction_grid <= fraction;
-    fraction_complement_grid <= fraction_complement;
     radius_near <= grid_read_data[15:0];
-    radius_far <= grid_read_data[31:16];
+    radius_change <= $signed({1'b0, grid_read_data[31:16]}) - $signed({1'b0, grid_read_data[15:0]});
   end
 
-  // radius interpolation
+  // radius interpolation as R0 * 1024 + (R1 - R0) * f, equal to R0 * (1024 - f) + R1 * f
   logic [19:0] radius;
 
   svc_product_sum #(
-    .A1_WIDTH(17), .B1_WIDTH(12), .A2_WIDTH(17), .B2_WIDTH(11), .C_WIDTH(2), .OUT_WIDTH(26), .DROP(6)
+    .A1_WIDTH(17), .B1_WIDTH(11), .C_WIDTH(27), .OUT_WIDTH(26), .DROP(6)
   ) u_radius (
-    .clk(clk), .a1({1'b0, radius_near}), .b1({1'b0, fraction_complement_grid}),
-    .a2({1'b0, radius_far}), .b2({1'b0, fraction_grid}), .addend(2'sd0), .sum(radius)
+    .clk(clk), .a1(radius_change), .b1({1'b0, fraction_grid}), .a2(2'sd0), .b2(2'sd0),
+    .addend({1'b0, radius_near, 10'd0}), .sum(radius)
   );
 
   // residual numerator w - rho^2 + R^2
@@ -811,6 +896,9 @@ module svc_secant_loop
 
   always_ff @(posedge clk) begin
     stage[0] <= entry_record;
+    stage[0].dx <= pixels[entry_record.tag].dx;
+    stage[0].dy <= pixels[entry_record.tag].dy;
+    stage[0].dz <= pixels[entry_record.tag].dz;
     for (int i = 1; i < STAGES; i++) begin
       stage[i] <= stage[i-1];
     end
@@ -827,14 +915,6 @@ module svc_secant_loop
   end
 
   // hit point from the final pass
-  logic signed [28:0] output_x;
-  logic signed [28:0] output_y;
-  logic signed [28:0] output_z;
-
-  svc_delay #(.WIDTH(87), .DEPTH(8)) u_output_delay (
-    .clk(clk), .in({full_x, full_y, full_z}), .out({output_x, output_y, output_z})
-  );
-
   function automatic logic signed [23:0] saturate(logic signed [28:0] value);
     if (value > 29'sd8388607) begin
       return 24'sd8388607;
@@ -845,6 +925,33 @@ module svc_secant_loop
     return value[23:0];
   endfunction
 
+  // the point waits 8 cycles for its azimuth, and two banks cover two final passes in that time
+  logic signed [23:0] output_point [2][3];
+  logic output_write;
+  logic output_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_write <= 1'b0;
+      output_read <= 1'b0;
+    end else begin
+      if (stage_valid[2] && stage[2].final_pass) begin
+        output_write <= !output_write;
+      end
+      if (stage_valid[10] && stage[10].final_pass) begin
+        output_read <= !output_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[2] && stage[2].final_pass) begin
+      output_point[output_write][0] <= saturate(full_x);
+      output_point[output_write][1] <= saturate(full_y);
+      output_point[output_write][2] <= saturate(full_z);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_valid <= 1'b0;
@@ -854,14 +961,14 @@ module svc_secant_loop
   end
 
   always_ff @(posedge clk) begin
-    hit_x <= saturate(output_x);
-    hit_y <= saturate(output_y);
-    hit_z <= saturate(output_z);
+    hit_x <= output_point[output_read][0];
+    hit_y <= output_point[output_read][1];
+    hit_z <= output_point[output_read][2];
     hit_azimuth <= angle[17:2];
     hit_accepted <= stage[10].bound;
-    hit_ray_x <= stage[10].ray_x;
-    hit_ray_y <= stage[10].ray_y;
-    hit_ray_last <= stage[10].last;
+    hit_ray_x <= pixels[stage[10].tag].ray_x;
+    hit_ray_y <= pixels[stage[10].tag].ray_y;
+    hit_ray_last <= pixels[stage[10].tag].last;
   end
 
 endmodule

@@ -107,7 +107,7 @@ The azimuth folds (x, y) into the first octant with ones' complement magnitudes,
 Pass schedule
 ~~~~~~~~~~~~~
 
-Stage Sn is the register n cycles after the t register S0. Products take two cycles, and a sum that follows a product is taken in the product's second cycle.
+Stage Sn is the register n cycles after the t register S0. Products take two cycles, and a sum that follows a product is taken in the product's second cycle. svc_product_sum reduces the radix-4 Booth rows of its products and the addend to two carry-save rows in the first cycle and adds the two rows in the second.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +125,7 @@ Stage Sn is the register n cycles after the t register S0. Products take two cyc
      - grid read: address register S10, macro, output register
      - 2
    * - S13 to S14
-     - radius interpolation R0·(1024 − f) + R1·f
+     - radius interpolation R0·1024 + (R1 − R0)·f, which equals R0·(1024 − f) + R1·f
      - 2
    * - S15 to S18
      - numerator H = R² + w − ρ², floor test, G = H·(b + c)⁻¹ and its difference with the previous residual, Newton denominator
@@ -140,7 +140,11 @@ Stage Sn is the register n cycles after the t register S0. Products take two cyc
      - one pass, estimate to next estimate
      - 25
 
-The point products w = z·(1/k), ρ², P·D, the divisor b + c and its reciprocal, and the first-step slope run beside the azimuth and meet the pass at S14 to S18.
+The point products w = z·(1/k), ρ², P·D, the divisor b + c and its reciprocal, and the first-step slope run beside the azimuth and meet the pass at S14 to S18. ρ² and w take their operands at S2, and P·D and the rate D_z/k at S3.
+
+When no two passes enter S0 in adjacent cycles (I = 8 and I = 12, not I = 6), ρ² and P·D share one multiplier pair, and w and D_z/k share another. A multiplier takes the S2 operands when S2 holds a pass (not the final point) and the S3 operands otherwise. At I = 6 every product has its own multiplier, with the same timing.
+
+The ray's pixel coordinates, last flag and direction are written into a pixel store when the ray arrives, and every pass carries the index of its entry (the tag). The direction is read at the entry into S0 and held to S3, and the pixel is read at the output. The store holds ⌊latency/I⌋ + 1 entries (16 at I = 8), so an entry is not written again before its hit leaves. The final point P(t4) is saturated at S2 and waits for its azimuth in one of two registers, used in turn.
 
 A pixel enters at S0 every PIXEL_INTERVAL cycles (I) and returns after L, 2L and 3L cycles, so L must put 0, L, 2L and 3L in different slots modulo I. L is 26 at I = 8 and 27 at I = 12, and otherwise the smallest value from 25 to 28 that meets the rule. The datapath is 25 cycles and is padded to L. The final point enters 4L + d cycles after the pixel, where d is the smallest delay that gives it a slot of its own. The ray generator releases a ray only in slot 0 of its interval counter, so every pass keeps its slot through stalls. An assertion in svc_secant_loop fails when two entries meet at S0.
 
@@ -360,9 +364,30 @@ The grid copy macro svc_ram_256x32 is placed inside the loop. Its read port read
 Verification
 ~~~~~~~~~~~~
 
-``tests/unit/secant/run.sh`` generates two views into build/secant/ with ``gen_vectors.py`` (the horizon rows of an eye on the axis with obstacles and far sectors in the grid, 1,024 rays, and a view from behind the car with floor hits inside the wall radius, 960 rays), runs svc_ray_gen and svc_secant_loop under Verilator and compares every hit with ``trace`` bit for bit. Each view runs at intervals 6, 8 and 12 (package copies in build/secant/) and with and without random back-pressure on advance. The script also drives two rays one pass length apart into the loop and expects the collision assertion to fail.
+``tests/unit/secant/run.sh`` generates two views into build/secant/ with ``gen_vectors.py`` (the horizon rows of an eye on the axis with obstacles and far sectors in the grid, 1,024 rays, and a view from behind the car with floor hits inside the wall radius, 960 rays), runs svc_ray_gen and svc_secant_loop under Verilator (in the folder given by SECANT_BUILD when it is set) and compares every hit with ``trace`` bit for bit. Each view runs at intervals 6, 8 and 12 (package copies in build/secant/) and with and without random back-pressure on advance. The script also drives two rays one pass length apart into the loop and expects the collision assertion to fail.
 
 Size
 ~~~~
 
-A generic yosys synthesis (``synth``, macro as a blackbox) gives 82,981 cells for svc_secant_loop, of which 11,563 are flops, and 4,479 cells for svc_ray_gen. The loop has 22 products, and none is shared between passes in different slots.
+The counts below come from the flow's synthesis script (flow/synth.tcl, ABC mapping at 1,000 ps) run on svc_ray_gen and svc_secant_loop alone, as two units under one wrapper. The worst path is from OpenSTA on that netlist with the ASAP7 SS Liberty, an ideal clock of 1,000 ps and 30 ps of setup uncertainty. Every flop maps to a DFFHQNx1 and an inverter, so a flop counts as two cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - loop cells
+     - loop flops
+     - ray generator cells
+     - worst slack
+   * - products as half-width partial products, every record carried through the ring
+     - 92,142
+     - 11,610
+     - 4,445
+     - −528 ps
+   * - Booth carry-save products, pixel store, shared front products
+     - 83,076
+     - 9,682
+     - 4,314
+     - −363 ps
+
+The loop does not yet meet its share of the slice. The largest remaining units are the back-end products (numerator, Newton denominator, residual, residual × interval, step product) and the delay lines that carry the point products from S4 to S14. The worst paths are in the residual product (S16 to S17) and in the quotient select feeding the reciprocal table (S18 to S19).

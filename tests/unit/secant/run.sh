@@ -3,7 +3,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/secant"
+build="${SECANT_BUILD:-$root/build/secant}"
 mkdir -p "$build"
 
 sources="$root/rtl/svc_multiply.sv $root/tb/macros/fakeram7_256x32.v $root/rtl/svc_ram_256x32.sv
