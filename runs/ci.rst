@@ -1,0 +1,185 @@
+Continuous integration
+======================
+
+``.ci/run`` checks the machine's tools, installs missing system packages, makes ``build/`` a plain folder in a
+fresh clone and runs ``make ci``. The parts of ``ci.mk`` run in the order below and stop at the first failure. Each
+part's time goes to ``build/ci/times.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - command
+   * - lock
+     - ``signoff lock``
+   * - function
+     - ``signoff run signoff/svc_slice.toml --only lock,design,bench,mutants --out build/ci/slice``, then the same
+       for svc_top into ``build/ci/top``
+   * - slice placement
+     - ``make synth-svc_slice``, ``make floorplan-svc_slice``, ``make place-svc_slice``
+   * - slice views and top synthesis
+     - ``make views-svc_slice``, ``make synth-svc_top``
+   * - early
+     - ``signoff run signoff/svc_slice.toml --early build/svc_slice/3_place.odb`` and
+       ``signoff run signoff/svc_top.toml --early build/svc_top/1_synth.v``
+   * - floorplan targets
+     - ``tests/checks/floorplan.tcl`` on ``build/svc_slice/3_place.odb``, and on ``build/svc_top/3_place.odb`` where
+       a placed top exists
+
+The checks of the function part are one variable, ``CI_CHECKS`` in ``ci.mk``, and include mutants. CI does not
+place the top, so its early run reads the synthesized netlist and its floorplan targets are checked only in a tree
+where the top has been placed. The placement stages are called one at a time because each stage's stamp hashes the
+previous stage's output without depending on it. A clean ``make place-svc_slice`` alone stops with
+``sha1sum: build/svc_slice/2_floorplan.odb: No such file or directory``.
+
+Floorplan and scan targets
+--------------------------
+
+``tests/checks/floorplan.tcl`` reads a placed database and the level's flow settings (``flow/LEVEL/setup.tcl``).
+It prints PASS or FAIL for each item and ends with ``FLOORPLAN PASS``, ``OPEN`` or ``FAIL``. The check exits non-zero
+on any failed item. It also exits non-zero when the database, a setting or an expected macro can't be read.
+Macros are found by master and pins by name pattern.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - svc_slice
+     - svc_top
+   * - utilization (cells, taps and macros over the core)
+     - 54% +- 3 points
+     - not held
+   * - keep-out
+     - no row, and no standard cell, within the flow's halo (2 um) of any macro
+     - the same, slices included
+   * - pins
+     - every signal pin on the south edge, on M5
+     - clocks, resets, ``cmd_*``, ``range_*`` and ``scan_*`` on the west edge, ``m_axi_*`` on the south edge west of
+       the first slice, on the flow's pin layers
+   * - orientation
+     - cache banks' pins facing the channel between the two columns, grid copy pins facing east
+     - grid macros' pins facing east
+   * - channel
+     - none
+     - south channel and gaps between slices at most 12 um
+   * - layers
+     - M6 highest routing layer in the database and in the flow settings, no pin or supply wire above it
+     - M7, no signal pin above it
+   * - chains
+     - 16 chains from ``scan_in[k]`` to ``scan_out[k]``, lengths within 2%, every scan flop on a chain
+     - 64 chains, each through one slice segment, top lengths within 2%
+
+A chain is traced from its scan input through scan flops (SI to output), buffers, inverters and lockup latches. A
+level is reported ``not stitched yet`` as a failed item while any scan flop holds its own output on SI, which is how
+the flow leaves them after the scan swap. A failed item with a row ``floorplan/LEVEL/ITEM`` in ``signoff/pending`` is
+still printed as FAIL, and the verdict is then OPEN with exit 0. No such row exists today.
+
+Times and results
+-----------------
+
+The clean run was made in a copy of the tree with an empty ``build/``, on a busy machine (load about 9),
+with 4 threads for the flow and for ``signoff``. The slice floorplan failed on the RTL of that run, so placement, views and
+the early runs were timed from a floorplanned stand-in netlist of the slice (50,734 cells, the slice's ports and
+seven macros). Those rows are marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+     - result today
+   * - lock
+     - 1 s
+     - LOCK PASS
+   * - function svc_slice
+     - 70 s
+     - FAIL. Bench ``test=workload`` has no ``commands.hex``, so mutants can't start either.
+   * - function svc_top
+     - 2 s
+     - FAIL. ``macro svc_slice has no behavioural model``
+   * - slice synthesis
+     - 294 s
+     - passes, 72,529 cells without the secant loop
+   * - slice floorplan
+     - under 60 s
+     - FAIL. ``[ERROR MPL-0020] Couldn't find a macro named .`` (no grid copy macro in that RTL). The later RTL with
+       the secant loop floorplans, see below.
+   * - slice placement (stand-in)
+     - 532 s, global placement 466 s of it
+     - passes, worst slack -2.8 ps
+   * - slice views and top synthesis (stand-in views)
+     - 65 s and 41 s
+     - pass
+   * - early svc_slice (stand-in)
+     - 137 s
+     - SIGNOFF PARTIAL (lock, placement, constrained, exceptions, sdc pass)
+   * - early svc_top (stand-in views)
+     - 54 s
+     - FAIL ``sdc``: ``scan_in*`` and ``scan_out*`` have no ``[[timing.port]]`` budget in func and capture
+   * - floorplan targets (stand-in)
+     - 3 s
+     - FAIL ``pins`` and ``chains``, see below
+
+The parts that ran add up to 1,259 s, about 21 minutes, against an aim of 20. Mutants will add to the function part
+once the bench passes.
+
+On the stand-in's placed database the check failed two items::
+
+    FAIL pins: all: 199 of 235 pins on the south edge (0.0-143.8 um) on M5, off: clk_core (M5 at 71.889 -0.240), ...
+    FAIL chains: not stitched yet: 2085 of 2454 scan flops hold their own output on SI, 0 of 16 chains complete
+
+The 36 pins placed by hand (clock, reset and scan) reached 0.24 um below the die in that older floorplan.
+``flow/svc_slice/floorplan.tcl`` now places them on an M5 track inside the die, and a database placed from it passes
+the pins item. The chains item stays failed until the chains are stitched.
+
+The check was also run on a copy of the slice's first floorplan database with the secant loop in (230.6 x 209.5 um
+die, 166,145 instances, 6 s). Utilization (54.3%), keep-outs, pins and orientation passed. The layers item failed
+because the routing layers are set only at placement, and the chains item failed with 22,444 scan flops not
+stitched. Its placement by the flow was still in global placement after 25 minutes, at its first timing-driven
+iteration (iteration 269, overflow 0.631). The 20-minute aim is out of reach at this size.
+
+Bad inputs
+----------
+
+``make ci-bad-inputs`` writes damaged copies of a placed slice with ``tests/checks/damage.tcl`` into ``build/ci/``.
+It fails unless the floorplan check rejects every copy. It is not part of ``make ci``. It was run on a placed stand-in
+database whose pins were correct, and on which only ``chains`` failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - damage
+     - item that failed
+   * - cache bank ``g_bank[0]`` mirrored from MY to R0
+     - ``FAIL orientation: ... (fakeram_256x64, R0) pins face west, east wanted``
+   * - ``clk_core`` moved to the north edge
+     - ``FAIL pins: all: 234 of 235 pins on the south edge ... off: clk_core (M5 at 71.904 130.596)``
+   * - one standard cell moved beside ``g_bank[0]``
+     - ``FAIL keepout: g_bank[0]... has 1 cells inside its 2.0 um keep-out``
+   * - missing database
+     - ``FAIL database build/ci/nothing.odb is missing``, exit 1
+
+A stitched copy of the stand-in (16 chains of 153 and 154 flops) passed the chains item. With 40 flops moved from
+one chain to the next it failed at a spread of 41.5%.
+
+Not checked by the placement run
+--------------------------------
+
+The slice placement stops on an unconstrained endpoint. With the output delays of ``request_*`` removed from a copy
+of the SDC, ``check_constraints`` printed ``There are 67 output ports missing set_output_delay`` and the session
+exited 1. It stopped at ``invalid command name "all_fanin"``, though, so the exemption of endpoints fed only from an
+asynchronous port fails the same way as a real miss. The other three conditions are not stopped on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - what was seen
+   * - a constraint that matches nothing
+     - ``read_sdc`` gives only ``STA-0366`` or ``STA-0363`` and ``STA-0471`` warnings, and openroad exits 0
+   * - an illegal macro
+     - ``check_placement`` fails a macro that overlaps standard cells (``DPL-0033``), but passed a macro moved onto
+       another macro and one moved outside the die
+   * - an unconnected supply
+     - cells added in placement (port buffers, repair buffers, ties) get no supply net, 9,818 pins in the stand-in's
+       placed database, and ``check_power_grid`` still reports ``All shapes on net VDD are connected``

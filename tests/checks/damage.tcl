@@ -1,0 +1,72 @@
+set damage $::env(DAMAGE)
+set output $::env(OUTPUT)
+if {![string match build/ci/* $output]} {
+  error "damaged copies go under build/ci/, not to $output"
+}
+
+read_db $::env(SOURCE)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+set sram NULL
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match fake* $name] && [$inst getOrient] in {R0 MY}} {
+    set sram $inst
+    break
+  }
+}
+if {$sram eq "NULL"} {
+  error "no SRAM in R0 or MY"
+}
+
+switch $damage {
+  flip {
+    # mirrored in place, so only the pin edge changes
+    set box [$sram getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set orient [expr {[$sram getOrient] eq "R0" ? "MY" : "R0"}]
+    $sram setPlacementStatus PLACED
+    $sram setOrient $orient
+    $sram setLocation $x $y
+    $sram setPlacementStatus FIRM
+    puts "damage: [$sram getName] turned to $orient"
+  }
+  pin {
+    # first signal pin to the north edge
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] eq "SIGNAL"} {
+        break
+      }
+    }
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set x [$box xMin]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x [expr {[$die yMax] - $height}] [expr {$x + $width}] [$die yMax]
+    $bpin setPlacementStatus PLACED
+    puts "damage: pin [$bterm getName] moved to the north edge"
+  }
+  cell {
+    # one standard cell into the keep-out
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+        break
+      }
+    }
+    set box [$sram getBBox]
+    $inst setLocation [expr {[$box xMax] + 108}] [$box yMin]
+    puts "damage: cell [$inst getName] moved beside [$sram getName]"
+  }
+  default {
+    error "unknown damage $damage"
+  }
+}
+
+file mkdir [file dirname $output]
+write_db $output
