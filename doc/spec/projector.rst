@@ -176,7 +176,7 @@ A camera belongs to slot 0 when it is the slice's own, slot 1 when it is slice_i
      - neighbor
      - 127 + ((d >> g) mod 128)
 
-Sample a gets the weight (w + 1)/256 and sample b (255 − w)/256. The weight is 1/2 on the seam and rises to 255/256 at the band's edge. encode_seam_band rounds the band half-width to the nearest power of two, so a band of 6 degrees becomes 5.625 degrees.
+The blend gives sample a the weight w/256 and sample b (256 − w)/256 (see Cache), so sample a has 127/256 on the seam, rising to 255/256 at the band's edge. encode_seam_band rounds the band half-width to the nearest power of two, so a band of 6 degrees becomes 5.625 degrees.
 
 Fixed-point steps
 ~~~~~~~~~~~~~~~~~

@@ -1,0 +1,346 @@
+Reference model
+---------------
+
+The model in model/ is Python 3 with numpy. It has two halves. The fixed-point parts follow the RTL bit for bit, one file per group of units. The double-precision reference shares no code with them and computes the exact bowl hit and the camera model of "The Design of HD Image Rectification Architecture Using Floating Point IP" (sections 2 and 3). The accuracy check compares the two over whole views, and the case generator composes the fixed-point parts into the expected output of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - file
+     - contents
+   * - secant.py
+     - register encoders, ray generator and secant loop (hit point, azimuth, accepted)
+   * - project.py
+     - parameter word encoders, seam select and projector
+   * - sample.py
+     - bilinear filter, seam blend, 4:2:2 packing and output beats
+   * - range_filter.py
+     - range filter, grid initialization, the two grids and the grid copy
+   * - reference.py
+     - double-precision bowl intersection, camera model and seam
+   * - scene.py
+     - vehicle, cameras, source images, range grid and views
+   * - view.py
+     - whole views from the fixed-point parts, and the same views in double precision
+   * - check_accuracy.py
+     - accuracy check of the source coordinates
+   * - gen_cases.py
+     - bench cases in tests/cases/
+
+Double-precision reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bowl is the floor z = 0 for ρ ≤ R(θ) and the wall z = k·(ρ² − R(θ)²) beyond it, with ρ² = x² + y². Sector s covers the azimuths from s·2π/256 to (s + 1)·2π/256, counter-clockwise from +x, and R(θ) is interpolated linearly between the radii R(s) and R(s + 1) of its grid word. The radii are the unsigned 8.8 m values of the grid, so both halves of the model see the same bowl.
+
+A ray P(t) = E + t·D is marched from the eye in steps of 1 cm. The first step that ends at or below the bowl brackets the hit, and bisection narrows the bracket to 10⁻⁹ m. A ray with no crossing up to FAR_T ends at t = FAR_T. The slice starts its secant search at the floor hit t = −E_z/D_z limited to FAR_T, so a floor hit beyond FAR_T is the point at FAR_T in both halves. A ray that dips into the wall and leaves it again within 1 cm can be missed.
+
+The hit point is projected into a camera in four steps. The pose gives the camera point X_c = R·X_w + T, with the camera's x to the right, y down and z along the optical axis. The point is in front when z_c > 0, and it is divided by z_c to give x and y. Distortion gives
+
+   x_d = x·(1 + k1·r² + k2·r⁴ + k3·r⁶) + 2·p1·x·y + p2·(r² + 2·x²)
+
+   y_d = y·(1 + k1·r² + k2·r⁴ + k3·r⁶) + p1·(r² + 2·y²) + 2·p2·x·y
+
+with r² = x² + y², and the intrinsics give u = fx·x_d + cx and v = fy·y_d + cy, with zero skew. Pixel centers lie on integer coordinates. A point is inside when it is in front and 0 ≤ u < width − 1 and 0 ≤ v < height − 1, so that its whole 2x2 footprint lies in the image.
+
+Camera c serves the azimuths within 45 degrees of c·90 degrees. Within the seam band (half-width b) of a sector edge the neighbor across that edge is the second camera, and the first camera's weight falls linearly from 1 at the band's edge to 1/2 on the seam. The reference uses the seam for the double-precision view only. The check compares every projection that the fixed-point seam asks for with the exact projection into the same camera, so a pixel next to a sector edge is checked whichever side the two azimuths put it.
+
+Scene
+~~~~~
+
+The vehicle is 4.6 m long and 1.9 m wide. World coordinates have their origin on the ground under its center, x forward, y to the left and z up. The four cameras look forward, left, back and right (cameras 0 to 3, served by slices 0 to 3). Each is turned by its yaw about z, pitched down and then rolled about its optical axis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - camera
+     - position (m)
+     - yaw, pitch, roll (degrees)
+     - k1, k2, k3, p1, p2
+     - fx, fy, cx, cy (px, full size)
+   * - 0 front
+     - 2.30, 0.00, 0.70
+     - 0, 22, 0.5
+     - −0.300, 0.048, 0.0006, 0.0008, −0.0005
+     - 350.0, 350.6, 385.3, 238.2
+   * - 1 left
+     - 0.85, 0.95, 0.98
+     - 90, 26, −0.4
+     - −0.310, 0.050, 0.0005, −0.0006, 0.0004
+     - 344.5, 345.1, 381.9, 241.7
+   * - 2 rear
+     - −2.30, 0.05, 0.92
+     - 180, 21, 0.3
+     - −0.290, 0.046, 0.0007, 0.0005, 0.0007
+     - 356.2, 356.0, 384.6, 237.4
+   * - 3 right
+     - 0.85, −0.95, 0.98
+     - 270, 28, 0.2
+     - −0.305, 0.049, 0.0006, −0.0009, −0.0003
+     - 347.8, 348.5, 382.2, 242.9
+
+The radial map r·(1 + k1·r² + k2·r⁴ + k3·r⁶) rises monotonically when k2 > 0.45·k1² and k3 ≥ 0, which every camera meets, so no point far off the axis folds back into the image. The full-size images are 768 x 480 pixels. The bench uses the same optics at a third of that size, 256 x 160 pixels with fx near 117 px, because four frames of that size fit the 1 MiB bench memory. The accuracy check runs at both sizes, and the full size is the harder one, since a coordinate error in pixels grows with the focal length.
+
+Every source image is YUYV 4:2:2. Luma is a diagonal ramp with a bright line every 16 pixels in both directions and a dark dot in the middle of each square. U rises along the row and V down the column, each offset per camera, so that a wrong camera, pitch or coordinate changes the output.
+
+The range grid is an oval with semi-axes of 9.0 m along x and 6.5 m along y. A post sits in sectors 20 to 22 at 3.6 m and a parked car in sectors 178 to 189 at 2.9 m. The bowl constant k is 0.1 per meter, FAR_T is 64, RESIDUAL_BOUND is 1 mm and STEP_BOUND is 0.001, and the seam band is 1,024 azimuth units (5.625 degrees) on each side of a seam. The virtual eye is at (−1.0, 0.0, 3.2) m, above and behind the vehicle's center.
+
+Every view gives each slice one rectangle, the four side by side in the output frame. A rectangle is a pinhole view from the eye. Its first-pixel direction D0 points at the center of the first pixel, and the steps Du and Dv span the fields below. The direction along the view's axis has unit length, so t is close to the distance from the eye.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - aim of slice c
+     - pitch down (degrees)
+     - fields, horizontal x vertical (degrees)
+   * - surround
+     - yaw c·90 degrees
+     - 24 (slice 0), 38, 36, 38
+     - 90 x 36 (slice 0), 90 x 50
+   * - seam
+     - the seam at azimuth c·90 + 45 degrees, 6 m from the center
+     - toward that point
+     - 20 x 16
+   * - horizon
+     - yaw c·90 degrees
+     - 4.5
+     - 90 x 15; row 6 is moved to D_z = −0.0002
+
+In the surround view the bottom rows hit the floor inside the wall radius, the top rows hit the wall a few degrees below the horizon, and the edges of every rectangle reach the edges of the source images. The horizon view has rows from 3 degrees above to 12 degrees below the horizon, all of them on the wall.
+
+Accuracy check
+~~~~~~~~~~~~~~
+
+``python3 model/check_accuracy.py`` (run by ``make model``) traces every pixel of the three views through the fixed-point parts at 128 x 64 pixels per slice. For each projection that the fixed-point seam asks for, it takes the exact hit point of the same pixel, projects it into the same camera in double precision and measures the distance between the two source coordinates. This is done with the parameter words of both image sizes, so every pixel gives up to four comparisons.
+
+The check fails (exit status 1) when any of these holds:
+
+- a coordinate is more than 1/16 pixel from the reference;
+- the fixed-point and the reference inside flags differ while the reference coordinate is more than 1/16 pixel from an image edge;
+- a ray is rejected whose reference hit lies inside a camera that the seam names;
+- a fixed-point part is missing from model/ or is imported from anywhere else, or nothing was compared.
+
+Seven single rays from an eye 2 m above the center of a bowl of radius 5 m and k = 0.1 cover the rows next to the horizon. The first has D = (1, 0, −0.0002), whose floor hit lies 10 km out and is clamped to FAR_T, while the wall is hit at 6.71 m. The others have D_z of −0.001, −0.01, 0 and +0.01, and two point at other azimuths.
+
+A ray that passes through the wall of an obstacle and comes out above the bowl again within 8 m is counted under "through" rather than under its view, because the secant search from the floor start can settle on the later crossing behind the obstacle. Such rays still fail the check.
+
+.. list-table:: Options of check_accuracy.py
+   :header-rows: 1
+
+   * - option
+     - effect
+   * - ``--views``
+     - subset of surround, seam, horizon and far (the single rays), all by default
+   * - ``--width``, ``--height``
+     - rectangle size per slice, 128 x 64 by default
+   * - ``--coarsen BITS``
+     - clears the low BITS bits of every camera parameter word, as if each format had BITS fewer fraction bits
+   * - ``--exact-hits``
+     - projects the exact hit rounded to the hit format (2⁻¹² m) in place of the traced hit, which leaves the secant loop unchecked and isolates the projector and the hit format
+
+The check does not pass with the parts as they stand. The run below is of ``python3 model/check_accuracy.py`` with its defaults. "Compared" counts projections, up to four per pixel, and the largest errors are described after the table.
+
+.. list-table:: Accuracy check, traced hits
+   :header-rows: 1
+
+   * - view
+     - cameras
+     - compared
+     - over 1/16 px
+     - worst (px)
+   * - surround
+     - full size
+     - 32,831
+     - 102
+     - 53.2
+   * - surround
+     - bench size
+     - 32,808
+     - 6
+     - 17.7
+   * - through an obstacle
+     - full size
+     - 132
+     - 132
+     - 90.4
+   * - through an obstacle
+     - bench size
+     - 130
+     - 130
+     - 30.1
+   * - seam
+     - full size
+     - 38,321
+     - 91
+     - 0.414
+   * - seam
+     - bench size
+     - 38,280
+     - 1
+     - 0.143
+   * - horizon
+     - full size
+     - 27,885
+     - 20
+     - 0.156
+   * - horizon
+     - bench size
+     - 27,763
+     - 0
+     - 0.053
+   * - far rays
+     - full size
+     - 6
+     - 0
+     - 0.011
+   * - far rays
+     - bench size
+     - 6
+     - 0
+     - 0.008
+
+Of the 98,304 rays of the three views, 4,321 are rejected, and 3,866 of those have a reference hit that a camera sees, so they count as failures. The ray of D_z = −0.0002 lands at (6.7070, 0, 1.9985) m against the reference (6.7072, 0, 1.9987) m and projects within 0.011 pixel. The far ray at azimuth 53 degrees, (0.6, 0.8, −0.0002), is rejected although its hit lies within 0.2 mm of the reference.
+
+Besides the rejections, three kinds of error make up the failures. In the worst surround pixel (slice 0, pixel (39, 39)) the reference hits the post's wall at (3.82, 2.09, 0.60) m, while the loop, iterating on the wall residual, settles at (5.00, 2.60, −0.036) m. That point lies below the floor, where ρ is less than R, and the ray is accepted. Rays through an obstacle settle on the floor behind it, as described above. Near the camera the hit step of 2⁻¹² m is itself too coarse, which the run with exact hits shows.
+
+.. list-table:: Accuracy check with --exact-hits (projector and hit format only)
+   :header-rows: 1
+
+   * - view
+     - cameras
+     - compared
+     - over 1/16 px
+     - worst (px)
+   * - surround
+     - full size
+     - 33,397
+     - 71
+     - 0.210
+   * - surround
+     - bench size
+     - 33,374
+     - 4
+     - 0.070
+   * - seam
+     - full size
+     - 38,425
+     - 9
+     - 0.083
+   * - seam
+     - bench size
+     - 38,384
+     - 0
+     - 0.031
+   * - horizon
+     - full size
+     - 31,096
+     - 2
+     - 0.066
+   * - horizon
+     - bench size
+     - 30,954
+     - 0
+     - 0.027
+
+The worst of these, 0.210 pixel, is slice 0 pixel (51, 63) in camera 0 at u = 30.7, v = 458.2, a floor point 1.17 m from the front camera near the corner of its image. One step of 2⁻¹² m along x moves that point by 0.47 pixel, so rounding to the step gives up to a quarter of a pixel. In a separate run of the double-precision camera model over the same three views at 64 x 32 pixels per slice, rounding the hits to 2⁻¹³ m moved the coordinates by up to 0.045 pixel and rounding to 2⁻¹⁴ m by up to 0.023 pixel at full size. The hit point therefore needs at least two more fraction bits, or a format relative to the camera, before the projector can meet the bound near the cameras.
+
+The check was seen to fail on a coarsened format. ``--exact-hits --views far`` passes with a worst error of 0.011 pixel, and the same run with ``--coarsen 8`` fails with 0.176 pixel (bench size, camera 1). With secant.py removed from a copy of model/, the check prints "FAIL: secant.py is missing" and exits with status 1, also when a stand-in for it is on PYTHONPATH.
+
+Bench cases
+~~~~~~~~~~~
+
+``python3 model/gen_cases.py`` writes tests/cases/<case>/ for every case, or for the cases named on its command line. Each file opens with a comment line that names the generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - entry
+   * - commands.hex
+     - {control[3:0], tdata[63:0]}, 17 hex digits. Control 0 is a command word, 1 a command word with cmd_tlast, 2 a wait for VIEW_DONE and a check of the view, 3 tdata idle cycles, 4 sends range.hex entries up to, not including, entry tdata and waits until they are taken, F ends the case
+   * - range.hex
+     - {gap[7:0], sample[31:0]}, gap idle clk_range cycles before the sample is offered
+   * - memory.hex
+     - 128-bit words from byte address 0, byte 0 in bits 7:0; only the source frames are given
+   * - expected.hex
+     - {view[7:0], byte_address[39:0], data[127:0]}, every output beat of every view, byte 0 in bits 7:0
+
+Every case starts from reset. It writes RANGE_SHIFT 0 and IRQ_ENABLE, waits 16 cycles and sends one range sample for each sector, so that the grid holds the scene's radii exactly. After 64 idle cycles it writes the frame and output registers, every slice register and all 64 parameter words of every slice, and starts the view. Each of these groups is one packet ending in cmd_tlast, and the view start is a packet of its own. A slice register or parameter word is written once for each value it takes, with the mask of every slice that takes that value. Before each later view only the registers and words that change are written, after the wait for the previous view. A view is checked right after its VIEW_DONE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - byte address
+     - pitch (bytes)
+   * - camera 0 frame
+     - 0x00000
+     - 512
+   * - camera 1 frame
+     - 0x14000
+     - 528
+   * - camera 2 frame
+     - 0x29000
+     - 544
+   * - camera 3 frame
+     - 0x3f000
+     - 560
+   * - output frame of view n
+     - 0x60000 + n·0x5000
+     - 2·(frame width) + 32
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 12 10 10 10
+
+   * - case
+     - views
+     - command entries
+     - range samples
+     - beats
+     - covers
+   * - basic
+     - one surround view at 16 x 8 pixels per slice, for reset and error runs
+     - 308
+     - 256
+     - 64
+     -
+   * - workload
+     - two surround views at 64 x 32 pixels per slice, back to back, with only the output base written between them
+     - 311
+     - 256
+     - 2,048
+     - DR-5, DR-11
+   * - seam
+     - one seam view. Half of its pixels lie in a seam band, and about a fifth are blended from two cameras
+     - 306
+     - 256
+     - 1,024
+     -
+   * - range
+     - four surround views. Sectors 40 to 55 never get a sample and keep the far radius of the reset. Before view 1 RANGE_SHIFT becomes 1 and sectors 250 to 13 get two samples of 3.2 m each. During view 1 sectors 112 to 149 get 4.1 m, which first shows in view 2. Before view 3 sectors 250 to 13 get 5.5 m, filtered on from their state of view 1.
+     - 326
+     - 338
+     - 4,096
+     - DR-4, SR-2
+   * - params
+     - two surround views, the second after all four cameras are recalibrated (turned by 1.5, −1 and 0.5 degrees, moved by a few centimeters, k1 raised by 0.01, focal lengths scaled by 1.03 and principal points moved)
+     - 515
+     - 256
+     - 2,048
+     - DR-1
+   * - rebase
+     - two surround views, the second with the frame bases and pitches of cameras 0 to 3 taken from cameras 1, 2, 3 and 0, so that the same blocks hold other data
+     - 319
+     - 256
+     - 2,048
+     - DR-6
+   * - horizon
+     - one horizon view
+     - 304
+     - 256
+     - 1,024
+     - DR-3, SR-4
+
+The samples that a view uses are all sent before its view start, with 64 idle cycles after the last one, except those of the range case that are sent 2,000 cycles into view 1. Those arrive after the grid copy and therefore belong to view 2. The comment lines at the top of expected.hex give, for every view, its number of beats and whether NO_CAMERA and REJECTED are set by it.

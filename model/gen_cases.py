@@ -1,0 +1,350 @@
+#!/usr/bin/env python3
+"""Bench cases for the top-level testbench, written to tests/cases/<case>/.
+
+Every case configures the block from reset, shapes the range grid with samples,
+runs its views and gives every output beat of every view.
+"""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+import scene
+import view
+
+MEMORY_BYTES = 1 << 20
+SOURCE_REGION = 0x00000
+SOURCE_PITCHES = (512, 528, 544, 560)
+OUTPUT_REGION = 0x60000
+OUTPUT_SLOT = 0x5000
+OUT_PITCH_PAD = 32
+RANGE_SETTLE = 64
+MID_VIEW_DELAY = 2000
+
+OP_TOP_WRITE = 0x01
+OP_SLICE_WRITE = 0x02
+OP_PARAM_WRITE = 0x03
+OP_VIEW_START = 0x04
+
+TOP_FRAME_BASE_LO = 0x00
+TOP_FRAME_BASE_HI = 0x01
+TOP_FRAME_PITCH = 0x08
+TOP_OUT_BASE_LO = 0x0c
+TOP_OUT_BASE_HI = 0x0d
+TOP_OUT_PITCH = 0x0e
+TOP_RANGE_SHIFT = 0x10
+TOP_IRQ_ENABLE = 0x12
+
+CONTROL_WORD = 0x0
+CONTROL_LAST = 0x1
+CONTROL_WAIT = 0x2
+CONTROL_IDLE = 0x3
+CONTROL_RANGE = 0x4
+CONTROL_END = 0xf
+
+HEADER = "// made by model/gen_cases.py"
+
+
+def command(opcode, mask, address, data):
+    return (opcode << 56) | (mask << 52) | (address << 40) | (data & 0xffffffff)
+
+
+def source_layout():
+    bases = []
+    base = SOURCE_REGION
+    for pitch in SOURCE_PITCHES:
+        bases.append(base)
+        base += -(-pitch * scene.BENCH_HEIGHT // 0x1000) * 0x1000
+    return bases
+
+
+def load_sources(memory, bases):
+    for camera, (base, pitch) in enumerate(zip(bases, SOURCE_PITCHES)):
+        image = scene.source_image(camera)
+        for row in range(scene.BENCH_HEIGHT):
+            line = image[row].reshape(-1).tobytes()
+            memory[base + row * pitch:base + row * pitch + len(line)] = line
+
+
+class Case:
+    def __init__(self, name, parts):
+        self.name = name
+        self.parts = parts
+        self.entries = []
+        self.samples = []
+        self.views = []
+        self.memory = bytearray(MEMORY_BYTES)
+        self.bases = source_layout()
+        load_sources(self.memory, self.bases)
+        self.source_end = max(base + pitch * scene.BENCH_HEIGHT for base, pitch in zip(self.bases, SOURCE_PITCHES))
+        self.top = {}
+        self.slices = {}
+        self.parameters = {}
+        self.shift = parts["range_filter"].RANGE_SHIFT_RESET
+        self.grids = parts["range_filter"].RangeGrids()
+
+    # command stream
+
+    def packet(self, words):
+        for index, word in enumerate(words):
+            last = index == len(words) - 1
+            self.entries.append((CONTROL_LAST if last else CONTROL_WORD, word))
+
+    def idle(self, cycles):
+        self.entries.append((CONTROL_IDLE, cycles))
+
+    def top_registers(self, values):
+        words = []
+        for address, value in sorted(values.items()):
+            if self.top.get(address) != value:
+                words.append(command(OP_TOP_WRITE, 0, address, value))
+                self.top[address] = value
+        if TOP_RANGE_SHIFT in values:
+            self.shift = values[TOP_RANGE_SHIFT]
+        if words:
+            self.packet(words)
+
+    def masked_writes(self, opcode, current, wanted):
+        """One write per address and value, with the mask of every slice that needs it."""
+        words = []
+        addresses = sorted({address for registers in wanted.values() for address in registers})
+        for address in addresses:
+            groups = {}
+            for slice_id, registers in wanted.items():
+                if current.get(slice_id, {}).get(address) != registers[address]:
+                    groups.setdefault(registers[address], 0)
+                    groups[registers[address]] |= 1 << slice_id
+            for value, mask in groups.items():
+                words.append(command(opcode, mask, address, value))
+        for slice_id, registers in wanted.items():
+            current.setdefault(slice_id, {}).update(registers)
+        return words
+
+    def range_samples(self, samples, gaps):
+        """Queue samples and send them. Each one is filtered into the next grid."""
+        for sample, gap in zip(samples, gaps):
+            self.samples.append((gap, sample))
+            self.grids.sample(sample, self.shift)
+        self.entries.append((CONTROL_RANGE, len(self.samples)))
+
+    def run_view(self, setup_view, cameras=None, frames=None, during=None):
+        """Configure, start and wait for one view. during() may send range samples while it runs."""
+        cameras = cameras or scene.cameras(scene.BENCH_SCALE)
+        frame_bases, frame_pitches = frames or (self.bases, SOURCE_PITCHES)
+        index = len(self.views)
+        out_base = OUTPUT_REGION + index * OUTPUT_SLOT
+        out_pitch = 2 * setup_view.frame_size[0] + OUT_PITCH_PAD
+        memory_map = view.MemoryMap(list(frame_bases), list(frame_pitches), out_base, out_pitch)
+
+        # the view uses the grid filtered so far
+        grid_words = self.grids.view_start()
+        setup = view.configure(self.parts, view.Setup(setup_view, cameras, memory_map, grid_words))
+
+        top = {TOP_OUT_BASE_LO: out_base, TOP_OUT_BASE_HI: 0, TOP_OUT_PITCH: out_pitch}
+        for camera in range(4):
+            top[TOP_FRAME_BASE_LO + 2 * camera] = frame_bases[camera]
+            top[TOP_FRAME_BASE_HI + 2 * camera] = 0
+            top[TOP_FRAME_PITCH + camera] = frame_pitches[camera]
+        self.top_registers(top)
+
+        words = self.masked_writes(OP_SLICE_WRITE, self.slices, setup.registers)
+        if words:
+            self.packet(words)
+        parameters = {slice_id: dict(enumerate(words)) for slice_id, words in setup.parameters.items()}
+        words = self.masked_writes(OP_PARAM_WRITE, self.parameters, parameters)
+        if words:
+            self.packet(words)
+        self.packet([command(OP_VIEW_START, 0xf, 0, 0)])
+        if during:
+            self.idle(MID_VIEW_DELAY)
+            during()
+        self.entries.append((CONTROL_WAIT, 0))
+
+        beats, flags = view.render(self.parts, setup, self.memory)
+        self.views.append((setup_view.name, beats, flags))
+
+    # files
+
+    def write(self, directory, description):
+        os.makedirs(directory, exist_ok=True)
+        self.entries.append((CONTROL_END, 0))
+        with open(os.path.join(directory, "commands.hex"), "w") as file:
+            file.write(f"{HEADER} for case {self.name}: {description}\n")
+            file.write("// {control[3:0], tdata[63:0]}; control 4 sends range.hex entries up to, not including, entry tdata\n")
+            for control, data in self.entries:
+                file.write(f"{control:01x}{data:016x}\n")
+
+        with open(os.path.join(directory, "range.hex"), "w") as file:
+            file.write(f"{HEADER} for case {self.name}\n")
+            file.write("// {gap[7:0], sample[31:0]}\n")
+            for gap, sample in self.samples:
+                file.write(f"{gap:02x}{sample:08x}\n")
+
+        # only the source frames are loaded; the output region starts unwritten
+        with open(os.path.join(directory, "memory.hex"), "w") as file:
+            file.write(f"{HEADER}, source frames of the four cameras\n")
+            source = bytes(self.memory[:(self.source_end + 15) & ~15])
+            for offset in range(0, len(source), 16):
+                file.write(source[offset:offset + 16][::-1].hex() + "\n")
+
+        with open(os.path.join(directory, "expected.hex"), "w") as file:
+            file.write(f"{HEADER} for case {self.name}\n")
+            file.write("// {view[7:0], byte_address[39:0], data[127:0]}\n")
+            for index, (name, beats, flags) in enumerate(self.views):
+                file.write(f"// view {index} {name}: {len(beats)} beats, NO_CAMERA {int(flags['no_camera'])},"
+                           f" REJECTED {int(flags['rejected'])}\n")
+            for index, (name, beats, flags) in enumerate(self.views):
+                for address in sorted(beats):
+                    file.write(f"{index:02x}{address:010x}{beats[address][::-1].hex()}\n")
+
+    def summary(self):
+        beats = sum(len(beats) for _, beats, _ in self.views)
+        return f"{self.name}: {len(self.entries)} command entries, {len(self.samples)} range samples, " \
+               f"{len(self.views)} views, {beats} beats"
+
+
+# range samples
+
+def gaps(count, seed):
+    generator = np.random.default_rng(seed)
+    return [int(value) for value in generator.integers(0, 4, count)]
+
+
+def bowl_samples(radii):
+    return [(sector << 24) | radius for sector, radius in enumerate(radii)]
+
+
+def start(case, skipped=()):
+    """Registers from reset, then one sample per sector at gain 1 to shape the bowl."""
+    case.top_registers({TOP_RANGE_SHIFT: 0, TOP_IRQ_ENABLE: 0x3f})
+    case.idle(16)
+    samples = [sample for sample in bowl_samples(scene.bowl_radii()) if sample >> 24 not in skipped]
+    case.range_samples(samples, gaps(len(samples), 1))
+    case.idle(RANGE_SETTLE)
+
+
+# cases
+
+def case_basic(parts):
+    """One small surround view, 16 x 8 pixels per slice, for reset and error runs."""
+    case = Case("basic", parts)
+    start(case)
+    case.run_view(scene.surround_view(16, 8))
+    return case
+
+
+def case_workload(parts):
+    """Two surround views of 64 x 32 pixels per slice back to back."""
+    case = Case("workload", parts)
+    start(case)
+    case.run_view(scene.surround_view())
+    case.run_view(scene.surround_view())
+    return case
+
+
+def case_seam(parts):
+    """Every slice aimed at a seam, with half of the pixels in a seam band."""
+    case = Case("seam", parts)
+    start(case)
+    case.run_view(scene.seam_view())
+    return case
+
+
+def case_range(parts):
+    """Four views with samples before and during them at gain 1/2. Sectors 40 to 55 are never sampled."""
+    case = Case("range", parts)
+
+    # sectors 40 to 55 get no sample and keep the far radius of the reset
+    start(case, skipped=range(40, 56))
+    case.run_view(scene.surround_view(name="range 0"))
+
+    # an obstacle closing in at the front, over sectors 250 to 255 and 0 to 13
+    front = [sector % 256 for sector in range(250, 270)]
+    case.top_registers({TOP_RANGE_SHIFT: 1})
+    case.idle(16)
+    first = [(sector << 24) | int(3.2 * 256) for sector in front]
+    case.range_samples(first + first, gaps(len(first) * 2, 2))
+    case.idle(RANGE_SETTLE)
+
+    # samples while view 1 runs land in the grid of view 2, on other sectors only
+    rear = list(range(112, 150))
+
+    def during():
+        samples = [(sector << 24) | int(4.1 * 256) for sector in rear]
+        case.range_samples(samples, gaps(len(samples), 3))
+
+    case.run_view(scene.surround_view(name="range 1"), during=during)
+    case.idle(RANGE_SETTLE)
+    case.run_view(scene.surround_view(name="range 2"))
+
+    # the front sectors again, filtered on from their state of view 1
+    second = [(sector << 24) | int(5.5 * 256) for sector in front]
+    case.range_samples(second, gaps(len(second), 4))
+    case.idle(RANGE_SETTLE)
+    case.run_view(scene.surround_view(name="range 3"))
+    return case
+
+
+def case_params(parts):
+    """New camera parameters between two views."""
+    case = Case("params", parts)
+    start(case)
+    case.run_view(scene.surround_view(name="first calibration"))
+    case.run_view(scene.surround_view(name="second calibration"),
+                  cameras=scene.recalibrated_cameras(scene.BENCH_SCALE))
+    return case
+
+
+def case_rebase(parts):
+    """Two views with the same blocks and the frame bases rotated by one camera."""
+    case = Case("rebase", parts)
+    start(case)
+    case.run_view(scene.surround_view(name="own frames"))
+    bases = case.bases[1:] + case.bases[:1]
+    pitches = SOURCE_PITCHES[1:] + SOURCE_PITCHES[:1]
+    case.run_view(scene.surround_view(name="rotated frames"), frames=(bases, pitches))
+    return case
+
+
+def case_horizon(parts):
+    """Rows from 3 degrees above to 12 degrees below the horizon."""
+    case = Case("horizon", parts)
+    start(case)
+    case.run_view(scene.horizon_view())
+    return case
+
+
+CASES = {
+    "basic": case_basic,
+    "workload": case_workload,
+    "seam": case_seam,
+    "range": case_range,
+    "params": case_params,
+    "rebase": case_rebase,
+    "horizon": case_horizon,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--output", default=os.path.join(view.MODEL_DIRECTORY, "..", "tests", "cases"))
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    args = parser.parse_args()
+
+    try:
+        parts = view.load_parts()
+    except view.MissingPart as missing:
+        print(f"FAIL: {missing}")
+        return 1
+
+    for name in args.cases:
+        case = CASES[name](parts)
+        case.write(os.path.join(args.output, name), CASES[name].__doc__)
+        print(case.summary())
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
