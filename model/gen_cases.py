@@ -236,11 +236,11 @@ def case_basic(parts):
 
 
 def case_workload(parts):
-    """Two surround views of 64 x 32 pixels per slice back to back."""
+    """Two views of 64 x 32 pixels per slice back to back, at about one source pixel per output pixel."""
     case = Case("workload", parts)
     start(case)
-    case.run_view(scene.surround_view())
-    case.run_view(scene.surround_view())
+    case.run_view(scene.workload_view())
+    case.run_view(scene.workload_view())
     return case
 
 
@@ -258,7 +258,7 @@ def case_range(parts):
 
     # sectors 40 to 55 get no sample and keep the far radius of the reset
     start(case, skipped=range(40, 56))
-    case.run_view(scene.surround_view(name="range 0"))
+    case.run_view(scene.workload_view(32, 16, name="range 0"))
 
     # an obstacle closing in at the front, over sectors 250 to 255 and 0 to 13
     front = [sector % 256 for sector in range(250, 270)]
@@ -275,15 +275,15 @@ def case_range(parts):
         samples = [(sector << 24) | int(4.1 * 256) for sector in rear]
         case.range_samples(samples, gaps(len(samples), 3))
 
-    case.run_view(scene.surround_view(name="range 1"), during=during)
+    case.run_view(scene.workload_view(32, 16, name="range 1"), during=during)
     case.idle(RANGE_SETTLE)
-    case.run_view(scene.surround_view(name="range 2"))
+    case.run_view(scene.workload_view(32, 16, name="range 2"))
 
     # the front sectors again, filtered on from their state of view 1
     second = [(sector << 24) | int(5.5 * 256) for sector in front]
     case.range_samples(second, gaps(len(second), 4))
     case.idle(RANGE_SETTLE)
-    case.run_view(scene.surround_view(name="range 3"))
+    case.run_view(scene.workload_view(32, 16, name="range 3"))
     return case
 
 
@@ -291,8 +291,8 @@ def case_params(parts):
     """New camera parameters between two views."""
     case = Case("params", parts)
     start(case)
-    case.run_view(scene.surround_view(name="first calibration"))
-    case.run_view(scene.surround_view(name="second calibration"),
+    case.run_view(scene.workload_view(32, 16, name="first calibration"))
+    case.run_view(scene.workload_view(32, 16, name="second calibration"),
                   cameras=scene.recalibrated_cameras(scene.BENCH_SCALE))
     return case
 
@@ -301,10 +301,10 @@ def case_rebase(parts):
     """Two views with the same blocks and the frame bases rotated by one camera."""
     case = Case("rebase", parts)
     start(case)
-    case.run_view(scene.surround_view(name="own frames"))
+    case.run_view(scene.workload_view(32, 16, name="own frames"))
     bases = case.bases[1:] + case.bases[:1]
     pitches = SOURCE_PITCHES[1:] + SOURCE_PITCHES[:1]
-    case.run_view(scene.surround_view(name="rotated frames"), frames=(bases, pitches))
+    case.run_view(scene.workload_view(32, 16, name="rotated frames"), frames=(bases, pitches))
     return case
 
 

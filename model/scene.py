@@ -187,6 +187,14 @@ def surround_view(width=64, height=32, radii=None, name="surround"):
     return View(name, rectangles, (4 * width, height), radii or bowl_radii())
 
 
+def workload_view(width=64, height=32, radii=None, name="workload"):
+    """The surround looks at about one source pixel per output pixel, as a full-size view samples."""
+    rectangles = []
+    for slice_id, (yaw, pitch, _) in enumerate(SURROUND):
+        rectangles.append(look(slice_id, (slice_id * width, 0), (width, height), yaw, pitch, 24.0, 12.0))
+    return View(name, rectangles, (4 * width, height), radii or bowl_radii())
+
+
 def seam_view(width=64, height=32, radii=None, name="seam"):
     """Every slice looks at the seam to its left, aimed at its point 6 m from the center."""
     rectangles = []

@@ -307,7 +307,7 @@ Every case starts from reset. It writes RANGE_SHIFT 0 and IRQ_ENABLE, waits 16 c
      - 64
      -
    * - workload
-     - two surround views at 64 x 32 pixels per slice, back to back, with only the output base written between them
+     - two workload views at 64 x 32 pixels per slice, back to back, with only the output base written between them. The workload view has the surround's looks with a field of 24 x 12 degrees, so one output pixel steps about one source pixel (0.9 to 1.5), as a full-size view samples its cameras. The surround view's 90 degrees step 3.7 to 5 source pixels and make nearly every footprint a miss.
      - 311
      - 256
      - 2,048
@@ -319,19 +319,19 @@ Every case starts from reset. It writes RANGE_SHIFT 0 and IRQ_ENABLE, waits 16 c
      - 1,024
      -
    * - range
-     - four surround views. Sectors 40 to 55 never get a sample and keep the far radius of the reset. Before view 1 RANGE_SHIFT becomes 1 and sectors 250 to 13 get two samples of 3.2 m each. During view 1 sectors 112 to 149 get 4.1 m, which first shows in view 2. Before view 3 sectors 250 to 13 get 5.5 m, filtered on from their state of view 1.
+     - four workload views at 32 x 16 pixels per slice. Sectors 40 to 55 never get a sample and keep the far radius of the reset. Before view 1 RANGE_SHIFT becomes 1 and sectors 250 to 13 get two samples of 3.2 m each. During view 1 sectors 112 to 149 get 4.1 m, which first shows in view 2. Before view 3 sectors 250 to 13 get 5.5 m, filtered on from their state of view 1.
      - 326
      - 338
      - 4,096
      - DR-4, SR-2
    * - params
-     - two surround views, the second after all four cameras are recalibrated (turned by 1.5, −1 and 0.5 degrees, moved by a few centimeters, k1 raised by 0.01, focal lengths scaled by 1.03 and principal points moved)
+     - two workload views at 32 x 16 pixels per slice, the second after all four cameras are recalibrated (turned by 1.5, −1 and 0.5 degrees, moved by a few centimeters, k1 raised by 0.01, focal lengths scaled by 1.03 and principal points moved)
      - 515
      - 256
      - 2,048
      - DR-1
    * - rebase
-     - two surround views, the second with the frame bases and pitches of cameras 0 to 3 taken from cameras 1, 2, 3 and 0, so that the same blocks hold other data
+     - two workload views at 32 x 16 pixels per slice, the second with the frame bases and pitches of cameras 0 to 3 taken from cameras 1, 2, 3 and 0, so that the same blocks hold other data
      - 319
      - 256
      - 2,048
