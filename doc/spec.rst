@@ -28,7 +28,7 @@ The host configures the block with command words, starts a view and waits for th
 PIXEL_INTERVAL
 ~~~~~~~~~~~~~~
 
-PIXEL_INTERVAL is 8. It sets the rate (4/PIXEL_INTERVAL pixels per cycle for the block, 500 Mpx/s at 8) and the sharing of the multipliers. It was chosen after the first synthesis by the rule that it is the value nearest 26,000 cells per slice among the values from 6 to 12 that reach at least 333 pixels per 1000 cycles on the sustained workload with its misses. The cell counts per unit of that synthesis are in the run records (First synthesis).
+PIXEL_INTERVAL is 8. It sets the rate (4/PIXEL_INTERVAL pixels per cycle for the block, 500 Mpx/s at 8) and the sharing of the multipliers. The rule is to take the value nearest 26,000 cells per slice among the values from 6 to 12 that reach at least 333 pixels per 1000 cycles on the sustained workload with its misses. The units share their multipliers on a schedule made for 8, and a longer interval runs the same hardware with idle slots, so every value from 8 to 12 gives the same count. The first synthesis counted 169,971 cells per slice, far above 26,000 at any interval, and 8 keeps the margin on throughput (428 pixels per 1000 cycles on the workload). The counts per unit are in the run records (First synthesis of svc_slice).
 
 Units
 -----
