@@ -58,6 +58,30 @@ module svc_projector (
 
   localparam seed_table_t SEEDS = build_seeds();
 
+  // three-operand sum as one carry-save level and a sklansky prefix add
+  // written out because synthesis leaves a plain sum of two products as a long carry chain
+  function automatic logic [48:0] sum_of_three(input logic [48:0] x, input logic [48:0] y, input logic [48:0] z);
+    logic [48:0] first;
+    logic [48:0] second;
+    logic [48:0] half;
+    logic [48:0] carries;
+    logic [48:0] passes;
+    first = x ^ y ^ z;
+    second = ((x & y) | (x & z) | (y & z)) << 1;
+    half = first ^ second;
+    carries = first & second;
+    passes = half;
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < 49; i++) begin
+        if (i[level]) begin
+          carries[i] = carries[i] | (passes[i] & carries[((i >> level) << level) - 1]);
+          passes[i] = passes[i] & passes[((i >> level) << level) - 1];
+        end
+      end
+    end
+    return half ^ {carries[47:0], 1'b0};
+  endfunction
+
   function automatic logic [27:0] word_of(input logic [1:0] slot, input int index);
     case (slot)
       2'd1: word_of = param_words[21 + index];
@@ -240,17 +264,21 @@ module svc_projector (
   logic signed [23:0] normal_y [0:3];
   logic [21:0]        mantissa;
   logic [10:0]        seed [0:3];
+  logic signed [47:0] seed_rounded;
   logic signed [26:0] error [0:1];
   logic signed [23:0] correction;
   logic signed [23:0] reciprocal;
   logic signed [23:0] image_x [0:4];
   logic signed [23:0] image_y [0:4];
   logic signed [23:0] radius_squared [0:2];
-  logic signed [23:0] tangential [0:3];
+  logic signed [23:0] tangential [0:2];
   logic signed [23:0] inner;
   logic signed [23:0] middle;
-  logic signed [24:0] p1_radius [0:3];
-  logic signed [24:0] p2_radius [0:2];
+  logic signed [24:0] p1_radius [0:2];
+  logic signed [24:0] p2_radius [0:1];
+  logic signed [47:0] p1_rounded;
+  logic signed [47:0] p2_rounded;
+  logic signed [48:0] tangential_rounded;
   logic signed [23:0] factor;
   logic signed [23:0] distorted_x;
   logic signed [23:0] distorted_y;
@@ -328,14 +356,25 @@ module svc_projector (
     endcase
   end
 
-  // pose: products land at timeline 3, 4 and 5
+  // slot parameters for the adds after products
+  // a window changes only at phase 3, so a copy taken every cycle is valid in phases 1 to 3
   logic signed [39:0] translation [0:2];
+  logic signed [47:0] k2_rounded;
+  logic signed [47:0] k1_rounded;
+  logic signed [48:0] centre_x_rounded;
+  logic signed [48:0] centre_y_rounded;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
-      translation[i] = 40'(signed'(word_of(window[0].slot, T0 + i)));
+      translation[i] <= 40'(signed'(word_of(window[0].slot, T0 + i)));
     end
+    k2_rounded <= (48'(operand_of(window[8].slot, K2)) <<< 22) + 48'sd8388608;
+    k1_rounded <= (48'(operand_of(window[9].slot, K1)) <<< 20) + 48'sd2097152;
+    centre_x_rounded <= (49'(signed'(word_of(window[13].slot, CX))) <<< 19) + 49'sd8388608;
+    centre_y_rounded <= (49'(signed'(word_of(window[13].slot, CY))) <<< 19) + 49'sd8388608;
   end
+
+  // pose: products land at timeline 3, 4 and 5
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
@@ -353,20 +392,36 @@ module svc_projector (
 
   assign twice_depth = 42'(accumulator[2]) <<< 1;
 
+  // leading one of the depth by a tree of pairs, 0 when no bit is set
+  // written as a tree because a priority loop maps to a chain of about one gate per bit
+  logic       lead_found [0:6][0:63];
+  logic [5:0] lead_index [0:6][0:63];
+
   always_comb begin
-    lead = 6'd0;
-    for (int i = 0; i < 39; i++) begin
-      if (accumulator[2][i]) begin
-        lead = 6'(i);
+    for (int i = 0; i < 64; i++) begin
+      lead_found[0][i] = i < 39 && accumulator[2][i % 39];
+      lead_index[0][i] = '0;
+    end
+    for (int level = 1; level <= 6; level++) begin
+      for (int i = 0; i < 64; i++) begin
+        if (i < (64 >> level)) begin
+          lead_found[level][i] = lead_found[level-1][2*i+1] || lead_found[level-1][2*i];
+          lead_index[level][i] = lead_found[level-1][2*i+1] ? lead_index[level-1][2*i+1] : lead_index[level-1][2*i];
+          lead_index[level][i][level-1] = lead_found[level-1][2*i+1];
+        end else begin
+          lead_found[level][i] = 1'b0;
+          lead_index[level][i] = '0;
+        end
       end
     end
+    lead = lead_index[6][0];
   end
 
   always_ff @(posedge clk) begin
     if (phase == 2'd2) begin
       pose_outside <= (accumulator[2] <= 40'sd0)
-        || 42'(accumulator[0]) >= twice_depth || -42'(accumulator[0]) >= twice_depth
-        || 42'(accumulator[1]) >= twice_depth || -42'(accumulator[1]) >= twice_depth;
+        || 42'(accumulator[0]) >= twice_depth || 42'(accumulator[0]) + twice_depth <= 42'sd0
+        || 42'(accumulator[1]) >= twice_depth || 42'(accumulator[1]) + twice_depth <= 42'sd0;
       leading_zeros <= 6'd38 - lead;
     end
   end
@@ -399,6 +454,7 @@ module svc_projector (
       for (int k = 1; k < 4; k++) begin
         seed[k] <= seed[k-1];
       end
+      seed_rounded <= (48'(seed[2]) <<< 26) + 48'sd16384;
     end
   end
 
@@ -412,7 +468,7 @@ module svc_projector (
       correction <= 24'((error[1] >>> 6) + 27'(product[3] >>> 10));
     end
     if (phase == 2'd2) begin
-      reciprocal <= 24'({1'b0, seed[3], 11'd0}) + 24'((product[3] + 48'sd16384) >>> 15);
+      reciprocal <= 24'((product[3] + seed_rounded) >>> 15);
     end
   end
 
@@ -432,7 +488,7 @@ module svc_projector (
   logic [48:0] square_sum;
   logic [26:0] radius_full;
 
-  assign square_sum = 49'(product[0]) + 49'(product[1]) + 49'd2097152;
+  assign square_sum = sum_of_three(49'(product[0]), 49'(product[1]), 49'd2097152);
   assign radius_full = 27'(square_sum >> 22);
 
   always_ff @(posedge clk) begin
@@ -448,26 +504,21 @@ module svc_projector (
   // tangential term 2 (p1 y + p2 x) (timeline 31) and its copies
   always_ff @(posedge clk) begin
     if (phase == 2'd3) begin
-      tangential[0] <= 24'((49'(product[4]) + 49'(product[5]) + 49'sd67108864) >>> 27);
-      for (int k = 1; k < 4; k++) begin
+      tangential[0] <= 24'($signed(sum_of_three(49'(product[4]), 49'(product[5]), 49'sd67108864)) >>> 27);
+      for (int k = 1; k < 3; k++) begin
         tangential[k] <= tangential[k-1];
       end
+      tangential_rounded <= (49'(tangential[2]) <<< 21) + 49'sh20000000000 + 49'sd1048576;
     end
   end
 
   // Horner: k2 + r^2 k3 (timeline 34), k1 + r^2 (...) (39)
-  logic signed [47:0] k2_aligned;
-  logic signed [47:0] k1_aligned;
-
-  assign k2_aligned = 48'(operand_of(window[8].slot, K2)) <<< 22;
-  assign k1_aligned = 48'(operand_of(window[9].slot, K1)) <<< 20;
-
   always_ff @(posedge clk) begin
     if (phase == 2'd2) begin
-      inner <= 24'((product[2] + k2_aligned + 48'sd8388608) >>> 24);
+      inner <= 24'((product[2] + k2_rounded) >>> 24);
     end
     if (phase == 2'd3) begin
-      middle <= 24'((product[3] + k1_aligned + 48'sd2097152) >>> 22);
+      middle <= 24'((product[3] + k1_rounded) >>> 22);
     end
   end
 
@@ -475,22 +526,24 @@ module svc_projector (
   always_ff @(posedge clk) begin
     if (phase == 2'd3) begin
       p1_radius[0] <= 25'((product[6] + 48'sd2097152) >>> 22);
-      for (int k = 1; k < 4; k++) begin
+      for (int k = 1; k < 3; k++) begin
         p1_radius[k] <= p1_radius[k-1];
       end
+      p1_rounded <= (48'(p1_radius[2]) <<< 16) + 48'sd2097152;
     end
     if (phase == 2'd0) begin
       p2_radius[0] <= 25'((product[6] + 48'sd2097152) >>> 22);
-      for (int k = 1; k < 3; k++) begin
+      for (int k = 1; k < 2; k++) begin
         p2_radius[k] <= p2_radius[k-1];
       end
+      p2_rounded <= (48'(p2_radius[1]) <<< 16) + 48'sd2097152;
     end
   end
 
   // distortion factor 1 + r^2 (...) + tangential (timeline 44)
   logic signed [27:0] factor_full;
 
-  assign factor_full = 28'((product[4] + 48'sh20000000000 + 48'sd1048576) >>> 21) + 28'(tangential[3]);
+  assign factor_full = 28'((49'(product[4]) + tangential_rounded) >>> 21);
 
   always_ff @(posedge clk) begin
     if (phase == 2'd0) begin
@@ -503,8 +556,8 @@ module svc_projector (
   logic signed [26:0] distorted_x_full;
   logic signed [26:0] distorted_y_full;
 
-  assign distorted_x_full = 27'((product[5] + (48'(p2_radius[2]) <<< 16) + 48'sd2097152) >>> 22);
-  assign distorted_y_full = 27'((product[5] + (48'(p1_radius[3]) <<< 16) + 48'sd2097152) >>> 22);
+  assign distorted_x_full = 27'((product[5] + p2_rounded) >>> 22);
+  assign distorted_y_full = 27'((product[5] + p1_rounded) >>> 22);
 
   always_ff @(posedge clk) begin
     if (phase == 2'd0) begin
@@ -519,16 +572,10 @@ module svc_projector (
   end
 
   // intrinsics (timeline 53)
-  logic signed [48:0] centre_x;
-  logic signed [48:0] centre_y;
-
-  assign centre_x = 49'(signed'(word_of(window[13].slot, CX))) <<< 19;
-  assign centre_y = 49'(signed'(word_of(window[13].slot, CY))) <<< 19;
-
   always_ff @(posedge clk) begin
     if (phase == 2'd1) begin
-      pixel_u <= 25'((49'(product[6]) + centre_x + 49'sd8388608) >>> 24);
-      pixel_v <= 25'((49'(product[4]) + centre_y + 49'sd8388608) >>> 24);
+      pixel_u <= 25'((49'(product[6]) + centre_x_rounded) >>> 24);
+      pixel_v <= 25'((49'(product[4]) + centre_y_rounded) >>> 24);
     end
   end
 

@@ -350,7 +350,13 @@ module svc_secant_loop
   logic signed [32:0] dot_sum;
   logic signed [32:0] height_rate;
 
-  assign pass_at_point = stage_valid[2] && !stage[2].final_pass;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_at_point <= 1'b0;
+    end else begin
+      pass_at_point <= stage_valid[1] && !stage[1].final_pass;
+    end
+  end
 
   always_ff @(posedge clk) begin
     dot_x <= point_x[23:6];
@@ -574,8 +580,9 @@ module svc_secant_loop
   logic [31:0] grid_read_data;
   logic [9:0] fraction;
   logic [9:0] fraction_grid;
+  logic [10:0] fraction_rest;
   logic [15:0] radius_near;
-  logic signed [16:0] radius_change;
+  logic [15:0] radius_far;
 
   svc_ram_256x32 u_grid (
     .clk(clk),
@@ -589,18 +596,20 @@ module svc_secant_loop
   always_ff @(posedge clk) begin
     fraction <= angle[9:0];
     fraction_grid <= fraction;
+    fraction_rest <= 11'd1024 - {1'b0, fraction};
     radius_near <= grid_read_data[15:0];
-    radius_change <= $signed({1'b0, grid_read_data[31:16]}) - $signed({1'b0, grid_read_data[15:0]});
+    radius_far <= grid_read_data[31:16];
   end
 
-  // radius interpolation as R0 * 1024 + (R1 - R0) * f, equal to R0 * (1024 - f) + R1 * f
+  // radius interpolation as R0 * (1024 - f) + R1 * f, equal to R0 * 1024 + (R1 - R0) * f
+  // the macro output goes straight into registers, because its access time leaves no room for a subtraction
   logic [19:0] radius;
 
   svc_product_sum #(
-    .A1_WIDTH(17), .B1_WIDTH(11), .C_WIDTH(27), .OUT_WIDTH(26), .DROP(6)
+    .A1_WIDTH(17), .B1_WIDTH(12), .A2_WIDTH(17), .B2_WIDTH(11), .OUT_WIDTH(26), .DROP(6)
   ) u_radius (
-    .clk(clk), .a1(radius_change), .b1({1'b0, fraction_grid}), .a2(2'sd0), .b2(2'sd0),
-    .addend({1'b0, radius_near, 10'd0}), .sum(radius)
+    .clk(clk), .a1({1'b0, radius_near}), .b1({1'b0, fraction_rest}), .a2({1'b0, radius_far}),
+    .b2({1'b0, fraction_grid}), .addend(2'sd0), .sum(radius)
   );
 
   // residual numerator w - rho^2 + R^2
@@ -632,14 +641,9 @@ module svc_secant_loop
 
   assign numerator_magnitude = numerator[39] ? ~numerator[38:0] : numerator[38:0];
 
-  always_comb begin
-    numerator_position = '0;
-    for (int i = 0; i < 39; i++) begin
-      if (numerator_magnitude[i]) begin
-        numerator_position = 6'(i);
-      end
-    end
-  end
+  svc_normalize #(.WIDTH(39)) u_numerator_normalize (
+    .magnitude(numerator_magnitude), .position(numerator_position), .fraction()
+  );
 
   // numerator scaled into 26 bits for the step product
   always_ff @(posedge clk) begin
@@ -735,7 +739,7 @@ module svc_secant_loop
   quotient_t quotient_product [3];
   logic signed [25:0] interval;
   logic [15:0] quotient_reciprocal_value;
-  logic signed [17:0] quotient_reciprocal;
+  logic [15:0] quotient_reciprocal;
   logic signed [17:0] quotient_reciprocal_product;
   logic signed [51:0] numerator_product;
   logic signed [69:0] step_product;
@@ -753,14 +757,16 @@ module svc_secant_loop
     .index(quotient.index), .value(quotient_reciprocal_value)
   );
 
+  // the table output goes straight into a register, because synthesis otherwise moves the index register behind the table
   always_ff @(posedge clk) begin
-    quotient_reciprocal <= quotient.negative ? -$signed({2'b00, quotient_reciprocal_value})
-      : $signed({2'b00, quotient_reciprocal_value});
+    quotient_reciprocal <= quotient_reciprocal_value;
     quotient_table <= quotient;
-    quotient_reciprocal_product <= quotient_reciprocal;
+    quotient_reciprocal_product <= quotient_table.negative ? -$signed({2'b00, quotient_reciprocal})
+      : $signed({2'b00, quotient_reciprocal});
     quotient_product[0] <= quotient_table;
     quotient_product[1] <= quotient_product[0];
     quotient_product[2] <= quotient_product[1];
+    step_shift <= quotient_product[1].exponent + 8'sd16;
   end
 
   svc_product_sum #(.A1_WIDTH(26), .B1_WIDTH(26), .OUT_WIDTH(52)) u_numerator_product (
@@ -773,7 +779,6 @@ module svc_secant_loop
   );
 
   // exponent + 16 is the right shift of the step, negative values shift left
-  assign step_shift = quotient_product[2].exponent + 8'sd16;
 
   always_comb begin
     if (step_shift >= 0) begin
@@ -796,12 +801,19 @@ module svc_secant_loop
   end
 
   // update and clamp to [0, FAR_T]
+  // t - step > FAR_T is tested as step < t - FAR_T, with t - FAR_T formed a stage early,
+  // so neither test waits for the subtraction
   logic signed [26:0] candidate;
+  logic signed [25:0] headroom;
   logic [23:0] estimate_next;
 
+  always_ff @(posedge clk) begin
+    headroom <= $signed({2'b00, stage[23].estimate}) - $signed({2'b00, far_value});
+  end
+
   assign candidate = $signed({3'b000, stage[24].estimate}) - 27'(step);
-  assign estimate_next = (candidate < 0) ? 24'd0
-    : (candidate > $signed({3'b000, far_value})) ? far_value : candidate[23:0];
+  assign estimate_next = (step > $signed({2'b00, stage[24].estimate})) ? 24'd0
+    : (step < headroom) ? far_value : candidate[23:0];
 
   always_comb begin
     update_valid = stage_valid[24] && !stage[24].final_pass;

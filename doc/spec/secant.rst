@@ -107,7 +107,7 @@ The azimuth folds (x, y) into the first octant with ones' complement magnitudes,
 Pass schedule
 ~~~~~~~~~~~~~
 
-Stage Sn is the register n cycles after the t register S0. Products take two cycles, and a sum that follows a product is taken in the product's second cycle. svc_product_sum reduces the radix-4 Booth rows of its products and the addend to two carry-save rows in the first cycle and adds the two rows in the second.
+Stage Sn is the register n cycles after the t register S0. Products take two cycles, and a sum that follows a product is taken in the product's second cycle. svc_product_sum reduces the radix-4 Booth rows of its products and the addend to two carry-save rows in the first cycle and adds the two rows in the second. svc_product_pair forms the residual the same way and adds the aligned previous residual to a copy of the two rows in the first cycle, so the residual and the difference each end in one two-operand add.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +125,7 @@ Stage Sn is the register n cycles after the t register S0. Products take two cyc
      - grid read: address register S10, macro, output register
      - 2
    * - S13 to S14
-     - radius interpolation R0·1024 + (R1 − R0)·f, which equals R0·(1024 − f) + R1·f
+     - radius interpolation R0·(1024 − f) + R1·f, which equals R0·1024 + (R1 − R0)·f, with both radii registered straight from the macro
      - 2
    * - S15 to S18
      - numerator H = R² + w − ρ², floor test, G = H·(b + c)⁻¹ and its difference with the previous residual, Newton denominator
@@ -134,7 +134,7 @@ Stage Sn is the register n cycles after the t register S0. Products take two cyc
      - residual select, quotient normalize, reciprocal, residual × interval, × reciprocal, step shift
      - 6
    * - S25
-     - update of t, clamp, entry into S0 of the next pass
+     - update of t, clamp (the step is compared with t and with t − FAR_T, which is formed at S24), entry into S0 of the next pass
      - 1
    * - 
      - one pass, estimate to next estimate
@@ -390,4 +390,32 @@ The counts below come from the flow's synthesis script (flow/synth.tcl, ABC mapp
      - 4,314
      - −363 ps
 
-The loop does not yet meet its share of the slice. The largest remaining units are the back-end products (numerator, Newton denominator, residual, residual × interval, step product) and the delay lines that carry the point products from S4 to S14. The worst paths are in the residual product (S16 to S17) and in the quotient select feeding the reciprocal table (S18 to S19).
+The loop does not yet meet its share of the slice. The largest remaining units are the back-end products (numerator, Newton denominator, residual, residual × interval, step product) and the delay lines that carry the point products from S4 to S14.
+
+Timing
+~~~~~~
+
+The loop must leave about 100 ps at every stage of its synthesized netlist for the wire delay that placement adds. The figures below come from the same synthesis script run on svc_secant_loop alone, timed with OpenSTA at SS with an ideal clock of 1,000 ps, 30 ps of setup uncertainty and a 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - flops
+     - worst slack
+     - total negative slack
+   * - Booth carry-save products, pixel store, shared front products
+     - 83,894
+     - 9,682
+     - −522 ps
+     - −117,595 ps
+   * - Booth residual pair, normalize trees, registered table output, reordered clamp and radius
+     - 84,355
+     - 9,783
+     - +129 ps
+     - 0
+
+ABC maps every path of a unit for the delay of the unit's slowest path and spends what is left on area, which mostly leaves adders as carry chains. A single deep path therefore slows most adders of the loop, and removing the few deep paths was enough. These were the residual product (plain partial products), the index register of the quotient reciprocal table (moved behind the table by synthesis, so the quotient select and the table shared S18 to S19), the leading-one loops (a chain of about one gate per bit), the subtraction of the two radii after the macro, the clamp compares after the update subtraction, and the select of the shared front multipliers. The worst path is now that select, from its register into the Booth rows of ρ² and w at S2 to S3.
+
+Only I = 8 was timed. At I = 6 the pass has no pad, so the update, the clamp and the entry select share one cycle with the pixel store read.

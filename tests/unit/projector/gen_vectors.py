@@ -40,7 +40,7 @@ def azimuth_of(hit):
 
 def candidates(rng, camera, count):
     """Bowl points around one camera: floor, wall, far and saturated points."""
-    position = camera.position()
+    position = -camera.rotation.T @ camera.translation
     points = []
     for _ in range(count):
         kind = rng.random()
