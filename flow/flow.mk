@@ -1,0 +1,102 @@
+FLOW_THREADS ?= 4
+FLOW_MODES := func shift capture
+FLOW_SRAMS := fakeram_256x64 fakeram_32x46 fakeram7_256x32 fakeram7_64x28 fakeregfile_128x64
+FLOW_KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+flow_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+flow_period = $(shell sed -n 's/^create_clock .*-period \([0-9.]*\).*/\1/p' constraints/$(1).func.sdc | head -1)
+flow_common := flow/common.tcl flow/flow.mk
+
+.PHONY: flow-force
+flow-force:
+
+# content stamps
+# The stamp lists every input's hash and is replaced only when the list changes. A stage depends on its stamp,
+# so it reruns when an input's content changes and not when only its date does.
+define flow_stamp
+	@mkdir -p $(@D)
+	@sha1sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SRAM views without power groups, for sign-off
+build/flow/sram/%.lib: $(FLOW_KIT_LIBS)/%.lib flow/strip_power.tcl
+	@mkdir -p $(@D)
+	tclsh flow/strip_power.tcl $< $@
+
+.PHONY: flow-srams
+flow-srams: $(foreach sram,$(FLOW_SRAMS),build/flow/sram/$(sram).lib)
+
+define flow_level
+
+# synthesis
+build/$(1)/1_synth.stamp: $(3) flow-force
+	$$(call flow_stamp,$$(call flow_files,$(1)) flow/synth.tcl $(flow_common) constraints/$(1).func.sdc)
+
+build/$(1)/1_synth.v: build/$(1)/1_synth.stamp
+	BUILD_DIR=build/$(1) DESIGN=$(1) RTL="$$(call flow_files,$(1))" CLOCK_PERIOD=$$(call flow_period,$(1)) \
+	  BLOCKS="$(2)" yosys -c flow/synth.tcl > build/$(1)/1_synth.log 2>&1
+
+# scan swap, floorplan, taps, power grid and pins
+build/$(1)/2_floorplan.stamp: build/$(1)/1_synth.v $(3) flow-force
+	$$(call flow_stamp,build/$(1)/1_synth.v flow/scan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(flow_common) $(3) $(6))
+
+build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.stamp
+	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) \
+	  openroad -exit -no_init flow/$(1)/floorplan.tcl > build/$(1)/2_floorplan.log 2>&1
+
+# timing-driven placement and repair
+build/$(1)/3_place.stamp: build/$(1)/2_floorplan.odb flow-force
+	$$(call flow_stamp,build/$(1)/2_floorplan.odb flow/place.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
+
+build/$(1)/3_place.odb: build/$(1)/3_place.stamp
+	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) SDC=constraints/$(1).func.sdc \
+	  openroad -exit -no_init flow/place.tcl > build/$(1)/3_place.log 2>&1
+
+# placed timing in each mode, ideal clocks
+build/$(1)/3_place.%.stamp: build/$(1)/3_place.odb flow-force
+	$$(call flow_stamp,build/$(1)/3_place.odb flow/report.tcl constraints/$(1)*.sdc $(flow_common) $(3) $(6))
+
+build/$(1)/3_place.%.rpt: build/$(1)/3_place.%.stamp
+	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) STAGE=3_place MODE=$$* SDC=constraints/$(1).$$*.sdc \
+	  openroad -exit -no_init flow/report.tcl > build/$(1)/3_place.$$*.log 2>&1
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) report-$(1) early-$(1)
+synth-$(1): build/$(1)/1_synth.v
+floorplan-$(1): build/$(1)/2_floorplan.odb
+place-$(1): build/$(1)/3_place.odb
+report-$(1): $(foreach mode,$(FLOW_MODES),build/$(1)/3_place.$(mode).rpt)
+	@cat $$^
+
+# picture of the placed level for runs/
+build/$(1)/3_place.boxes: build/$(1)/3_place.odb flow/image.tcl
+	IMAGE_ODB=$$< IMAGE_BOXES=$$@ openroad -exit -no_init flow/image.tcl > build/$(1)/image.log 2>&1
+
+runs/$(1)_place.png: build/$(1)/3_place.boxes flow/image.py
+	IMAGE_BOXES=$$< IMAGE_PNG=$$@ IMAGE_WIDTH=$(4) IMAGE_HEIGHT=$(5) IMAGE_LAYERS="$(7)" klayout -zz -r flow/image.py
+
+.PHONY: image-$(1)
+image-$(1): runs/$(1)_place.png
+
+# constraints and taps of the placed level
+early-$(1): build/$(1)/3_place.odb flow-srams $(3)
+	signoff run signoff/$(1).toml --early build/$(1)/3_place.odb
+
+endef
+
+# the slice's abstract and one timing view per corner, each written in a session of its own
+build/svc_slice/views.stamp: build/svc_slice/3_place.odb flow-force
+	$(call flow_stamp,build/svc_slice/3_place.odb flow/views.tcl constraints/svc_slice*.sdc $(flow_common))
+
+build/svc_slice/svc_slice.lef: build/svc_slice/views.stamp
+	for corner in slow typical fast; do \
+	  BUILD_DIR=build/svc_slice DESIGN=svc_slice STAGE=3_place SDC=constraints/svc_slice.func.sdc CORNER=$$corner \
+	    openroad -exit -no_init flow/views.tcl > build/svc_slice/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+.PHONY: views-svc_slice
+views-svc_slice: build/svc_slice/svc_slice.lef
+
+$(eval $(call flow_level,svc_slice,,,1200,1100,,cell tap macro M5 M6 pin die))
+flow_slice_libs := $(foreach corner,slow typical fast,build/svc_slice/svc_slice_$(corner).lib)
+$(eval $(call flow_level,svc_top,build/svc_slice/svc_slice_slow.lib,build/svc_slice/svc_slice.lef,2000,480,$(flow_slice_libs),cell tap macro M9 pin die))

@@ -1,0 +1,52 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/$::env(DESIGN)/setup.tcl
+
+read_libraries $macros $blocks
+read_db $build_dir/2_floorplan.odb
+read_sdc $::env(SDC)
+set_kit_rc
+mark_dont_use
+
+free_scan_controls $flow_case
+
+set_routing_layers -signal ${min_layer}-${max_layer} -clock M4-${max_layer}
+
+# every endpoint constrained, every input and output delayed, no loop
+check_constraints $async_ports {scan_out*}
+
+# global placement
+buffer_ports -inputs -outputs
+global_placement {*}$place_modes -density $place_density -pad_left 1 -pad_right 1
+save_stage 3_1_global_place
+
+# electrical repair
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+
+# timing repair, with SLVT allowed from here on
+if {[llength $repair_effort]} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0 -skip_pin_swap {*}$repair_effort
+}
+
+# legal placement
+# Regions guide global placement only. The detailed placer could not legalize the cells of the top's mouth
+# regions (DPL-0036), so it runs without them, from where global placement left each cell.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+save_stage 3_place
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1

@@ -1,0 +1,28 @@
+set design svc_slice
+set macros {fakeram_256x64 fakeram_32x46 fakeram7_256x32 fakeram7_64x28}
+set blocks {}
+
+# floorplan targets
+set utilization 0.54
+set aspect [expr {119.0 / 108.0}]
+set core_margin 1.08
+set halo 2.0
+set cache_channel 20.0
+
+# routing
+set min_layer M2
+set max_layer M6
+set pin_layer M5
+
+# placement
+set flow_case {}
+set free_modes {}
+set async_ports {}
+# cells with a site of padding each side fill 67% of the free area
+set place_density 0.72
+# Timing-driven placement spent 34 minutes in its first timing pass at this size, so the slice is placed for
+# routability.
+set place_modes {-routability_driven}
+# Timing repair is left out at the slice until its RTL is retimed. Its worst paths, in the secant loop's
+# products, miss by about a cycle, and two repair passes on them took five minutes for 59 ps.
+set repair_effort {}

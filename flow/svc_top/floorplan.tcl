@@ -1,0 +1,157 @@
+source [file dirname [info script]]/../common.tcl
+source [file dirname [info script]]/setup.tcl
+
+read_lefs $macros $blocks
+read_libraries $macros $blocks
+read_verilog $build_dir/1_synth.v
+link_design $design
+source [file dirname [info script]]/../scan.tcl
+
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+# outline from the placed slice
+# west region, four slices in a row and the channel under them
+set row_height 0.270
+set site_width 0.054
+lassign [master_size svc_slice] slice_width slice_height
+set core_width [expr {$west_width + 4 * $slice_width + 3 * $slice_gap + 2.0}]
+set core_height [expr {$channel_height + $slice_height}]
+set core_width [expr {$site_width * ceil($core_width / $site_width)}]
+set core_height [expr {$row_height * ceil($core_height / $row_height)}]
+set core_x1 $core_margin
+set core_y1 $core_margin
+set core_x2 [expr {$core_x1 + $core_width}]
+set core_y2 [expr {$core_y1 + $core_height}]
+set die_x2 [expr {$core_x2 + $core_margin}]
+set die_y2 [expr {$core_y2 + $core_margin}]
+puts [format "outline: die %.3f x %.3f um, slice %.3f x %.3f um" $die_x2 $die_y2 $slice_width $slice_height]
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_x2 $die_y2] -core_area [list $core_x1 $core_y1 $core_x2 $core_y2]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# slices in a row east of the west region, their pins facing the channel
+# Each origin is rounded up to 0.432 um, a common multiple of the site width and the M5 pitch, so that
+# the slice's M5 pins stay on the top's tracks.
+set slice_y [expr {$core_y2 - $slice_height}]
+set slice_x {}
+set grain 0.432
+foreach slice [instances_of svc_slice] {
+  regexp {(\d+)$} $slice - index
+  set x [expr {$core_x1 + $west_width + $index * ($slice_width + $slice_gap)}]
+  set x [expr {$grain * ceil($x / $grain - 1e-6)}]
+  place_macro -macro_name $slice -location [list $x $slice_y] -orientation R0
+  lappend slice_x $x
+}
+
+# grid macros stacked in the north-west corner, pins facing east
+lassign [master_size fakeram7_256x32] grid_width grid_height
+set y $core_y2
+foreach grid [instances_of fakeram7_256x32] {
+  set y [expr {$y - $grid_height}]
+  place_macro -macro_name $grid -location [list $core_x1 $y] -orientation MY
+}
+
+# read and write buffers on the south edge beside the AXI pins
+lassign [master_size fakeregfile_128x64] buffer_width buffer_height
+set x [expr {$core_x1 + 12.0}]
+foreach buffer [instances_of fakeregfile_128x64] {
+  place_macro -macro_name $buffer -location [list $x $core_y1] -orientation MY
+  set x [expr {$x + $buffer_width + 10.0}]
+}
+
+# taps and keep-outs
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $halo -halo_width_y $halo
+
+# power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and straps of the top's own rows
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
+
+# M8 and M9 carry the bumps' current, with each strap under a row or column of bumps
+# pdngen places a strap's centre at the offset from the core's edge
+set strap 1.6
+lassign $vdd_bump_origin vdd_x vdd_y
+lassign $vss_bump_origin vss_x vss_y
+add_pdn_stripe -grid core -layer M8 -width $strap -pitch $bump_pitch -starts_with POWER \
+  -offset [expr {$vdd_y - $core_y1}] -spacing [expr {$vss_y - $vdd_y - $strap}]
+add_pdn_stripe -grid core -layer M9 -width $strap -pitch $bump_pitch -starts_with POWER \
+  -offset [expr {$vdd_x - $core_x1}] -spacing [expr {$vss_x - $vdd_x - $strap}]
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen's default cuts between M6 and M7 break the deck's V6 spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+# pdngen's default cuts between M8 and M9 break the GDS wire check
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs by their M4 rails, slices by their M6 pins
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macros -halo [list $halo $halo $halo $halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells svc_slice -halo {0 0 0 0}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
+pdngen
+
+# The platform gives M8 and M9 no resistance, which stops the grid checks. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# pins
+# commands, range, scan, clocks and resets on the west edge, AXI on the south edge of the west region
+set_io_pin_constraint -pin_names [port_names {clk_core core_rst_n clk_range range_rst_n cmd_* range_* scan_*}] -region left:*
+set_io_pin_constraint -pin_names [port_names m_axi_*] \
+  -region [format "bottom:%.3f-%.3f" $core_x1 [expr {$core_x1 + $west_width}]]
+place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_south -min_distance 1 -min_distance_in_tracks
+
+# channel stages at each slice's mouth
+# the stage, its clock gates and its reset stages are held in the channel under their slice
+set block [ord::get_db_block]
+foreach x $slice_x index {0 1 2 3} {
+  set region [odb::dbRegion_create $block mouth$index]
+  odb::dbBox_create $region [ord::microns_to_dbu $x] [ord::microns_to_dbu $core_y1] \
+    [ord::microns_to_dbu [expr {$x + $slice_width}]] [ord::microns_to_dbu [expr {$core_y1 + $channel_height}]]
+  set group [odb::dbGroup_create $region mouth$index]
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match u_stage$index.* $name] || [string match "*gen_mouth\\\[$index\\\]*" $name]
+        || [string match u_test_control.u_gate_slice$index.* $name]
+        || [string match u_test_control.u_gate_top_mouth$index.* $name]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "mouth $index: $members cells"
+}
+
+# one tie cell beside each constant load
+repair_tie_fanout -separation 2 [get_lib_pins */$tie_low/L]
+repair_tie_fanout -separation 2 [get_lib_pins */$tie_high/H]
+
+save_stage 2_floorplan

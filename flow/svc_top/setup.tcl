@@ -1,0 +1,39 @@
+set design svc_top
+set macros {fakeram7_256x32 fakeregfile_128x64}
+
+# the placed slice, by its abstract and one timing view per corner
+set slice_dir [file normalize $::env(BUILD_DIR)/../svc_slice]
+set blocks [list [dict create name svc_slice lef $slice_dir/svc_slice.lef \
+  slow $slice_dir/svc_slice_slow.lib fast $slice_dir/svc_slice_fast.lib]]
+
+# floorplan targets
+set west_width 50.0
+set slice_gap 2.0
+set channel_height 12.0
+set core_margin 1.08
+set halo 2.0
+
+# routing
+set min_layer M2
+set max_layer M7
+set pin_layer_west M4
+set pin_layer_south M5
+
+# placement
+# Under the sign-off modes' case analysis the group gates' enables are constant, and OpenSTA then passes no
+# clock through them. The flow frees scan_en and scan_mode in those modes and holds only the range clock mux
+# on its functional input, so that only clk_range clocks the range domain.
+set flow_case {u_test_control.u_range_clock_mux.u_cell/A2 0 u_test_control.u_range_clock_mux.u_cell/B2 1}
+set free_modes {func capture}
+# With the four mouth regions the placer diverged at a target density of 0.60 and converged at 0.90.
+# Timing-driven placement stopped in its buffering step on a port buffer (RSZ-2008), so the top is placed by
+# wire length and repaired for timing afterwards.
+set async_ports {core_rst_n range_rst_n}
+set place_density 0.90
+set place_modes {}
+set repair_effort {-repair_tns 100}
+
+# bumps: each rail its own 50 um array, VSS offset from VDD by 25 um in both axes
+set bump_pitch 50.0
+set vdd_bump_origin {25.0 25.0}
+set vss_bump_origin {50.0 50.0}

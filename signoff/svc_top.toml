@@ -1,0 +1,541 @@
+include = "signoff/svc_top.limits.toml"
+design = "designs/svc_top.json"
+
+[files]
+synth = "build/svc_top/1_synth.v"
+odb = "build/svc_top/6_final.odb"
+gds = "build/svc_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/svc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/svc_top.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/svc_top.capture.sdc"]
+
+# the scan pins at speed, where they hold still, take the scan budget of shift
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# the placed slice, hardened
+[[macro]]
+name = "svc_slice"
+lef = "build/svc_slice/svc_slice.lef"
+gds = "build/svc_slice/6_final.gds"
+lib = { slow = "build/svc_slice/svc_slice_slow.lib", typical = "build/svc_slice/svc_slice_typical.lib", fast = "build/svc_slice/svc_slice_fast.lib" }
+
+# SRAMs of the top and of the slices, the kit's views with the Liberty power groups removed
+[[macro]]
+name = "fakeram7_256x32"
+lib = "build/flow/sram/fakeram7_256x32.lib"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lib = "build/flow/sram/fakeregfile_128x64.lib"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lib = "build/flow/sram/fakeram_256x64.lib"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+lib = "build/flow/sram/fakeram_32x46.lib"
+model = ["tb/macros/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+lib = "build/flow/sram/fakeram7_64x28.lib"
+model = ["tb/macros/fakeram7_64x28.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after synthesis and the chains are stitched in the layout"
+
+# Each rail has its own 50 um bump array, VDD from (25, 25) um and VSS offset by 25 um in both axes.
+# Each bump feeds the M9 strap under its pad, at its centre and 6 um either side.
+[power]
+sources.VDD = [
+  ["M9", 25.0, 19.0],
+  ["M9", 25.0, 25.0],
+  ["M9", 25.0, 31.0],
+  ["M9", 75.0, 19.0],
+  ["M9", 75.0, 25.0],
+  ["M9", 75.0, 31.0],
+  ["M9", 125.0, 19.0],
+  ["M9", 125.0, 25.0],
+  ["M9", 125.0, 31.0],
+  ["M9", 175.0, 19.0],
+  ["M9", 175.0, 25.0],
+  ["M9", 175.0, 31.0],
+  ["M9", 225.0, 19.0],
+  ["M9", 225.0, 25.0],
+  ["M9", 225.0, 31.0],
+  ["M9", 275.0, 19.0],
+  ["M9", 275.0, 25.0],
+  ["M9", 275.0, 31.0],
+  ["M9", 325.0, 19.0],
+  ["M9", 325.0, 25.0],
+  ["M9", 325.0, 31.0],
+  ["M9", 375.0, 19.0],
+  ["M9", 375.0, 25.0],
+  ["M9", 375.0, 31.0],
+  ["M9", 425.0, 19.0],
+  ["M9", 425.0, 25.0],
+  ["M9", 425.0, 31.0],
+  ["M9", 475.0, 19.0],
+  ["M9", 475.0, 25.0],
+  ["M9", 475.0, 31.0],
+  ["M9", 525.0, 19.0],
+  ["M9", 525.0, 25.0],
+  ["M9", 525.0, 31.0],
+  ["M9", 575.0, 19.0],
+  ["M9", 575.0, 25.0],
+  ["M9", 575.0, 31.0],
+  ["M9", 625.0, 19.0],
+  ["M9", 625.0, 25.0],
+  ["M9", 625.0, 31.0],
+  ["M9", 675.0, 19.0],
+  ["M9", 675.0, 25.0],
+  ["M9", 675.0, 31.0],
+  ["M9", 725.0, 19.0],
+  ["M9", 725.0, 25.0],
+  ["M9", 725.0, 31.0],
+  ["M9", 775.0, 19.0],
+  ["M9", 775.0, 25.0],
+  ["M9", 775.0, 31.0],
+  ["M9", 825.0, 19.0],
+  ["M9", 825.0, 25.0],
+  ["M9", 825.0, 31.0],
+  ["M9", 875.0, 19.0],
+  ["M9", 875.0, 25.0],
+  ["M9", 875.0, 31.0],
+  ["M9", 925.0, 19.0],
+  ["M9", 925.0, 25.0],
+  ["M9", 925.0, 31.0],
+  ["M9", 975.0, 19.0],
+  ["M9", 975.0, 25.0],
+  ["M9", 975.0, 31.0],
+  ["M9", 25.0, 69.0],
+  ["M9", 25.0, 75.0],
+  ["M9", 25.0, 81.0],
+  ["M9", 75.0, 69.0],
+  ["M9", 75.0, 75.0],
+  ["M9", 75.0, 81.0],
+  ["M9", 125.0, 69.0],
+  ["M9", 125.0, 75.0],
+  ["M9", 125.0, 81.0],
+  ["M9", 175.0, 69.0],
+  ["M9", 175.0, 75.0],
+  ["M9", 175.0, 81.0],
+  ["M9", 225.0, 69.0],
+  ["M9", 225.0, 75.0],
+  ["M9", 225.0, 81.0],
+  ["M9", 275.0, 69.0],
+  ["M9", 275.0, 75.0],
+  ["M9", 275.0, 81.0],
+  ["M9", 325.0, 69.0],
+  ["M9", 325.0, 75.0],
+  ["M9", 325.0, 81.0],
+  ["M9", 375.0, 69.0],
+  ["M9", 375.0, 75.0],
+  ["M9", 375.0, 81.0],
+  ["M9", 425.0, 69.0],
+  ["M9", 425.0, 75.0],
+  ["M9", 425.0, 81.0],
+  ["M9", 475.0, 69.0],
+  ["M9", 475.0, 75.0],
+  ["M9", 475.0, 81.0],
+  ["M9", 525.0, 69.0],
+  ["M9", 525.0, 75.0],
+  ["M9", 525.0, 81.0],
+  ["M9", 575.0, 69.0],
+  ["M9", 575.0, 75.0],
+  ["M9", 575.0, 81.0],
+  ["M9", 625.0, 69.0],
+  ["M9", 625.0, 75.0],
+  ["M9", 625.0, 81.0],
+  ["M9", 675.0, 69.0],
+  ["M9", 675.0, 75.0],
+  ["M9", 675.0, 81.0],
+  ["M9", 725.0, 69.0],
+  ["M9", 725.0, 75.0],
+  ["M9", 725.0, 81.0],
+  ["M9", 775.0, 69.0],
+  ["M9", 775.0, 75.0],
+  ["M9", 775.0, 81.0],
+  ["M9", 825.0, 69.0],
+  ["M9", 825.0, 75.0],
+  ["M9", 825.0, 81.0],
+  ["M9", 875.0, 69.0],
+  ["M9", 875.0, 75.0],
+  ["M9", 875.0, 81.0],
+  ["M9", 925.0, 69.0],
+  ["M9", 925.0, 75.0],
+  ["M9", 925.0, 81.0],
+  ["M9", 975.0, 69.0],
+  ["M9", 975.0, 75.0],
+  ["M9", 975.0, 81.0],
+  ["M9", 25.0, 119.0],
+  ["M9", 25.0, 125.0],
+  ["M9", 25.0, 131.0],
+  ["M9", 75.0, 119.0],
+  ["M9", 75.0, 125.0],
+  ["M9", 75.0, 131.0],
+  ["M9", 125.0, 119.0],
+  ["M9", 125.0, 125.0],
+  ["M9", 125.0, 131.0],
+  ["M9", 175.0, 119.0],
+  ["M9", 175.0, 125.0],
+  ["M9", 175.0, 131.0],
+  ["M9", 225.0, 119.0],
+  ["M9", 225.0, 125.0],
+  ["M9", 225.0, 131.0],
+  ["M9", 275.0, 119.0],
+  ["M9", 275.0, 125.0],
+  ["M9", 275.0, 131.0],
+  ["M9", 325.0, 119.0],
+  ["M9", 325.0, 125.0],
+  ["M9", 325.0, 131.0],
+  ["M9", 375.0, 119.0],
+  ["M9", 375.0, 125.0],
+  ["M9", 375.0, 131.0],
+  ["M9", 425.0, 119.0],
+  ["M9", 425.0, 125.0],
+  ["M9", 425.0, 131.0],
+  ["M9", 475.0, 119.0],
+  ["M9", 475.0, 125.0],
+  ["M9", 475.0, 131.0],
+  ["M9", 525.0, 119.0],
+  ["M9", 525.0, 125.0],
+  ["M9", 525.0, 131.0],
+  ["M9", 575.0, 119.0],
+  ["M9", 575.0, 125.0],
+  ["M9", 575.0, 131.0],
+  ["M9", 625.0, 119.0],
+  ["M9", 625.0, 125.0],
+  ["M9", 625.0, 131.0],
+  ["M9", 675.0, 119.0],
+  ["M9", 675.0, 125.0],
+  ["M9", 675.0, 131.0],
+  ["M9", 725.0, 119.0],
+  ["M9", 725.0, 125.0],
+  ["M9", 725.0, 131.0],
+  ["M9", 775.0, 119.0],
+  ["M9", 775.0, 125.0],
+  ["M9", 775.0, 131.0],
+  ["M9", 825.0, 119.0],
+  ["M9", 825.0, 125.0],
+  ["M9", 825.0, 131.0],
+  ["M9", 875.0, 119.0],
+  ["M9", 875.0, 125.0],
+  ["M9", 875.0, 131.0],
+  ["M9", 925.0, 119.0],
+  ["M9", 925.0, 125.0],
+  ["M9", 925.0, 131.0],
+  ["M9", 975.0, 119.0],
+  ["M9", 975.0, 125.0],
+  ["M9", 975.0, 131.0],
+  ["M9", 25.0, 169.0],
+  ["M9", 25.0, 175.0],
+  ["M9", 25.0, 181.0],
+  ["M9", 75.0, 169.0],
+  ["M9", 75.0, 175.0],
+  ["M9", 75.0, 181.0],
+  ["M9", 125.0, 169.0],
+  ["M9", 125.0, 175.0],
+  ["M9", 125.0, 181.0],
+  ["M9", 175.0, 169.0],
+  ["M9", 175.0, 175.0],
+  ["M9", 175.0, 181.0],
+  ["M9", 225.0, 169.0],
+  ["M9", 225.0, 175.0],
+  ["M9", 225.0, 181.0],
+  ["M9", 275.0, 169.0],
+  ["M9", 275.0, 175.0],
+  ["M9", 275.0, 181.0],
+  ["M9", 325.0, 169.0],
+  ["M9", 325.0, 175.0],
+  ["M9", 325.0, 181.0],
+  ["M9", 375.0, 169.0],
+  ["M9", 375.0, 175.0],
+  ["M9", 375.0, 181.0],
+  ["M9", 425.0, 169.0],
+  ["M9", 425.0, 175.0],
+  ["M9", 425.0, 181.0],
+  ["M9", 475.0, 169.0],
+  ["M9", 475.0, 175.0],
+  ["M9", 475.0, 181.0],
+  ["M9", 525.0, 169.0],
+  ["M9", 525.0, 175.0],
+  ["M9", 525.0, 181.0],
+  ["M9", 575.0, 169.0],
+  ["M9", 575.0, 175.0],
+  ["M9", 575.0, 181.0],
+  ["M9", 625.0, 169.0],
+  ["M9", 625.0, 175.0],
+  ["M9", 625.0, 181.0],
+  ["M9", 675.0, 169.0],
+  ["M9", 675.0, 175.0],
+  ["M9", 675.0, 181.0],
+  ["M9", 725.0, 169.0],
+  ["M9", 725.0, 175.0],
+  ["M9", 725.0, 181.0],
+  ["M9", 775.0, 169.0],
+  ["M9", 775.0, 175.0],
+  ["M9", 775.0, 181.0],
+  ["M9", 825.0, 169.0],
+  ["M9", 825.0, 175.0],
+  ["M9", 825.0, 181.0],
+  ["M9", 875.0, 169.0],
+  ["M9", 875.0, 175.0],
+  ["M9", 875.0, 181.0],
+  ["M9", 925.0, 169.0],
+  ["M9", 925.0, 175.0],
+  ["M9", 925.0, 181.0],
+  ["M9", 975.0, 169.0],
+  ["M9", 975.0, 175.0],
+  ["M9", 975.0, 181.0]
+]
+sources.VSS = [
+  ["M9", 50.0, 44.0],
+  ["M9", 50.0, 50.0],
+  ["M9", 50.0, 56.0],
+  ["M9", 100.0, 44.0],
+  ["M9", 100.0, 50.0],
+  ["M9", 100.0, 56.0],
+  ["M9", 150.0, 44.0],
+  ["M9", 150.0, 50.0],
+  ["M9", 150.0, 56.0],
+  ["M9", 200.0, 44.0],
+  ["M9", 200.0, 50.0],
+  ["M9", 200.0, 56.0],
+  ["M9", 250.0, 44.0],
+  ["M9", 250.0, 50.0],
+  ["M9", 250.0, 56.0],
+  ["M9", 300.0, 44.0],
+  ["M9", 300.0, 50.0],
+  ["M9", 300.0, 56.0],
+  ["M9", 350.0, 44.0],
+  ["M9", 350.0, 50.0],
+  ["M9", 350.0, 56.0],
+  ["M9", 400.0, 44.0],
+  ["M9", 400.0, 50.0],
+  ["M9", 400.0, 56.0],
+  ["M9", 450.0, 44.0],
+  ["M9", 450.0, 50.0],
+  ["M9", 450.0, 56.0],
+  ["M9", 500.0, 44.0],
+  ["M9", 500.0, 50.0],
+  ["M9", 500.0, 56.0],
+  ["M9", 550.0, 44.0],
+  ["M9", 550.0, 50.0],
+  ["M9", 550.0, 56.0],
+  ["M9", 600.0, 44.0],
+  ["M9", 600.0, 50.0],
+  ["M9", 600.0, 56.0],
+  ["M9", 650.0, 44.0],
+  ["M9", 650.0, 50.0],
+  ["M9", 650.0, 56.0],
+  ["M9", 700.0, 44.0],
+  ["M9", 700.0, 50.0],
+  ["M9", 700.0, 56.0],
+  ["M9", 750.0, 44.0],
+  ["M9", 750.0, 50.0],
+  ["M9", 750.0, 56.0],
+  ["M9", 800.0, 44.0],
+  ["M9", 800.0, 50.0],
+  ["M9", 800.0, 56.0],
+  ["M9", 850.0, 44.0],
+  ["M9", 850.0, 50.0],
+  ["M9", 850.0, 56.0],
+  ["M9", 900.0, 44.0],
+  ["M9", 900.0, 50.0],
+  ["M9", 900.0, 56.0],
+  ["M9", 950.0, 44.0],
+  ["M9", 950.0, 50.0],
+  ["M9", 950.0, 56.0],
+  ["M9", 50.0, 94.0],
+  ["M9", 50.0, 100.0],
+  ["M9", 50.0, 106.0],
+  ["M9", 100.0, 94.0],
+  ["M9", 100.0, 100.0],
+  ["M9", 100.0, 106.0],
+  ["M9", 150.0, 94.0],
+  ["M9", 150.0, 100.0],
+  ["M9", 150.0, 106.0],
+  ["M9", 200.0, 94.0],
+  ["M9", 200.0, 100.0],
+  ["M9", 200.0, 106.0],
+  ["M9", 250.0, 94.0],
+  ["M9", 250.0, 100.0],
+  ["M9", 250.0, 106.0],
+  ["M9", 300.0, 94.0],
+  ["M9", 300.0, 100.0],
+  ["M9", 300.0, 106.0],
+  ["M9", 350.0, 94.0],
+  ["M9", 350.0, 100.0],
+  ["M9", 350.0, 106.0],
+  ["M9", 400.0, 94.0],
+  ["M9", 400.0, 100.0],
+  ["M9", 400.0, 106.0],
+  ["M9", 450.0, 94.0],
+  ["M9", 450.0, 100.0],
+  ["M9", 450.0, 106.0],
+  ["M9", 500.0, 94.0],
+  ["M9", 500.0, 100.0],
+  ["M9", 500.0, 106.0],
+  ["M9", 550.0, 94.0],
+  ["M9", 550.0, 100.0],
+  ["M9", 550.0, 106.0],
+  ["M9", 600.0, 94.0],
+  ["M9", 600.0, 100.0],
+  ["M9", 600.0, 106.0],
+  ["M9", 650.0, 94.0],
+  ["M9", 650.0, 100.0],
+  ["M9", 650.0, 106.0],
+  ["M9", 700.0, 94.0],
+  ["M9", 700.0, 100.0],
+  ["M9", 700.0, 106.0],
+  ["M9", 750.0, 94.0],
+  ["M9", 750.0, 100.0],
+  ["M9", 750.0, 106.0],
+  ["M9", 800.0, 94.0],
+  ["M9", 800.0, 100.0],
+  ["M9", 800.0, 106.0],
+  ["M9", 850.0, 94.0],
+  ["M9", 850.0, 100.0],
+  ["M9", 850.0, 106.0],
+  ["M9", 900.0, 94.0],
+  ["M9", 900.0, 100.0],
+  ["M9", 900.0, 106.0],
+  ["M9", 950.0, 94.0],
+  ["M9", 950.0, 100.0],
+  ["M9", 950.0, 106.0],
+  ["M9", 50.0, 144.0],
+  ["M9", 50.0, 150.0],
+  ["M9", 50.0, 156.0],
+  ["M9", 100.0, 144.0],
+  ["M9", 100.0, 150.0],
+  ["M9", 100.0, 156.0],
+  ["M9", 150.0, 144.0],
+  ["M9", 150.0, 150.0],
+  ["M9", 150.0, 156.0],
+  ["M9", 200.0, 144.0],
+  ["M9", 200.0, 150.0],
+  ["M9", 200.0, 156.0],
+  ["M9", 250.0, 144.0],
+  ["M9", 250.0, 150.0],
+  ["M9", 250.0, 156.0],
+  ["M9", 300.0, 144.0],
+  ["M9", 300.0, 150.0],
+  ["M9", 300.0, 156.0],
+  ["M9", 350.0, 144.0],
+  ["M9", 350.0, 150.0],
+  ["M9", 350.0, 156.0],
+  ["M9", 400.0, 144.0],
+  ["M9", 400.0, 150.0],
+  ["M9", 400.0, 156.0],
+  ["M9", 450.0, 144.0],
+  ["M9", 450.0, 150.0],
+  ["M9", 450.0, 156.0],
+  ["M9", 500.0, 144.0],
+  ["M9", 500.0, 150.0],
+  ["M9", 500.0, 156.0],
+  ["M9", 550.0, 144.0],
+  ["M9", 550.0, 150.0],
+  ["M9", 550.0, 156.0],
+  ["M9", 600.0, 144.0],
+  ["M9", 600.0, 150.0],
+  ["M9", 600.0, 156.0],
+  ["M9", 650.0, 144.0],
+  ["M9", 650.0, 150.0],
+  ["M9", 650.0, 156.0],
+  ["M9", 700.0, 144.0],
+  ["M9", 700.0, 150.0],
+  ["M9", 700.0, 156.0],
+  ["M9", 750.0, 144.0],
+  ["M9", 750.0, 150.0],
+  ["M9", 750.0, 156.0],
+  ["M9", 800.0, 144.0],
+  ["M9", 800.0, 150.0],
+  ["M9", 800.0, 156.0],
+  ["M9", 850.0, 144.0],
+  ["M9", 850.0, 150.0],
+  ["M9", 850.0, 156.0],
+  ["M9", 900.0, 144.0],
+  ["M9", 900.0, 150.0],
+  ["M9", 900.0, 156.0],
+  ["M9", 950.0, 144.0],
+  ["M9", 950.0, 150.0],
+  ["M9", 950.0, 156.0],
+  ["M9", 50.0, 194.0],
+  ["M9", 50.0, 200.0],
+  ["M9", 50.0, 206.0],
+  ["M9", 100.0, 194.0],
+  ["M9", 100.0, 200.0],
+  ["M9", 100.0, 206.0],
+  ["M9", 150.0, 194.0],
+  ["M9", 150.0, 200.0],
+  ["M9", 150.0, 206.0],
+  ["M9", 200.0, 194.0],
+  ["M9", 200.0, 200.0],
+  ["M9", 200.0, 206.0],
+  ["M9", 250.0, 194.0],
+  ["M9", 250.0, 200.0],
+  ["M9", 250.0, 206.0],
+  ["M9", 300.0, 194.0],
+  ["M9", 300.0, 200.0],
+  ["M9", 300.0, 206.0],
+  ["M9", 350.0, 194.0],
+  ["M9", 350.0, 200.0],
+  ["M9", 350.0, 206.0],
+  ["M9", 400.0, 194.0],
+  ["M9", 400.0, 200.0],
+  ["M9", 400.0, 206.0],
+  ["M9", 450.0, 194.0],
+  ["M9", 450.0, 200.0],
+  ["M9", 450.0, 206.0],
+  ["M9", 500.0, 194.0],
+  ["M9", 500.0, 200.0],
+  ["M9", 500.0, 206.0],
+  ["M9", 550.0, 194.0],
+  ["M9", 550.0, 200.0],
+  ["M9", 550.0, 206.0],
+  ["M9", 600.0, 194.0],
+  ["M9", 600.0, 200.0],
+  ["M9", 600.0, 206.0],
+  ["M9", 650.0, 194.0],
+  ["M9", 650.0, 200.0],
+  ["M9", 650.0, 206.0],
+  ["M9", 700.0, 194.0],
+  ["M9", 700.0, 200.0],
+  ["M9", 700.0, 206.0],
+  ["M9", 750.0, 194.0],
+  ["M9", 750.0, 200.0],
+  ["M9", 750.0, 206.0],
+  ["M9", 800.0, 194.0],
+  ["M9", 800.0, 200.0],
+  ["M9", 800.0, 206.0],
+  ["M9", 850.0, 194.0],
+  ["M9", 850.0, 200.0],
+  ["M9", 850.0, 206.0],
+  ["M9", 900.0, 194.0],
+  ["M9", 900.0, 200.0],
+  ["M9", 900.0, 206.0],
+  ["M9", 950.0, 194.0],
+  ["M9", 950.0, 200.0],
+  ["M9", 950.0, 206.0]
+]
