@@ -2,6 +2,8 @@
   "top": "svc_slice",
   "files": [
     "rtl/svc_pkg.sv",
+    "rtl/svc_booth_rows.sv",
+    "rtl/svc_carry_save.sv",
     "rtl/svc_multiply.sv",
     "rtl/svc_blend_pack.sv",
     "rtl/svc_cache_fill.sv",

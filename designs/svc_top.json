@@ -14,6 +14,8 @@
     "rtl/svc_async_fifo.sv",
     "rtl/svc_range_ingress.sv",
     "rtl/svc_reset_control.sv",
+    "rtl/svc_booth_rows.sv",
+    "rtl/svc_carry_save.sv",
     "rtl/svc_multiply.sv",
     "rtl/svc_blend_pack.sv",
     "rtl/svc_cache_fill.sv",

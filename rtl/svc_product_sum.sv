@@ -23,121 +23,55 @@ module svc_product_sum #(
   localparam int DIGITS2 = (B2_WIDTH + 1) / 2;
   localparam int ROWS = DIGITS1 + DIGITS2 + 4;
 
-  function automatic int rows_after(input int levels);
-    int count;
-    count = ROWS;
-    for (int level = 0; level < levels; level++) begin
-      count = count - count / 3;
-    end
-    return count;
-  endfunction
-
-  function automatic int level_count();
-    int count;
-    int levels;
-    count = ROWS;
-    levels = 0;
-    while (count > 2) begin
-      count = count - count / 3;
-      levels++;
-    end
-    return levels;
-  endfunction
-
-  localparam int LEVELS = level_count();
-
-  // the sign bits of every booth row are inverted, and this constant takes the inversion back
-  function automatic logic [WIDTH-1:0] bias();
-    logic [WIDTH-1:0] total;
-    total = '0;
-    for (int digit = 0; digit < DIGITS1; digit++) begin
-      total = total - (WIDTH'(1) << (A1_WIDTH + 1 + 2 * digit + SHIFT1));
-    end
-    for (int digit = 0; digit < DIGITS2; digit++) begin
-      total = total - (WIDTH'(1) << (A2_WIDTH + 1 + 2 * digit + SHIFT2));
-    end
-    return total;
-  endfunction
-
-  // radix-4 booth rows of both products, the addend and the bias
-  logic [B1_WIDTH+1:0] extended1;
-  logic [B2_WIDTH+1:0] extended2;
+  logic [WIDTH-1:0] booth1 [DIGITS1+1];
+  logic [WIDTH-1:0] booth2 [DIGITS2+1];
+  logic [WIDTH-1:0] bias1;
+  logic [WIDTH-1:0] bias2;
   logic [WIDTH-1:0] rows [ROWS];
+  logic [WIDTH-1:0] tree_sum;
+  logic [WIDTH-1:0] tree_carry;
 
-  assign extended1 = {b1[B1_WIDTH-1], b1, 1'b0};
-  assign extended2 = {b2[B2_WIDTH-1], b2, 1'b0};
+  svc_booth_rows #(.A_WIDTH(A1_WIDTH), .B_WIDTH(B1_WIDTH), .WIDTH(WIDTH), .SHIFT(SHIFT1)) u_rows1 (
+    .a(a1),
+    .b(b1),
+    .rows(booth1),
+    .bias(bias1)
+  );
 
+  svc_booth_rows #(.A_WIDTH(A2_WIDTH), .B_WIDTH(B2_WIDTH), .WIDTH(WIDTH), .SHIFT(SHIFT2)) u_rows2 (
+    .a(a2),
+    .b(b2),
+    .rows(booth2),
+    .bias(bias2)
+  );
+
+  // digits of both products, their negation rows, the addend and one bias
   always_comb begin
-    logic [WIDTH-1:0] negatives1;
-    logic [WIDTH-1:0] negatives2;
-    negatives1 = '0;
-    negatives2 = '0;
     for (int digit = 0; digit < DIGITS1; digit++) begin
-      logic [2:0] code;
-      logic [A1_WIDTH+1:0] magnitude;
-      logic [A1_WIDTH+1:0] term;
-      code = extended1[2*digit +: 3];
-      case (code)
-        3'b001, 3'b010, 3'b101, 3'b110: magnitude = (A1_WIDTH+2)'(a1);
-        3'b011, 3'b100: magnitude = (A1_WIDTH+2)'(a1) <<< 1;
-        default: magnitude = '0;
-      endcase
-      term = code[2] ? ~magnitude : magnitude;
-      rows[digit] = WIDTH'({~term[A1_WIDTH+1], term[A1_WIDTH:0]}) << (2 * digit + SHIFT1);
-      negatives1 = negatives1 | (WIDTH'(code[2]) << (2 * digit + SHIFT1));
+      rows[digit] = booth1[digit];
     end
     for (int digit = 0; digit < DIGITS2; digit++) begin
-      logic [2:0] code;
-      logic [A2_WIDTH+1:0] magnitude;
-      logic [A2_WIDTH+1:0] term;
-      code = extended2[2*digit +: 3];
-      case (code)
-        3'b001, 3'b010, 3'b101, 3'b110: magnitude = (A2_WIDTH+2)'(a2);
-        3'b011, 3'b100: magnitude = (A2_WIDTH+2)'(a2) <<< 1;
-        default: magnitude = '0;
-      endcase
-      term = code[2] ? ~magnitude : magnitude;
-      rows[DIGITS1+digit] = WIDTH'({~term[A2_WIDTH+1], term[A2_WIDTH:0]}) << (2 * digit + SHIFT2);
-      negatives2 = negatives2 | (WIDTH'(code[2]) << (2 * digit + SHIFT2));
+      rows[DIGITS1+digit] = booth2[digit];
     end
-    rows[DIGITS1+DIGITS2] = negatives1;
-    rows[DIGITS1+DIGITS2+1] = negatives2;
+    rows[DIGITS1+DIGITS2] = booth1[DIGITS1];
+    rows[DIGITS1+DIGITS2+1] = booth2[DIGITS2];
     rows[DIGITS1+DIGITS2+2] = WIDTH'(addend);
-    rows[DIGITS1+DIGITS2+3] = bias();
+    rows[DIGITS1+DIGITS2+3] = bias1 + bias2;
   end
 
-  // carry-save tree
-  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
-    localparam int COUNT = rows_after(level);
-    logic [WIDTH-1:0] partial [COUNT];
-    if (level == 0) begin : g_input
-      assign partial = rows;
-    end else begin : g_compress
-      localparam int PREVIOUS = rows_after(level - 1);
-      localparam int TRIPLES = PREVIOUS / 3;
-      for (genvar group = 0; group < TRIPLES; group++) begin : g_group
-        logic [WIDTH-1:0] x;
-        logic [WIDTH-1:0] y;
-        logic [WIDTH-1:0] z;
-        assign x = g_level[level-1].partial[3*group];
-        assign y = g_level[level-1].partial[3*group+1];
-        assign z = g_level[level-1].partial[3*group+2];
-        assign partial[2*group] = x ^ y ^ z;
-        assign partial[2*group+1] = ((x & y) | (x & z) | (y & z)) << 1;
-      end
-      for (genvar rest = 3 * TRIPLES; rest < PREVIOUS; rest++) begin : g_pass
-        assign partial[2*TRIPLES + rest - 3*TRIPLES] = g_level[level-1].partial[rest];
-      end
-    end
-  end
+  svc_carry_save #(.WIDTH(WIDTH), .COUNT(ROWS)) u_tree (
+    .rows(rows),
+    .sum(tree_sum),
+    .carry(tree_carry)
+  );
 
   // stage 1 holds the two carry-save rows, stage 2 adds them
   logic [WIDTH-1:0] saved [2];
   logic [WIDTH-1:0] total;
 
   always_ff @(posedge clk) begin
-    saved[0] <= g_level[LEVELS].partial[0];
-    saved[1] <= g_level[LEVELS].partial[1];
+    saved[0] <= tree_sum;
+    saved[1] <= tree_carry;
   end
 
   assign total = saved[0] + saved[1];

@@ -7,7 +7,7 @@ mkdir -p "$build"
 
 sources=(
   "$root/rtl/svc_pkg.sv"
-  "$root/rtl/svc_multiply.sv"
+  "$root/rtl/svc_booth_rows.sv" "$root/rtl/svc_carry_save.sv" "$root/rtl/svc_multiply.sv"
   "$root/rtl/svc_ram_256x64.sv"
   "$root/rtl/svc_ram_32x46.sv"
   "$root/tb/macros/fakeram_256x64.v"
