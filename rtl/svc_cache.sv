@@ -374,10 +374,15 @@ module svc_cache #(
   logic [4:0] block_set [4];
   logic [5:0] block_line [4];
   logic [3:0] block_ready;
+  logic [3:0] ready_zero;
+  logic [3:0] ready_one;
+  logic [3:0] block_compared;
+  logic head_compare;
   logic all_ready;
   logic [SLOT_WIDTH-1:0] slots;
   logic head_issue;
   logic head_read;
+  logic [SLOT_WIDTH-1:0] slots_kept;
 
   assign head_exists = head_pointer != write_pointer;
   assign fast = check_valid && check_entry == head_pointer && check_last && (check_empty || hit);
@@ -388,6 +393,10 @@ module svc_cache #(
   assign head_y = head_data[11:6];
   assign needed = {head_x[2:0] == 3'd7 && head_y[2:0] == 3'd7, head_y[2:0] == 3'd7, head_x[2:0] == 3'd7, 1'b1};
 
+  // readiness is looked up for both ways and the compare only selects it
+  // without a hit the head is not done, so hit_one can stand in for the stored way there
+  assign head_compare = check_valid && check_entry == head_pointer && check_last && !check_empty;
+
   always_comb begin
     for (int block = 0; block < 4; block++) begin
       logic [2:0] set_y;
@@ -397,13 +406,17 @@ module svc_cache #(
       block_set[block] = {set_y, set_x};
       ways[block] = (fast && !check_empty && check_block == 2'(block)) ? hit_one : head_ways[block];
       block_line[block] = {block_set[block], ways[block]};
-      block_ready[block] = line_ready[block_line[block]] || !needed[block];
+      ready_zero[block] = line_ready[{block_set[block], 1'b0}] || !needed[block];
+      ready_one[block] = line_ready[{block_set[block], 1'b1}] || !needed[block];
+      block_compared[block] = head_compare && check_block == 2'(block);
+      block_ready[block] = (block_compared[block] ? hit_one : head_ways[block]) ? ready_one[block] : ready_zero[block];
     end
   end
 
   assign all_ready = &block_ready;
   assign head_issue = head_exists && head_done && (head_second || slots != '0) && (head_empty || (all_ready && !fill_valid));
   assign head_read = head_issue && !head_empty;
+  assign slots_kept = slots + (row_release ? SLOT_WIDTH'(8) : '0);
 
   always_comb begin
     for (int block = 0; block < 4; block++) begin
@@ -424,27 +437,34 @@ module svc_cache #(
       if (proj_valid) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      slots <= slots - SLOT_WIDTH'(head_issue && !head_second) + (row_release ? SLOT_WIDTH'(8) : '0);
+      slots <= (head_issue && !head_second) ? slots_kept - 1'b1 : slots_kept;
     end
   end
 
   // pixels reserved from issue at the ray generator until sample b leaves the queue
   logic [RESERVE_WIDTH-1:0] reserved;
-  logic [RESERVE_WIDTH-1:0] reserved_next;
+  logic [RESERVE_WIDTH-1:0] reserved_kept;
+  logic [RESERVE_WIDTH-1:0] reserved_returned;
+  logic reserved_leave;
 
-  assign reserved_next = reserved + RESERVE_WIDTH'(ray_issue) - RESERVE_WIDTH'(head_issue && head_second);
+  // both outcomes are formed before the head decision selects one
+  assign reserved_kept = reserved + RESERVE_WIDTH'(ray_issue);
+  assign reserved_returned = reserved_kept - 1'b1;
+  assign reserved_leave = head_issue && head_second;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= '0;
       advance <= 1'b1;
     end else begin
-      reserved <= reserved_next;
-      advance <= reserved_next < RESERVE_WIDTH'(QUEUE_DEPTH / 2);
+      reserved <= reserved_leave ? reserved_returned : reserved_kept;
+      advance <= reserved_leave ? reserved_returned < RESERVE_WIDTH'(QUEUE_DEPTH / 2) : reserved_kept < RESERVE_WIDTH'(QUEUE_DEPTH / 2);
     end
   end
 
   // banks: {row parity, pair parity}, word {line, row[2:1]}
+  // the banks read whenever the head holds a footprint, to keep the issue decision off the enables
+  // a read that is not issued is never captured
   logic [3:0] fill_bank;
   logic [7:0] head_address [4];
   logic [63:0] bank_data [4];
@@ -469,7 +489,7 @@ module svc_cache #(
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     svc_ram_256x64 u_bank (
       .clk(clk),
-      .enable(fill_bank[bank] || head_read),
+      .enable(fill_bank[bank] || (head_exists && !head_empty)),
       .write(fill_bank[bank]),
       .address(fill_valid ? {fill_line, fill_row[2:1]} : head_address[bank]),
       .write_data(fill_data),

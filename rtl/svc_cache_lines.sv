@@ -24,18 +24,45 @@ module svc_cache_lines #(
   logic [COUNT_WIDTH-1:0] use_count [64];
   logic [63:0] increment;
   logic [63:0] decrement;
+  logic late_claim;
+  logic [5:0] late_claim_line;
+  logic [3:0] late_release_valid;
+  logic [5:0] late_release_line [4];
+
+  // claims and releases reach the counts one cycle late, and idle looks through them
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_claim <= 1'b0;
+      late_release_valid <= '0;
+    end else begin
+      late_claim <= claim;
+      late_release_valid <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_claim_line <= claim_line;
+    late_release_line <= release_line;
+  end
 
   // per-line claim and release
   always_comb begin
     for (int line = 0; line < 64; line++) begin
-      increment[line] = claim && claim_line == 6'(line);
+      increment[line] = late_claim && late_claim_line == 6'(line);
       decrement[line] = 1'b0;
       for (int block = 0; block < 4; block++) begin
-        if (release_valid[block] && release_line[block] == 6'(line)) begin
+        if (late_release_valid[block] && late_release_line[block] == 6'(line)) begin
           decrement[line] = 1'b1;
         end
       end
-      idle[line] = use_count[line] == '0;
+      // a line is released at most once per cycle, because the blocks of a footprint lie in different sets
+      if (increment[line] == decrement[line]) begin
+        idle[line] = use_count[line] == '0;
+      end else if (decrement[line]) begin
+        idle[line] = use_count[line] == COUNT_WIDTH'(1);
+      end else begin
+        idle[line] = 1'b0;
+      end
     end
   end
 

@@ -25,7 +25,7 @@ The cache holds 64 lines of one 8x8 block each, in 32 sets of two ways. A source
      - cleared when the line is allocated, set when its 16th fill word is written
    * - use count
      - 7 bits per line
-     - queued projections that still need the line; the line can only be replaced at zero
+     - queued projections that still need the line; the line can only be replaced at zero. A claim or release is added to the count one cycle late, and the zero test includes the one still pending.
    * - recent way
      - one flop per set
      - way of the last hit or allocation, used to pick a victim when both ways are free
@@ -61,7 +61,7 @@ Every projection enters the queue in arrival order, and leaves it in the same or
    * - 46:41
      - y0[11:6]
    * - way bits
-     - way of block k (k = {dy, dx}), written when block k is looked up
+     - way of block k (k = {dy, dx}), written one cycle after block k is looked up. A head read in that cycle takes the pending way.
 
 Lookup
 ~~~~~~
@@ -99,6 +99,8 @@ Footprint read
 ~~~~~~~~~~~~~~
 
 The entry at the head is read when its lookup is done, every line that it needs is ready, no fill word arrives in that cycle, and, for sample a, the back end has a free pixel slot. An empty entry only needs its lookup to be done. When the head entry's last block is being compared in the same cycle and hits, its way is taken straight from the compare, so a footprint that hits is read in the cycle of its last compare. The read lowers the use count of each line of the footprint.
+
+The banks are enabled in every cycle in which the head entry is not empty, whether it is issued or not. The decision to issue therefore reaches only the footprint register, the pointers and the counts, and not the bank enables. A bank read that is not issued is never captured. The readiness of each block is looked up for both ways, and the way from the compare or the queue only selects between the two.
 
 Bank {r, p} is addressed with the row of parity r among y0 and y0 + 1 and the pair of parity p among the pairs x0 >> 1 and (x0 >> 1) + 1. The line is that of the block holding this row and pair. When x0 is even the pair of the other parity is not needed, and its bank reads a word of block 0 that the filter ignores.
 

@@ -23,6 +23,5 @@ set place_density 0.72
 # Timing-driven placement spent 34 minutes in its first timing pass at this size, so the slice is placed for
 # routability.
 set place_modes {-routability_driven}
-# Timing repair is left out at the slice until its RTL is retimed. Its worst paths, in the secant loop's
-# products, miss by about a cycle, and two repair passes on them took five minutes for 59 ps.
-set repair_effort {}
+# On the placed slice of 25550ef, ten repair passes took the worst slack from -717 to -105 ps in 15 minutes.
+set repair_effort {-repair_tns 100 -max_passes 10}
