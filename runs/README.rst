@@ -1,0 +1,70 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is at placement with ideal clocks, read with each mode's own SDC, setup at SS and hold at FF, in func mode. No run has reached routing yet, so overflow is the global placer's estimate and no DRC count exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells / die
+     - record
+   * - slice-1
+     - working tree before 47d7a4c
+     - detailed placement
+     - -994.1
+     - -852,707
+     - -10.4
+     - routability target met
+     - not routed
+     - 159,483 / 230.6 x 209.5 um
+     - svc_slice placement (first part)
+   * - top-1
+     - working tree before 47d7a4c, slice-1 views
+     - detailed placement
+     - -2.8
+     - -2.9
+     - -4.9
+     - converged at density 0.90
+     - not routed
+     - 15,048 / 982.5 x 223.8 um
+     - svc_top placement
+   * - slice-2
+     - 25550ef
+     - detailed placement
+     - -716.6
+     - -526,529
+     - -10.4
+     - 0.05% of tiles (estimate)
+     - not routed
+     - 163,661 / 232.0 x 210.9 um
+     - svc_slice placement at 25550ef
+   * - slice-2r
+     - 25550ef, slice-2 with timing repair
+     - timing repair and legalization
+     - -104.6
+     - -53,311
+     - not read
+     - not read
+     - not routed
+     - +0.3% area
+     - svc_slice placement at 25550ef
+   * - top-2
+     - 25550ef, slice-2 views
+     - detailed placement
+     - -2.7
+     - -2.9
+     - -10.3
+     - converged at density 0.90
+     - not routed
+     - 15,048 / 988.1 x 225.2 um
+     - svc_slice placement at 25550ef
+
+The other records are First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.
