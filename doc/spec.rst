@@ -175,11 +175,11 @@ Floorplan
      - size
      - derivation
    * - slice core
-     - about 119 x 108 um
-     - cells, taps and the seven macros (3,316 um2) at 54% utilization
+     - 229.8 x 208.7 um
+     - standard cells (21,000 um2 after synthesis at 25550ef, with the scan swap) and the seven macros (3,316 um2) at 54% utilization, at the plan's aspect of 119 to 108; the plan's 119 x 108 um rested on 26,000 cells
    * - strip
-     - about 540 x 120 um
-     - a 50 um west region for the top, four slices 2 um apart, and a 12 um channel along the south edge; aspect 4.5:1
+     - 988.1 x 225.2 um
+     - a 50 um west region for the top, four slices 2 um apart, and a 12 um channel along the south edge; the aspect is 4.39:1 against the specification's 4.5:1, because the slice keeps the plan's aspect
    * - channel
      - 12 um
      - about 330 bus, clock and scan wires at the west end against 770 tracks of M2, M4 and M6 (43%, under the 60% bound)
