@@ -11,6 +11,7 @@ import sys
 
 import numpy as np
 
+import reference
 import scene
 import view
 
@@ -129,8 +130,12 @@ class Case:
             self.grids.sample(sample, self.shift)
         self.entries.append((CONTROL_RANGE, len(self.samples)))
 
-    def run_view(self, setup_view, cameras=None, frames=None, during=None):
-        """Configure, start and wait for one view. during() may send range samples while it runs."""
+    def run_view(self, setup_view, cameras=None, frames=None, during=None, at_start=None, count_reads=False):
+        """Configure, start and wait for one view. during() may send range samples while it runs.
+
+        at_start() sends its samples right behind the view start, while the grid copy holds the filter.
+        count_reads gives the view's number of AXI reads, which needs at most two blocks in every set.
+        """
         cameras = cameras or scene.cameras(scene.BENCH_SCALE)
         frame_bases, frame_pitches = frames or (self.bases, SOURCE_PITCHES)
         index = len(self.views)
@@ -157,12 +162,16 @@ class Case:
         if words:
             self.packet(words)
         self.packet([command(OP_VIEW_START, 0xf, 0, 0)])
+        if at_start:
+            at_start()
         if during:
             self.idle(MID_VIEW_DELAY)
             during()
         self.entries.append((CONTROL_WAIT, 0))
 
         beats, flags = view.render(self.parts, setup, self.memory)
+        if count_reads:
+            flags["reads"] = 8 * len(distinct_blocks(self.parts, setup))
         self.views.append((setup_view.name, beats, flags))
 
     # files
@@ -171,7 +180,7 @@ class Case:
         os.makedirs(directory, exist_ok=True)
         self.entries.append((CONTROL_END, 0))
         with open(os.path.join(directory, "commands.hex"), "w") as file:
-            file.write(f"{HEADER} for case {self.name}: {description}\n")
+            file.write(f"{HEADER} for case {self.name}: {' '.join(description.split())}\n")
             file.write("// {control[3:0], tdata[63:0]}; control 4 sends range.hex entries up to, not including, entry tdata\n")
             for control, data in self.entries:
                 file.write(f"{control:01x}{data:016x}\n")
@@ -194,7 +203,8 @@ class Case:
             file.write("// {view[7:0], byte_address[39:0], data[127:0]}\n")
             for index, (name, beats, flags) in enumerate(self.views):
                 file.write(f"// view {index} {name}: {len(beats)} beats, NO_CAMERA {int(flags['no_camera'])},"
-                           f" REJECTED {int(flags['rejected'])}\n")
+                           f" REJECTED {int(flags['rejected'])}"
+                           + (f", READS {flags['reads']}" if "reads" in flags else "") + "\n")
             for index, (name, beats, flags) in enumerate(self.views):
                 for address in sorted(beats):
                     file.write(f"{index:02x}{address:010x}{beats[address][::-1].hex()}\n")
@@ -203,6 +213,34 @@ class Case:
         beats = sum(len(beats) for _, beats, _ in self.views)
         return f"{self.name}: {len(self.entries)} command entries, {len(self.samples)} range samples, " \
                f"{len(self.views)} views, {beats} beats"
+
+
+def distinct_blocks(parts, setup):
+    """Every (slice, camera, bx, by) that the view's footprints need.
+
+    With at most two of them in any set of a slice, no block is replaced within the view,
+    so each one is read exactly once, in eight AXI reads.
+    """
+    blocks = set()
+    for rectangle in setup.view.rectangles:
+        for record in view.pixel_records(parts, setup, rectangle):
+            for name in ("a", "b"):
+                projection = record[name]
+                if projection is None or not projection[2] or not record["hit"]["accepted"]:
+                    continue
+                camera = reference.slot_camera(rectangle.slice_id, record["slot_" + name])
+                x0 = projection[0] >> 6
+                y0 = projection[1] >> 6
+                for dx in range(2 if x0 % 8 == 7 else 1):
+                    for dy in range(2 if y0 % 8 == 7 else 1):
+                        blocks.add((rectangle.slice_id, camera, (x0 >> 3) + dx, (y0 >> 3) + dy))
+    sets = {}
+    for slice_id, camera, bx, by in blocks:
+        sets.setdefault((slice_id, by % 8, bx % 4), []).append((camera, bx, by))
+    crowded = [key for key, members in sets.items() if len(members) > 2]
+    if crowded:
+        raise ValueError(f"more than two blocks in slice and set {crowded[0]}, so the reads depend on timing")
+    return blocks
 
 
 # range samples
@@ -245,10 +283,28 @@ def case_workload(parts):
 
 
 def case_seam(parts):
-    """Every slice aimed at a seam, with half of the pixels in a seam band."""
+    """Every slice aimed at a seam, with half of the pixels in a seam band, then every slice turned
+    past its right neighbor's axis, so that hits fall in all eight azimuth octants."""
     case = Case("seam", parts)
     start(case)
     case.run_view(scene.seam_view())
+    case.run_view(scene.turned_view(16, 8))
+    return case
+
+
+def case_misses(parts):
+    """The basic view, then views aligned to the source blocks, for the run with slow memory.
+
+    In the aligned views pixel 6 of every tile needs four blocks, two of them new, so its ways
+    are read back from the queue after their fills.
+    """
+    case = Case("misses", parts)
+    start(case)
+    case.run_view(scene.surround_view(16, 8))
+    case.run_view(scene.corner_view(height=8))
+
+    # blocks (11, 9) and (15, 9) share a set and are needed in turn by two tile rows
+    case.run_view(scene.corner_view(origin=(90, 68), offset=0.5, name="two ways"), count_reads=True)
     return case
 
 
@@ -277,7 +333,16 @@ def case_range(parts):
 
     case.run_view(scene.workload_view(32, 16, name="range 1"), during=during)
     case.idle(RANGE_SETTLE)
-    case.run_view(scene.workload_view(32, 16, name="range 2"))
+
+    # a burst without gaps while the copy of view 2 holds the filter fills the range FIFO,
+    # and slices 1 and 3 see most of its sectors in view 3
+    sides = list(range(58, 70)) + list(range(186, 198))
+
+    def burst():
+        samples = [(sector << 24) | int(3.0 * 256) for sector in sides]
+        case.range_samples(samples, [0] * len(samples))
+
+    case.run_view(scene.workload_view(32, 16, name="range 2"), at_start=burst)
 
     # the front sectors again, filtered on from their state of view 1
     second = [(sector << 24) | int(5.5 * 256) for sector in front]
@@ -320,6 +385,7 @@ CASES = {
     "basic": case_basic,
     "workload": case_workload,
     "seam": case_seam,
+    "misses": case_misses,
     "range": case_range,
     "params": case_params,
     "rebase": case_rebase,

@@ -219,3 +219,80 @@ def horizon_view(width=64, height=32, radii=None, name="horizon"):
         rectangle.first[2] += -0.0002 - (rectangle.first[2] + 6 * rectangle.row_step[2])
         rectangles.append(rectangle)
     return View(name, rectangles, (4 * width, height), radii or bowl_radii())
+
+
+def turned_view(width=32, height=16, radii=None, name="turned"):
+    """Every slice looks past its right neighbor's axis, 100 degrees on from its own.
+
+    Together the slices see all eight azimuth octants, with both signs of x and y.
+    """
+    rectangles = []
+    for slice_id in range(4):
+        yaw = slice_id * 90.0 + 100.0
+        rectangles.append(look(slice_id, (slice_id * width, 0), (width, height), yaw, 32.0, 70.0, 20.0))
+    return View(name, rectangles, (4 * width, height), radii or bowl_radii())
+
+
+def aim(eye, camera, target, radii, k=BOWL_K, far_t=FAR_T):
+    """Direction from the eye whose bowl hit projects onto the source point target of camera."""
+    eye = np.asarray(eye, dtype=float)
+
+    # start from the floor point under the undistorted camera ray
+    ray = camera.rotation.T @ np.array([(target[0] - camera.cx) / camera.fx, (target[1] - camera.cy) / camera.fy, 1.0])
+    centre = -camera.rotation.T @ camera.translation
+    floor = centre - centre[2] / ray[2] * ray
+    direction = floor - eye
+    direction /= np.linalg.norm(direction)
+
+    def source(d):
+        _, points, _ = reference.intersect(eye, d[None, :], radii, k, far_t)
+        u, v, _ = reference.project(camera, points)
+        return np.array([u[0], v[0]])
+
+    # Newton steps on two directions across the ray
+    for _ in range(12):
+        across = np.cross(direction, [0.0, 0.0, 1.0])
+        across /= np.linalg.norm(across)
+        up = np.cross(across, direction)
+        here = source(direction)
+        step = 1e-5
+        jacobian = np.column_stack([(source(direction + step * across) - here) / step,
+                                    (source(direction + step * up) - here) / step])
+        change = np.linalg.solve(jacobian, np.asarray(target, dtype=float) - here)
+        direction = direction + change[0] * across + change[1] * up
+        direction /= np.linalg.norm(direction)
+    return direction, jacobian, across, up
+
+
+def corner_view(width=32, height=16, origin=(97, 87), offset=0.85, step=1, radii=None, name="corners"):
+    """Every slice's own camera at about one source pixel per output pixel, aligned to its blocks.
+
+    Output pixel (c, r) samples source point origin + offset + step (c, r). At the
+    default origin pixel 6 of every tile needs four blocks and takes a large share of its value from
+    the fourth.
+    """
+    radii = radii or bowl_radii()
+    pixels = [(6 + 8 * i, 8 * j) for j in range(height // 8) for i in range(width // 8)]
+    rectangles = []
+    for slice_id in range(4):
+        own = camera(slice_id, BENCH_SCALE)
+        aims = [aim(EYE, own, (origin[0] + offset + step * column, origin[1] + offset + step * row), radii)[0] for column, row in pixels]
+
+        # D0 + c Du + r Dv = s_k d_k at every aimed pixel, least squares, with s_0 = 1
+        count = len(pixels)
+        matrix = np.zeros((3 * count, 9 + count - 1))
+        right = np.zeros(3 * count)
+        for k, ((column, row), direction) in enumerate(zip(pixels, aims)):
+            for axis in range(3):
+                equation = 3 * k + axis
+                matrix[equation, axis] = 1.0
+                matrix[equation, 3 + axis] = column
+                matrix[equation, 6 + axis] = row
+                if k == 0:
+                    right[equation] = direction[axis]
+                else:
+                    matrix[equation, 9 + k - 1] = -direction[axis]
+        solution = np.linalg.lstsq(matrix, right, rcond=None)[0]
+        rectangles.append(Rectangle(slice_id, (slice_id * width, 0), (width, height), np.array(EYE, dtype=float),
+                                    solution[0:3], solution[3:6], solution[6:9]))
+    return View(name, rectangles, (4 * width, height), radii)

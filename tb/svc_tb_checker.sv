@@ -20,8 +20,9 @@ module svc_tb_checker (
   int view;
   bit view_open;
 
-  // NO_CAMERA and REJECTED of each view, from the comment lines
+  // NO_CAMERA and REJECTED of each view, and its AXI reads where the case gives them, from the comment lines
   bit [1:0] flags [int];
+  int reads [int];
 
   int failures;
   int written;
@@ -66,6 +67,8 @@ module svc_tb_checker (
         if (no_camera < 0 || rejected < 0)
           fail($sformatf("expected.hex: no flags in '%s'", line));
         flags[number] = {rejected[0], no_camera[0]};
+        if (field(line, "READS ") >= 0)
+          reads[number] = field(line, "READS ");
       end
     end
     $fclose(file);

@@ -220,6 +220,7 @@ module svc_top_tb;
 
   int views_started;
   int views_checked;
+  int reads_at_start;
   bit hold_case;
   bit case_finished;
   bit first_offered;
@@ -364,6 +365,14 @@ module svc_top_tb;
     else
       fail($sformatf("expected.hex gives no flags for view %0d", number));
     u_monitor.check_sticky($sformatf("view %0d", number));
+
+    // no block of a view with at most two blocks per set is replaced, so each is read once
+    if (u_checker.reads.exists(number)) begin
+      if (u_memory.reads - reads_at_start != u_checker.reads[number])
+        fail($sformatf("view %0d made %0d reads, expected %0d", number, u_memory.reads - reads_at_start, u_checker.reads[number]));
+      else
+        $display("view %0d: %0d reads, as expected", number, u_checker.reads[number]);
+    end
     views_checked++;
     u_command.clear(6'b000001);
     settle(8);
@@ -398,6 +407,7 @@ module svc_top_tb;
           if (!abort && data[63:56] == OP_VIEW_START && data[55:52] != 0) begin
             u_checker.view = views_started;
             u_checker.view_open = 1;
+            reads_at_start = u_memory.reads;
             views_started++;
             after_view_start(views_started - 1);
           end
@@ -735,6 +745,23 @@ module svc_top_tb;
     u_memory.write_error_permille = 60;
   endtask
 
+  // write data held off for 3000 cycles, far longer than a slice takes to send its ten credited beats
+  task automatic write_stall_sequence();
+    int peak;
+    while (views_started < 2 && !case_finished)
+      @(negedge clk_core);
+    settle(400);
+    u_memory.hold_wdata = 1;
+    peak = 0;
+    for (int i = 0; i < 3000; i++) begin
+      if (u_memory.write_address.size() - u_memory.write_data.size() > peak)
+        peak = u_memory.write_address.size() - u_memory.write_data.size();
+      @(negedge clk_core);
+    end
+    u_memory.hold_wdata = 0;
+    $display("write data held for 3000 cycles, %0d write addresses waiting at most", peak);
+  endtask
+
   // core reset with a read outstanding and a write address waiting for its data
   task automatic core_reset_in_traffic();
     longint start;
@@ -812,11 +839,12 @@ module svc_top_tb;
     short_done = 0;
     views_started = 0;
     views_checked = 0;
+    reads_at_start = 0;
     release_edge = 0;
     test = "workload";
     void'($value$plusargs("test=%s", test));
     case_name = test;
-    if (test == "misses" || test == "axi_errors" || test == "reset_core" || test == "reset_short")
+    if (test == "axi_errors" || test == "reset_core" || test == "reset_short")
       case_name = "basic";
     if (test == "reset_range")
       case_name = "range";
@@ -846,6 +874,12 @@ module svc_top_tb;
         malformed_sequence();
         if (case_name != "")
           run_whole_case();
+      end
+      "misses": begin
+        fork
+          run_whole_case();
+          write_stall_sequence();
+        join
       end
       "axi_errors": begin
         fork
