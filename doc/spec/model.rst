@@ -313,29 +313,35 @@ Every case starts from reset. It writes RANGE_SHIFT 0 and IRQ_ENABLE, waits 16 c
      - 2,048
      - DR-5, DR-11
    * - seam
-     - one seam view. Half of its pixels lie in a seam band, and about a fifth are blended from two cameras
-     - 306
+     - one seam view, in which half of the pixels lie in a seam band and about a fifth are blended from two cameras, and a turned view at 16 x 8 pixels per slice, each slice looking 100 degrees past its own axis, so that the hits fall in all eight azimuth octants
+     - 340
      - 256
-     - 1,024
+     - 1,088
      -
    * - range
-     - four workload views at 32 x 16 pixels per slice. Sectors 40 to 55 never get a sample and keep the far radius of the reset. Before view 1 RANGE_SHIFT becomes 1 and sectors 250 to 13 get two samples of 3.2 m each. During view 1 sectors 112 to 149 get 4.1 m, which first shows in view 2. Before view 3 sectors 250 to 13 get 5.5 m, filtered on from their state of view 1.
-     - 326
-     - 338
-     - 4,096
+     - four workload views at 32 x 16 pixels per slice. Sectors 40 to 55 never get a sample and keep the far radius of the reset. Before view 1 RANGE_SHIFT becomes 1 and sectors 250 to 13 get two samples of 3.2 m each. During view 1 sectors 112 to 149 get 4.1 m, which first shows in view 2. Before view 3 sectors 250 to 13 get 5.5 m, filtered on from their state of view 1. Right behind view 2's start a burst of 24 samples of 3.0 m (sectors 58 to 69 and 186 to 197) is sent with no gaps, so the range FIFO fills while the grid copy runs.
+     - 327
+     - 362
+     - 1,024
      - DR-4, SR-2
    * - params
      - two workload views at 32 x 16 pixels per slice, the second after all four cameras are recalibrated (turned by 1.5, −1 and 0.5 degrees, moved by a few centimeters, k1 raised by 0.01, focal lengths scaled by 1.03 and principal points moved)
      - 515
      - 256
-     - 2,048
+     - 512
      - DR-1
    * - rebase
      - two workload views at 32 x 16 pixels per slice, the second with the frame bases and pitches of cameras 0 to 3 taken from cameras 1, 2, 3 and 0, so that the same blocks hold other data
      - 319
      - 256
-     - 2,048
+     - 512
      - DR-6
+   * - misses
+     - the basic view; a corners view of 32 x 8 pixels per slice at about one source pixel per output pixel, aligned so that pixel 6 of every tile needs four blocks; and a two-ways view of 32 x 16 pixels per slice whose blocks fill both ways of their sets, for which expected.hex gives the number of AXI reads (READS 480) that the bench checks
+     - 383
+     - 256
+     - 448
+     - DR-5, DR-11
    * - horizon
      - one horizon view
      - 304
@@ -343,4 +349,4 @@ Every case starts from reset. It writes RANGE_SHIFT 0 and IRQ_ENABLE, waits 16 c
      - 1,024
      - DR-3, SR-4
 
-The samples that a view uses are all sent before its view start, with 64 idle cycles after the last one, except those of the range case that are sent 2,000 cycles into view 1. Those arrive after the grid copy and therefore belong to view 2. The comment lines at the top of expected.hex give, for every view, its number of beats and whether NO_CAMERA and REJECTED are set by it.
+The samples that a view uses are all sent before its view start, with 64 idle cycles after the last one, except those of the range case that are sent 2,000 cycles into view 1. Those arrive after the grid copy and therefore belong to view 2. The comment lines at the top of expected.hex give, for every view, its number of beats, whether NO_CAMERA and REJECTED are set by it and, where the view fixes it, the number of AXI reads.
