@@ -37,11 +37,7 @@ ci-function-svc_slice:
 ci-function-svc_top:
 	signoff run signoff/svc_top.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/top
 
-# The stages are made one at a time, because each stage's stamp hashes the output of the stage before
-# without depending on it, so a clean build of place-svc_slice alone stops at the missing floorplan.
 ci-place:
-	$(MAKE) --no-print-directory synth-svc_slice
-	$(MAKE) --no-print-directory floorplan-svc_slice
 	$(MAKE) --no-print-directory place-svc_slice
 
 # the top is synthesized against the placed slice's timing views, and is not placed in CI
