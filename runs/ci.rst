@@ -16,7 +16,7 @@ part's time goes to ``build/ci/times.txt``.
      - ``signoff run signoff/svc_slice.toml --only lock,design,bench,mutants --out build/ci/slice``, then the same
        for svc_top into ``build/ci/top``
    * - slice placement
-     - ``make synth-svc_slice``, ``make floorplan-svc_slice``, ``make place-svc_slice``
+     - ``make place-svc_slice``, which builds synthesis and the floorplan first
    * - slice views and top synthesis
      - ``make views-svc_slice``, ``make synth-svc_top``
    * - early
@@ -28,9 +28,10 @@ part's time goes to ``build/ci/times.txt``.
 
 The checks of the function part are one variable, ``CI_CHECKS`` in ``ci.mk``, and include mutants. CI does not
 place the top, so its early run reads the synthesized netlist and its floorplan targets are checked only in a tree
-where the top has been placed. The placement stages are called one at a time because each stage's stamp hashes the
-previous stage's output without depending on it. A clean ``make place-svc_slice`` alone stops with
-``sha1sum: build/svc_slice/2_floorplan.odb: No such file or directory``.
+where the top has been placed. The placement stages were first called one at a time, because a stage's stamp hashed the
+previous stage's output without depending on it, and a clean ``make place-svc_slice`` stopped with
+``sha1sum: build/svc_slice/2_floorplan.odb: No such file or directory``. Each stage now depends on the one
+before, and one target serves.
 
 Floorplan and scan targets
 --------------------------
