@@ -73,7 +73,7 @@ Macros are found by master and pins by name pattern.
 A chain is traced from its scan input through scan flops (SI to output), buffers, inverters and lockup latches. A
 level is reported ``not stitched yet`` as a failed item while any scan flop holds its own output on SI, which is how
 the flow leaves them after the scan swap. A failed item with a row ``floorplan/LEVEL/ITEM`` in ``signoff/pending`` is
-still printed as FAIL, and the verdict is then OPEN with exit 0. No such row exists today.
+still printed as FAIL, and the verdict is then OPEN with exit 0. The row ``floorplan/svc_slice/chains`` stands until the chains are stitched.
 
 Times and results
 -----------------
