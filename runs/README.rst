@@ -66,5 +66,15 @@ Every run that decided something, in order. Slack is at placement with ideal clo
      - not routed
      - 15,048 / 988.1 x 225.2 um
      - svc_slice placement at 25550ef
+   * - slice-3
+     - 3d01cea
+     - detailed placement, with timing repair
+     - -41.9
+     - -1,447
+     - -10.5
+     - 0.09% of tiles (estimate)
+     - not routed
+     - 159,440 / 230.3 x 209.3 um
+     - svc_slice placement at 3d01cea
 
 The other records are First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.
