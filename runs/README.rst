@@ -76,5 +76,15 @@ Every run that decided something, in order. Slack is at placement with ideal clo
      - not routed
      - 159,440 / 230.3 x 209.3 um
      - svc_slice placement at 3d01cea
+   * - top-3
+     - 3d01cea, slice-3 views
+     - detailed placement
+     - -16.7
+     - -82.0
+     - -4.4
+     - converged at density 0.90
+     - not routed
+     - 15,048 / 981.2 x 223.6 um
+     - svc_slice placement at 3d01cea
 
 The other records are First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.

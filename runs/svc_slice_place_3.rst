@@ -41,3 +41,10 @@ It resized 6,581 cells, inserted 354 buffers and removed 22, for 0.2% more area.
 Placed slow-corner setup slack is within 5% of the period (-50 ps), the target of the trial netlist. The worst path runs from ``u_cache.head_pointer[0]`` into ``u_cache.advance``, then a product's final add in the secant loop (``u_square``). The threshold mix after repair is 26.6% LVT, 70.4% RVT and 3.1% SLVT. Hold is not repaired before the clock tree.
 
 tests/checks/floorplan.tcl on this database passes utilization (55.1%), keep-outs, pins (235 of 235 on the south edge on M5), bank and grid copy orientation and layers, and fails chains, which are not stitched yet (the pending row).
+
+The top
+-------
+
+The top was synthesized against slice-3's timing views, each written in a session with one corner loaded, and placed (top-3): a die of 981.2 x 223.6 um (4.39:1), setup WNS -16.7 ps and TNS -82.0 ps in func and capture at SS, +359.8 ps in shift, hold -4.4 ps at FF before the clock tree, 1.4% SLVT. ``signoff run signoff/svc_slice.toml --early`` on slice-3's database gave SIGNOFF PARTIAL with lock, placement (taps), constrained, exceptions and sdc passed on 132,730 timed endpoints.
+
+.. image:: svc_top_place_3.png

@@ -29,8 +29,9 @@ set site_width 0.054
 lassign [master_size svc_slice] slice_width slice_height
 set core_width [expr {$west_width + 4 * $slice_width + 3 * $slice_gap + 2.0}]
 set core_height [expr {$channel_height + $slice_height}]
+# the height is rounded down to whole rows, so that the channel stays within its 12 um
 set core_width [expr {$site_width * ceil($core_width / $site_width)}]
-set core_height [expr {$row_height * ceil($core_height / $row_height)}]
+set core_height [expr {$row_height * floor($core_height / $row_height + 1e-6)}]
 set core_x1 $core_margin
 set core_y1 $core_margin
 set core_x2 [expr {$core_x1 + $core_width}]
