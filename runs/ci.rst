@@ -184,3 +184,38 @@ asynchronous port fails the same way as a real miss. The other three conditions 
    * - an unconnected supply
      - cells added in placement (port buffers, repair buffers, ties) get no supply net, 9,818 pins in the stand-in's
        placed database, and ``check_power_grid`` still reports ``All shapes on net VDD are connected``
+
+State at a096da1
+----------------
+
+The parts were run one by one on the committed tree, not as one ``make ci``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - commit
+     - time
+     - result
+   * - function svc_top, with coverage
+     - ff8899b
+     - 20 minutes at 4 cores, mutants 887 s of it
+     - SIGNOFF OPEN: lock, design, bench and coverage pass; mutants 24 of 30 over all modules, under its pending row
+   * - function svc_slice
+     - 3d01cea
+     - 16 minutes at 4 cores
+     - mutants pass; lock, design and bench pass
+   * - slice synthesis, floorplan and placement with timing repair
+     - 3d01cea
+     - 10, 3.5 and 17 minutes at ten threads
+     - -41.9 ps in func at SS (slice-3)
+   * - early, both levels
+     - 3d01cea
+     - 7 and 2 minutes at 4 cores
+     - SIGNOFF PARTIAL with no failure on slice-3 and top-3
+   * - floorplan targets
+     - 3d01cea
+     - 6 s
+     - slice-3 OPEN (chains pending); top-3 failed the channel (12.15 um), which a096da1 fixes, and chains
+
+The whole of ``make ci`` therefore takes about an hour, three times the aim of 20 minutes, mostly in mutants and in the slice's placement and repair.
