@@ -178,7 +178,7 @@ Floorplan
      - 228.1 x 207.1 um
      - standard cells (20,600 um2 after synthesis at 3d01cea, with the scan swap) and the seven macros (3,316 um2) at 54% utilization, at the plan's aspect of 119 to 108; the plan's 119 x 108 um rested on 26,000 cells
    * - strip
-     - 981.2 x 223.6 um
+     - 981.2 x 223.3 um
      - a 50 um west region for the top, four slices 2 um apart, and a 12 um channel along the south edge; the aspect is 4.39:1 against the specification's 4.5:1, because the slice keeps the plan's aspect
    * - channel
      - 12 um

@@ -86,5 +86,15 @@ Every run that decided something, in order. Slack is at placement with ideal clo
      - not routed
      - 15,048 / 981.2 x 223.6 um
      - svc_slice placement at 3d01cea
+   * - top-4
+     - 3d01cea, slice-3 views, floorplan of a096da1
+     - detailed placement
+     - -7.6
+     - -10.6
+     - -9.4
+     - converged at density 0.90
+     - not routed
+     - 15,048 / 981.2 x 223.3 um
+     - svc_slice placement at 3d01cea
 
 The other records are First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.

@@ -48,3 +48,7 @@ The top
 The top was synthesized against slice-3's timing views, each written in a session with one corner loaded, and placed (top-3): a die of 981.2 x 223.6 um (4.39:1), setup WNS -16.7 ps and TNS -82.0 ps in func and capture at SS, +359.8 ps in shift, hold -4.4 ps at FF before the clock tree, 1.4% SLVT. ``signoff run signoff/svc_slice.toml --early`` on slice-3's database gave SIGNOFF PARTIAL with lock, placement (taps), constrained, exceptions and sdc passed on 132,730 timed endpoints.
 
 .. image:: svc_top_place_3.png
+
+tests/checks/floorplan.tcl measured top-3's south channel at 12.15 um against 12, because the top's core height was rounded up to whole rows. With the height rounded down (commit a096da1) the top was floorplanned and placed again from the same netlist (top-4): a die of 981.2 x 223.3 um, an 11.88 um channel, setup WNS -7.6 ps and TNS -10.6 ps in func and capture, +404.6 ps in shift, hold -9.4 ps at FF, 0.4% SLVT. The floorplan check then passes every item but the unstitched chains, and ``signoff run signoff/svc_top.toml --early`` on its database gives SIGNOFF PARTIAL with lock, placement, constrained, exceptions and sdc passed.
+
+.. image:: svc_top_place_4.png

@@ -2,7 +2,7 @@
 
 Schelde-SVC is the depth-adaptive surround-view compositor of an automotive vision SoC. Every output pixel is a ray from a virtual eye that is intersected with a bowl shaped by the range sensors, projected into one or two of four fisheye cameras, sampled through a read-only cache, filtered and blended at the seams. The block is an ASAP7 strip at 1.0 GHz with four hardened camera slices (svc_slice) and a top (svc_top) that owns the command, range and AXI ports and the buses along the strip.
 
-![placed svc_top](runs/svc_top_place_3.png)
+![placed svc_top](runs/svc_top_place_4.png)
 
 The design is **not signed off**. It is at the trial netlist: both levels are synthesized at full size and placed, and the open items below stand in signoff/pending.
 
@@ -13,7 +13,7 @@ All slack figures are at placement with ideal clocks, setup at SS with 5% OCV an
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, slice | 1.0 GHz, placed slack within 5% (-50 ps) | -41.9 ps (+8,179.6 ps in shift) | slice-3 at 3d01cea |
-| clock, top | 1.0 GHz, placed slack within 5% (-50 ps) | -16.7 ps (+359.8 ps in shift) | top-3 at 3d01cea |
+| clock, top | 1.0 GHz, placed slack within 5% (-50 ps) | -7.6 ps (+404.6 ps in shift) | top-4 at 3d01cea, floorplan of a096da1 |
 | throughput | at least 333 pixels per 1000 cycles | 428 | bench run workload at ff8899b |
 | accuracy | within 1/16 pixel of double precision | 53.2 pixels worst (fails) | make model at 67be5a2 |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at 3d01cea |
@@ -21,8 +21,8 @@ All slack figures are at placement with ideal clocks, setup at SS with 5% OCV an
 | cells, slice | 26,000 planned, 52,000 ceiling | 159,440 (fails) | synthesis at 3d01cea |
 | cells, top | 14,000 planned, 28,000 ceiling | 15,048 | synthesis at 3d01cea |
 | slice utilization | 54% | 54.0% at the floorplan, 55.1% placed | slice-3 |
-| strip | 4.5:1 | 981.2 x 223.6 um, 4.39:1 (fails) | top-3 |
-| SLVT | at most 25% of cells | slice 3.1%, top 1.4% | slice-3, top-3 |
+| strip | 4.5:1, channel at most 12 um | 981.2 x 223.3 um, 4.39:1 (fails); channel 11.88 um | top-4 |
+| SLVT | at most 25% of cells | slice 3.1%, top 0.4% | slice-3, top-4 |
 | bench | every run passes, under 40 s | 16 of 16 items pass; the runs took 34 s, and 41 s in another run on a loaded machine | signoff at ff8899b |
 | coverage | 90% of lines and branches | 99.5% and 99.1% | signoff at ff8899b |
 | mutants | 85% of 30, 70% of 20 in control | top 80% (fails) and 85%; slice passes both | signoff at ff8899b and 3d01cea |
