@@ -14,7 +14,7 @@ cases:
 
 # unit benches
 unit:
-	@for script in tests/unit/*/run.sh; do echo "== $$script"; sh $$script || exit 1; done
+	@for script in tests/unit/*/run.sh; do echo "== $$script"; bash $$script || exit 1; done
 
 include flow/flow.mk
 -include ci.mk

@@ -193,3 +193,21 @@ proc port_names {pattern} {
 proc save_stage {name} {
   write_db $::build_dir/$name.odb
 }
+
+# taps, supplies and the core grid that both levels share: M1 rails, M2 follow pins, M5 and M6 straps
+# The halo cuts the rows around every macro, so no cell sits against a macro edge.
+proc core_grid {pin_layer} {
+  tapcell -distance 25 -tapcell_master $::tap_cell -endcap_master $::tap_cell \
+    -halo_width_x $::halo -halo_width_y $::halo
+
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  set_voltage_domain -name CORE -power VDD -ground VSS
+
+  define_pdn_grid -name core -voltage_domains CORE -pins $pin_layer
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+}

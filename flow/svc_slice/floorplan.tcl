@@ -84,22 +84,8 @@ lassign [master_size fakeram7_64x28] store_width store_height
 place_macro -macro_name [instances_of fakeram7_64x28] \
   -location [list [expr {$west_x - $store_width}] [expr {$core_y2 - $store_height}]] -orientation R0
 
-# taps and keep-outs
-# the halo cuts the rows around every macro, so no cell sits against a macro edge
-tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $halo -halo_width_y $halo
-
-# power grid
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-define_pdn_grid -name core -voltage_domains CORE -pins M6
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# taps, keep-outs and the power grid
+core_grid M6
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
