@@ -215,3 +215,16 @@ Budgets
      - under 10% of cell area
    * - throughput
      - at least 333 pixels per 1000 cycles on the sustained workload
+
+Verification
+------------
+
+The self-checking bench of svc_top (tb/) is written from this specification and the interface manual. Its twelve runs are workload, seam, misses, reset_core, reset_range, reset_short, malformed, axi_errors, range, params, rebase and horizon, on the cases that model/gen_cases.py generates in tests/cases. The slice is tested where it stands, in all four copies. Each unit also has a bench of its own in tests/unit that compares it with its model bit for bit.
+
+These weaknesses of the tests are known:
+
+- The reset_short run cannot see a false range sample in the output, because its case samples every sector at gain 1, so a stale sample applied after the grid initialization is overwritten.
+- The secant loop's assertion that no two passes enter the loop in one cycle fires before reset has acted in an RTL run started from random register values. Netlist runs carry no assertions, and runs from zero are clean.
+- The twelve runs take about 34 s together, and 41 s were measured on a loaded machine, against a bound of 40 s.
+- No test catches the loss of the cache's look-through of pending use-count releases. It was seen only as a change in the misses run's cycle count.
+- Among the surviving mutants of svc_top, two were found by reading the netlist to change no output, and three single carry-save bits in product trees reached no output in any case.
