@@ -15,7 +15,7 @@ All slack figures are at placement with ideal clocks, setup at SS with 5% OCV an
 | clock, slice | 1.0 GHz, placed slack within 5% (-50 ps) | -41.9 ps (+8,179.6 ps in shift) | slice-3 at 3d01cea |
 | clock, top | 1.0 GHz, placed slack within 5% (-50 ps) | -7.6 ps (+404.6 ps in shift) | top-4 at 3d01cea, floorplan of a096da1 |
 | throughput | at least 333 pixels per 1000 cycles | 428 | bench run workload at ff8899b |
-| accuracy | within 1/16 pixel of double precision | 53.2 pixels worst (fails) | make model at 67be5a2 |
+| accuracy | within 1/16 pixel of double precision | 53.2 pixels worst on the surround view, 90.4 through an obstacle (fails) | make model at 4493e83 |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at 3d01cea |
 | cache hit | at most 9 cycles | 6 to 9 | cache unit bench at 3d01cea |
 | cells, slice | 26,000 planned, 52,000 ceiling | 159,440 (fails) | synthesis at 3d01cea |
