@@ -70,7 +70,7 @@ def _fixed(value, fraction_bits, bits, signed=True, name="value"):
 
 
 def encode_registers(view):
-    """Register words of the secant stream from physical values (metres, 1/m)."""
+    """Register words of the ray generator and the secant loop from physical values (metres, 1/m)."""
     regs = {}
     for axis in range(3):
         regs[EYE_X + axis] = _fixed(view["eye"][axis], 12, 24, name="eye") & 0xFFFFFFFF

@@ -27,7 +27,7 @@ A ray is accepted when the residual of pass 4, |F(t3)|, is at most RESIDUAL_BOUN
 Registers
 ~~~~~~~~~
 
-The slice registers of the secant stream have these formats. Unused high bits are ignored.
+The slice registers that the ray generator and the secant loop read have these formats. Unused high bits are ignored.
 
 .. list-table::
    :header-rows: 1
