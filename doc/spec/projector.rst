@@ -133,7 +133,7 @@ Word 21·s + w holds parameter w of slot s, and word 63 holds the seam band. A n
      - 28, 11
      - −65536 to 65536
 
-The Horner terms must also stay in range over r² < 8: |k2 + r²·k3| < 1 and |k1 + r²·(k2 + r²·k3)| < 4. encode_camera in model/project.py checks all of these and rounds to nearest. Words outside these ranges give undefined coordinates.
+The Horner terms must also stay in range over r² < 8: \|k2 + r²·k3\| < 1 and \|k1 + r²·(k2 + r²·k3)\| < 4. encode_camera in model/project.py checks all of these and rounds to nearest. Words outside these ranges give undefined coordinates.
 
 Seam select
 ~~~~~~~~~~~
@@ -195,7 +195,7 @@ The table gives each step at its timeline cycle, counted from sample a's first p
      - pose, one row each: X_c = t + Σ (R·X >> 10), 24 fraction bits in metres, 40 bits
    * - 6
      -
-     - outside when z_c ≤ 0, |x_c| ≥ 2·z_c or |y_c| ≥ 2·z_c; leading zeros of z_c
+     - outside when z_c ≤ 0, \|x_c\| ≥ 2·z_c or \|y_c\| ≥ 2·z_c; leading zeros of z_c
    * - 7
      -
      - shift x_c, y_c, z_c left by the leading zeros and drop 17 bits: mantissa m in [2^21, 2^22), the same scale for x_n and y_n
@@ -213,13 +213,13 @@ The table gives each step at its timeline cycle, counted from sample a's first p
      - r² = round(x² + y²), 20 fraction bits, outside when r² ≥ 8; T = round(2·(p1·y + p2·x)), 20 fraction bits
    * - 31 to 44
      - M2, M3, M4
-     - Horner: h2 = round(k2 + r²·k3) (23), h1 = round(k1 + r²·h2) (21), s = round(1 + r²·h1) + T (20), outside when |s| ≥ 8
+     - Horner: h2 = round(k2 + r²·k3) (23), h1 = round(k1 + r²·h2) (21), s = round(1 + r²·h1) + T (20), outside when \|s\| ≥ 8
    * - 32 to 36
      - M6
      - round(p1·r²) and round(p2·r²), 25 fraction bits
    * - 45 to 49
      - M5
-     - x_d = round(x·s + p2·r²), y_d = round(y·s + p1·r²), 19 fraction bits, outside when |x_d| or |y_d| ≥ 16
+     - x_d = round(x·s + p2·r²), y_d = round(y·s + p1·r²), 19 fraction bits, outside when \|x_d\| or \|y_d\| ≥ 16
    * - 50 to 53
      - M4, M6
      - u = round(fx·x_d + cx), v = round(fy·y_d + cy), 6 fraction bits
@@ -227,9 +227,9 @@ The table gives each step at its timeline cycle, counted from sample a's first p
      -
      - inside test, outputs registered (seen at cycle 55)
 
-The reciprocal uses y0·(1 + e + e²) rather than one Newton step y0·(1 + e), because the seed error |e| is up to 2^-7.9 and one step would leave e² = 2^-15.8. The third-order term leaves |e|³ < 2^-23. The rewriting s = radial + 2·(p1·y + p2·x), x_d = x·s + p2·r², y_d = y·s + p1·r² is exact and needs two fewer products than the textbook form.
+The reciprocal uses y0·(1 + e + e²) rather than one Newton step y0·(1 + e), because the seed error \|e\| is up to 2^-7.9 and one step would leave e² = 2^-15.8. The third-order term leaves \|e\|³ < 2^-23. The rewriting s = radial + 2·(p1·y + p2·x), x_d = x·s + p2·r², y_d = y·s + p1·r² is exact and needs two fewer products than the textbook form.
 
-The model's domain is |x| < 2 and |y| < 2 (63 degrees off the axis in each direction). A point outside it, behind the camera or with |s| or |x_d|, |y_d| out of range is reported outside, so the polynomial's fold-back far outside the field of view never reaches the image.
+The model's domain is \|x\| < 2 and \|y\| < 2 (63 degrees off the axis in each direction). A point outside it, behind the camera or with \|s\| or \|x_d\|, \|y_d\| out of range is reported outside, so the polynomial's fold-back far outside the field of view never reaches the image.
 
 Error budget
 ~~~~~~~~~~~~
@@ -245,16 +245,16 @@ The source coordinate must be within 1/16 pixel of double precision. The project
    * - pose products and depth normalization, near points (z_c ≥ 0.15 m)
      - 2^-19
      - 0.002
-   * - reciprocal (|e|³ and rounding)
+   * - reciprocal (\|e\|³ and rounding)
      - 2^-21
      - 0.0005
    * - x, y rounding and its effect through s
      - 2^-21
      - 0.0005
-   * - r² rounding through the polynomial (|dradial/dr²| ≤ 2)
+   * - r² rounding through the polynomial (\|dradial/dr²\| ≤ 2)
      - 2^-20
      - 0.001
-   * - Horner rounding (h2 weighted by r⁴·|x|, h1 by r²·|x|)
+   * - Horner rounding (h2 weighted by r⁴·\|x\|, h1 by r²·\|x\|)
      - 2^-19
      - 0.002
    * - x_d rounding and coefficient quantization

@@ -1,7 +1,7 @@
 Secant loop
 -----------
 
-Each output pixel is a ray P(t) = E + t·D from the virtual eye E. The ray generator (svc_ray_gen) walks the output rectangle and forms D by increments, and the secant loop (svc_secant_loop) finds where the ray meets the bowl in four passes of fixed length, then returns the hit point and its azimuth. The ray parameter t is in metres when |D| = 1. The bit-exact definition of every step, rounding and table is model/secant.py (``trace``), and the RTL equals it bit for bit.
+Each output pixel is a ray P(t) = E + t·D from the virtual eye E. The ray generator (svc_ray_gen) walks the output rectangle and forms D by increments, and the secant loop (svc_secant_loop) finds where the ray meets the bowl in four passes of fixed length, then returns the hit point and its azimuth. The ray parameter t is in metres when \|D\| = 1. The bit-exact definition of every step, rounding and table is model/secant.py (``trace``), and the RTL equals it bit for bit.
 
 Bowl
 ~~~~
@@ -16,13 +16,13 @@ The start estimate t0 is the floor hit −E_z/D_z, formed with a seed reciprocal
 Pass 1 evaluates the point at t0, reads the grid word of its sector and classifies the ray. A ray is a floor ray when R² ≥ ρ² at t0 and t0 < FAR_T, otherwise a wall ray. The class is kept for the later passes.
 
 * A floor ray iterates on the floor residual z, which is linear in t. Its first step is a Newton step with the slope D_z, so the seed error is removed at once.
-* A wall ray iterates on G = (w − ρ² + R²)/(b + c), where w = z/k, b = max(|x|, |y|) and c is the residual scale from BOWL_K. G has the same zeros as z − k·(ρ² − R²), since b + c > 0, and it grows about linearly in t far from the wall, where z − k·(ρ² − R²) grows with t². Its first step is a Newton step with the slope formed in pass 1, Δt = H·(b + c)/((w′ − 2·P·D)(b + c) − H·b′), where H = w − ρ² + R² is the numerator of G, w′ = D_z/k and b′ is the rate of the major leg (the sign of that coordinate times its direction component). The change of R along the ray is left out of the slope.
+* A wall ray iterates on G = (w − ρ² + R²)/(b + c), where w = z/k, b = max(\|x\|, \|y\|) and c is the residual scale from BOWL_K. G has the same zeros as z − k·(ρ² − R²), since b + c > 0, and it grows about linearly in t far from the wall, where z − k·(ρ² − R²) grows with t². Its first step is a Newton step with the slope formed in pass 1, Δt = H·(b + c)/((w′ − 2·P·D)(b + c) − H·b′), where H = w − ρ² + R² is the numerator of G, w′ = D_z/k and b′ is the rate of the major leg (the sign of that coordinate times its direction component). The change of R along the ray is left out of the slope.
 
 Passes 2 to 4 take the secant step t ← t − F·(t − t_prev)/(F − F_prev) on the residual F of the ray's class. A zero difference F − F_prev holds t. Every new t is clamped to [0, FAR_T], and a step is saturated to ±2²⁵ units before it is applied. The divides are a reciprocal from a 256-entry table (the 8 bits below the leading one, midpoint values) followed by a product, and no square root is formed.
 
 The start was chosen with the model. The eye as a view-constant start (t = 0 with residual E_z) leaves wall rays near the horizon unconverged after four steps, because the chord from the eye to a far floor hit lands near the eye when the residual grows with t². A first step whose slope omits the −H·b′ term of the divisor also lands near the eye from a far start, and the full slope above removes that.
 
-A ray is accepted when the residual of pass 4, |F(t3)|, is at most RESIDUAL_BOUND and the last step |t4 − t3| is at most STEP_BOUND. F is G for a wall ray and z for a floor ray, both in 2⁻¹² m. After pass 4 the point P(t4) and its azimuth are formed by the front of the loop (point and azimuth steps) in a slot that no pass uses.
+A ray is accepted when the residual of pass 4, \|F(t3)\|, is at most RESIDUAL_BOUND and the last step \|t4 − t3\| is at most STEP_BOUND. F is G for a wall ray and z for a floor ray, both in 2⁻¹² m. After pass 4 the point P(t4) and its azimuth are formed by the front of the loop (point and azimuth steps) in a slot that no pass uses.
 
 Registers
 ~~~~~~~~~
@@ -73,7 +73,7 @@ The slice registers that the ray generator and the secant loop read have these f
      - 23:0
      - unsigned, 2⁻¹³
 
-Every direction component of the rectangle must stay below 8 in magnitude, and |E| + FAR_T·|D| must stay below 2047 m on each axis, so that no point leaves the ±2048 m range. ``encode_registers`` rejects values outside the register ranges and ``check_view_range`` rejects a view that breaks this rule.
+Every direction component of the rectangle must stay below 8 in magnitude, and \|E\| + FAR_T·\|D\| must stay below 2047 m on each axis, so that no point leaves the ±2048 m range. ``encode_registers`` rejects values outside the register ranges and ``check_view_range`` rejects a view that breaks this rule.
 
 Internal formats
 ~~~~~~~~~~~~~~~~
