@@ -225,6 +225,6 @@ These weaknesses of the tests are known:
 
 - The reset_short run cannot see a false range sample in the output, because its case samples every sector at gain 1, so a stale sample applied after the grid initialization is overwritten.
 - The secant loop's assertion that no two passes enter the loop in one cycle fires before reset has acted in an RTL run started from random register values. Netlist runs carry no assertions, and runs from zero are clean.
-- The twelve runs take about 34 s together, and 41 s were measured on a loaded machine, against a bound of 40 s.
+- The twelve runs take about 34 s together when the sign-off command runs four at a time, and 41 to 49 s were measured with more runs side by side on a loaded machine, against a bound of 40 s.
 - No test catches the loss of the cache's look-through of pending use-count releases. It was seen only as a change in the misses run's cycle count.
 - Among the surviving mutants of svc_top, two were found by reading the netlist to change no output, and three single carry-save bits in product trees reached no output in any case.

@@ -23,7 +23,7 @@ All slack figures are at placement with ideal clocks, setup at SS with 5% OCV an
 | slice utilization | 54% | 54.0% at the floorplan, 55.1% placed | slice-3 |
 | strip | 4.5:1, channel at most 12 um | 981.2 x 223.3 um, 4.39:1 (fails); channel 11.88 um | top-4 |
 | SLVT | at most 25% of cells | slice 3.1%, top 0.4% | slice-3, top-4 |
-| bench | every run passes, under 40 s | 16 of 16 items pass; the runs took 34 s, and 41 s in another run on a loaded machine | signoff at ff8899b |
+| bench | every run passes, under 40 s | 16 of 16 items pass; the runs took 34 s at four cores, 49 s at eight | signoff at ff8899b and 002c9ae |
 | coverage | 90% of lines and branches | 99.5% and 99.1% | signoff at ff8899b |
 | mutants | 85% of 30, 70% of 20 in control | top 80% (fails) and 85%; slice passes both | signoff at ff8899b and 3d01cea |
 | hold buffers, IR drop, routing, DRC, LVS | see the specification | not reached | |
