@@ -118,3 +118,87 @@ proc tree_sinks {net} {
   }
   return $sinks
 }
+
+# Each clock gate is split into copies that drive at most size sinks within span um (width plus height), placed
+# at the middle of their sinks, so that no buffer is needed below a gate and its clock pin is timed next to its
+# registers.
+proc split_clock_gates {size span master} {
+  set block [ord::get_db_block]
+  set new_master [[ord::get_db] findMaster $master]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+
+  set outputs {}
+  set copies 0
+  foreach gate $gates {
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] - x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    $gate swapMaster $new_master
+    set groups [split_by_location $sinks $size [ord::microns_to_dbu $span]]
+
+    set part 0
+    foreach group $groups {
+      if {$part == 0} {
+        set copy $gate
+        set copy_net $net
+      } else {
+        set copy [odb::dbInst_create $block $new_master [$gate getName]_part$part]
+        set copy_net [odb::dbNet_create $block [$net getName]_part$part]
+        $copy_net setSigType CLOCK
+        foreach name {CLK ENA SE} {
+          [$copy findITerm $name] connect [[$gate findITerm $name] getNet]
+        }
+        [$copy findITerm GCLK] connect $copy_net
+        incr copies
+      }
+      set x 0
+      set y 0
+      foreach sink $group {
+        lassign $sink iterm sink_x sink_y
+        if {$part > 0} {
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+      }
+      set count [llength $group]
+      $copy setLocation [expr {$x / $count}] [expr {$y / $count}]
+      $copy setPlacementStatus PLACED
+      lappend outputs $copy_net
+      incr part
+    }
+  }
+  puts "clock: [llength $gates] gates split into [expr {[llength $gates] + $copies}] of $master"
+  return $outputs
+}
+
+# halves of a list of {iterm x y}, cut across the longer side at the median until each is small enough
+proc split_by_location {sinks size span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $size && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_by_location [lrange $sorted $half end] $size $span]]
+}

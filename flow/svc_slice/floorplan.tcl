@@ -86,7 +86,9 @@ place_macro -macro_name [instances_of fakeram7_64x28] \
 
 # taps, keep-outs and the power grid
 core_grid M6
-add_pdn_connect -grid core -layers {M1 M2}
+# The follow pins overlap their rails along the whole row, and cuts at the minimum pitch there gave the
+# router about 4.8 million V1 shapes. One cut every 1.08 um joins them as well.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 1.08
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
