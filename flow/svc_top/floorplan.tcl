@@ -137,6 +137,28 @@ foreach x $slice_x index {0 1 2 3} {
   puts "mouth $index: $members cells"
 }
 
+# routing corridor at the channel's entrance
+# Every bus, the clock trunk and the scan wires leave the west region through the channel under slice 0, and
+# the fill engine packed its cells against that entrance, where global routing overflowed. No cell is placed in
+# the corridor, so its tracks are left to the nets that pass through.
+# The taps that the grid placed there are removed, because the detailed placer finds them outside its rows.
+lassign $corridor corridor_width corridor_height
+set corridor_box [list [ord::microns_to_dbu [expr {$core_x1 + $west_width - $corridor_width}]] \
+  [ord::microns_to_dbu $core_y1] [ord::microns_to_dbu [expr {$core_x1 + $west_width}]] \
+  [ord::microns_to_dbu [expr {$core_y1 + $corridor_height}]]]
+odb::dbBlockage_create $block {*}$corridor_box
+lassign $corridor_box left bottom right top
+set taps 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq $tap_cell && [$box xMax] > $left && [$box xMin] < $right
+      && [$box yMax] > $bottom && [$box yMin] < $top} {
+    odb::dbInst_destroy $inst
+    incr taps
+  }
+}
+puts "corridor: $taps taps removed"
+
 # one tie cell beside each constant load
 repair_tie_fanout -separation 2 [get_lib_pins */$tie_low/L]
 repair_tie_fanout -separation 2 [get_lib_pins */$tie_high/H]

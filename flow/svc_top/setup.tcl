@@ -14,6 +14,8 @@ set slice_gap 2.0
 set channel_height 12.0
 set core_margin 1.08
 set halo 2.0
+# placement blockage, width and height, in the south-east corner of the west region
+set corridor {18.0 25.0}
 
 # routing
 set min_layer M2
@@ -27,12 +29,13 @@ set pin_layer_south M5
 # on its functional input, so that only clk_range clocks the range domain.
 set flow_case {u_test_control.u_range_clock_mux.u_cell/A2 0 u_test_control.u_range_clock_mux.u_cell/B2 1}
 set free_modes {func capture}
-# With the four mouth regions the placer diverged at a target density of 0.60 and converged at 0.90.
-# Timing-driven placement stopped in its buffering step on a port buffer (RSZ-2008), so the top is placed by
-# wire length and repaired for timing afterwards.
+# The west region's logic fills about a fifth of it. At a target density of 0.90 the placer packed it into one
+# block by the channel's entrance, where global routing overflowed and did not clear in 50 iterations. Placed for
+# routability at 0.60, the placed top starts global routing with 401 overflows. Timing-driven placement stopped in
+# its buffering step on a port buffer (RSZ-2008), so the top is repaired for timing after placement.
 set async_ports {core_rst_n range_rst_n}
-set place_density 0.90
-set place_modes {}
+set place_density 0.60
+set place_modes {-routability_driven}
 # The shift constraints define the group clocks on the group gates' outputs, so repair may not clone a gate.
 set repair_effort {-repair_tns 100 -skip_gate_cloning}
 
@@ -57,9 +60,14 @@ set hold_margin 10
 set hold_buffer_percent 40
 set group_gate ICGx4_ASAP7_75t_R
 set range_clock_mux AO22x2_ASAP7_75t_R
+# delay buffers at the leaves
 set balance_window 10.0
 set balance_buffer BUFx4_ASAP7_75t_L
 set max_balance_buffers 40
+set balance_rounds 4
+set minimum_step 10.0
+# The first round counts 25 ps a buffer, more than most leaves gain from one, so that few overshoot the target.
+set first_step 25.0
 
 # routing
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
