@@ -229,33 +229,35 @@ In the top's west region the grid macros sit in the north-west, the two buffers 
 Power
 -----
 
-Slices use M1 to M6 for signals and power: M1 rails, M2 follow pins, M5 and M6 straps, M5 over the macros' M4 pins and block power pins on M6. The top routes signals on M1 to M7, with M7 straps over the slices' M6 and M8 and M9 for power only. Each rail has its own array of bumps at a 50 um pitch, VDD from (25, 25) um and VSS offset by 25 um in both axes, and each bump feeds the M9 strap under its pad.
+Slices use M1 to M6 for signals and power: M1 rails, M2 follow pins joined to them by one cut every 1.08 um, M5 and M6 straps, M5 over the macros' M4 pins and block power pins on M6. The top routes signals on M1 to M7, with M7 straps over the slices' M6 and M8 and M9 for power only. Each rail has its own array of bumps at a 50 um pitch, VDD from (25, 25) um and VSS offset by 25 um in both axes, and each bump feeds the M9 strap under its pad.
 
 The static drop limit of 3% per rail at 1.25 times the sustained workload's power is shared as 0.75% in the slice and 2.25% in the top, because the top's M8 and M9 carry the whole strip's current from the bumps. Static drop scales with current, so at the workload's own power the limits are 0.6% and 1.8%. SRAM power is taken as 2.0 mW for each 256x64 and 1.0 mW for every other macro. In shift, one group's current is averaged over its 2 ns slot with flops toggling at 50% and SRAMs at 0.1 mW, and held to the same shares.
 
 Implementation
 --------------
 
-Each level is built by its own scripts under flow/ in stages, each saving a database: synthesis, scan swap and floorplan, global placement, timing repair and legal placement, scan stitching, clock tree, global route with repair and fillers, detailed route, and the final database with extracted parasitics. The GDS is merged from the final DEF and the kit's cell layouts. The top is built against the slice's abstract and its timing views, one view per corner, each written in a session with only that corner loaded.
+Each level is built by its own scripts under flow/ in stages, each saving a database: synthesis, scan swap and floorplan, global placement, timing repair and legal placement, scan stitching, clock tree, global route with repair and fillers, detailed route, a repair of the routed level that reroutes only the nets it touches, and the final database with extracted parasitics. The GDS is merged from the final DEF and the kit's cell layouts. The top is built against the slice's abstract and its timing views, one view per corner, each written in a session with only that corner loaded.
 
 Scan chains
 ~~~~~~~~~~~
 
 The chains are stitched by location after placement. In the slice the flops are cut into 16 strips of equal count along the x axis, one per segment, and each segment runs up the half of its strip nearer its scan input and down the other half, so both ends lie at the pair of scan pins under the strip. The top's flops are ordered along a snake of 4 um columns from the west edge and cut into 64 equal segments, so the chains that end furthest east take the flops furthest east. The shift phase counter and the gate enables stay off the chains, with their scan enable and scan input tied low, because they must count through shift. No segment ends on the first stage of a synchronizer.
 
-Chain k ends its top segment in a lockup latch (DLLx1, open while its clock is low) on the clock of the segment's last flop, placed at the mouth of slice k/16. The latch holds the top's bit for half a test cycle after the top group's edge, which adds hold margin to a crossing that is already safe by the stagger. Every scan flop (SDFH) has only an inverting output, so the bit inverts at every flop. The flow writes the chain map of each level (chains.txt), which lists every chain's cells in order across both levels with the polarity of the bit at each, for the tester and for the shift simulation.
+Chain k ends its top segment in a lockup latch (DLLx1, open while its clock is low), placed at the mouth of slice k/16. The stitcher puts the latch on the clock of the segment's last flop, and the clock stage then moves it to the top-group gate at that mouth, which opens on the same phase, so that no branch of a distant gate has to reach the mouth. The latch holds the top's bit for half a test cycle after the top group's edge, which adds hold margin to a crossing that is already safe by the stagger. Every scan flop (SDFH) has only an inverting output, so the bit inverts at every flop. The flow writes the chain map of each level (chains.txt), which lists every chain's cells in order across both levels with the polarity of the bit at each, for the tester and for the shift simulation.
 
 Clock trees
 ~~~~~~~~~~~
 
-In the slice one tree is built from clk_core at the middle of the south edge. The SRAMs' clock pins are taken off the net while the tree is built and joined to the nearest leaf of the same clock afterwards, because the tree builder would otherwise put them on a branch of their own, well ahead of the registers. After the tree the constraints are read again with the tree marked as built, so that the port budgets count from the mean arrival of the built tree, and setup and hold are repaired against the propagated clocks.
+In the slice one tree is built from clk_core at the middle of the south edge. Before it is built, every clock gate is split by location into ICGx4 copies, each placed at the middle of at most 16 registers within 40 um, and the copies drive their registers without buffers. The tree builder then treats the gates as ordinary sinks of the register tree. Left as single gates, they were put on a tree of their own about 230 ps ahead of the registers that drive their enables, which cost every enable check that much. Registers behind a gate trail the free registers by the gate's own delay, 53 ps on average at SS.
 
-In the top, clk_core runs from the west edge along the channel to the group gates, which are sized up to ICGx4 and, for the slice groups, placed under each slice's clock pin. The slice's own latency, from its clock pin to its registers, is read from the slice's run. Delay buffers are then added at each top group gate until its registers' mean arrival lies within 10 ps of the arrival at the slice pin plus that latency, so that each slice's port registers and the channel stage at its mouth see the same clock within the 30 ps that the specification allows. The west region takes slice 0's arrival. The range clock multiplexer is sized up to AO22x2.
+The SRAMs' clock pins are taken off the net while the tree is built and joined to the nearest leaf of the same clock afterwards, because the tree builder would otherwise put them on a branch of their own, well ahead of the registers. After the tree the constraints are read again with the tree marked as built, so that the port budgets count from the mean arrival of the built tree, and setup and hold are repaired against the propagated clocks.
+
+In the top, clk_core is built as one tree to the group gates, which are sized up to ICGx4. Each slice gate stands under its slice's clock pin, and the west group's gate at the middle of its own registers. The slice's own latency, from its clock pin to its registers, is read from the slice's run. Each group gate then gets a delay up to the latest leaf of the strip, and each slice gate a delay up to the same point less the slice's latency, so that each slice's port registers and the channel stage at its mouth see the same clock within the 30 ps that the specification allows. Leaves that are still early get buffers of their own on their register pins, in up to four rounds, each buffer counted as at least 10 ps against a fixed target. The range clock multiplexer is sized up to AO22x2.
 
 Routing
 ~~~~~~~
 
-The slice routes signals on M2 to M6 and the top on M2 to M7. Global routing is judged for overflow before detailed routing starts. Fillers of every threshold flavour are placed before detailed routing, so that the router sees full rows. The kit's technology LEF has no antenna rules, so the antenna check finds nothing to repair.
+The slice routes signals on M2 to M6 and the top on M2 to M7. Every bus, the clock trunk and the scan wires leave the west region through the channel under slice 0, so a placement blockage of 18 x 25 um is kept at the channel's entrance and its taps are removed. Without it the fill engine packed its cells there and global routing overflowed. Global routing is judged for overflow before detailed routing starts. Fillers of every threshold flavour are placed before detailed routing, so that the router sees full rows. The kit's technology LEF has no antenna rules, so the antenna check finds nothing to repair.
 
 Budgets
 -------

@@ -3,7 +3,7 @@ source [file dirname [info script]]/tree.tcl
 source [file dirname [info script]]/$::env(DESIGN)/setup.tcl
 
 read_libraries $macros $blocks
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_kit_rc

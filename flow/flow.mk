@@ -100,9 +100,17 @@ build/$(1)/5_route.odb: build/$(1)/5_route.stamp
 	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_ROUTE_THREADS) \
 	  openroad -exit -no_init flow/route.tcl > build/$(1)/5_route.log 2>&1
 
+# repair of the routed level, rerouting only the nets that it touches
+build/$(1)/5_eco.stamp: build/$(1)/5_route.odb flow-force
+	$$(call flow_stamp,build/$(1)/5_route.odb flow/eco.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
+
+build/$(1)/5_eco.odb: build/$(1)/5_eco.stamp
+	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_ROUTE_THREADS) SDC=constraints/$(1).func.sdc \
+	  openroad -exit -no_init flow/eco.tcl > build/$(1)/5_eco.log 2>&1
+
 # final database, netlist, parasitics and clock latency
-build/$(1)/6_final.stamp: build/$(1)/5_route.odb flow-force
-	$$(call flow_stamp,build/$(1)/5_route.odb flow/final.tcl flow/tree.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
+build/$(1)/6_final.stamp: build/$(1)/5_eco.odb flow-force
+	$$(call flow_stamp,build/$(1)/5_eco.odb flow/final.tcl flow/tree.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
 
 build/$(1)/6_final.odb: build/$(1)/6_final.stamp
 	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) SDC=constraints/$(1).func.sdc \
@@ -127,12 +135,13 @@ build/$(1)/handoff/$(1).lef: build/$(1)/6_final.odb build/$(1)/6_final.gds flow/
 	cp build/$(1)/6_final.gds build/$(1)/handoff/$(1).gds
 	cp build/$(1)/chains.txt build/$(1)/handoff/$(1).chains.txt
 
-.PHONY: scan-$(1) cts-$(1) global-route-$(1) route-$(1) final-$(1) gds-$(1) handoff-$(1)
+.PHONY: scan-$(1) cts-$(1) global-route-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) handoff-$(1)
 handoff-$(1): build/$(1)/handoff/$(1).lef
 scan-$(1): build/$(1)/3_scan.odb
 cts-$(1): build/$(1)/4_cts.odb
 global-route-$(1): build/$(1)/5_1_global_route.odb
 route-$(1): build/$(1)/5_route.odb
+eco-$(1): build/$(1)/5_eco.odb
 final-$(1): build/$(1)/6_final.odb
 gds-$(1): build/$(1)/6_final.gds
 

@@ -23,7 +23,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -skip_pin_swap {*}$route_repair_effort
+if {$route_setup_repair} {
+  repair_timing -setup -setup_margin 0 -skip_pin_swap {*}$route_repair_effort
+}
 if {$route_hold_repair} {
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent
 }

@@ -1,5 +1,7 @@
 include = "signoff/svc_slice.limits.toml"
 design = "designs/svc_slice.json"
+# the tools' time-outs are set for small blocks; this level is far larger
+patience = 4
 
 [files]
 synth = "build/svc_slice/1_synth.v"
@@ -65,3 +67,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after synthesis and the chains are stitched in the layout"
+
+# The slice has no test multiplexer of its own, and its clock gates take their test enable from scan_en, so
+# scan_mode is read nowhere inside it. The port stays so that the slice carries the same test controls as the
+# strip.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice's test logic needs only scan_en; scan_mode is kept for a uniform test interface"

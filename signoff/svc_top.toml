@@ -1,5 +1,7 @@
 include = "signoff/svc_top.limits.toml"
 design = "designs/svc_top.json"
+# the tools' time-outs are set for small blocks; this level is far larger
+patience = 4
 
 [files]
 synth = "build/svc_top/1_synth.v"
@@ -539,3 +541,10 @@ sources.VSS = [
   ["M9", 950.0, 200.0],
   ["M9", 950.0, 206.0]
 ]
+
+# Each chain passes from its top segment into a slice through a latch that is open while its clock is low, so
+# that the bit is held for half a test cycle across the stagger between the groups.
+[[allow]]
+what = "latch"
+names = ["lockup_*"]
+reason = "scan lockup latches, one on each of the 64 chains, at the slice mouths"

@@ -39,6 +39,7 @@ set hold_buffer_percent 20
 # routing
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 set route_repair_effort {-repair_tns 100 -max_passes 5}
+set route_setup_repair 1
 # At global route, hold repair spent 40 minutes to take the worst miss from -152 to -111 ps on scan inputs
 # between gated and free branches of the tree, so the slice leaves the rest to the tree and the routed ECO.
 set route_hold_repair 0

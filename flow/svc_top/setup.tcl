@@ -72,4 +72,7 @@ set first_step 25.0
 # routing
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_repair_effort {-repair_tns 100 -skip_gate_cloning}
+# Setup repair at global route stopped the top's stage with GRT-0229, an edge usage of 65535 in the incremental
+# router after 17 congestion iterations, so the top leaves setup to the tree stage's repair.
+set route_setup_repair 0
 set route_hold_repair 1
