@@ -36,12 +36,36 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
-# The repair is kept to 2% more cells, so that the router patches the routed level rather than redoing it.
-# Only hold is repaired. On the routed slice, setup repair stopped with RSZ-0074, unable to build a net's tree
-# from the incremental global routes.
+# Setup is repaired by sizing and threshold swaps only. With buffering allowed, setup repair on the routed slice
+# stopped with RSZ-0074, unable to build a net's tree from the incremental global routes. A stop here is
+# reported and the stage goes on to hold.
+if {[catch {repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_pin_swap \
+      -skip_buffer_removal -max_passes 5} err]} {
+  puts "eco: setup sizing stopped: $err"
+}
+puts [format "eco: after setup sizing, setup %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+# The hold repair is kept to 2% more cells, so that the router patches the routed level rather than redoing it.
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 2
+
+# Cells that the repair left as they were are locked while the new ones are legalized, so that only new and
+# resized cells move and the rest keep their routes.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # The router keeps a net's wires, so every net on a new, moved or resized cell loses its wires.
 set nets [dict create]
@@ -58,17 +82,40 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set rerouted 0
+set destroyed 0
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr rerouted
+    incr destroyed
   }
 }
-puts "eco: $rerouted nets rerouted"
-global_route -end_incremental
-detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+puts "eco: [dict size $nets] nets on changed cells, $destroyed of them still had wires"
+
+# The incremental router left a few edges over capacity around the new buffers on the slice (GRT-0116). The
+# detailed router resolves them, and its violations are counted at the end of the stage.
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_eco_congestion.rpt
+
+# The router can stop on a pin without an access point (DRT-1231) on a net that the repair did not touch. That
+# net's wires are then destroyed as well and the route is run again, at most five times.
+proc route_eco {block build_dir} {
+  for {set round 1} {$round <= 5} {incr round} {
+    if {![catch {detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} err]} {
+      return
+    }
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $err -> inst_name pin_name]} {
+      error $err
+    }
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set net [$iterm getNet]
+    puts "eco: route round $round stopped at $inst_name/$pin_name, rerouting [$net getName] too"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  error "eco: detailed routing stopped on pin access five times"
+}
+route_eco $block $build_dir
 
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

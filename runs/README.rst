@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something, in order. Slack is read with each mode's own SDC, setup at SS and hold at FF, in func mode, with ideal clocks at placement and propagated clocks after the tree. Up to slice-3 and top-4 the overflow is the global placer's estimate. No run has finished detailed routing, so no DRC count exists.
+Every run that decided something, in order. Slack is read with each mode's own SDC, setup at SS and hold at FF, in func mode, with ideal clocks at placement and propagated clocks after the tree. Up to slice-3 and top-4 the overflow is the global placer's estimate. The DRC count is the detailed router's own, after its last iteration.
 
 .. list-table::
    :header-rows: 1
@@ -116,5 +116,45 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - not routed
      - 15,048 / 1006.2 x 223.3 um
      - First full pass
+   * - slice-5
+     - d06a58d, flow ac12a65
+     - detailed route, then a final database without the routed repair
+     - -7.0 placed, -119.8 after the tree, -37.1 at global route, -48.8 extracted
+     - -12.9 placed, -290.2 at global route, -630 extracted
+     - +7.0 after the tree, -26.7 at global route, -43.4 extracted
+     - none at global route
+     - 2 (M4 spacing at the cache banks)
+     - 138,066 / 221.076 x 200.880 um
+     - Second full pass (databases lost with the machine)
+   * - top-6
+     - d06a58d, slice-5 tree views, flow b8d2f12
+     - global route; setup repair stopped with GRT-0229
+     - +1.9 placed, -262.6 after the tree, -286.8 at global route
+     - -729.6 after the tree
+     - +7.1 after the tree, -20.3 at global route
+     - none after 17 extra iterations
+     - not routed
+     - 15,281 of its own / 969.516 x 214.920 um
+     - Second full pass (databases lost with the machine)
+   * - slice-6
+     - d06a58d, flow 66ecfde and the routed repair of this record
+     - detailed route; routed repair stopped once on GRT-0116 and rerun
+     - -2.9 placed, -56.4 after the tree, -11.4 at global route, -46.7 extracted, +0.3 after sizing
+     - -2.9 placed, -6,664 after the tree, -194.5 at global route
+     - +6.3 after the tree, -10.5 at global route, -16.7 extracted, +10.0 after hold repair
+     - none at global route
+     - 2 (M4 spacing at the cache banks)
+     - 138,066 / 221.076 x 200.880 um
+     - Second full pass
+   * - top-7
+     - d06a58d, slice-6 tree views, flow 66ecfde
+     - global route with 8 overflows at adjustments of 0.25; rerun at 0.15
+     - -30.0 placed, -274.9 after the tree
+     - -30.0 placed, -961.2 after the tree
+     - +5.8 after the tree
+     - 8 at the channel's entrance
+     - not routed
+     - 15,281 of its own, 23,294 after the tree / 969.516 x 214.920 um
+     - Second full pass
 
-The other records are First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.
+The other records are Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.

@@ -70,7 +70,9 @@ set minimum_step 10.0
 set first_step 25.0
 
 # routing
-set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# At 0.25 the top's global route ended with 8 edges one track over capacity, all at the channel's entrance
+# under slice 0 (x 76 to 79 um, y 2 to 14 um), where every bus leaves the west region.
+set route_adjustments {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_repair_effort {-repair_tns 100 -skip_gate_cloning}
 # Setup repair at global route stopped the top's stage with GRT-0229, an edge usage of 65535 in the incremental
 # router after 17 congestion iterations, so the top leaves setup to the tree stage's repair.
