@@ -87,3 +87,5 @@ Not done in this pass
 ---------------------
 
 The figures of the routed repair, the final databases, the GDS, the hand-off views and `signoff run` on routed layouts are given in the run table once their runs end. The pre-repair final database of slice-5 was judged by `signoff run` while that machine still stood: size OPEN (128,550 cells in the final netlist), structure failed on the unread scan_mode (now listed under [[allow]] with its reason), and design, crossings, lvs, equiv, coverage and bench passed (bench 15 of 15 in 53 s, over the 40 s goal on a loaded machine). Its other checks had not reported when the machine was replaced.
+
+The picture svc_slice_route.png shows slice-6 after detailed routing, with its cells, macros and the M5 and M6 straps, drawn by flow/image.tcl and flow/image.py from its routed database.

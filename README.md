@@ -2,35 +2,40 @@
 
 Schelde-SVC is the depth-adaptive surround-view compositor of an automotive vision SoC. Every output pixel is a ray from a virtual eye that is intersected with a bowl shaped by the range sensors, projected into one or two of four fisheye cameras, sampled through a read-only cache, filtered and blended at the seams. The block is an ASAP7 strip at 1.0 GHz with four hardened camera slices (svc_slice) and a top (svc_top) that owns the command, range and AXI ports and the buses along the strip.
 
-![svc_top after its clock tree, first full pass](runs/svc_top_cts.png)
+![svc_slice after detailed routing, slice-6](runs/svc_slice_route.png)
 
-The design is **not signed off**. It is in its first full pass: both levels are placed, their scan chains stitched and their clock trees built, and the slice is globally routed. Detailed routing of the slice needs more memory than the machine has at this size, and the top's global route overflows, so no GDS exists yet and `signoff run` has not judged a routed layout. Every open item stands in signoff/pending.
+The design is **not signed off**. In its second full pass the slice is detailed-routed with two spacing violations left at its cache banks, and its routed repair and final database are in progress. The top is placed with its tree built against the slice's tree-stage views, and its global route is being rerun after 8 overflows at the channel's entrance. No GDS from this pass and no `signoff run` on a routed layout of this pass exist yet. Every open item stands in signoff/pending.
+
+## RTL freeze
+
+The RTL is frozen at d06a58d. From here on the outline holds: the slice core is 218.916 x 198.720 um (die 221.076 x 200.880 um), sized at 54% utilization from the scan-inserted, placed cell area and the macros, and the strip's die is 969.516 x 214.920 um (4.51:1), with a 75 um west region, 2 um between slices and a channel of 11.88 um under them. A later RTL change needs a reason from a report, a review or a failing test. Two open items already give such reasons: the slice's cell count (signoff/pending svc_slice:size) and the accuracy on rays that meet an obstacle (model-accuracy).
 
 ## Targets and results
 
-Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the first full pass in runs/first_pass.rst.
+Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the first and second full passes in runs/first_pass.rst and runs/second_pass.rst.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock, slice | 1.0 GHz | placed -25.4 ps; after the tree -53.6 ps setup, -29.9 ps hold; after global route -206.9 ps setup, -164.6 ps hold (fails) | slice-4, RTL 3f0d9b8, flow 53591db |
-| clock, top | 1.0 GHz | placed +26.7 ps; after the tree -458.1 ps setup, +4.2 ps hold (fails) | top-5 with slice-4's tree views, flow 53591db |
+| clock, slice | 1.0 GHz | placed -2.9 ps; after the tree -56.4 ps setup, +6.3 ps hold; global route -11.4 / -10.5 ps; extracted after detailed routing -46.7 / -16.7 ps, and after the routed repair +0.3 / +10.0 ps before its reroute (fails until judged) | slice-6, RTL d06a58d, flow 66ecfde and 780f3a7 |
+| clock, top | 1.0 GHz | placed -30.0 ps; after the tree -274.9 ps setup, +5.8 ps hold (fails) | top-7 with slice-6's tree views, flow 66ecfde |
 | throughput | at least 333 pixels per 1000 cycles | 426 | bench run workload at d06a58d |
 | accuracy | within 1/16 pixel of double precision | 2,106 disagreements, all on rays that meet an obstacle, worst 90.4 pixels (fails); every other ray class within 0.050 pixel | make model at d06a58d |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at d06a58d |
 | cache hit | at most 9 cycles | 6 to 9 | cache unit bench at 3d01cea |
 | cells, slice | 26,000 planned, 52,000 ceiling | 138,066 (fails) | synthesis at d06a58d |
-| cells, top | 14,000 planned, 28,000 ceiling | 15,048 | synthesis at 3f0d9b8 |
-| slice utilization | 54% | 54.0% at the floorplan, 55.1% placed | slice-3 |
-| strip | 4.5:1, channels at most 12 um | 1006.2 x 223.3 um, 4.51:1; channel 11.88 um | top-5 floorplan |
-| scan | 64 chains within 2% of one length | 1,420 to 1,422 flops (0.14%) with 64 lockup latches | top-5 |
-| hold buffers | under 10% of cell area | slice 12,184 buffers, 3.3% added area after the tree | slice-4 |
+| cells, top | 14,000 planned, 28,000 ceiling | 15,281 | synthesis at d06a58d (top-7) |
+| slice utilization | 54% | 54.0% at the floorplan (core 218.916 x 198.720 um) | slice-6 |
+| strip | 4.5:1, channels at most 12 um | 969.516 x 214.920 um, 4.51:1; channel 11.88 um | top-7 floorplan |
+| scan | 64 chains within 2% of one length | 1,347 to 1,349 flops (0.15%), top segments of 57 and 58 flops, 64 lockup latches | top-7 chain map |
+| hold buffers | under 10% of cell area | slice 8,585 buffers after the tree and 0.5% more area in the routed repair; top 3,425 buffers after the tree (area share not measured in this pass) | slice-6, top-7 |
 | SLVT | at most 25% of cells | slice 3.1%, top 0.4% at placement | slice-3, top-4 |
 | bench | every run passes, under 40 s | 16 of 16 items pass; the runs took 33 s on a quiet machine and 50 to 64 s beside the flow runs (fails under load) | signoff at d06a58d and after |
 | coverage | 90% of lines and branches | top 99.4% and 99.0%, slice 99.3% and 99.4% | signoff at d06a58d |
 | mutants | 85% of 30, 70% of 20 in control | top 90% and 80%, slice 86.7% and 90% | signoff at 475b09e |
 | four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at d06a58d |
 | shift IR | 0.75% slice, 2.25% top | 1.69% and 5.04% on the placed trial databases (fails) | tests/ir on 3d01cea |
-| routing, DRC, LVS, functional IR, flat timing, shift simulation of final netlists | see the specification | not reached | |
+| routing | no overflow, no DRC | slice: no global-route overflow, 2 M4 spacing violations after detailed routing at the cache banks (fails); top: 8 overflows at adjustments of 0.25, rerun at 0.15 | slice-6, top-7 |
+| DRC and LVS decks, functional IR, flat timing, shift simulation of final netlists | see the specification | not reached in this pass | |
 
 `signoff run --only lock,design,bench,mutants,coverage` passes on both levels. The shift simulation passes on the stitched placed netlists of both levels (272,870 bits of all 64 chains compared).
 
