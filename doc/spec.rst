@@ -233,6 +233,31 @@ Slices use M1 to M6 for signals and power: M1 rails, M2 follow pins joined to th
 
 The static drop limit of 3% per rail at 1.25 times the sustained workload's power is shared as 0.75% in the slice and 2.25% in the top, because the top's M8 and M9 carry the whole strip's current from the bumps. Static drop scales with current, so at the workload's own power the limits are 0.6% and 1.8%. SRAM power is taken as 2.0 mW for each 256x64 and 1.0 mW for every other macro. In shift, one group's current is averaged over its 2 ns slot with flops toggling at 50% and SRAMs at 0.1 mW, and held to the same shares.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit d06a58d. The outline then holds as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - slice core
+     - 218.916 x 198.720 um, 54% utilization of the scan-inserted, placed cells, taps and macros
+   * - slice die
+     - 221.076 x 200.880 um, 1.08 um margin on each side
+   * - strip die
+     - 969.516 x 214.920 um (4.51:1)
+   * - west region
+     - 75 um
+   * - space between slices
+     - 2 um
+   * - channel under the slices
+     - 11.88 um, the 12 um budget rounded down to whole rows
+
+A later change of the RTL needs a reason from a report, a review or a failing test.
+
 Implementation
 --------------
 
