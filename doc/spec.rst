@@ -244,7 +244,7 @@ The RTL is frozen at commit d06a58d. The outline then holds as follows.
    * - item
      - size
    * - slice core
-     - 218.916 x 198.720 um, 54% utilization of the scan-inserted, placed cells, taps and macros
+     - 218.916 x 198.720 um, 54% utilization from the cell area of the netlist with scan flops swapped in and the macros
    * - slice die
      - 221.076 x 200.880 um, 1.08 um margin on each side
    * - strip die
