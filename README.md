@@ -8,7 +8,7 @@ The design is **not signed off**. In its second full pass the slice is detailed-
 
 ## RTL freeze
 
-The RTL is frozen at d06a58d. From here on the outline holds: the slice core is 218.916 x 198.720 um (die 221.076 x 200.880 um), sized at 54% utilization from the cell area of the netlist with scan flops swapped in and the macros (55% once placed and repaired, not yet measured on this pass), and the strip's die is 969.516 x 214.920 um (4.51:1), with a 75 um west region, 2 um between slices and a channel of 11.88 um under them. A later RTL change needs a reason from a report, a review or a failing test. Two open items already give such reasons: the slice's cell count (signoff/pending svc_slice:size) and the accuracy on rays that meet an obstacle (model-accuracy).
+The RTL is frozen at d06a58d. From here on the outline holds: the slice core is 218.916 x 198.720 um (die 221.076 x 200.880 um), sized at 54% utilization from the cell area of the netlist with scan flops swapped in and the macros, and the strip's die is 969.516 x 214.920 um (4.51:1), with a 75 um west region, 2 um between slices and a channel of 11.88 um under them. A later RTL change needs a reason from a report, a review or a failing test. Two open items already give such reasons: the slice's cell count (signoff/pending svc_slice:size) and the accuracy on rays that meet an obstacle (model-accuracy).
 
 ## Targets and results
 
