@@ -67,7 +67,16 @@ The routed repair stage reads the extracted parasitics back as SPEF, then repair
     eco: after setup sizing, setup 0.3 ps
         final |       0 |       0 |            0 |    +0.5% |  10.001 |   0.000 | u_secant_loop.output_point[0][41]$_DFFE_PP_/SI
 
-The incremental global route then ended with congestion (GRT-0116), because the stage had not set the layer adjustments of the level's global route. It now sets them, lets the detailed router resolve what overflow is left, and counts the router's violations at the end. Earlier attempts on slice-5 first read no parasitics, since the timer sees extracted parasitics only once they are read back as SPEF, and then stopped in setup repair with RSZ-0074, unable to build a net's tree from the incremental routes. Buffering is therefore left out of the routed setup repair.
+The incremental global route then ended with congestion (GRT-0116), because the stage had not set the layer adjustments of the level's global route. With them set and the congestion left to the detailed router, the second attempt found that none of the 3,602 nets on changed cells still had wires, and its detailed route treated the level as unrouted. The kernel killed it for memory 19 minutes in:
+
+::
+
+    eco: 3602 nets on changed cells, 0 of them still had wires
+        Completing 90% with 4183482 violations.
+        elapsed time = 00:19:07, memory = 44898.97 (MB).
+    Out of memory: Killed process 12487 (openroad.bin) total-vm:47731540kB, anon-rss:46352164kB
+
+The cause has not been found. The routed wires are present in the routed database, so the repair or the incremental global route in a new session appears to drop them, and the stage cannot be used until that is understood. The top's detailed route ran beside it at five threads with about 12 GB. Earlier attempts on slice-5 first read no parasitics, since the timer sees extracted parasitics only once they are read back as SPEF, and then stopped in setup repair with RSZ-0074, unable to build a net's tree from the incremental routes. Buffering is therefore left out of the routed setup repair.
 
 Top
 ---
@@ -86,6 +95,9 @@ The setup miss after the top's tree comes from the clock latency of about 1 ns a
 Not done in this pass
 ---------------------
 
-The figures of the routed repair, the final databases, the GDS, the hand-off views and `signoff run` on routed layouts are given in the run table once their runs end. The pre-repair final database of slice-5 was judged by `signoff run` while that machine still stood: size OPEN (128,550 cells in the final netlist), structure failed on the unread scan_mode (now listed under [[allow]] with its reason), and design, crossings, lvs, equiv, coverage and bench passed (bench 15 of 15 in 53 s, over the 40 s goal on a loaded machine). Its other checks had not reported when the machine was replaced.
+A final database of slice-6 was written from the detailed route without the routed repair, outside the flow's stage order, to judge the routed level: extracted, it reads func setup -46.7 ps (TNS -361.4 ps) and hold -16.7 ps. Its GDS and a partial `signoff run` were started on it at the end of the pass; their results are in the run table if they ended in time.
+
+
+The final databases of the flow, the hand-off views and a full `signoff run` on routed layouts of this pass do not exist. The pre-repair final database of slice-5 was judged by `signoff run` while that machine still stood: size OPEN (128,550 cells in the final netlist), structure failed on the unread scan_mode (now listed under [[allow]] with its reason), and design, crossings, lvs, equiv, coverage and bench passed (bench 15 of 15 in 53 s, over the 40 s goal on a loaded machine). Its other checks had not reported when the machine was replaced.
 
 The picture svc_slice_route.png shows slice-6 after detailed routing, with its cells, macros and the M5 and M6 straps, drawn by flow/image.tcl and flow/image.py from its routed database.
