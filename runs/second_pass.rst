@@ -101,3 +101,5 @@ A final database of slice-6 was written from the detailed route without the rout
 The final databases of the flow, the hand-off views and a full `signoff run` on routed layouts of this pass do not exist. The pre-repair final database of slice-5 was judged by `signoff run` while that machine still stood: size OPEN (128,550 cells in the final netlist), structure failed on the unread scan_mode (now listed under [[allow]] with its reason), and design, crossings, lvs, equiv, coverage and bench passed (bench 15 of 15 in 53 s, over the 40 s goal on a loaded machine). Its other checks had not reported when the machine was replaced.
 
 The picture svc_slice_route.png shows slice-6 after detailed routing, with its cells, macros and the M5 and M6 straps, drawn by flow/image.tcl and flow/image.py from its routed database.
+
+`signoff run --only slack,clocks,electrical,parasitics,corners,placement,routing` on that final database (signoff 1.6d) ended SIGNOFF FAIL: placement, parasitics and corners passed; slack (setup -46.7 ps, hold -15.6 ps) and routing (the two M4 spacing violations) are open under their pending rows; clocks and electrical failed, with a clock-pin slew of up to 165.79 ps at TT against 60 ps on 86 of 20,646 pins (worst u_cache.tag_write_word[42]). The clock slew is not yet in the pending list.
