@@ -102,4 +102,4 @@ The final databases of the flow, the hand-off views and a full `signoff run` on 
 
 The picture svc_slice_route.png shows slice-6 after detailed routing, with its cells, macros and the M5 and M6 straps, drawn by flow/image.tcl and flow/image.py from its routed database.
 
-`signoff run --only slack,clocks,electrical,parasitics,corners,placement,routing` on that final database (signoff 1.6d) ended SIGNOFF FAIL: placement, parasitics and corners passed; slack (setup -46.7 ps, hold -15.6 ps) and routing (the two M4 spacing violations) are open under their pending rows; clocks and electrical failed, with a clock-pin slew of up to 165.79 ps at TT against 60 ps on 86 of 20,646 pins (worst u_cache.tag_write_word[42]). The clock slew is not yet in the pending list.
+`signoff run --only slack,clocks,electrical,parasitics,corners,placement,routing` on that final database (signoff 1.6d) ended SIGNOFF FAIL: placement, parasitics and corners passed; slack (setup -46.7 ps, hold -15.6 ps) and routing (the two M4 spacing violations) are open under their pending rows; clocks and electrical failed, with a clock-pin slew of up to 165.79 ps at TT against 60 ps on 86 of 20,646 pins (worst u_cache.tag_write_word[42]). Both failures are in the pending list.
