@@ -28,8 +28,12 @@ proc detach_macro_clocks {masters} {
   return $detached
 }
 
+# Each macro clock pin gets a buffer of its own, driven from the net that feeds the nearest leaf buffer, so that
+# the macro is clocked with the leaf's registers. Hung on the leaf net itself, a macro pin at the far end took the
+# leaf's clock-pin slew to 166 ps at TT on the routed slice.
 proc attach_macro_clocks {detached} {
   set block [ord::get_db_block]
+  set count 0
   foreach {pin name} $detached {
     # leaves of the net that the pin came from, so that a macro never moves behind a clock gate
     set pattern "^clknet_leaf_\\d+_[string map {. \\. [ \\[ ] \\]} $name](_regs)?$"
@@ -47,7 +51,7 @@ proc attach_macro_clocks {detached} {
         lassign [[$iterm getInst] getLocation] lx ly
         set d [expr {abs($lx - $x) + abs($ly - $y)}]
         if {$best eq "NULL" || $d < $distance} {
-          set best $net
+          set best $iterm
           set distance $d
         }
       }
@@ -55,8 +59,30 @@ proc attach_macro_clocks {detached} {
     if {$best eq "NULL"} {
       error "clock: no leaf of $name for [[$pin getInst] getName]"
     }
-    $pin connect $best
-    puts [format "clock: %s on %s, %.1f um away" [[$pin getInst] getName] [$best getName] [ord::dbu_to_microns $distance]]
+
+    # a copy of the leaf buffer at the macro's clock pin
+    set leaf [$best getInst]
+    set feed NULL
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set feed [$iterm getNet]
+        set input [[$iterm getMTerm] getName]
+      }
+    }
+    if {$feed eq "NULL"} {
+      error "clock: leaf buffer [$leaf getName] has no input net"
+    }
+    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$count]
+    set net [odb::dbNet_create $block clknet_macro_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm $input] connect $feed
+    [$buffer findITerm [[$best getMTerm] getName]] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+    puts [format "clock: %s from %s, leaf %.1f um away" [[$pin getInst] getName] [$feed getName] \
+      [ord::dbu_to_microns $distance]]
   }
 }
 

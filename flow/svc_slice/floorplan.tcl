@@ -58,8 +58,10 @@ lassign [master_size fakeram_256x64] bank_width bank_height
 set banks [instances_of fakeram_256x64]
 set east_x [expr {$core_x2 - $bank_width}]
 set west_x [expr {$east_x - $cache_channel - $bank_width}]
+# The banks of a column stand one halo apart. Abutted, the lower bank's M4 blockage came within spacing of the
+# wire to read_data[0] at the foot of the upper bank, the routed slice's only two violations.
 foreach bank $banks column {west west east east} row {0 1 0 1} {
-  set y [expr {$core_y2 - ($row + 1) * $bank_height}]
+  set y [expr {$core_y2 - ($row + 1) * $bank_height - $row * $halo}]
   if {$column eq "west"} {
     place_macro -macro_name $bank -location [list $west_x $y] -orientation MY
   } else {
