@@ -11,12 +11,8 @@ free_scan_controls $flow_case
 set_routing_layers -signal ${min_layer}-${max_layer} -clock M4-${max_layer}
 set block [ord::get_db_block]
 
-# parasitics of the routed level
-# The timer sees extracted parasitics only once they are read back as SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/5_eco_routed.spef
-read_spef $build_dir/5_eco_routed.spef
+# parasitics of the routed level, extracted in a session of their own by extract.tcl
+read_spef $build_dir/5_route.spef
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [sta::time_sta_ui $setup_before] [sta::time_sta_ui $hold_before]]
