@@ -30,7 +30,13 @@ if {$route_hold_repair} {
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
+# The incremental router can stop on an edge whose usage reads 65535 against a limit of a few thousand
+# (GRT-0228 on the slice after setup repair). The level is then routed again from scratch, which takes two
+# minutes.
+if {[catch {global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt} err]} {
+  puts "global route: incremental route stopped, routing the level again: $err"
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_1_congestion_repair.rpt -verbose
+}
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
