@@ -1,0 +1,76 @@
+Third full pass
+===============
+
+The RTL of d06a58d was built a third time from a clean checkout on a new machine (slice-7 and top-8), with four changes to the flow that the second pass called for. The slice ran at eight threads and routed at ten, the top at four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - commit
+   * - each SRAM clock pin gets a copy of the nearest leaf buffer, driven from the leaf's own input net
+     - a macro clock pin is 25 fF in the kit's Liberty against about 0.6 fF for a register, and hung on a register leaf it loaded that leaf's far end (clock-pin slew up to 165.79 ps at TT on slice-6, near the tag macro)
+     - d502264
+   * - the cache banks of each column stand one halo (2 um) apart
+     - the two M4 spacing violations of slice-6, between a bank's blockage and the wire to read_data[0] at the foot of the bank above it
+     - d502264
+   * - the routed level is extracted in an OpenROAD session of its own (flow/extract.tcl) before the routed repair
+     - extract_parasitics rewrites the routed nets it measures and drops their patch shapes, so the detailed router of the same session found the level broken (see below)
+     - b403c95
+   * - a stop of the incremental global route after the repair is followed by a full global route
+     - GRT-0228 in global_route -end_incremental on slice-7
+     - 126942d
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice-6
+     - slice-7
+   * - synthesis
+     - 138,066 cells
+     - 138,066 cells
+   * - outline
+     - core 218.916 x 198.720 um
+     - core 218.916 x 198.720 um, 54.0% at the floorplan
+   * - placed, ideal clocks, func SS
+     - -2.9 ps, TNS -2.9 ps
+     - -2.4 ps, TNS -2.4 ps (139,482 cells)
+   * - clock tree, mean latency SS / FF
+     - 344.4 / 202.6 ps
+     - 346.8 / 203.8 ps
+   * - hold buffers after the tree
+     - 8,585
+     - 8,438
+   * - after the tree, setup / hold
+     - -56.4 / +6.3 ps, TNS -6,664 ps
+     - -24.8 / +8.0 ps, TNS -175.3 ps (150,373 cells)
+   * - global route
+     - no overflow, 25.65% used
+     - no overflow, 25.77% used; 26.18% after the full reroute
+   * - after global-route repair, setup / hold
+     - -11.4 / -10.5 ps, TNS -194.5 ps
+     - -7.1 / -2.5 ps, TNS -149.9 ps
+
+Setup and TNS after the tree improved on slice-6. Slice-7 differs from slice-6 in the macro clock buffers and the gap between the banks, and which of the two gave the gain was not checked. The hold buffer count stays near 8,500 and the setup skew after the tree is still 144.3 ps.
+
+The incremental global route after the repair stopped twice on the same edge, once in a run that was not kept and again in the run that was:
+
+::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (238, 17) usage=65535 limit=3300
+    global route: incremental route stopped, routing the level again: GRT-0228
+    Total          5310881       1390481           26.18%             0 /  0 /  0
+
+The full global route that follows took 50 s and left no overflow.
+
+Routed repair
+-------------
+
+On slice-6 the routed repair found that no net on a changed cell still had wires, and its detailed route saw 4,183,482 violations before it was killed for memory. The same sequence was replayed on a small routed ASAP7 design outside the project (the flow scripts' gcd example), counting nets with wires and writing DEF after every step. Extraction in the repair's own session rewrote every routed net and left none of the 314 nets that had patch rectangles with any. The detailed router then stopped with DRT-0206 on 33 nets that the repair had not touched. The router alone on the saved database failed in the same way, and on the routed database without extraction it did not. Every net that repair_timing changes loses its wires, which is why the destroy loop found none.
+
+With the extraction in a process of its own that saves no database, the same repair on the small design routed to zero violations in 56.6 s (62 s for its full route), and 401 of its 403 untouched routed nets came out identical. The router still works over the whole die, starting from the kept wires, so on the slice the routed repair is expected to take about as long as the detailed route. Setup sizing on the small design moved its worst slack only from -76.0 to -74.8 ps. The small design was probed at a hold margin of 30 ps to force buffering, and there the 2% cap on new buffers did not hold: 36 buffers went into about 440 cells.
