@@ -39,6 +39,19 @@ logs were kept outside the repository. The floorplan check is covered in "Contin
      - ``shift: the map does not hold chains 0 to 63``
      - 1
      - not run
+   * - ``tests/scan/shift.py``
+     - the top's chain map of the third full pass with ``output_inverted`` of chain 17 set from 1 to 0
+     - ``shift: 64 chains, 86284 flops, 32 SRAMs filled``, then no verdict, because the build was stopped after
+       1231 s
+     - 143
+     - the undamaged map, stopped the same way after 911 s, exit 143
+   * - ``tests/scan/shift.py``
+     - the same map with positions 99 and 100 of chain 40 (``u_slice2/u_blend_pack.origin[3][23]`` and
+       ``origin[1][23]``) swapped
+     - ``shift: 64 chains, 86284 flops, 32 SRAMs filled``, then no verdict, because the build was stopped after
+       901 s
+     - 143
+     - as above
    * - ``tests/flat/run.sh``
      - a missing top netlist
      - ``FAIL: flat timing, .../top/4_cts.v is missing``
@@ -67,9 +80,19 @@ placement and must be read again on the routed slice.
 Not run
 -------
 
-The shift simulation was not run on a chain map with one polarity flipped or two cells swapped. Each map needs
-its own Verilator build of the whole strip, and none was started. The missing chain is caught before
-the build. Flat timing was run only without its top netlist. No top SPEF exists until the top is routed, and a run
+On the netlists of the third full pass the shift simulation gave no verdict on any map. The last two shift rows used the scripts of commit
+63965bf (``tests/scan`` is the same as at 66ecfde) and netlists written with ``write_verilog`` from the stitched,
+placed databases (``3_scan.odb``) of the slice and the top of the third full pass, the same netlists for every
+map. Each map needs its own Verilator build of the whole strip, so the three builds were started together with
+one compile job each. Verilator held 6.2 GB in each and had not yet written its C++ when the free memory fell
+below 6 GB beside the routing and sign-off runs, and the builds were stopped. The missing chain is caught before
+the build.
+
+Note that a swap of two adjacent cells is seen only where the two cells' bits differ, in the first load, the
+capture or the second load, so one seed can miss it. A first load of alternating ones and zeros would make every
+adjacent swap fail the load check.
+
+Flat timing was run only without its top netlist. No top SPEF exists until the top is routed, and a run
 with ``--no-parasitics`` fails whatever the slack, so a path with a known negative slack could not be shown to
 fail by its own figure. No good input was run for either script. The sign-off maps script draws pictures and
 holds no limit, so a map over the limit passes it.

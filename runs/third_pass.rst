@@ -55,6 +55,12 @@ Slice
    * - after global-route repair, setup / hold
      - -11.4 / -10.5 ps, TNS -194.5 ps
      - -7.1 / -2.5 ps, TNS -149.9 ps
+   * - detailed route
+     - 1 h 24 min at 12 threads (peak 34.6 GB), 2 violations
+     - 1 h 52 min at 10 threads (peak 33.7 GB), no violations
+   * - extracted, without the routed repair
+     - -46.7 / -16.7 ps, TNS -361.4 ps
+     - -21.6 / -10.9 ps, TNS -253.0 ps
 
 Setup and TNS after the tree improved on slice-6. Slice-7 differs from slice-6 in the macro clock buffers and the gap between the banks, and which of the two gave the gain was not checked. The hold buffer count stays near 8,500 and the setup skew after the tree is still 144.3 ps.
 
@@ -67,6 +73,8 @@ The incremental global route after the repair stopped twice on the same edge, on
     Total          5310881       1390481           26.18%             0 /  0 /  0
 
 The full global route that follows took 50 s and left no overflow.
+
+Detailed routing ended with no violations after its fifth optimization iteration (43,748, 7,000, 4,902, 171, 7 and 0), so the gap between the banks removed the two spacing violations of slice-6. The top's detailed route, started beside it at four threads, was stopped at 21:01 when the machine ran short of memory, and it was restarted after the slice's route ended. The two detailed routes need about 34 and 12 GB, which the machine's 47 GB cannot hold together with a sign-off run.
 
 Routed repair
 -------------
