@@ -156,5 +156,25 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - not routed
      - 15,281 of its own, 23,294 after the tree / 969.516 x 214.920 um
      - Second full pass
+   * - slice-7
+     - d06a58d, flow 126942d
+     - detailed route; final database without the routed repair
+     - -2.4 placed, -24.8 after the tree, -7.1 at global route, -21.6 extracted
+     - -2.4 placed, -175.3 after the tree, -149.9 at global route, -253.0 extracted
+     - +8.0 after the tree, -2.5 at global route, -10.9 extracted
+     - none at global route
+     - 0
+     - 138,066 / 221.076 x 200.880 um
+     - Third full pass
+   * - top-8
+     - d06a58d, slice-7 tree views, flow b403c95
+     - detailed route
+     - +6.0 placed, -234.6 after the tree, -263.0 at global route
+     - -564.1 after the tree, -1,223.9 at global route
+     - +6.5 after the tree, -2.9 at global route
+     - none at global route (14.23% used)
+     - see Third full pass
+     - 15,281 of its own / 969.516 x 214.920 um
+     - Third full pass
 
-The other records are Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.
+The other records are Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.

@@ -82,3 +82,20 @@ Routed repair
 On slice-6 the routed repair found that no net on a changed cell still had wires, and its detailed route saw 4,183,482 violations before it was killed for memory. The same sequence was replayed on a small routed ASAP7 design outside the project (the flow scripts' gcd example), counting nets with wires and writing DEF after every step. Extraction in the repair's own session rewrote every routed net and left none of the 314 nets that had patch rectangles with any. The detailed router then stopped with DRT-0206 on 33 nets that the repair had not touched. The router alone on the saved database failed in the same way, and on the routed database without extraction it did not. Every net that repair_timing changes loses its wires, which is why the destroy loop found none.
 
 With the extraction in a process of its own that saves no database, the same repair on the small design routed to zero violations in 56.6 s (62 s for its full route), and 401 of its 403 untouched routed nets came out identical. The router still works over the whole die, starting from the kept wires, so on the slice the routed repair is expected to take about as long as the detailed route. Setup sizing on the small design moved its worst slack only from -76.0 to -74.8 ps. The small design was probed at a hold margin of 30 ps to force buffering, and there the 2% cap on new buffers did not hold: 36 buffers went into about 440 cells.
+
+Top
+---
+
+Top-8 was built against slice-7's views from its tree stage, on the same outline as top-7, and read +6.0 ps placed. After its tree it read -234.6 ps setup, +6.5 ps hold and TNS -564.1 ps, with 3,338 hold buffers. Global route left no overflow at the layer adjustments of 0.15 (14.23% used, 480,057 um), and the setup miss stayed at -263.0 ps.
+
+The worst path after the tree runs from cmd_tdata[62] to the register of cmd_tready. Its input delay of 500 ps is counted from the clock arrival at a reference register, and that register (u_write_engine.complete_beats[0][1]) sees the clock at 1,006 ps while cmd_tready's register sees it at 871 ps. The 135 ps between them is more than the balance stage measured between leaves (925 to 966 ps), because it is spread inside the leaves, where one balance buffer drives 19 registers at a slew of 74 ps. Nine hold buffers on the same input add about 300 ps:
+
+::
+
+     20   12.5   45.0   44.3 1005.8 ^ clock_balance_196_1_03372/Y (BUFx4_ASAP7_75t_L)
+                      500.0 1506.3 v input external delay
+      1    1.4   14.8   33.2 1542.4 v hold6929/Y (BUFx2_ASAP7_75t_R)
+     19   21.0   73.8   48.1 1868.7 ^ clock_balance_10_0_32835/Y (BUFx4_ASAP7_75t_L)
+                            -242.5   slack (VIOLATED)
+
+Sixteen other endpoints fail after the tree, by 0.6 to 65.8 ps, in the command parser, the fill and write engines and the reset of slice 3. Their paths were not read one by one. The worst path calls for a tree whose registers see one arrival within a few tens of picoseconds, and for hold on the inputs to be met against that arrival rather than with buffers. Neither was attempted in this pass.

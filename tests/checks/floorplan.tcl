@@ -171,10 +171,14 @@ foreach inst [concat {*}[dict values $macros]] {
 
 # utilization
 # standard cells, taps and macros over the core area
+# Fillers are left out, since on a routed level they cover nearly every free site.
 if {[dict exists $target utilization]} {
   set area 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   lassign $core x1 y1 x2 y2

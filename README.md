@@ -2,9 +2,9 @@
 
 Schelde-SVC is the depth-adaptive surround-view compositor of an automotive vision SoC. Every output pixel is a ray from a virtual eye that is intersected with a bowl shaped by the range sensors, projected into one or two of four fisheye cameras, sampled through a read-only cache, filtered and blended at the seams. The block is an ASAP7 strip at 1.0 GHz with four hardened camera slices (svc_slice) and a top (svc_top) that owns the command, range and AXI ports and the buses along the strip.
 
-![svc_slice after detailed routing, slice-6](runs/svc_slice_route.png)
+![svc_slice after detailed routing, slice-7](runs/svc_slice_route.png)
 
-The design is **not signed off**. In its second full pass the slice is detailed-routed with two spacing violations left at its cache banks, and its routed repair and final database are in progress. The top is placed with its tree built against the slice's tree-stage views, and its global route is being rerun after 8 overflows at the channel's entrance. No GDS from this pass and no `signoff run` on a routed layout of this pass exist yet. Every open item stands in signoff/pending.
+The design is **not signed off**. In its third full pass (runs/third_pass.rst) the slice is detailed-routed with no violations and has a final database, a GDS and a `signoff run` of every check, made from its detailed route without the routed repair. The routed repair stage now keeps the level's wires, which was shown on a small design and not yet on the slice. The top is routed against the slice's tree-stage views and misses setup by about 250 ps at its input ports, where the registers of its tree do not see one clock arrival. Every open item stands in signoff/pending.
 
 ## RTL freeze
 
