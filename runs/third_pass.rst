@@ -99,3 +99,40 @@ The worst path after the tree runs from cmd_tdata[62] to the register of cmd_tre
                             -242.5   slack (VIOLATED)
 
 Sixteen other endpoints fail after the tree, by 0.6 to 65.8 ps, in the command parser, the fill and write engines and the reset of slice 3. Their paths were not read one by one. The worst path calls for a tree whose registers see one arrival within a few tens of picoseconds, and for hold on the inputs to be met against that arrival rather than with buffers. Neither was attempted in this pass.
+
+Sign-off of the slice
+---------------------
+
+A final database of slice-7 was written from its detailed route without the routed repair, by flow/final.tcl and flow/gds.py run on their own in a copy of the checkout, and `signoff run signoff/svc_slice.toml -j 4` (signoff 1.6d) was started on it. The copy stands outside the project's folder, so the lock check found no locked limits to compare and reported N/A; CI compares them in the project's own folder. The checks that have reported so far:
+
+::
+
+    OPEN  size         1 of 2 items passed, 105 s
+    PASS  design       14 of 14 items passed, 105 s
+    PASS  structure    7 of 7 items passed, 166 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        15 of 15 items passed, 442 s
+    PASS  placement    4 of 4 items passed, 524 s
+    PASS  coverage     3 of 3 items passed, 545 s
+    PASS  equiv        6 of 6 items passed, 1213 s
+    PASS  crossings    4 of 4 items passed, 2260 s
+    PASS  lvs          7 of 7 items passed, 2377 s
+    PASS  grid         7 of 7 items passed, 4117 s
+
+The project's own checks on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - tests/checks/targets.tcl
+     - utilization 58.0% against 54 +- 2% (fails), SLVT 2.7% of cells, hold buffers 2.82% of cell area (8,438)
+   * - tests/checks/floorplan.tcl
+     - utilization fails as above; keep-outs, pin sides, macro orientation, layers and the 16 chains (1,290 to 1,291 flops) pass
+   * - tests/ir/run.sh svc_slice
+     - shift drop 0.876% on VDD and 0.915% on VSS against 0.75% (fails)
+
+The floorplan check counted fillers as cells until this pass and read 98.0% on the routed slice. It now leaves them out, as the targets check does, and reads 58.0%.
+
+The worst shift drop lies in the 20 um channel between the two columns of cache banks (svc_slice_shift_VDD.png and svc_slice_shift_VSS.png), where the clock gate copies and the cache's registers stand between macros whose halos keep the core straps out of the rows on either side. A denser strap pitch over the channel, or a wider channel, would be the next step. Neither was tried.

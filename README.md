@@ -4,7 +4,7 @@ Schelde-SVC is the depth-adaptive surround-view compositor of an automotive visi
 
 ![svc_slice after detailed routing, slice-7](runs/svc_slice_route.png)
 
-The design is **not signed off**. In its third full pass (runs/third_pass.rst) the slice is detailed-routed with no violations and has a final database, a GDS and a `signoff run` of every check, made from its detailed route without the routed repair. The routed repair stage now keeps the level's wires, which was shown on a small design and not yet on the slice. The top is routed against the slice's tree-stage views and misses setup by about 250 ps at its input ports, where the registers of its tree do not see one clock arrival. Every open item stands in signoff/pending.
+The design is **not signed off**. In its third full pass (runs/third_pass.rst) the slice is detailed-routed with no violations and has a final database and a GDS, made from its detailed route without the routed repair, and `signoff run` on them has passed nine checks so far. The routed repair stage now keeps the level's wires, which was shown on a small design and not yet on the slice. The top misses setup by about 250 ps at its input ports after its tree, because its registers do not see one clock arrival, and its detailed route is running. Every open item stands in signoff/pending.
 
 ## RTL freeze
 
@@ -16,28 +16,28 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock, slice | 1.0 GHz | placed -2.9 ps; after the tree -56.4 ps setup, +6.3 ps hold; global route -11.4 / -10.5 ps; extracted after detailed routing -46.7 / -16.7 ps, and after the routed repair +0.3 / +10.0 ps before its reroute (fails until judged) | slice-6, RTL d06a58d, flow 66ecfde and 780f3a7 |
-| clock, top | 1.0 GHz | placed -30.0 ps; after the tree -274.9 ps setup, +5.8 ps hold (fails) | top-7 with slice-6's tree views, flow 66ecfde |
+| clock, slice | 1.0 GHz | placed -2.4 ps; after the tree -24.8 ps setup, +8.0 ps hold; global route -7.1 / -2.5 ps; extracted after detailed routing, without the routed repair, -21.6 / -10.9 ps (fails) | slice-7, RTL d06a58d, flow 126942d |
+| clock, top | 1.0 GHz | placed +6.0 ps; after the tree -234.6 ps setup, +6.5 ps hold; global route -263.0 / -2.9 ps (fails) | top-8 with slice-7's tree views, flow b403c95 |
 | throughput | at least 333 pixels per 1000 cycles | 426 | bench run workload at d06a58d |
 | accuracy | within 1/16 pixel of double precision | 2,106 disagreements, all on rays that meet an obstacle, worst 90.4 pixels (fails); every other ray class within 0.050 pixel | make model at d06a58d |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at d06a58d |
 | cache hit | at most 9 cycles | 6 to 9 | cache unit bench at 3d01cea |
 | cells, slice | 26,000 planned, 52,000 ceiling | 138,066 (fails) | synthesis at d06a58d |
 | cells, top | 14,000 planned, 28,000 ceiling | 15,281 | synthesis at d06a58d (top-7) |
-| slice utilization | 54% | 54.0% at the floorplan (core 218.916 x 198.720 um) | slice-6 |
+| slice utilization | 54% | 54.0% at the floorplan (core 218.916 x 198.720 um); 58.0% on the final database after the tree's 8,438 hold buffers (fails) | slice-7 |
 | strip | 4.5:1, channels at most 12 um | 969.516 x 214.920 um, 4.51:1; channel 11.88 um | top-7 floorplan |
 | scan | 64 chains within 2% of one length | 1,347 to 1,349 flops (0.15%), top segments of 57 and 58 flops, 64 lockup latches | top-7 chain map |
-| hold buffers | under 10% of cell area | slice 8,585 buffers after the tree and 0.5% more area in the routed repair; top 3,425 buffers after the tree (area share not measured in this pass) | slice-6, top-7 |
-| SLVT | at most 25% of cells | slice 3.1%, top 0.4% at placement | slice-3, top-4 |
+| hold buffers | under 10% of cell area | slice 8,438 buffers, 2.82% of cell area; top 3,338 buffers after the tree (area share not measured) | slice-7 final, top-8 |
+| SLVT | at most 25% of cells | slice 2.7% on the final database; top 0.0% at synthesis | slice-7, top-8 |
 | bench | every run passes, under 40 s | 16 of 16 items pass; the runs took 33 s on a quiet machine and 50 to 64 s beside the flow runs (fails under load) | signoff at d06a58d and after |
 | coverage | 90% of lines and branches | top 99.4% and 99.0%, slice 99.3% and 99.4% | signoff at d06a58d |
 | mutants | 85% of 30, 70% of 20 in control | top 90% and 80%, slice 86.7% and 90% | signoff at 475b09e |
 | four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at d06a58d |
-| shift IR | 0.75% slice, 2.25% top | 1.69% and 5.04% on the placed trial databases (fails) | tests/ir on 3d01cea |
-| routing | no overflow, no DRC | slice: no global-route overflow, 2 M4 spacing violations after detailed routing at the cache banks (fails); top: 8 overflows at adjustments of 0.25, rerun at 0.15 | slice-6, top-7 |
-| DRC and LVS decks, functional IR, flat timing, shift simulation of final netlists | see the specification | not reached in this pass | |
+| shift IR | 0.75% slice, 2.25% top | slice 0.876% VDD and 0.915% VSS on the routed final database, worst in the channel between the cache bank columns (fails); top 5.04% on the placed trial database (fails) | tests/ir on slice-7, on 3d01cea for the top |
+| routing | no overflow, no DRC | slice: no global-route overflow, no violations after detailed routing; top: no global-route overflow, detailed route running | slice-7, top-8 |
+| sign-off checks of the slice | see the specification | design, structure, bench, placement, coverage, equiv, crossings, lvs and grid pass; the other checks of slice-7's run are in runs/third_pass.rst | `signoff run` on slice-7's final database |
 
-`signoff run --only lock,design,bench,mutants,coverage` passes on both levels. The shift simulation passes on the stitched placed netlists of both levels (272,870 bits of all 64 chains compared).
+`signoff run --only lock,design,bench,mutants,coverage` passes on both levels. The shift simulation passed on the stitched placed netlists of both levels in the first full pass (272,870 bits of all 64 chains compared, recorded at c0c2be8). On the third pass's netlists its builds were stopped for memory before a verdict.
 
 ## Documents
 
