@@ -135,4 +135,4 @@ The project's own checks on the same database:
 
 The floorplan check counted fillers as cells until this pass and read 98.0% on the routed slice. It now leaves them out, as the targets check does, and reads 58.0%.
 
-The worst shift drop lies in the 20 um channel between the two columns of cache banks (svc_slice_shift_VDD.png and svc_slice_shift_VSS.png), where the clock gate copies and the cache's registers stand between macros whose halos keep the core straps out of the rows on either side. A denser strap pitch over the channel, or a wider channel, would be the next step. Neither was tried.
+The worst shift drop lies in the 20 um channel between the two columns of cache banks (svc_slice_shift_VDD.png and svc_slice_shift_VSS.png), among clock gate copies and the cache's registers. How the channel's rows are fed from the straps there was not analysed, and no change to the grid was tried.
