@@ -118,6 +118,12 @@ A final database of slice-7 was written from its detailed route without the rout
     PASS  crossings    4 of 4 items passed, 2260 s
     PASS  lvs          7 of 7 items passed, 2377 s
     PASS  grid         7 of 7 items passed, 4117 s
+    FAIL  rtl          4 of 6 items passed, 4929 s
+        fail registers: 1938 of 19388 registers' next states differ from the RTL: u_cache.u_lines.use_count[1][0], ...
+        fail macros: 9 of 434 macro inputs differ from the RTL: u_cache.u_tags.u_macro/addr_in[0], ...
+    PASS  power        3 of 3 items passed, 4946 s
+
+The rtl check lists in its points file 36 registers that differ, all of u_cache.u_lines.use_count, and 1,902 registers of the RTL without a partner in the final netlist. The registers that feed use_count (late_claim, late_claim_line, late_release_line and late_release_valid) are among those without a partner, so use_count's next state is compared against free values. Synthesis renames flops that have no public name to cell_N after mapping, and merges equal registers, which is where the partners are lost. The check's own advice is to keep flop names before dfflibmap. That change to synthesis reruns every stage and was not made in this pass, so the failure stands in the pending list. The bench passes on the RTL, and equiv passes between the synthesized and the final netlists.
 
 The project's own checks on the same database:
 
