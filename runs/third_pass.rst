@@ -123,6 +123,20 @@ A final database of slice-7 was written from its detailed route without the rout
         fail macros: 9 of 434 macro inputs differ from the RTL: u_cache.u_tags.u_macro/addr_in[0], ...
     PASS  power        3 of 3 items passed, 4946 s
 
+    FAIL  ir           0 of 2 items passed, 5504 s
+        fail drop/VSS: 1.2229 % (at most 0.6), 8.56 mV at clkbuf_leaf_315_clk_core (186.894, 155.52)
+        fail drop/VDD: 1.1116 % (at most 0.6), 7.78 mV at clkbuf_leaf_316_clk_core (185.76, 156.87)
+    OPEN  electrical   9 of 19 items passed, 5652 s
+        fail slew/func/SS: 69 pins over; worst u_cache.clock_gate_48_part9/SE 0.3877 ns (at most 0.32), ...
+        fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_out[0], ...
+    PASS  parasitics   3 of 3 items passed, 5662 s
+    OPEN  slack        49 of 54 items passed, 5673 s
+        fail setup/func/SS: -0.02165 ns (at least 0), u_cache.head_pointer[1]$_SDFFE_PN0P_/QN to u_cache.slots[0]$_SDFFE_PN0P_/D; 30 of 42913 endpoints miss, by 0.253 ns in all
+        fail hold/func/FF: -0.007408 ns (at least 0), u_config.copying$_SDFFE_PN0P_/QN to u_config.u_store.u_macro/ce_in; 3 of 42913 endpoints miss, by 0.01057 ns in all
+    PASS  corners      14 of 14 items passed, 5675 s
+
+The clock-pin slew of slice-6 is gone from the electrical failures, which now lie on the scan enable inputs of the clock gate copies in the cache and on the scan_out ports. The functional drop is worst at the same spot as the shift drop, in the channel between the cache bank columns. The slack that the check reads (-21.65 and -7.4 ps) is close to the flow's own extraction (-21.6 and -10.9 ps), and it is what the routed repair would take on.
+
 The rtl check lists in its points file 36 registers that differ, all of u_cache.u_lines.use_count, and 1,902 registers of the RTL without a partner in the final netlist. The registers that feed use_count (late_claim, late_claim_line, late_release_line and late_release_valid) are among those without a partner, so use_count's next state is compared against free values. Synthesis renames flops that have no public name to cell_N after mapping, and merges equal registers, which is where the partners are lost. The check's own advice is to keep flop names before dfflibmap. That change to synthesis reruns every stage and was not made in this pass, so the failure stands in the pending list. The bench passes on the RTL, and equiv passes between the synthesized and the final netlists.
 
 The project's own checks on the same database:
