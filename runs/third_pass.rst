@@ -135,7 +135,19 @@ A final database of slice-7 was written from its detailed route without the rout
         fail hold/func/FF: -0.007408 ns (at least 0), u_config.copying$_SDFFE_PN0P_/QN to u_config.u_store.u_macro/ce_in; 3 of 42913 endpoints miss, by 0.01057 ns in all
     PASS  corners      14 of 14 items passed, 5675 s
 
-The clock-pin slew of slice-6 is gone from the electrical failures, which now lie on the scan enable inputs of the clock gate copies in the cache and on the scan_out ports. The functional drop is worst at the same spot as the shift drop, in the channel between the cache bank columns. The slack that the check reads (-21.65 and -7.4 ps) is close to the flow's own extraction (-21.6 and -10.9 ps), and it is what the routed repair would take on.
+Later checks:
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 6934 s
+    PASS  macros       19 of 19 items passed, 7120 s
+    PASS  exceptions   3 of 3 items passed, 7788 s
+    PASS  constrained  26 of 26 items passed, 7790 s
+    OPEN  clocks       12 of 15 items passed, 7791 s
+        fail slew/func/TT: 67.851 ps (at most 60), u_cache.u_queue.ways[150]$_DFFE_PP_/CLK; 91 of 20646 pins over
+    PASS  sdc          29 of 29 items passed, 7791 s
+
+The worst clock-pin slew fell from 165.79 ps on slice-6 to 67.85 ps, with 91 pins still over 60 ps at TT. The clock-pin slew of slice-6 is gone from the electrical failures, which now lie on the scan enable inputs of the clock gate copies in the cache and on the scan_out ports. The functional drop is worst at the same spot as the shift drop, in the channel between the cache bank columns. The slack that the check reads (-21.65 and -7.4 ps) is close to the flow's own extraction (-21.6 and -10.9 ps), and it is what the routed repair would take on.
 
 The rtl check lists in its points file 36 registers that differ, all of u_cache.u_lines.use_count, and 1,902 registers of the RTL without a partner in the final netlist. The registers that feed use_count (late_claim, late_claim_line, late_release_line and late_release_valid) are among those without a partner, so use_count's next state is compared against free values. Synthesis renames flops that have no public name to cell_N after mapping, and merges equal registers, which is where the partners are lost. The check's own advice is to keep flop names before dfflibmap. That change to synthesis reruns every stage and was not made in this pass, so the failure stands in the pending list. The bench passes on the RTL, and equiv passes between the synthesized and the final netlists.
 
