@@ -147,6 +147,21 @@ Later checks:
         fail slew/func/TT: 67.851 ps (at most 60), u_cache.u_queue.ways[150]$_DFFE_PP_/CLK; 91 of 20646 pins over
     PASS  sdc          29 of 29 items passed, 7791 s
 
+The run ended after 2 h 27 min:
+
+::
+
+    PASS  drc          3 of 3 items passed, 7618 s
+    FAIL  routing      6 of 7 items passed, 8393 s
+        fail pending/*: nothing fails under the pending row svc_slice:routing: remove the row
+    PASS  mutants      2 of 2 items passed, 8811 s
+    ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for svc_slice: run once with --record, and commit it
+    figures: bench_px_per_kcycle=426 bench_cycles=45578 synth_cells=1.3806e+05 die_area_um2=44410 core_area_um2=43503 cell_area_um2=21789 wire_length_um=8.1437e+05 power_mw=62.826 period_ns=1 setup_slack_ns=-0.02165 hold_slack_ns=-0.007408 timed_endpoints=1.2899e+05 exceptions=6 excepted_endpoints=0
+    SIGNOFF FAIL svc_slice (not signed off): 19 passed; failed: rtl, routing, ir, record; open: size, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+Routing failed only because its pending row no longer had a failure to hold, so the row is removed: the routed slice passes routing and DRC. The record check needs runs/signoff.csv, written by a run with --record in the project's folder, which was not made.
+
 The worst clock-pin slew fell from 165.79 ps on slice-6 to 67.85 ps, with 91 pins still over 60 ps at TT. The clock-pin slew of slice-6 is gone from the electrical failures, which now lie on the scan enable inputs of the clock gate copies in the cache and on the scan_out ports. The functional drop is worst at the same spot as the shift drop, in the channel between the cache bank columns. The slack that the check reads (-21.65 and -7.4 ps) is close to the flow's own extraction (-21.6 and -10.9 ps), and it is what the routed repair would take on.
 
 The rtl check lists in its points file 36 registers that differ, all of u_cache.u_lines.use_count, and 1,902 registers of the RTL without a partner in the final netlist. The registers that feed use_count (late_claim, late_claim_line, late_release_line and late_release_valid) are among those without a partner, so use_count's next state is compared against free values. Synthesis renames flops that have no public name to cell_N after mapping, and merges equal registers, which is where the partners are lost. The check's own advice is to keep flop names before dfflibmap. That change to synthesis reruns every stage and was not made in this pass, so the failure stands in the pending list. The bench passes on the RTL, and equiv passes between the synthesized and the final netlists.
