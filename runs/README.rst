@@ -168,12 +168,12 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - Third full pass
    * - top-8
      - d06a58d, slice-7 tree views, flow b403c95
-     - detailed route
+     - detailed route, not ended
      - +6.0 placed, -234.6 after the tree, -263.0 at global route
      - -564.1 after the tree, -1,223.9 at global route
      - +6.5 after the tree, -2.9 at global route
      - none at global route (14.23% used)
-     - see Third full pass
+     - 19 after 27 iterations, not ended
      - 15,281 of its own / 969.516 x 214.920 um
      - Third full pass
 
