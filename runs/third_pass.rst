@@ -191,4 +191,4 @@ Not done in this pass
 
 The routed repair was not run on slice-7. Its detailed route, like the slice's own, needs about 34 GB beside the top's 12 GB, and the two could not run together on this machine, so the slice was judged from its detailed route directly. The top has no final database, so flat timing of the strip, the shift simulation of the final netlists, the top's shift IR and functional IR, its GDS with the slices merged, the hand-off views of both levels and `make signoff` as a whole were not run. The slice's views from its final database were written in the copy of the checkout but not yet used by the top.
 
-The CI command `.ci/run`, run with an empty HOME in a fresh copy of the checkout at 74ce1e9 beside the top's route, passed in 1,551 s.
+The CI command `.ci/run`, run with an empty HOME in a fresh copy of the checkout at 60f8fc9 beside the top's route, passed in 1,551 s.
