@@ -12,7 +12,7 @@ The RTL is frozen at d06a58d. From here on the outline holds: the slice core is 
 
 ## Targets and results
 
-Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the first and second full passes in runs/first_pass.rst and runs/second_pass.rst.
+Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the three full passes in runs/first_pass.rst, runs/second_pass.rst and runs/third_pass.rst.
 
 | target | specification | measured | from |
 |---|---|---|---|
