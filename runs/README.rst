@@ -173,7 +173,7 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - -564.1 after the tree, -1,223.9 at global route
      - +6.5 after the tree, -2.9 at global route
      - none at global route (14.23% used)
-     - 19 after 27 iterations, not ended
+     - 3 after 39 iterations, not ended
      - 15,281 of its own / 969.516 x 214.920 um
      - Third full pass
 

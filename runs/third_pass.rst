@@ -100,7 +100,7 @@ The worst path after the tree runs from cmd_tdata[62] to the register of cmd_tre
 
 Sixteen other endpoints fail after the tree, by 0.6 to 65.8 ps, in the command parser, the fill and write engines and the reset of slice 3. Their paths were not read one by one. The worst path calls for a tree whose registers see one arrival within a few tens of picoseconds, and for hold on the inputs to be met against that arrival rather than with buffers. Neither was attempted in this pass.
 
-The top's detailed route at ten threads went from 11,346 violations after its first pass to 759 after the fourth optimization iteration, and then came down slowly, by tens per iteration, to 19 after its twenty-seventh, about three hours in. It had not ended when this pass closed, so the top has no routed database, final database, GDS or sign-off run from this pass. The router writes its violation report only at the end, so where the last violations lie was not read.
+The top's detailed route at ten threads went from 11,346 violations after its first pass to 759 after the fourth optimization iteration, and then came down slowly, by tens per iteration, to 3 after its 39th, about three and a half hours in. It had not ended when this pass closed, so the top has no routed database, final database, GDS or sign-off run from this pass. The router writes its violation report only at the end, so where the last violations lie was not read.
 
 Sign-off of the slice
 ---------------------

@@ -4,7 +4,7 @@ Schelde-SVC is the depth-adaptive surround-view compositor of an automotive visi
 
 ![svc_slice after detailed routing, slice-7](runs/svc_slice_route.png)
 
-The design is **not signed off**. In its third full pass (runs/third_pass.rst) the slice is detailed-routed with no violations and has a final database and a GDS, made from its detailed route without the routed repair, and `signoff run` on them ends SIGNOFF FAIL with 19 checks passed, rtl, ir and record failed, and size, slack, clock-pin slew and electrical open. The routed repair stage now keeps the level's wires, which was shown on a small design and not yet on the slice. The top misses setup by about 250 ps at its input ports after its tree, because its registers do not see one clock arrival, and its detailed route had 19 violations left and had not ended when the pass closed. Every open item stands in signoff/pending.
+The design is **not signed off**. In its third full pass (runs/third_pass.rst) the slice is detailed-routed with no violations and has a final database and a GDS, made from its detailed route without the routed repair, and `signoff run` on them ends SIGNOFF FAIL with 19 checks passed, rtl, ir and record failed, and size, slack, clock-pin slew and electrical open. The routed repair stage now keeps the level's wires, which was shown on a small design and not yet on the slice. The top misses setup by about 250 ps at its input ports after its tree, because its registers do not see one clock arrival, and its detailed route had 3 violations left and had not ended when the pass closed. Every open item stands in signoff/pending.
 
 ## RTL freeze
 
@@ -34,7 +34,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | mutants | 85% of 30, 70% of 20 in control | top 90% and 80%, slice 86.7% and 90% | signoff at 475b09e |
 | four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at d06a58d |
 | shift IR | 0.75% slice, 2.25% top | slice 0.876% VDD and 0.915% VSS on the routed final database, worst in the channel between the cache bank columns (fails); top 5.04% on the placed trial database (fails) | tests/ir on slice-7, on 3d01cea for the top |
-| routing | no overflow, no DRC | slice: no global-route overflow, no violations after detailed routing; top: no global-route overflow, 19 violations after 27 iterations of a detailed route that had not ended (fails) | slice-7, top-8 |
+| routing | no overflow, no DRC | slice: no global-route overflow, no violations after detailed routing; top: no global-route overflow, 3 violations after 39 iterations of a detailed route that had not ended (fails) | slice-7, top-8 |
 | sign-off of the slice | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass (design, structure, bench, placement, coverage, equiv, gatesim, crossings, lvs, drc, grid, power, parasitics, corners, macros, sdc, constrained, exceptions, mutants); rtl, ir and record fail; size, slack, clocks and electrical open; routing passes once its pending row is removed | `signoff run` on slice-7's final database without the routed repair |
 
 `signoff run --only lock,design,bench,mutants,coverage` passes on both levels. The shift simulation passed on the stitched placed netlists of both levels in the first full pass (272,870 bits of all 64 chains compared, recorded at c0c2be8). On the third pass's netlists its builds were stopped for memory before a verdict.
