@@ -78,3 +78,6 @@ set route_repair_effort {-repair_tns 100 -skip_gate_cloning}
 # router after 17 congestion iterations, so the top leaves setup to the tree stage's repair.
 set route_setup_repair 0
 set route_hold_repair 1
+# Top-8's detailed route reached 3 violations in its 34th pass and kept them to the 40th, at up to 3.5 minutes a
+# pass spent on one region, so the route ends after its 36th pass and what is left goes to the report.
+set route_end_iteration 36
