@@ -17,9 +17,26 @@ set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [sta::time_sta_ui $setup_before] [sta::time_sta_ui $hold_before]]
 
-# A level that meets both checks is saved as routed.
+# output ports driven by a cell other than a buffer
+# The slice's stitching joins each scan output to the last flop of its segment in place of a tie cell, after the
+# ports were buffered.
+set bare_outputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend bare_outputs $bterm
+  }
+}
+set slew_violations [sta::max_slew_violation_count]
+puts "eco: [llength $bare_outputs] output ports without a buffer, $slew_violations slew violations"
+
+# A level that meets every check is saved as routed.
 set margin [sta::time_ui_sta $hold_margin]
-if {$setup_before >= 0 && $hold_before >= $margin} {
+if {$setup_before >= 0 && $hold_before >= $margin && ![llength $bare_outputs] && $slew_violations == 0} {
   puts "eco: nothing to repair"
   save_stage 5_eco
   exit
@@ -36,6 +53,70 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# tree buffers whose sinks see too much slew
+# The clock-pin limit is 60 ps at TT. Slews at SS read 1.31 to 1.56 times those at TT on slice-7's clock gates, so
+# a tree buffer whose sinks see more than 72 ps at SS takes the next size, in at most two rounds.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_slew_limit 72.0
+for {set round 1} {$round <= 2} {incr round} {
+  set resized 0
+  foreach inst [$block getInsts] {
+    set size [lsearch $clock_sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $clock_sizes] - 1} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne ""} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+    }
+    if {$worst > $clock_slew_limit} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes $size+1]]
+      incr resized
+    }
+  }
+  puts "eco: round $round, $resized tree buffers resized for clock-pin slew"
+  if {!$resized} {
+    break
+  }
+}
+
+# a buffer at each bare output port, beside the port
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set core [$block getCoreArea]
+foreach bterm $bare_outputs {
+  set net [$bterm getNet]
+  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+  set output [odb::dbNet_create $block port_net_$name]
+  $bterm disconnect
+  $bterm connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+
+# slew and load at the extracted parasitics
+# On slice-7 the scan enables of split clock gate copies reached 388 ps at SS against 320 ps, on nets whose
+# estimate had passed at global route. The repair judges nets by its own estimate, which found 6 of the 69
+# violations at no margin, so it works to 40% below the limit.
+repair_design -slew_margin 40 -cap_margin 10
+puts "eco: [sta::max_slew_violation_count] slew violations after repair"
+
 # Setup is repaired by sizing and threshold swaps only. With buffering allowed, setup repair on the routed slice
 # stopped with RSZ-0074, unable to build a net's tree from the incremental global routes. A stop here is
 # reported and the stage goes on to hold.

@@ -273,17 +273,21 @@ dict for {index chain} $chains {
     dict set chains $index latch [$latch getName]
     incr latches
   } else {
-    # the scan output leaves its tie cell for the last flop
+    # the scan output leaves its tie cell for a buffer behind the last flop, beside the port
     set port [$block findBTerm [dict get $chain output]]
     set tied [$port getNet]
-    $port disconnect
-    $port connect $net
     foreach iterm [$tied getITerms] {
       if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
         odb::dbInst_destroy [$iterm getInst]
       }
     }
-    odb::dbNet_destroy $tied
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] scan_out_buffer_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $tied
+    lassign [center $port] x y
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max($x, [$core xMin])}] [expr {max($y, [$core yMin])}]
+    $buffer setPlacementStatus PLACED
   }
 }
 global_connect

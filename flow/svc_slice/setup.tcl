@@ -29,6 +29,7 @@ set repair_effort {-repair_tns 100 -max_passes 10}
 # scan chains
 set scan_kept_out {}
 set scan_synchronizer {*_sync.stage*}
+set port_buffer BUFx4_ASAP7_75t_R
 
 # clock tree
 # Hold is repaired with 10 ps to spare beyond the uncertainty, because the top is timed from the slice's views and
