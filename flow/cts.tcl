@@ -22,6 +22,7 @@ read_sdc $::env(SDC)
 free_scan_controls $flow_case
 estimate_parasitics -placement
 report_clock_skew -digits 1
+size_tree_buffers 72.0
 
 # repair against the propagated clocks
 repair_design -slew_margin 10 -cap_margin 10

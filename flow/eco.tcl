@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/tree.tcl
 source [file dirname [info script]]/$::env(DESIGN)/setup.tcl
 
 read_libraries $macros $blocks
@@ -55,40 +56,7 @@ foreach {layer adjustment} $route_adjustments {
 global_route -start_incremental
 
 # tree buffers whose sinks see too much slew
-# The clock-pin limit is 60 ps at TT. Slews at SS read 1.31 to 1.56 times those at TT on slice-7's clock gates, so
-# a tree buffer whose sinks see more than 72 ps at SS takes the next size, in at most two rounds.
-set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_slew_limit 72.0
-for {set round 1} {$round <= 2} {incr round} {
-  set resized 0
-  foreach inst [$block getInsts] {
-    set size [lsearch $clock_sizes [[$inst getMaster] getName]]
-    if {$size < 0 || $size == [llength $clock_sizes] - 1} {
-      continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {$pin ne ""} {
-          set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-      }
-    }
-    if {$worst > $clock_slew_limit} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes $size+1]]
-      incr resized
-    }
-  }
-  puts "eco: round $round, $resized tree buffers resized for clock-pin slew"
-  if {!$resized} {
-    break
-  }
-}
+size_tree_buffers 72.0
 
 # a buffer at each bare output port, beside the port
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]

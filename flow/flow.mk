@@ -102,7 +102,7 @@ build/$(1)/5_route.odb: build/$(1)/5_route.stamp
 
 # repair of the routed level, rerouting only the nets that it touches
 build/$(1)/5_eco.stamp: build/$(1)/5_route.odb flow-force
-	$$(call flow_stamp,build/$(1)/5_route.odb flow/extract.tcl flow/eco.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
+	$$(call flow_stamp,build/$(1)/5_route.odb flow/extract.tcl flow/eco.tcl flow/tree.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
 
 build/$(1)/5_eco.odb: build/$(1)/5_eco.stamp
 	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) STAGE=5_route \

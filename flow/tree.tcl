@@ -228,3 +228,41 @@ proc split_by_location {sinks size span} {
   return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
     [split_by_location [lrange $sorted $half end] $size $span]]
 }
+
+# Tree buffers whose sinks see more slew than the limit (ps, at the slow corner) take the next size, in at most two
+# rounds. The clock-pin limit is 60 ps at TT, and slews at SS read 1.31 to 1.56 times those at TT on slice-7's clock
+# gates, so the levels use 72 ps.
+proc size_tree_buffers {limit} {
+  set block [ord::get_db_block]
+  set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  for {set round 1} {$round <= 2} {incr round} {
+    set resized 0
+    foreach inst [$block getInsts] {
+      set size [lsearch $sizes [[$inst getMaster] getName]]
+      if {$size < 0 || $size == [llength $sizes] - 1} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          if {$pin ne ""} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+          }
+        }
+      }
+      if {$worst > $limit} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size+1]]
+        incr resized
+      }
+    }
+    puts "clock: round $round, $resized tree buffers sized up for clock-pin slew"
+    if {!$resized} {
+      break
+    }
+  }
+}
