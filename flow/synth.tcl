@@ -28,11 +28,22 @@ foreach unit $units {
   setattr -mod -set keep_hierarchy 1 $unit
 }
 
+# Register arrays are mapped to flops word by word before synthesis, because its memory pass merges the write
+# ports of a delay line into one wide port and names the flops of every word after the first one.
+procs
+memory_collect
+memory_map
+opt_clean
+
 synth -top $design -flatten -noabc
 chformal -remove
 delete t:\$print
-renames -wire
 opt -purge
+
+# Flops are named after the single-bit net that they drive. A bit of a wider register is not a whole wire, so
+# the nets are split first, and otherwise the flop gets a numbered name that no longer matches the RTL.
+splitnets
+renames -wire t:*DFF*
 
 # clock gates on bit-level flops
 # the scan enable of each gate is tied low here and joined to scan_en when the flops are swapped
