@@ -23,6 +23,8 @@ free_scan_controls $flow_case
 estimate_parasitics -placement
 report_clock_skew -digits 1
 size_tree_buffers 72.0
+# the sizing leaves the estimate stale (EST-0104 in the repair that follows)
+estimate_parasitics -placement
 
 # repair against the propagated clocks
 repair_design -slew_margin 10 -cap_margin 10
