@@ -6,6 +6,7 @@
     "rtl/svc_command_parser.sv",
     "rtl/svc_credit_merge.sv",
     "rtl/svc_regfile_128x64.sv",
+    "rtl/svc_register_slice.sv",
     "rtl/svc_fill_engine.sv",
     "rtl/svc_ram_256x32.sv",
     "rtl/svc_grid_copy.sv",

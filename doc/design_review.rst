@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second reading of the plan and the requirements added the cases SR-1 to SR-6, and the four-state simulation of the top added SR-7. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run in this repository that covers it.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second reading of the plan and the requirements added the cases SR-1 to SR-6, and the four-state simulation of the top added SR-7. DR-12 came from the top's timing after its clock tree. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run in this repository that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +67,11 @@ The plan was reviewed against the requirements before design work started, by wo
      - medium
      - PIXEL_INTERVAL is the value nearest 26,000 cells among those that meet the goal with the workload's misses, and the miss queue covers a 120-cycle read latency.
      - bench run workload (FIGURE px_per_kcycle)
+   * - DR-12
+     - After the clock tree of top-8, cmd_tdata[62] misses setup at u_command_parser.cmd_tready by 242.5 ps. The top's registers sit about 900 ps down the tree, balanced to the slices' own latency, so 5% OCV takes about 90 ps from the 500 ps input budget that no reconvergence credit returns. Hold repair then puts up to nine buffers (about 300 ps at SS) on each input, ahead of the opcode decode (OR4, OR4, NOR2, OA21, AO21, AND3). cmd_tvalid, m_axi_arready and m_axi_awready miss by 61 to 66 ps in the same way.
+     - high
+     - Every clk_core input of the command and AXI ports goes straight into a register. The command parser decodes from its input register and a registered copy of cmd_tready, and the read address, write address and write data ports have register slices whose ready input only enables the output register.
+     - bench runs workload, misses, axi_errors, malformed, reset_core and reset_short; top timing after the tree
    * - SR-1
      - cmd_irq carries both an AXI error and view completion, and the host cannot read which. A clear after an error also removes a completion that arrived in between, and the host waits forever.
      - high

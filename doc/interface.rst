@@ -149,6 +149,33 @@ Top ports
 
 Every input except clk_range, range_rst_n and the range_* stream is sampled on clk_core. range_tvalid, range_tready and range_tdata are on clk_range.
 
+Port registers
+--------------
+
+Every clk_core input of the command and AXI ports goes straight into a register, with no logic ahead of it. The ready inputs of the three channels that the block drives are the exception that their protocol needs, because a transfer taken in one cycle decides what the channel shows in the next: m_axi_arready, m_axi_awready and m_axi_wready each pass one gate into the enables of their channel's output register. The AXI addresses and write data come straight from registers. cmd_tready, cmd_irq, cmd_status, the AXI valid outputs, m_axi_rready and m_axi_bready come from registers through the reset gate (see Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - registered at the pins
+     - latency and rate
+   * - command stream
+     - cmd_tvalid, cmd_tdata, cmd_tlast
+     - A word takes effect in the cycle after it is taken. cmd_tready is high in at most two cycles in a row, so words are taken in at most two of three cycles (see Command stream).
+   * - read address
+     - m_axi_arready, as an enable
+     - One read in every cycle in which m_axi_arready is high and a read is queued. Up to two addresses wait at the port.
+   * - read data
+     - m_axi_rvalid, m_axi_rdata, m_axi_rresp
+     - A beat in every cycle, since m_axi_rready is high whenever the block is out of reset.
+   * - write address and write data
+     - m_axi_awready and m_axi_wready, as enables
+     - One transfer on each channel in every cycle in which its ready is high and an address or beat waits. Up to two addresses and two beats wait at the ports.
+   * - write response
+     - m_axi_bvalid, m_axi_bresp
+     - A response in every cycle, since m_axi_bready is high whenever the block is out of reset.
+
 Resets
 ------
 
@@ -216,6 +243,8 @@ Every command word stands alone. A packet is one or more words ended by cmd_tlas
 A word is malformed when its opcode is not listed, a reserved field is not zero, the address holds no register of its kind, or the mask of a slice write, parameter write or view start is zero. A malformed word and the rest of its packet, up to and including the word with cmd_tlast, are dropped, and the cause MALFORMED is set. Words before it in the packet have taken effect.
 
 While a view runs, cmd_tready stays low on every word but an interrupt clear, so configuration and a second view start wait until the running view is complete. An interrupt clear is always taken.
+
+The block sees an offered word one cycle later, in its port register, and relies on a word that is not taken staying offered. cmd_tready stays high in the cycle after a word is taken only if that word had already been offered for a cycle and is not a view start. Otherwise cmd_tready is low in that cycle, also when nothing was offered, because the word taken could have been a view start. While a view runs, an interrupt clear is taken in the second cycle after the first cycle in which it is offered.
 
 Top registers
 -------------

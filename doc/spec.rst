@@ -71,7 +71,7 @@ Units
    * - command parser
      - top
      - command words, registers, status and interrupt
-     -
+     - two words in three cycles
    * - range ingress and filter
      - top
      - asynchronous FIFO from clk_range, per-sector filter into the next grid
@@ -88,6 +88,10 @@ Units
      - top
      - write buffer, AXI writes, view completion
      -
+   * - AXI register slices
+     - top
+     - output registers of the read address, write address and write data ports, with a spare entry each
+     - one transfer per cycle on each channel
    * - channel stages
      - top
      - one register stage per bus at each slice mouth
@@ -190,7 +194,7 @@ The core reset reaches the logic through a pipeline of registers. Each pin enter
 
 Every stage is held for at least two cycles, and the stages are released in the order of the table. Each unit has therefore been reset before any unit that it feeds leaves reset. The top leaves reset while stage 0 is still in reset and reads only cleared flits from it, and each channel stage leaves reset while its slice is still in reset. No flit from before the reset reaches the top, and a pulse that covers one edge gives the same release latency at the ports as a long reset.
 
-The core ports are gated by the synchronizer and the root, so they close at the first covered edge, two cycles before the root clears the registers that drive them. The handshake inputs (cmd_tvalid, m_axi_arready, m_axi_rvalid, m_axi_awready, m_axi_wready and m_axi_bvalid) are gated in the same way, so the units see only the transfers that the ports show.
+The core outputs are gated by the synchronizer and the root, so they close at the first covered edge, two cycles before the root clears the registers that drive them. The inputs are not gated, because every command and AXI input goes straight into a register (see the interface manual, Port registers). In the cycle after the outputs close, a unit can therefore still count a transfer that the port did not show, and the root clears it in the next cycle, before it has any effect outside the unit. Each unit keeps a registered copy of its own ready output to tell a taken word or beat from one that is only offered.
 
 A pulse that covers one edge holds the synchronizer for only two cycles, less than a clk_range period. The hold is a copy of the core reset held 16 cycles longer, and it resets the core side of the range FIFO and, through a synchronizer on clk_range that both the range pin and the hold clear, the range side. The two FIFO sides clear each other's pointer through a request and acknowledge handshake. A side's own reset holds its handshake in the pending state and suppresses its acknowledge, and its request goes out when that reset ends. Both handshake states are then known when either side leaves reset, also after power-up.
 

@@ -36,10 +36,11 @@ module svc_command_parser (
 
   import svc_pkg::*;
 
-  logic accept;
-  logic start_offered;
-  logic clear_offered;
+  logic offered;
+  logic shown;
+  logic waiting;
   logic view_pending;
+  logic ready_next;
 
   logic word_valid;
   logic [63:0] word;
@@ -66,35 +67,38 @@ module svc_command_parser (
   logic [5:0] events;
   logic [5:0] status_next;
 
+  // input register
+  // The port goes straight into flops, so a word is seen one cycle after it was offered. It was taken
+  // if cmd_tready was high with it, and it is still at the port if it was offered and not taken.
+  always_ff @(posedge clk_core) begin
+    offered <= cmd_tvalid;
+    shown <= cmd_tready;
+    word <= cmd_tdata;
+    word_last <= cmd_tlast;
+  end
+
+  assign word_valid = offered && shown;
+  assign waiting = offered && !shown;
+
   // port handshake
-  // cmd_tready is a register, so the opcode of an offered word is decoded a cycle ahead. While a
-  // view runs only an interrupt clear is taken, one every second cycle.
-  assign accept = cmd_tvalid && cmd_tready;
-  assign start_offered = accept && cmd_tdata[63:56] == OP_VIEW_START;
-  assign clear_offered = cmd_tvalid && !accept && cmd_tdata[63:56] == OP_IRQ_CLEAR;
-  assign view_pending = view_busy || start_offered || (word_valid && opcode == OP_VIEW_START);
+  // No view start may be taken while a view runs, so cmd_tready stays high for a second cycle only if
+  // the word taken in the first is known. That is the word seen waiting, since it stays offered until
+  // taken. While a view runs cmd_tready rises only for an interrupt clear seen waiting.
+  assign view_pending = view_busy || (word_valid && opcode == OP_VIEW_START);
+
+  always_comb begin
+    if (!cmd_tready) begin
+      ready_next = !view_pending || (waiting && opcode == OP_IRQ_CLEAR);
+    end else begin
+      ready_next = waiting && !view_pending && opcode != OP_VIEW_START;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       cmd_tready <= 1'b0;
     end else begin
-      cmd_tready <= init_done && (!view_pending || clear_offered);
-    end
-  end
-
-  // input register
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      word_valid <= 1'b0;
-    end else begin
-      word_valid <= accept;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (accept) begin
-      word <= cmd_tdata;
-      word_last <= cmd_tlast;
+      cmd_tready <= init_done && ready_next;
     end
   end
 

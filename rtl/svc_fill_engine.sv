@@ -111,11 +111,10 @@ module svc_fill_engine (
   // a read reserves its half-beat in the buffer until that half has left on the fill bus
   logic [6:0] reserved;
   logic [3:0] address_inflight;
-  logic address_accepted;
+  logic address_taken;
 
   assign issue = blocks_to_issue != 0 && reserved < 7'(READS) && address_inflight < 4'(ADDRESS_SLOTS);
   assign issue_last = issue && issue_row == 3'd7;
-  assign address_accepted = m_axi_arvalid && m_axi_arready;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -123,7 +122,7 @@ module svc_fill_engine (
       address_inflight <= '0;
     end else begin
       reserved <= reserved + 7'(issue) - 7'(drain);
-      address_inflight <= address_inflight + 4'(issue) - 4'(address_accepted);
+      address_inflight <= address_inflight + 4'(issue) - 4'(address_taken);
     end
   end
 
@@ -212,23 +211,22 @@ module svc_fill_engine (
 
   assign stage5_address = {frame_base[stage4_camera][39:28] + 12'(stage4_middle[13:12]), stage4_middle[11:0], stage4_low};
 
-  // address queue and port register
+  // address queue
   logic [35:0] address_queue [ADDRESS_SLOTS];
   logic [2:0] address_write_pointer;
   logic [2:0] address_read_pointer;
   logic [3:0] address_count;
+  logic address_queued;
+  logic address_ready;
   logic address_valid;
   logic [35:0] address_register;
-  logic address_load;
 
-  assign address_load = address_count != 0 && (!address_valid || m_axi_arready);
+  assign address_queued = address_count != 0;
+  assign address_taken = address_queued && address_ready;
 
   always_ff @(posedge clk_core) begin
     if (stage4_valid) begin
       address_queue[address_write_pointer] <= stage5_address;
-    end
-    if (address_load) begin
-      address_register <= address_queue[address_read_pointer];
     end
   end
 
@@ -237,22 +235,30 @@ module svc_fill_engine (
       address_write_pointer <= '0;
       address_read_pointer <= '0;
       address_count <= '0;
-      address_valid <= 1'b0;
     end else begin
       if (stage4_valid) begin
         address_write_pointer <= address_write_pointer + 3'd1;
       end
-      if (address_load) begin
+      if (address_taken) begin
         address_read_pointer <= address_read_pointer + 3'd1;
       end
-      address_count <= address_count + 4'(stage4_valid) - 4'(address_load);
-      if (address_load) begin
-        address_valid <= 1'b1;
-      end else if (m_axi_arready) begin
-        address_valid <= 1'b0;
-      end
+      address_count <= address_count + 4'(stage4_valid) - 4'(address_taken);
     end
   end
+
+  // read address port
+  svc_register_slice #(
+    .WIDTH(36)
+  ) u_address_slice (
+    .clk_core(clk_core),
+    .rst_n(rst_n),
+    .in_valid(address_queued),
+    .in_ready(address_ready),
+    .in_data(address_queue[address_read_pointer]),
+    .out_valid(address_valid),
+    .out_ready(m_axi_arready),
+    .out_data(address_register)
+  );
 
   // ports are quiet in the reset cycle itself, before the registers have cleared
   assign m_axi_arvalid = address_valid && rst_n;
@@ -260,26 +266,31 @@ module svc_fill_engine (
   assign m_axi_rready = rst_n;
 
   // read data registers
-  // beat_ahead tells the buffer one cycle early that the fill bus is taken
+  // The port is registered before any logic, and a beat counts only if m_axi_rready was high with it.
+  // beat_ahead tells the buffer one cycle early that the fill bus is taken.
+  logic read_offered;
+  logic read_shown;
   logic beat_ahead;
   logic [127:0] beat_ahead_data;
   logic [1:0] beat_ahead_response;
   logic beat;
   logic [127:0] beat_data;
 
+  assign beat_ahead = read_offered && read_shown;
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      beat_ahead <= 1'b0;
       beat <= 1'b0;
       read_error <= 1'b0;
     end else begin
-      beat_ahead <= m_axi_rvalid;
       beat <= beat_ahead;
       read_error <= beat_ahead && beat_ahead_response != 2'b00;
     end
   end
 
   always_ff @(posedge clk_core) begin
+    read_offered <= m_axi_rvalid;
+    read_shown <= m_axi_rready;
     beat_ahead_data <= m_axi_rdata;
     beat_ahead_response <= m_axi_rresp;
     beat_data <= beat_ahead_data;

@@ -54,7 +54,6 @@ module svc_top (
   logic [3:0] slice_rst_n;
 
   // port handshakes before the reset gate
-  logic parser_tvalid;
   logic parser_tready;
   logic parser_irq;
   logic [5:0] parser_status;
@@ -163,9 +162,10 @@ module svc_top (
   );
 
   // port gate
-  // A reset closes every core port at the first edge that it covers, two cycles before the root
-  // clears the registers behind them. The units see only the transfers that the ports show.
-  assign parser_tvalid = cmd_tvalid && port_enable;
+  // A reset closes every core output at the first edge that it covers, two cycles before the root
+  // clears the registers behind them. The inputs go straight into the units' port registers, so in
+  // the cycle after the port closes a unit can still count a transfer that the port did not show.
+  // The root reset clears it in the next cycle.
   assign cmd_tready = parser_tready && port_enable;
   assign cmd_irq = parser_irq && port_enable;
   assign cmd_status = port_enable ? parser_status : '0;
@@ -180,7 +180,7 @@ module svc_top (
     .clk_core(top_clock),
     .rst_n(rst_n),
     .init_done(init_done),
-    .cmd_tvalid(parser_tvalid),
+    .cmd_tvalid(cmd_tvalid),
     .cmd_tready(parser_tready),
     .cmd_tdata(cmd_tdata),
     .cmd_tlast(cmd_tlast),
@@ -278,10 +278,10 @@ module svc_top (
     .request_data(request_data[0]),
     .m_axi_araddr(m_axi_araddr),
     .m_axi_arvalid(fill_arvalid),
-    .m_axi_arready(m_axi_arready && port_enable),
+    .m_axi_arready(m_axi_arready),
     .m_axi_rdata(m_axi_rdata),
     .m_axi_rresp(m_axi_rresp),
-    .m_axi_rvalid(m_axi_rvalid && port_enable),
+    .m_axi_rvalid(m_axi_rvalid),
     .m_axi_rready(fill_rready),
     .fill_valid(fill_valid[0]),
     .fill_slice(fill_slice[0]),
@@ -307,12 +307,12 @@ module svc_top (
     .request_data(request_data[0]),
     .m_axi_awaddr(m_axi_awaddr),
     .m_axi_awvalid(write_awvalid),
-    .m_axi_awready(m_axi_awready && port_enable),
+    .m_axi_awready(m_axi_awready),
     .m_axi_wdata(m_axi_wdata),
     .m_axi_wvalid(write_wvalid),
-    .m_axi_wready(m_axi_wready && port_enable),
+    .m_axi_wready(m_axi_wready),
     .m_axi_bresp(m_axi_bresp),
-    .m_axi_bvalid(m_axi_bvalid && port_enable),
+    .m_axi_bvalid(m_axi_bvalid),
     .m_axi_bready(write_bready),
     .write_credit_valid(write_credit_valid),
     .write_credit_slice(write_credit_slice),

@@ -44,6 +44,8 @@ module svc_write_engine (
   logic [4:0] write_pointer [SLICES];
   logic [1:0] flit_phase [SLICES];
   logic [3:0] complete_beats [SLICES];
+  logic completed;
+  logic [1:0] completed_slice;
 
   assign intake = request_valid && (request_kind == REQUEST_WRITE_HEADER || request_kind == REQUEST_WRITE_DATA);
   assign intake_complete = intake && flit_phase[request_slice] == 2'd2;
@@ -61,16 +63,19 @@ module svc_write_engine (
   logic [1:0] read_port_slice;
   logic read_done;
   logic data_pending;
+  logic data_ready;
   logic [2:0] address_inflight;
   logic [5:0] outstanding;
-  logic address_accepted;
-  logic data_accepted;
+  logic address_taken;
   logic response;
   logic [1:0] response_code;
 
+  // The completion of a beat is registered before it reaches the counts, because the request bus flop
+  // is clocked late. The beat reader and the view completion test also see the registered event, so
+  // nothing moves by a cycle at the ports.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      ready_slices[s] = complete_beats[s] != 0;
+      ready_slices[s] = complete_beats[s] != 0 || (completed && completed_slice == 2'(s));
     end
   end
 
@@ -84,7 +89,7 @@ module svc_write_engine (
     end
   end
 
-  assign start = read_phase == 2'd0 && ready_slices != 0 && !data_pending && address_inflight < 3'(ADDRESS_SLOTS) && outstanding < 6'(OUTSTANDING);
+  assign start = read_phase == 2'd0 && ready_slices != 0 && !data_pending && data_ready && address_inflight < 3'(ADDRESS_SLOTS) && outstanding < 6'(OUTSTANDING);
   assign read = start || read_phase != 2'd0;
   assign read_port_slice = read_phase == 2'd0 ? chosen_slice : read_slice;
   assign read_done = read_phase == 2'd2;
@@ -97,10 +102,12 @@ module svc_write_engine (
         complete_beats[s] <= '0;
         read_pointer[s] <= '0;
       end
+      completed <= 1'b0;
       read_phase <= '0;
       read_slice <= '0;
       last_slice <= '0;
     end else begin
+      completed <= intake_complete;
       for (int s = 0; s < SLICES; s++) begin
         if (intake && request_slice == 2'(s)) begin
           write_pointer[s] <= write_pointer[s] == 5'(QUARTER_ENTRIES - 1) ? 5'd0 : write_pointer[s] + 5'd1;
@@ -109,7 +116,7 @@ module svc_write_engine (
         if (read && read_port_slice == 2'(s)) begin
           read_pointer[s] <= read_pointer[s] == 5'(QUARTER_ENTRIES - 1) ? 5'd0 : read_pointer[s] + 5'd1;
         end
-        complete_beats[s] <= complete_beats[s] + 4'(intake_complete && request_slice == 2'(s)) - 4'(read_done && read_slice == 2'(s));
+        complete_beats[s] <= complete_beats[s] + 4'(completed && completed_slice == 2'(s)) - 4'(read_done && read_slice == 2'(s));
       end
       if (start) begin
         read_phase <= 2'd1;
@@ -162,6 +169,7 @@ module svc_write_engine (
   end
 
   always_ff @(posedge clk_core) begin
+    completed_slice <= request_slice;
     write_credit_slice <= read_slice;
     if (header_read) begin
       header_y <= buffer_read_data[31:16];
@@ -236,24 +244,22 @@ module svc_write_engine (
 
   assign stage5_address = {out_base[39:32] + 8'(stage4_middle[15:14]), stage4_middle[13:0], stage4_low};
 
-  // address queue and port register
+  // address queue
   logic [35:0] address_queue [ADDRESS_SLOTS];
   logic [1:0] address_write_pointer;
   logic [1:0] address_read_pointer;
   logic [2:0] address_count;
+  logic address_queued;
+  logic address_ready;
   logic address_valid;
   logic [35:0] address_register;
-  logic address_load;
 
-  assign address_load = address_count != 0 && (!address_valid || m_axi_awready);
-  assign address_accepted = m_axi_awvalid && m_axi_awready;
+  assign address_queued = address_count != 0;
+  assign address_taken = address_queued && address_ready;
 
   always_ff @(posedge clk_core) begin
     if (stage4_valid) begin
       address_queue[address_write_pointer] <= stage5_address;
-    end
-    if (address_load) begin
-      address_register <= address_queue[address_read_pointer];
     end
   end
 
@@ -262,72 +268,83 @@ module svc_write_engine (
       address_write_pointer <= '0;
       address_read_pointer <= '0;
       address_count <= '0;
-      address_valid <= 1'b0;
       address_inflight <= '0;
     end else begin
       if (stage4_valid) begin
         address_write_pointer <= address_write_pointer + 2'd1;
       end
-      if (address_load) begin
+      if (address_taken) begin
         address_read_pointer <= address_read_pointer + 2'd1;
       end
-      address_count <= address_count + 3'(stage4_valid) - 3'(address_load);
-      if (address_load) begin
-        address_valid <= 1'b1;
-      end else if (m_axi_awready) begin
-        address_valid <= 1'b0;
-      end
-      address_inflight <= address_inflight + 3'(start) - 3'(address_accepted);
+      address_count <= address_count + 3'(stage4_valid) - 3'(address_taken);
+      address_inflight <= address_inflight + 3'(start) - 3'(address_taken);
     end
   end
 
-  // data port register
-  logic data_valid;
-  logic [127:0] data_register;
+  // write address port
+  svc_register_slice #(
+    .WIDTH(36)
+  ) u_address_slice (
+    .clk_core(clk_core),
+    .rst_n(rst_n),
+    .in_valid(address_queued),
+    .in_ready(address_ready),
+    .in_data(address_queue[address_read_pointer]),
+    .out_valid(address_valid),
+    .out_ready(m_axi_awready),
+    .out_data(address_register)
+  );
 
-  assign data_accepted = m_axi_wvalid && m_axi_wready;
+  // write data port
+  // A beat is read only while the spare entry of the slice is free, and nothing else can enter the slice
+  // before the beat's second word arrives. The next beat starts at least five cycles later, which the
+  // credit merge relies on.
+  logic data_valid;
+  logic data_stored;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      data_valid <= 1'b0;
       data_pending <= 1'b0;
+      data_stored <= 1'b0;
     end else begin
-      if (second_word_read) begin
-        data_valid <= 1'b1;
-      end else if (m_axi_wready) begin
-        data_valid <= 1'b0;
-      end
+      data_stored <= second_word_read;
       if (start) begin
         data_pending <= 1'b1;
-      end else if (data_accepted) begin
+      end else if (data_stored) begin
         data_pending <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (second_word_read) begin
-      data_register <= {buffer_read_data, first_word};
-    end
-  end
+  svc_register_slice #(
+    .WIDTH(128)
+  ) u_data_slice (
+    .clk_core(clk_core),
+    .rst_n(rst_n),
+    .in_valid(second_word_read),
+    .in_ready(data_ready),
+    .in_data({buffer_read_data, first_word}),
+    .out_valid(data_valid),
+    .out_ready(m_axi_wready),
+    .out_data(m_axi_wdata)
+  );
 
   // ports are quiet in the reset cycle itself, before the registers have cleared
   assign m_axi_awaddr = {address_register, 4'd0};
   assign m_axi_awvalid = address_valid && rst_n;
-  assign m_axi_wdata = data_register;
   assign m_axi_wvalid = data_valid && rst_n;
   assign m_axi_bready = rst_n;
 
   // write responses
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      response <= 1'b0;
-    end else begin
-      response <= m_axi_bvalid;
-    end
-  end
+  // The port is registered before any logic, and a response counts only if m_axi_bready was high with it.
+  logic response_offered;
+  logic response_shown;
+
+  assign response = response_offered && response_shown;
 
   always_ff @(posedge clk_core) begin
+    response_offered <= m_axi_bvalid;
+    response_shown <= m_axi_bready;
     response_code <= m_axi_bresp;
   end
 
@@ -350,7 +367,7 @@ module svc_write_engine (
       rejected <= 1'b0;
     end else begin
       outstanding <= outstanding + 6'(start) - 6'(response);
-      pending_beats <= pending_beats + 7'(intake_complete) - 7'(response);
+      pending_beats <= pending_beats + 7'(completed) - 7'(response);
       if (view_start) begin
         view_active <= 1'b1;
         view_slices <= view_mask;
@@ -363,7 +380,7 @@ module svc_write_engine (
           view_active <= 1'b0;
         end
       end
-      view_done <= view_active && !view_done && !view_start && (drained_slices & view_slices) == view_slices && pending_beats == 0;
+      view_done <= view_active && !view_done && !view_start && (drained_slices & view_slices) == view_slices && pending_beats == 0 && !completed;
       write_error <= response && response_code != 2'b00;
       no_camera <= status && request_data[0];
       rejected <= status && request_data[1];

@@ -24,11 +24,11 @@ The top control logic parses the command stream, keeps the top registers and the
 Command handling
 ~~~~~~~~~~~~~~~~
 
-cmd_tready is a register. An accepted word is held in an input register and takes effect in the next cycle, so words of a packet can arrive back to back. A slice write or a parameter write leaves on the control bus in the cycle after it takes effect, with control kind 0 or 1, its mask, its address and its data.
+cmd_tvalid, cmd_tdata and cmd_tlast go straight into the input register, which loads in every cycle, and a copy of cmd_tready is registered beside them. The word in the register was taken if cmd_tvalid and that copy were both high, and it is still offered at the port if cmd_tvalid was high and the copy low. A taken word takes effect in the next cycle. A slice write or a parameter write leaves on the control bus in the cycle after it takes effect, with control kind 0 or 1, its mask, its address and its data.
 
 A view start does not go out at once. The parser asks for the grid copy, the copy waits until the range filter has no sample in flight, and the 256 grid words then leave in consecutive cycles. The view start word (kind 3, the view's mask, address and data zero) follows in the next cycle, together with the view_start pulse and view_mask to the write engine. The view runs from the view start word until view_done.
 
-cmd_tready is low in reset and until the grid initialization is done, 260 cycles after core_rst_n is released. While a view runs, including its grid copy, cmd_tready is low for every word except an interrupt clear. Because cmd_tready is a register, it rises one cycle after an interrupt clear is offered, so such a word is taken every second cycle at most. A word that is not taken stays offered, as the AXI4-Stream rules require.
+cmd_tready is low in reset and until the grid initialization is done, 260 cycles after core_rst_n is released. It is a register, and the parser sees a word only in the cycle after it is offered, so a view start taken in one cycle cannot close cmd_tready for the next. cmd_tready therefore stays high for a second cycle only when the word taken in the first is the one seen waiting in the input register and is not a view start. A stream of words offered without a gap is taken in two of every three cycles. While a view runs, including its grid copy, cmd_tready is low for every word except an interrupt clear seen waiting. Such a word is taken in the second cycle after it is offered, and every third cycle at most. A word that is not taken stays offered, as the AXI4-Stream rules require, and the parser relies on this.
 
 A malformed word (see the interface manual) sets MALFORMED and is dropped with the rest of its packet. The words of the packet up to and including the one with cmd_tlast are dropped without being checked. Writes to the unused top address 0x0f are taken and have no effect. Bits 3:0 of the base registers read as zero.
 

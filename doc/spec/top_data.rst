@@ -45,7 +45,7 @@ The fill engine (svc_fill_engine) takes the block requests (kind 2) from the wes
 
 with c, bx and by from the request. Bits 3:0 of FRAME_BASE and FRAME_PITCH are ignored, so every address is 16-byte aligned. A read is issued only when it can take a reservation in the read buffer. At most 64 reads hold a reservation, which is the interface's limit on outstanding reads.
 
-The address is formed in units of 16 bytes over five stages. The product of the 12-bit row index and the 12-bit pitch is built from three partial products with four pitch bits each. The sum with the base and bx is cut at bits 12 and 24, and each part takes its own stage, because a 36-bit carry chain does not fit one cycle at the slow corner. Addresses then wait in an eight-entry queue in front of the m_axi_ar port register. A block request at the engine's input in cycle c gives its first m_axi_arvalid in cycle c + 8, and with m_axi_arready high the engine issues one read per cycle.
+The address is formed in units of 16 bytes over five stages. The product of the 12-bit row index and the 12-bit pitch is built from three partial products with four pitch bits each. The sum with the base and bx is cut at bits 12 and 24, and each part takes its own stage, because a 36-bit carry chain does not fit one cycle at the slow corner. Addresses then wait in an eight-entry queue in front of a register slice (svc_register_slice) at the m_axi_ar port. The slice's output register drives m_axi_arvalid and m_axi_araddr, and m_axi_arready only enables it. A spare entry takes the next address while the output waits, so the queue sees a registered ready and the slice holds up to two addresses. A block request at the engine's input in cycle c gives its first m_axi_arvalid in cycle c + 8, and with m_axi_arready high the engine issues one read per cycle.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +65,7 @@ The address is formed in units of 16 bytes over five stages. The product of the 
    * - queue write
      - base bits 35:24 and the carry added
 
-Read data returns in order with no IDs, so each beat belongs to the oldest block with rows still outstanding. m_axi_rready is high whenever rst_n is high. The beat is registered twice at the port. Its even half, {pair 2, pair 0} with fill_half 0, goes straight to the fill bus, and its odd half, {pair 3, pair 1} with fill_half 1, is written into the read buffer (svc_regfile_128x64). The buffer takes one 64-bit word per cycle, and a beat can arrive every cycle, so a beat cannot be stored whole. Odd halves leave the buffer in order in every cycle in which no beat arrives. The first register stage tells the buffer one cycle ahead that the fill bus will be taken. A reservation is freed when its odd half leaves, so the buffer never holds more than 64 words. The even half of a beat that arrives in cycle t leaves the engine in cycle t + 3.
+Read data returns in order with no IDs, so each beat belongs to the oldest block with rows still outstanding. m_axi_rready is high whenever rst_n is high. The beat is registered twice at the port. m_axi_rvalid, m_axi_rdata and m_axi_rresp go straight into the first stage, together with a copy of m_axi_rready, and the beat counts only if m_axi_rvalid and that copy were both high. Its even half, {pair 2, pair 0} with fill_half 0, goes straight to the fill bus, and its odd half, {pair 3, pair 1} with fill_half 1, is written into the read buffer (svc_regfile_128x64). The buffer takes one 64-bit word per cycle, and a beat can arrive every cycle, so a beat cannot be stored whole. Odd halves leave the buffer in order in every cycle in which no beat arrives. The first register stage tells the buffer one cycle ahead that the fill bus will be taken. A reservation is freed when its odd half leaves, so the buffer never holds more than 64 words. The even half of a beat that arrives in cycle t leaves the engine in cycle t + 3.
 
 The flits of one block therefore do not alternate by half. Half 0 of each row leaves as its beat arrives, and half 1 of the rows follows in row order, interleaved with later beats. The last flit of every block is half 1 of row 7. The engine returns the block credit in the same cycle as that flit, and because the credit bus and the fill bus have the same stages, the credit never reaches the slice before the flit. A response other than OKAY gives a read_error pulse, and the data is forwarded all the same.
 
@@ -88,11 +88,11 @@ The write engine (svc_write_engine) takes write headers, write data and status f
    * - 32·s + 30, 32·s + 31
      - unused
 
-The engine counts the flits of each slice modulo 3. A beat is complete when its second data word is written, and only complete beats are read. The slices with complete beats are served round robin from the one after the last served. A beat is read in three consecutive cycles (header, word0, word1), and its write credit is returned after the third read, when its entries are free. The engine then computes
+The engine counts the flits of each slice modulo 3. A beat is complete when its second data word is written, and only complete beats are read. The completion is registered before it reaches the beat counts, because the stage 0 register that drives the request flit is clocked later than the engine's own registers. The beat reader and the view completion test also see the registered completion, so a beat can be read in the cycle after its last flit reaches the engine. The slices with complete beats are served round robin from the one after the last served. A beat is read in three consecutive cycles (header, word0, word1), and its write credit is returned after the third read, when its entries are free. The engine then computes
 
    m_axi_awaddr = OUT_BASE + y·OUT_PITCH + 2·x
 
-in the same way as the fill engine (four partial products of four y bits, the sum cut at bits 14 and 28 of the 16-byte address) and presents m_axi_wdata = {word1, word0} with all strobes set. The address and data channels run independently. Up to four addresses wait in a queue, and one beat at a time is held for the W port, so a new beat is read only when the previous one has been taken on W. The engine starts at most one beat every five cycles, which is more than twice the write rate of four slices at an interval of 6. It never has more than 40 writes without a response. m_axi_bready is high whenever rst_n is high, and a response other than OKAY gives a write_error pulse. A failed write still counts toward completion.
+in the same way as the fill engine (four partial products of four y bits, the sum cut at bits 14 and 28 of the 16-byte address) and presents m_axi_wdata = {word1, word0} with all strobes set. The address and data channels run independently, each through a register slice at its port, as in the fill engine. Up to four addresses wait in a queue in front of the m_axi_aw slice. A beat goes from the buffer straight into the m_axi_w slice, so a new beat is read only while the slice's spare entry is free, and nothing else can fill it before the beat arrives. Up to two beats then wait at the W port. The engine starts at most one beat every five cycles, which is more than twice the write rate of four slices at an interval of 6. It never has more than 40 writes without a response. m_axi_bready is high whenever rst_n is high. m_axi_bvalid and m_axi_bresp are registered at the port with a copy of m_axi_bready, like the read data, and a response other than OKAY gives a write_error pulse. A failed write still counts toward completion.
 
 A view start (the view_start pulse with view_mask from the command parser) clears the drained flags and records the mask. A status flit marks its slice as drained and gives a no_camera pulse when data[0] is set and a rejected pulse when data[1] is set. The engine counts beats from the completion of their third flit until their write response. view_done is a one-cycle pulse in the cycle after the first one in which every slice of the mask has drained and that count is zero. Since a slice sends its status flit after its last data flit, every beat of the view is then written and answered.
 

@@ -18,7 +18,6 @@ module tb_command_parser;
   logic [39:0] out_base;
   logic [15:0] out_pitch;
   logic [2:0] range_shift;
-  logic [15:0] far_radius;
   logic control_valid;
   logic [3:0] control_mask;
   logic [1:0] control_kind;
@@ -38,6 +37,8 @@ module tb_command_parser;
   int copy_requests;
   int view_starts;
   int errors;
+  int cycle;
+  int ready_run;
 
   always #500 clk_core = !clk_core;
 
@@ -56,7 +57,6 @@ module tb_command_parser;
     .out_base(out_base),
     .out_pitch(out_pitch),
     .range_shift(range_shift),
-    .far_radius(far_radius),
     .control_valid(control_valid),
     .control_mask(control_mask),
     .control_kind(control_kind),
@@ -75,6 +75,12 @@ module tb_command_parser;
 
   // output monitor
   always @(posedge clk_core) begin
+    cycle++;
+    ready_run = cmd_tready ? ready_run + 1 : 0;
+    if (ready_run > 2) begin
+      $display("FAIL: %0t cmd_tready high for %0d cycles in a row", $time, ready_run);
+      errors++;
+    end
     if (control_valid) begin
       control_log.push_back({control_mask, control_kind, control_address, control_data});
     end
@@ -146,7 +152,10 @@ module tb_command_parser;
 
   initial begin
     int waited;
+    int start;
     errors = 0;
+    cycle = 0;
+    ready_run = 0;
     copy_requests = 0;
     view_starts = 0;
 
@@ -156,12 +165,19 @@ module tb_command_parser;
     rst_n = 1'b1;
     repeat (20) step();
     check(cmd_tready == 1'b0, "cmd_tready high before initialization");
-    check(range_shift == 3'd2 && far_radius == 16'hffff && cmd_status == 6'd0 && cmd_irq == 1'b0, "register reset values");
+    check(range_shift == 3'd2 && cmd_status == 6'd0 && cmd_irq == 1'b0, "register reset values");
     init_done = 1'b1;
-    repeat (2) step();
+    step();
+    if (!cmd_tready) begin
+      step();
+    end
     check(cmd_tready == 1'b1, "cmd_tready low after initialization");
+    step();
+    check(cmd_tready == 1'b0, "cmd_tready high in the cycle after an idle ready cycle");
 
     // top registers, a packet of back-to-back words
+    // A gapless stream is taken in two of every three cycles, so seven words need at most 11.
+    start = cycle;
     put(command(OP_TOP_WRITE, 4'd0, 8'h02, 32'h1234_567f), 1'b0);
     put(command(OP_TOP_WRITE, 4'd0, 8'h03, 32'h0000_00ab), 1'b0);
     put(command(OP_TOP_WRITE, 4'd0, 8'h0b, 32'h0000_0a00), 1'b0);
@@ -169,6 +185,7 @@ module tb_command_parser;
     put(command(OP_TOP_WRITE, 4'd0, 8'h0d, 32'h0000_0001), 1'b0);
     put(command(OP_TOP_WRITE, 4'd0, 8'h0e, 32'h0000_0f00), 1'b0);
     put(command(OP_TOP_WRITE, 4'd0, 8'h10, 32'h0000_0005), 1'b1);
+    check(cycle - start <= 11, $sformatf("seven back-to-back words took %0d cycles", cycle - start));
     repeat (2) step();
     check(frame_base[1] == 40'hab_1234_5670, "FRAME_BASE of camera 1, bits 3:0 ignored");
     check(frame_base[0] == 40'd0, "FRAME_BASE of camera 0 untouched");
@@ -242,7 +259,7 @@ module tb_command_parser;
     put(command(OP_VIEW_START, 4'b0001, 8'd0, 32'd0), 1'b1);
     repeat (5) step();
     send(command(OP_IRQ_CLEAR, 4'd0, 8'd0, 32'h01), 1'b1, waited);
-    check(waited <= 2, "interrupt clear held while a view runs");
+    check(waited == 2, $sformatf("interrupt clear waited %0d cycles while a view runs", waited));
     repeat (2) step();
     check(cmd_status == 6'd0 && cmd_irq == 1'b0, "VIEW_DONE clear while a view runs");
 
@@ -272,6 +289,29 @@ module tb_command_parser;
     pulse(write_error);
     step();
     check(cmd_irq == 1'b1, "enabled cause does not raise cmd_irq");
+
+    // a word right behind a view start waits for the view
+    // Both phases of the idle cmd_tready are covered, because the view start is taken either fresh
+    // or after waiting a cycle.
+    for (int offset = 0; offset < 2; offset++) begin
+      repeat (offset) step();
+      fork
+        begin
+          put(command(OP_VIEW_START, 4'b0100, 8'd0, 32'd0), 1'b1);
+          send(command(OP_SLICE_WRITE, 4'b0100, 8'h03, 32'h66), 1'b1, waited);
+        end
+        begin
+          repeat (10) step();
+          pulse(copy_done);
+          repeat (10) step();
+          check(control_log.size() == 1, "configuration word behind a view start taken while the view runs");
+          pulse(view_done);
+        end
+      join
+      repeat (3) step();
+      expect_control(4'b0100, CONTROL_VIEW_START, 8'd0, 32'd0);
+      expect_control(4'b0100, CONTROL_REGISTER, 8'h03, 32'h66);
+    end
 
     // reset clears everything and drops ready
     rst_n = 1'b0;

@@ -95,7 +95,6 @@ module tb_range_grid;
   svc_grid_copy u_grid_copy (
     .clk_core(clk_core),
     .rst_n(rst_n),
-    .far_radius(16'hffff),
     .init_done(init_done),
     .copy_request(copy_request),
     .copy_done(copy_done),
