@@ -118,6 +118,8 @@ place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_south -min_distanc
 
 # channel stages at each slice's mouth
 # the stage, its clock gates and its reset stages are held in the channel under their slice
+# The reset stages are found by a plain substring, because their names keep the escaped brackets of the
+# generate block and a glob pattern does not match them.
 set block [ord::get_db_block]
 foreach x $slice_x index {0 1 2 3} {
   set region [odb::dbRegion_create $block mouth$index]
@@ -127,7 +129,7 @@ foreach x $slice_x index {0 1 2 3} {
   set members 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match u_stage$index.* $name] || [string match "*gen_mouth\\\[$index\\\]*" $name]
+    if {[string match u_stage$index.* $name] || [string first "gen_mouth\\\[$index\\\]." $name] >= 0
         || [string match u_test_control.u_gate_slice$index.* $name]
         || [string match u_test_control.u_gate_top_mouth$index.* $name]} {
       $group addInst $inst
