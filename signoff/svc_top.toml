@@ -546,5 +546,57 @@ sources.VSS = [
 # that the bit is held for half a test cycle across the stagger between the groups.
 [[allow]]
 what = "latch"
-names = ["lockup_*"]
+names = ["scan_lockup_*"]
 reason = "scan lockup latches, one on each of the 64 chains, at the slice mouths"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]"]
+reason = "every AXI transaction is one 16-byte beat at a 16-byte aligned address, so the low four address bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["range_tdata[16]", "range_tdata[17]", "range_tdata[18]", "range_tdata[19]", "range_tdata[20]", "range_tdata[21]", "range_tdata[22]", "range_tdata[23]"]
+reason = "bits 23:16 of a range sample are reserved and ignored"
+
+# clock-domain crossings
+# In test modes the reset bypass takes both pins straight to the registers, so those modes get an entry of their own.
+[[crossing]]
+scheme = "other"
+modes = ["capture", "shift"]
+from = ["core_rst_n", "range_rst_n", "u_reset_control.core_hold_n"]
+reason = "with scan_mode high the reset bypass drives the registers' resets from the pins, which the tester holds steady around every capture and shift pulse, so the stretched core reset, which follows the core pin, is steady too"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "range_rst_n", "u_reset_control.core_hold_n"]
+reason = "each reset pin enters each domain through a synchronizer of its own, and the stretched core reset clears the range side through the range domain's synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_range_ingress.u_fifo.write_gray", "u_range_ingress.u_fifo.read_gray", "u_range_ingress.u_fifo.write_binary[3]", "u_range_ingress.u_fifo.read_binary[3]", "u_range_ingress.u_fifo.write_acknowledge", "u_range_ingress.u_fifo.read_acknowledge", "u_grid_copy.init_done"]
+reason = "the range FIFO's Gray pointers (synthesis merges each pointer's top bit with the top bit of its binary count), the acknowledges of the FIFO's reset handshake and the grid copy's done flag, each through a two-stage synchronizer"
+
+# Each request is write_state == REQUEST or read_state == REQUEST, with IDLE 00, PENDING 01 and REQUEST 10. The only
+# transitions that change both bits (PENDING to REQUEST, and REQUEST to PENDING on a reset) pass 00 or 11, where the
+# decode stays low, and 11 is never reached, so the synchronizer sees one clean edge.
+[[crossing]]
+scheme = "other"
+from = ["u_range_ingress.u_fifo.write_state", "u_range_ingress.u_fifo.read_state"]
+to = ["u_range_ingress.u_fifo.u_write_request_sync.stage", "u_range_ingress.u_fifo.u_read_request_sync.stage"]
+reason = "a glitch-free decode of a two-bit state into each request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_range_ingress.u_fifo.memory"]
+to = ["u_range_filter.head_radius", "u_range_filter.head_sector"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
+
+# A top segment that ends in the range FIFO reaches its lockup latch in func mode too. The latch drives only a slice
+# scan input, which scan flops read only while scan_en is high, and in shift both domains run on the top group clock.
+[[crossing]]
+scheme = "other"
+from = ["u_range_ingress.u_fifo.memory"]
+to = ["scan_lockup_*"]
+reason = "scan path only, read only in shift"
