@@ -61,10 +61,10 @@ lib = "build/flow/sram/fakeram7_64x28.lib"
 model = ["tb/macros/fakeram7_64x28.v"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "svc_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped for scan flops after synthesis and the chains are stitched in the layout"
+reason = "the flops are swapped for scan flops after synthesis and the chains are stitched in the layout, which feeds each slice's scan inputs from a top segment's lockup latch; inside a slice the scan inputs reach only scan flops, which read them only while scan_en is high"
 
 # Each rail has its own 50 um bump array, VDD from (25, 25) um and VSS offset by 25 um in both axes.
 # Each bump feeds the M9 strap under its pad, at its centre and 6 um either side.
