@@ -262,6 +262,8 @@ The RTL is frozen at commit d06a58d. The outline then holds as follows.
 
 A later change of the RTL needs a reason from a report, a review or a failing test.
 
+Since the freeze the RTL has changed once, at d1a03a6, for DR-12 of the design review: the top's command and AXI inputs go straight into registers, and the write engine registers its completion count.
+
 Implementation
 --------------
 
@@ -272,7 +274,7 @@ Scan chains
 
 The chains are stitched by location after placement. In the slice the flops are cut into 16 strips of equal count along the x axis, one per segment, and each segment runs up the half of its strip nearer its scan input and down the other half, so both ends lie at the pair of scan pins under the strip. The top's flops are ordered along a snake of 4 um columns from the west edge and cut into 64 equal segments, so the chains that end furthest east take the flops furthest east. The shift phase counter and the gate enables stay off the chains, with their scan enable and scan input tied low, because they must count through shift. No segment ends on the first stage of a synchronizer.
 
-Chain k ends its top segment in a lockup latch (DLLx1, open while its clock is low), placed at the mouth of slice k/16. The stitcher puts the latch on the clock of the segment's last flop, and the clock stage then moves it to the top-group gate at that mouth, which opens on the same phase, so that no branch of a distant gate has to reach the mouth. The latch holds the top's bit for half a test cycle after the top group's edge, which adds hold margin to a crossing that is already safe by the stagger. Every scan flop (SDFH) has only an inverting output, so the bit inverts at every flop. The flow writes the chain map of each level (chains.txt), which lists every chain's cells in order across both levels with the polarity of the bit at each, for the tester and for the shift simulation.
+Chain k ends its top segment in a lockup latch (DLLx1, open while its clock is low), placed at the mouth of slice k/16. The stitcher puts the latch on the clock of the segment's last flop, and the clock stage then moves it to the top-group gate at that mouth, which opens on the same phase, so that no branch of a distant gate has to reach the mouth. The latch holds the top's bit for half a test cycle after the top group's edge, which adds hold margin to a crossing that is already safe by the stagger. Every scan flop (SDFH) has only an inverting output, so the bit inverts at every flop. Each slice segment leaves through a buffer beside its scan_out pin. The flow writes the chain map of each level (chains.txt), which lists every chain's cells in order across both levels with the polarity of the bit at each, for the tester and for the shift simulation.
 
 Clock trees
 ~~~~~~~~~~~

@@ -168,13 +168,43 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - Third full pass
    * - top-8
      - d06a58d, slice-7 tree views, flow b403c95
-     - detailed route, not ended
-     - +6.0 placed, -234.6 after the tree, -263.0 at global route
-     - -564.1 after the tree, -1,223.9 at global route
-     - +6.5 after the tree, -2.9 at global route
+     - detailed route (36 passes at 306c550), final database without the routed repair against slice-7's final views, GDS, sign-off run
+     - +6.0 placed, -234.6 after the tree, -263.0 at global route, -256.3 extracted
+     - -564.1 after the tree, -1,223.9 at global route, -1,104.0 extracted
+     - +6.5 after the tree, -2.9 at global route, -19.0 extracted
      - none at global route (14.23% used)
-     - 3 after 39 iterations, not ended
+     - 3 after 36 passes
      - 15,281 of its own / 969.516 x 214.920 um
-     - Third full pass
+     - Third full pass; Fourth pass
+   * - slice-7 repair
+     - d06a58d, slice-7's detailed route, flow 6195512
+     - routed repair, stopped for memory in its detailed route
+     - -21.6 extracted, +0.1 after sizing
+     - -253.0 extracted
+     - -10.9 extracted, +10.0 after 1,773 hold buffers
+     - not read
+     - not ended
+     - +2,380 cells
+     - Fourth pass
+   * - slice-8
+     - d06a58d, flow 4d02e6f
+     - global route
+     - -0.1 placed, -24.6 after the tree, -11.7 at global route
+     - -0.1 placed, -757.2 after the tree, -82.6 at global route
+     - +6.4 after the tree, -6.6 at global route
+     - none at global route (25.70% used)
+     - not routed
+     - 139,502 at synthesis, 140,931 placed / 221.076 x 200.880 um
+     - Fourth pass
+   * - top-9
+     - d1a03a6, slice-7 final views, flow c690b6a
+     - clock tree
+     - -178.2 after the tree
+     - -823.1 after the tree
+     - +6.1 after the tree
+     - not routed
+     - not routed
+     - 969.516 x 214.920 um
+     - Fourth pass
 
-The other records are Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.
+The other records are Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.

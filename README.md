@@ -10,6 +10,8 @@ The design is **not signed off**. In its third full pass (runs/third_pass.rst) t
 
 The RTL is frozen at d06a58d. From here on the outline holds: the slice core is 218.916 x 198.720 um (die 221.076 x 200.880 um), sized at 54% utilization from the cell area of the netlist with scan flops swapped in and the macros, and the strip's die is 969.516 x 214.920 um (4.51:1), with a 75 um west region, 2 um between slices and a channel of 11.88 um under them. A later RTL change needs a reason from a report, a review or a failing test. Two open items already give such reasons: the slice's cell count (signoff/pending svc_slice:size) and the accuracy on rays that meet an obstacle (model-accuracy).
 
+One change has been made since the freeze, at d1a03a6, for the reason in row DR-12 of the design review: top-8's input ports missed setup by up to 242.5 ps after its tree, so every command and AXI input of the top now goes straight into a register, and the write engine registers its completion count. The layouts of the fourth pass are still those of d06a58d.
+
 ## Targets and results
 
 Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the three full passes in runs/first_pass.rst, runs/second_pass.rst and runs/third_pass.rst.
