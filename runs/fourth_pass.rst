@@ -256,3 +256,39 @@ new steps before the next full build. The scan outputs now leave through their b
      - -11.7 / -6.6 ps, TNS -82.6 ps
 
 Slice-8 was not routed in this pass, and the clock arrival at its port registers was not measured. Its tree builds no balance of the port registers of its own, so their spread is expected to stay near slice-7's.
+
+The project's own checks
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - tests/checks/targets.tcl on top-8's final database
+     - SLVT 0.4% of cells (82 of 23,369), hold buffers 7.55% of cell area (3,464), channels 1.84 to 2.27 um between the slices, 1.73 um east and 11.88 um south, all within 12 um; boundary skew 106.6 to 128.8 ps at SS and 59.1 to 81.0 ps at FF against 30 ps (fails)
+   * - tests/checks/floorplan.tcl on top-8's final database
+     - passes: pins on their edges and layers, grid macros facing east, M7 as the highest signal layer, channel widths, 64 complete chains of 1,347 to 1,349 flops (0.15%), 64 lockup latches, no chain ending on a synchronizer
+   * - tests/ir/run.sh svc_top on top-8's final database
+     - SHIFTIRRESULT
+   * - tests/scan/shift.py on the third pass's stitched netlists (top-7 and slice-7)
+     - passes with the flow's chain map (258,904 bits of all 64 chains); fails with chain 17's output polarity flipped (SCAN FAIL, 1,349 bits) and with two neighbouring cells of chain 40 swapped (SCAN FAIL, 2 bits at positions 99 and 100). Each run took 44 to 50 minutes at three compile jobs, with a peak of 6.2 GB in one process
+
+The first shift IR run on the top stopped on a feed point that lies on no VDD wire: the configuration's VDD bump
+array ran to x = 975 um, past the die's east edge at 969.516 um. The sign-off run stopped on the same point for
+VDD. The column was left out of power.sources (02c99fc), and the figures above are from the run after that.
+
+Not done in this pass
+---------------------
+
+The routed repair of slice-7 did not finish. Its detailed route needs about 31 GB, and it was stopped twice, first by
+the memory watch beside the top's detailed route and then by hand beside the top's sign-off run, whose checks
+were given the memory. Slice-7 therefore has no final database with the repair, and its sign-off figures remain
+those of the third pass. No sign-off run was recorded with --record, because both layouts are older than the RTL
+and the flow at the end of this pass.
+
+The top was not rebuilt against the routed slice's views, so its tree is still balanced to the tree-stage latency
+of slice-7, and its 3 detailed-route violations were not repaired. The shift simulation and flat timing were not
+run on this pass's final netlists. The hand-off views of both levels and `make signoff` as a whole were not run.
+The slice's functional IR drop and its shift drop in the channel between the cache bank columns were traced to the
+cells there but no change to the grid was tried.

@@ -4,7 +4,7 @@ Schelde-SVC is the depth-adaptive surround-view compositor of an automotive visi
 
 ![svc_slice after detailed routing, slice-7](runs/svc_slice_route.png)
 
-The design is **not signed off**. In its third full pass (runs/third_pass.rst) the slice is detailed-routed with no violations and has a final database and a GDS, made from its detailed route without the routed repair, and `signoff run` on them ends SIGNOFF FAIL with 19 checks passed, rtl, ir and record failed, and size, slack, clock-pin slew and electrical open. The routed repair stage now keeps the level's wires, which was shown on a small design and not yet on the slice. The top misses setup by about 250 ps at its input ports after its tree, because its registers do not see one clock arrival, and its detailed route had 3 violations left and had not ended when the pass closed. Every open item stands in signoff/pending.
+The design is **not signed off**. In its fourth pass (runs/fourth_pass.rst) both levels have a routed database and a GDS. The slice (slice-7) is detailed-routed with no violations, and its sign-off run of the third pass ends SIGNOFF FAIL with 19 checks passed. The top (top-8) was detailed-routed to 3 violations in 36 passes, got a final database and a GDS with the four slices merged, and had its first sign-off run, which shows every class of its failures: setup at the command input (-262.9 ps), hold at the channel stages and in shift, clock-pin slew, slew, an unbounded scan crossing and configuration gaps, the last since mended and passing on the same database. Both layouts are of the RTL of d06a58d. The causes of the slice's rtl, clocks and electrical failures were found and the flow changed, the top's inputs are now registered (d1a03a6), and the routed repair, which needs the machine to itself, has not yet routed the slice. Every open item stands in signoff/pending and tb/pending.
 
 ## RTL freeze
 
@@ -14,32 +14,34 @@ One change has been made since the freeze, at d1a03a6, for the reason in row DR-
 
 ## Targets and results
 
-Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the three full passes in runs/first_pass.rst, runs/second_pass.rst and runs/third_pass.rst.
+Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the passes in runs/first_pass.rst, runs/second_pass.rst, runs/third_pass.rst and runs/fourth_pass.rst.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, slice | 1.0 GHz | placed -2.4 ps; after the tree -24.8 ps setup, +8.0 ps hold; global route -7.1 / -2.5 ps; extracted after detailed routing, without the routed repair, -21.6 / -10.9 ps (fails) | slice-7, RTL d06a58d, flow 126942d |
-| clock, top | 1.0 GHz | placed +6.0 ps; after the tree -234.6 ps setup, +6.5 ps hold; global route -263.0 / -2.9 ps (fails) | top-8 with slice-7's tree views, flow b403c95 |
-| throughput | at least 333 pixels per 1000 cycles | 426 | bench run workload at d06a58d |
+| clock, top | 1.0 GHz | top-8: placed +6.0 ps; after the tree -234.6 ps setup, +6.5 ps hold; global route -263.0 / -2.9 ps; extracted after detailed routing -256.3 / -19.0 ps, and in sign-off -262.9 ps setup at SS, -19.0 ps hold at SS and -10.1 ps at FF (fails). top-9 with registered inputs: -178.2 ps setup, +6.1 ps hold after the tree (fails) | top-8 (RTL d06a58d) against slice-7's final views; top-9 at d1a03a6 and c690b6a |
+| throughput | at least 333 pixels per 1000 cycles | 427 | bench run workload in CI at c690b6a |
 | accuracy | within 1/16 pixel of double precision | 2,106 disagreements, all on rays that meet an obstacle, worst 90.4 pixels (fails); every other ray class within 0.050 pixel | make model at d06a58d |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at d06a58d |
 | cache hit | at most 9 cycles | 6 to 9 | cache unit bench at 3d01cea |
 | cells, slice | 26,000 planned, 52,000 ceiling | 138,066 (fails) | synthesis at d06a58d |
-| cells, top | 14,000 planned, 28,000 ceiling | 15,281 | synthesis at d06a58d (top-7) |
+| cells, top | 14,000 planned, 28,000 ceiling | 15,281 at d06a58d; 15,586 with registered inputs | synthesis of top-8 and top-9 |
 | slice utilization | 54% | 54.0% at the floorplan (core 218.916 x 198.720 um); 58.0% on the final database after the tree's 8,438 hold buffers (fails) | slice-7 |
 | strip | 4.5:1, channels at most 12 um | 969.516 x 214.920 um, 4.51:1; channel 11.88 um | top-7 floorplan |
 | scan | 64 chains within 2% of one length | 1,347 to 1,349 flops (0.15%), top segments of 57 and 58 flops, 64 lockup latches | top-7 chain map |
-| hold buffers | under 10% of cell area | slice 8,438 buffers, 2.82% of cell area; top 3,338 buffers after the tree (area share not measured) | slice-7 final, top-8 |
-| SLVT | at most 25% of cells | slice 2.7% on the final database; top 0.0% at synthesis | slice-7, top-8 |
-| bench | every run passes, under 40 s | 16 of 16 items pass; the runs took 33 s on a quiet machine and 50 to 64 s beside the flow runs (fails under load) | signoff at d06a58d and after |
-| coverage | 90% of lines and branches | top 99.4% and 99.0%, slice 99.3% and 99.4% | signoff at d06a58d |
-| mutants | 85% of 30, 70% of 20 in control | top 90% and 80%, slice 86.7% and 90% | signoff at 475b09e |
+| hold buffers | under 10% of cell area | slice 8,438 buffers, 2.82% of cell area; top 3,464 buffers, 7.55% | slice-7 and top-8 final databases |
+| SLVT | at most 25% of cells | slice 2.7%, top 0.4% (82 of 23,369 cells) | slice-7 and top-8 final databases |
+| bench | every run passes, under 40 s | 16 of 16 items pass; 33 s of simulation on a quiet machine, 58.8 s (slice) and 59.8 s (top) in CI beside the other parts (fails under load) | signoff in CI at c690b6a |
+| coverage | 90% of lines and branches | top 99.4% and 99.0%; slice 99.3% and 99.4% | CI at c690b6a for the top, signoff at d06a58d for the slice |
+| mutants | 85% of 30, 70% of 20 in control | top 90% and 85%, slice 86.7% and 90%; 12 survivors, each to be answered by a test or a reason | CI at c690b6a |
 | four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at d06a58d |
-| shift IR | 0.75% slice, 2.25% top | slice 0.876% VDD and 0.915% VSS on the routed final database, worst in the channel between the cache bank columns (fails); top 5.04% on the placed trial database (fails) | tests/ir on slice-7, on 3d01cea for the top |
-| routing | no overflow, no DRC | slice: no global-route overflow, no violations after detailed routing; top: no global-route overflow, 3 violations after 39 iterations of a detailed route that had not ended (fails) | slice-7, top-8 |
+| shift IR | 0.75% slice, 2.25% top | slice 0.876% VDD and 0.915% VSS on the routed final database, worst in the channel between the cache bank columns (fails); top SHIFTIRTOP (fails) | tests/ir on slice-7 and on top-8's final database |
+| routing | no overflow, no DRC | slice: no global-route overflow, no violations after detailed routing; top: no global-route overflow, 3 violations after 36 passes of detailed routing, one at the stacked grid macros and two at the corridor (fails) | slice-7, top-8 |
 | sign-off of the slice | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass (design, structure, bench, placement, coverage, equiv, gatesim, crossings, lvs, drc, grid, power, parasitics, corners, macros, sdc, constrained, exceptions, mutants); rtl, ir and record fail; size, slack, clocks and electrical open; routing passes once its pending row is removed | `signoff run` on slice-7's final database without the routed repair |
+| boundary skew | slice port registers and channel stage within 30 ps | 106.6 to 128.8 ps at SS, 59.1 to 81.0 ps at FF (fails) | tests/checks/targets.tcl on top-8's final database |
+| sign-off of the top | SIGNOFF PASS | TOPSIGNOFF | `signoff run` on top-8's final database in a copy of the checkout at 4d02e6f |
 
-`signoff run --only lock,design,bench,mutants,coverage` passes on both levels. The shift simulation passed on the stitched placed netlists of both levels in the first full pass (272,870 bits of all 64 chains compared, recorded at c0c2be8). On the third pass's netlists its builds were stopped for memory before a verdict.
+`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy at c690b6a) passed in 1,792 s. The shift simulation (tests/scan/shift.py) passes on the third pass's stitched netlists with their chain map (258,904 bits of all 64 chains) and fails on the same map with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). It was not run on the final netlists of this pass.
 
 ## Documents
 
