@@ -270,7 +270,7 @@ The project's own checks
    * - tests/checks/floorplan.tcl on top-8's final database
      - passes: pins on their edges and layers, grid macros facing east, M7 as the highest signal layer, channel widths, 64 complete chains of 1,347 to 1,349 flops (0.15%), 64 lockup latches, no chain ending on a synchronizer
    * - tests/ir/run.sh svc_top on top-8's final database
-     - SHIFTIRRESULT
+     - each slice's slot drops VDD by 3.967 to 4.855% and VSS by 3.908 to 5.042% against 2.25% (fails), worst VDD in slice 1's slot and VSS in slice 2's, at the slice whose slot it is (runs/svc_top_shift_VDD.png, runs/svc_top_shift_VSS.png); the top's own slot drops 1.236% and 2.103% (passes)
    * - tests/scan/shift.py on the third pass's stitched netlists (top-7 and slice-7)
      - passes with the flow's chain map (258,904 bits of all 64 chains); fails with chain 17's output polarity flipped (SCAN FAIL, 1,349 bits) and with two neighbouring cells of chain 40 swapped (SCAN FAIL, 2 bits at positions 99 and 100). Each run took 44 to 50 minutes at three compile jobs, with a peak of 6.2 GB in one process
 

@@ -35,7 +35,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | coverage | 90% of lines and branches | top 99.4% and 99.0%; slice 99.3% and 99.4% | CI at c690b6a for the top, signoff at d06a58d for the slice |
 | mutants | 85% of 30, 70% of 20 in control | top 90% and 85%, slice 86.7% and 90%; 12 survivors, each to be answered by a test or a reason | CI at c690b6a |
 | four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at d06a58d |
-| shift IR | 0.75% slice, 2.25% top | slice 0.876% VDD and 0.915% VSS on the routed final database, worst in the channel between the cache bank columns (fails); top SHIFTIRTOP (fails) | tests/ir on slice-7 and on top-8's final database |
+| shift IR | 0.75% slice, 2.25% top | slice 0.876% VDD and 0.915% VSS on the routed final database, worst in the channel between the cache bank columns (fails); top 4.855% VDD and 5.042% VSS in a slice's slot on the routed final database (fails) | tests/ir on slice-7 and on top-8's final database |
 | routing | no overflow, no DRC | slice: no global-route overflow, no violations after detailed routing; top: no global-route overflow, 3 violations after 36 passes of detailed routing, one at the stacked grid macros and two at the corridor (fails) | slice-7, top-8 |
 | sign-off of the slice | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass (design, structure, bench, placement, coverage, equiv, gatesim, crossings, lvs, drc, grid, power, parasitics, corners, macros, sdc, constrained, exceptions, mutants); rtl, ir and record fail; size, slack, clocks and electrical open; routing passes once its pending row is removed | `signoff run` on slice-7's final database without the routed repair |
 | boundary skew | slice port registers and channel stage within 30 ps | 106.6 to 128.8 ps at SS, 59.1 to 81.0 ps at FF (fails) | tests/checks/targets.tcl on top-8's final database |
