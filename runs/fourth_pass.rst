@@ -35,12 +35,12 @@ Causes of slice-7's failures
 The sign-off run of the third pass failed clocks, electrical and rtl on slice-7's final database. Each was read
 again on that database with the flow's own timer and extracted parasitics.
 
-Clock-pin slew. The pins over 60 ps at TT are the clock inputs of the split clock gate copies, not the registers
-below them. A leaf buffer of the tree (BUFx8) drives about 20 gate copies, whose clock pins load it more than
-registers do, and the worst reads 76.2 ps at TT at u_config.u_param_gate.u_cell_part11/CLK on clknet_leaf_265.
-The registers behind the copies see at most 48.1 ps at TT, and the slews at SS read 1.31 to 1.56 times those at TT
-on the same pins. Tree buffers whose sinks see more than 72 ps at SS now take the next size, at the tree stage and
-again in the routed repair.
+Clock-pin slew. The check reads the 20,646 register clock pins, and the registers behind the split clock gate
+copies see at most 48.1 ps at TT, so the 91 pins over 60 ps hang directly on leaf buffers of the tree. A leaf
+(BUFx8) drives about 20 sinks, among them the copies' own clock pins, which load it more than registers do. The
+worst pin in the flow's reading is a copy's, u_config.u_param_gate.u_cell_part11/CLK at 76.2 ps at TT on
+clknet_leaf_265. The slews at SS read 1.31 to 1.56 times those at TT on the same pins. Tree buffers whose sinks see
+more than 72 ps at SS now take the next size, at the tree stage and again in the routed repair.
 
 Slew on the scan enables. net1474, driven by a long-wire buffer (BUFx16f) and loaded by 27 scan enable pins of gate
 copies, reaches 387.7 ps at SS with the extracted parasitics, against 320 ps. Its global-route estimate had passed,
@@ -140,6 +140,36 @@ of a routed top. The checks reported so far:
     PASS  power        4 of 4 items passed, 926 s
     FAIL  macros       14 of 15 items passed, 997 s
         fail lef/svc_slice: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+
+Later checks:
+
+::
+
+    FAIL  constrained  24 of 26 items passed, 2062 s
+        fail crossings/func: clk_core to clk_range: no bound on the paths to u_range_ingress.u_fifo.memory[0][7]$_DFFE_PP_/SI, ...
+    FAIL  clocks       18 of 21 items passed, 2132 s
+        fail slew/func/TT: 155.85 ps (at most 60), scan_lockup_24/CLK; 257 of 3767 pins over
+    PASS  exceptions   3 of 3 items passed, 2138 s
+    PASS  sdc          33 of 33 items passed, 2225 s
+    FAIL  ir           0 of 2 items passed, 2230 s
+        fail drop/VSS: 5.2084 % (at most 1.8), 36.5 mV at u_slice2 (632.826, 111.753)
+        error drop/VDD: power.sources: ['M9', 975.0, 19.0] lies on no wire of VDD
+    OPEN  routing      4 of 8 items passed, 2420 s
+        fail shorts: 1 shorts: VDD to net402 on M3 at 55.529 6.750 um
+    FAIL  rtl          3 of 6 items passed, 2638 s
+        fail outputs: 1 of 222 outputs differ from the RTL: range_tready
+        fail registers: 274 of 3645 registers' next states differ from the RTL: u_credit_merge.credit_valid, ...
+        fail macros: 72 of 994 macro inputs differ from the RTL: u_slice0/scan_in[13], ...
+        note: 59 registers of the RTL have no partner: u_credit_merge.write_pending[0][2], ...
+    PASS  mutants      2 of 2 items passed, 2640 s
+    FAIL  lvs          6 of 7 items passed, 2932 s
+        fail shorts: 1 shorts: VDD to net402
+
+The rtl check fails the top as it failed the slice: among the registers without a partner are the stages of the
+synchronizers (svc_sync keeps them in an unpacked array), which the synthesis of 1545a24 now names as the RTL
+does. Top-8 was synthesized before that. The router's short at the corridor is the one short that LVS finds. The
+exceptions check notes the setup false paths on the scan pins as needing the project's own proof, which the
+project does not have yet (signoff/pending scan-false-paths).
 
 Three of the failures were in the top's configuration, which had never met a routed top. The lockup latches were
 allowed under a pattern (lockup_*) that their names (scan_lockup_*) do not match; the low four bits of the AXI
