@@ -28,7 +28,7 @@ The host configures the block with command words, starts a view and waits for th
 PIXEL_INTERVAL
 ~~~~~~~~~~~~~~
 
-PIXEL_INTERVAL is 8. It sets the rate (4/PIXEL_INTERVAL pixels per cycle for the block, 500 Mpx/s at 8) and the sharing of the multipliers. The rule is to take the value nearest 26,000 cells per slice among the values from 6 to 12 that reach at least 333 pixels per 1000 cycles on the sustained workload with its misses. The units share their multipliers on a schedule made for 8, and a longer interval runs the same hardware with idle slots, so every value from 8 to 12 gives the same count. The first synthesis counted 169,971 cells per slice, far above 26,000 at any interval, and 8 keeps the margin on throughput (428 pixels per 1000 cycles on the workload). The counts per unit are in the run records (First synthesis of svc_slice).
+PIXEL_INTERVAL is 8. It sets the rate (4/PIXEL_INTERVAL pixels per cycle for the block, 500 Mpx/s at 8) and the sharing of the multipliers. The rule is to take the value nearest 26,000 cells per slice among the values from 6 to 12 that reach at least 333 pixels per 1000 cycles on the sustained workload with its misses. The units share their multipliers on a schedule made for 8, and a longer interval runs the same hardware with idle slots, so every value from 8 to 12 gives the same count. The first synthesis counted 169,971 cells per slice, far above 26,000 at any interval, and 8 keeps the margin on throughput (427 pixels per 1000 cycles on the workload). The counts per unit are in the run records (First synthesis of svc_slice).
 
 Units
 -----
@@ -330,7 +330,7 @@ The self-checking testbench of svc_top (tb/) is written from this specification 
      - every slice aimed at a seam, then turned so that hits fall in all eight azimuth octants
    * - misses
      - misses
-     - slow and stalling memory, write data held for 3000 cycles, four-block footprints, and a view with three blocks in one set, run twice with its AXI reads counted
+     - every register set away from its reset value and a core reset before the case, which then leaves out the writes that repeat a reset value, and slow and stalling memory, write data held for 3000 cycles, four-block footprints, and a view with three blocks in one set, run twice with its AXI reads counted
    * - reset_core
      - basic
      - a core reset with a read outstanding and a write address waiting for its data, then the whole case again
@@ -361,19 +361,22 @@ The self-checking testbench of svc_top (tb/) is written from this specification 
 
 The basic case shapes sectors 2, 8, 91, 134 and 177 first, with six samples each at gain 1/2 from the far radius and none at gain 1. These are the first five entries of its range.hex, and the reset_short run queues its own five samples (radius 0.5 m) for the same sectors just before the short reset. A sample that the range FIFO hands on after the reset therefore moves the wall of these sectors by 1 to 4 m, which changes 3 to 10 of the 64 output beats. With the write pointer of the FIFO left out of the core reset in a copy of the RTL, reset_short fails on 8 beats. The same copy passes with a case that samples every sector at gain 1.
 
-In the misses case the four-sets view covers source blocks 10 to 18 of block rows 11 to 13, and both of its tile rows need block row 12. Blocks (b, 12) and (b + 4, 12) share a set for b = 10 to 13, and (18, 12) is the third block of the set of (10, 12) and (14, 12). In the first tile row block 18 replaces block 10, which is not the recent way, so the second tile row misses on all three blocks of that set. The view runs twice, and the bench checks each copy's AXI reads against a count that model/gen_cases.py finds by replaying each slice's queue order against the replacement rule. The generator refuses a view in which a line would be replaced less than QUEUE_DEPTH entries after the last entry that needs it, because its use count might then still be raised and the count would depend on timing. A line whose use count the first copy leaves raised cannot take a block in the second copy, so a block is read twice. With the recent way held at zero (a mutant of the reset of svc_cache_lines), block 18 replaces block 14 instead, and every slice reads one block fewer (928 reads against 960).
+Before its case, the misses run writes 0x01234567 into every top and slice register and resets the core. It then leaves out each write of the case that only repeats a reset value, 12 in all. Among them are the writes of DIRV, which is zero in the first view of every slice, so that view fails when a slice register keeps its value through the reset.
 
-The twelve runs simulate about 298,000 clk_core cycles. In the sign-off bench they took 49 s together, two runs side by side on a loaded machine, against the sign-off command's bound of 40 s. They reach 99.5% of the RTL's lines and 99.1% of its branches, and catch 27 of the 30 drawn mutants of svc_top and 16 of the 20 in control logic, and 26 of the 30 of svc_slice and 18 of the 20 in its control logic.
+In the misses case the four-sets view covers source blocks 10 to 18 of block rows 11 to 14, and two of its three tile rows need each of block rows 12 and 13. In each of these block rows r, blocks (b, r) and (b + 4, r) share a set for b = 10 to 13, and (18, r) is the third block of the set of (10, r) and (14, r). In the earlier tile row block 18 replaces block 10, which is not the recent way, so the later tile row misses on all three blocks of that set. Every set of block rows 12 and 13 therefore needs both of its ways, and a line that stays busy costs its slice extra reads. This is how the count catches a release that lowers the use count of the wrong line, which wraps that line's count and keeps the line busy from then on. The view runs twice, and the bench checks each copy's AXI reads against a count that model/gen_cases.py finds by replaying each slice's queue order against the replacement rule. The generator refuses a view in which a line would be replaced less than QUEUE_DEPTH entries after the last entry that needs it, because its use count might then still be raised and the count would depend on timing. A line whose use count the first copy leaves raised cannot take a block in the second copy, so a block is read twice. With the recent way held at zero (a mutant of the reset of svc_cache_lines), block 18 replaces block 14 instead, and every slice reads two blocks fewer (1,280 reads against 1,344).
+
+The twelve runs simulate about 314,000 clk_core cycles. In the sign-off bench they took 64 s together, three runs side by side on a loaded machine, against the sign-off command's bound of 40 s. With the misses case before its reset step they reached 99.4% of the RTL's lines and 99.0% of its branches, and coverage was not measured again after it. They catch 27 of the 30 drawn mutants of svc_top and 19 of the 20 in control logic, and 26 of the 30 of svc_slice and 18 of the 20 in its control logic.
 
 The testbench switches assertions off at time zero and on after 40 cycles of core reset. The slices receive their reset through five register stages (two synchronizer stages, the root register and two mouth stages), so in an RTL run from random register values the slices' assertions would judge valid bits that no reset has cleared yet. Without this, such a run stops at the first clock edge on the cache fill assertion.
 
 These weaknesses of the tests are known:
 
 - No test catches the loss of the cache's look-through of pending use-count releases. Without it a line can be replaced a few cycles later than it could, and no value at the ports changes, so only the cycle count of the misses run shows it.
-- One surviving mutant of svc_top, a Booth row bit of a projector pose multiplier in slice 1 stuck at 0, is not brought to an output by any case. It was not analysed further.
+- A surviving mutant of svc_top drops one bit of the doubled multiplicand in the top Booth digit of projector pose multiplier 2 in slice 1 (coefficient bit 14, used when the digit is ±2). That digit of the 26-bit hit coordinate is ±2 only beyond ±1536 m, so the product changes only for such a hit and only where bit 14 of the slot's depth-row coefficient for that axis is set. In the bench's parameters of slice 1 that is z for its own camera and x for both neighbors. Such hits lie inside the ±2048 m range, but no case has one.
+- Bit 3 of the blend packer's row-origin read pointer, stuck at 1 at the input of its increment, changes no output. The origin store has eight entries and is addressed by bits 2:0 of the pointers, the sum's bits 2:0 do not depend on bit 3, and only the assertion against an empty store reads bit 3.
 - Two surviving mutants of svc_top change no output, as the netlist shows. A stuck credit valid at the first channel stage adds only empty credit flits, because the credit merge clears credit_write and credit_block in every cycle in which its valid is low. In the azimuth's octant select, the compare of case item 3'b100 with its magnitude bit stuck at 0 also matches item 3'b101, but that item's own compare has priority in the quadrant multiplexer, so the quadrant and negate outputs stay the same.
 - Entries 2 and 3 of the cache's fill tracker are never used, and two surviving mutants of svc_slice lie in them (the 16th-word compare of entry 3 stuck at 0, and the word count enable of entry 2 stuck at 1). A slice holds two block credits, and each credit comes back through the credit merge at least two cycles after the last fill word of its block, so at most two fills are pending and the lowest free entry is always 0 or 1.
 - Bit 44 of the Newton denominator's magnitude in the secant loop, stuck at 0, survives because that bit is never set. Inside the register ranges (points within 2048 m, direction components below 8, 1/k below 4096 m) the denominator stays below 2^42.4.
-- Bit 11 of the product of projector pose multiplier 0, stuck at 1, survives. The pose sums drop the low 12 bits of the product, so the bit reaches only r² = (x² + y² + 2^21) >> 22. There it moves r² by 2^-22 in about one product in 2048, and proj_u by at most |u − cx|·|k1|·2^-22, about 10^-5 pixel for the bench's cameras against the 1/64 pixel step of proj_u.
+- Bit 11 of the product of projector pose multiplier 0, stuck at 1, survives. The pose sums drop the low 12 bits of the product, so the bit reaches only r² = (x² + y² + 2^21) >> 22. There it moves r² by 2^-22 in about one product in 4096 (the bit is already set in half of them), and proj_u by at most |u − cx|·|k1|·2^-22, about 10^-5 pixel for the bench's cameras against the 1/64 pixel step of proj_u.
 - Bit 2 of the carry-save sum row of the shared height product in the secant loop, inverted, survives. The height is bits 48:12 of the sum, so the change reaches it only when bits 11:2 of the sum are all ones or all zeros, and then by one unit. No case brings such a change to an output.
-- In the cache queue, the way bit of block 3 of one entry can take the value written for that entry's other blocks (a surviving control mutant). This shows only when the entry holds a four-block footprint whose last two blocks lie in different ways and the head reads it after the write. No case brings that to an output.
+- In the cache queue, the way bit of block 3 of entry 23 can take the value written for that entry's other blocks (a surviving control mutant). Entry 23 holds sample b, so this shows only at a seam pixel whose neighbor footprint has four blocks, with its last two blocks in different ways, and whose entry the head reads after the write. No case brings that to an output.

@@ -348,11 +348,12 @@ def case_misses(parts):
     start(case)
     case.run_view(scene.corner_view(width=24, height=8))
 
-    # blocks (b, 12), (b + 4, 12) and for b = 10 also (18, 12) share a set, and each tile row needs
-    # them in turn. The third block evicts the way other than the recent one, so the second tile row
-    # misses on all three. The view runs twice, so a line whose use count the first copy leaves raised
-    # cannot take a block in the second, and a block is then read twice.
-    four_sets = scene.corner_view(width=64, origin=(82, 92), offset=0.5, name="four sets")
+    # In block rows 12 and 13, blocks (b, r), (b + 4, r) and for b = 10 also (18, r) share a set, and
+    # two tile rows need each of these block rows in turn. The third block evicts the way other than
+    # the recent one, so the later tile row misses on all three. The view runs twice, so a line whose
+    # use count the first copy leaves raised cannot take a block in the second, and a block is then
+    # read twice.
+    four_sets = scene.corner_view(width=64, height=24, origin=(82, 92), offset=0.5, name="four sets")
     case.run_view(four_sets, count_reads=True)
     case.run_view(dataclasses.replace(four_sets, name="four sets again"), count_reads=True)
     return case

@@ -229,6 +229,12 @@ module svc_top_tb;
   bit first_offered;
   bit short_done;
 
+  // registers not written since the last core reset
+  bit rely_on_reset;
+  bit top_written [0:31];
+  bit slice_written [0:3][0:31];
+  int writes_left_out;
+
   task automatic fail(input string message);
     $display("BENCH FAIL at cycle %0d: %s", cycle, message);
     failures++;
@@ -402,7 +408,9 @@ module svc_top_tb;
       end
       case (control)
         4'h0, 4'h1: begin
-          if (first_offered) begin
+          if (rely_on_reset && reset_value_write(data)) begin
+            writes_left_out++;
+          end else if (first_offered) begin
             first_offered = 0;
             u_command.wait_taken();
           end else begin
@@ -440,6 +448,55 @@ module svc_top_tb;
       fail("case did not complete");
     if (views_checked != views_started)
       fail($sformatf("%0d views started, %0d checked", views_started, views_checked));
+  endtask
+
+  // writes that repeat a reset value
+  function automatic logic [31:0] top_reset_value(input logic [7:0] address);
+    if (address == TOP_RANGE_SHIFT)
+      return 32'd2;
+    if (address == TOP_IRQ_ENABLE)
+      return 32'h3f;
+    return 32'd0;
+  endfunction
+
+  function automatic bit reset_value_write(input logic [63:0] data);
+    logic [3:0] mask;
+    logic [4:0] address;
+    bit untouched;
+    mask = data[55:52];
+    address = data[44:40];
+    untouched = 0;
+    if (data[63:56] == OP_TOP_WRITE) begin
+      untouched = !top_written[address] && data[31:0] == top_reset_value(data[47:40]);
+      top_written[address] = 1;
+    end
+    if (data[63:56] == OP_SLICE_WRITE) begin
+      untouched = data[31:0] == 0;
+      for (int s = 0; s < 4; s++) begin
+        if (mask[s]) begin
+          untouched = untouched && !slice_written[s][address];
+          slice_written[s][address] = 1;
+        end
+      end
+    end
+    return untouched;
+  endfunction
+
+  // Every register is set away from its reset value and the core is reset. The case then leaves out
+  // each write that only repeats a reset value, so its views depend on the reset of those registers.
+  task automatic reset_after_writes();
+    for (int address = 0; address <= TOP_LAST; address++)
+      if (address != 8'h0f && address != 8'h11)
+        u_command.top_write(8'(address), 32'h0123_4567, 1);
+    for (int address = 0; address <= SLICE_LAST; address++)
+      u_command.send(u_command.word(OP_SLICE_WRITE, 4'hf, 8'(address), 32'h0123_4567), 1);
+    settle(16);
+    core_rst_n = 0;
+    settle(20);
+    core_rst_n = 1;
+    release_edge = cycle;
+    wait_up();
+    rely_on_reset = 1;
   endtask
 
   // test hooks
@@ -841,6 +898,13 @@ module svc_top_tb;
     case_finished = 0;
     first_offered = 0;
     short_done = 0;
+    rely_on_reset = 0;
+    writes_left_out = 0;
+    for (int i = 0; i < 32; i++) begin
+      top_written[i] = 0;
+      for (int s = 0; s < 4; s++)
+        slice_written[s][i] = 0;
+    end
     views_started = 0;
     views_checked = 0;
     reads_at_start = 0;
@@ -880,10 +944,12 @@ module svc_top_tb;
           run_whole_case();
       end
       "misses": begin
+        reset_after_writes();
         fork
           run_whole_case();
           write_stall_sequence();
         join
+        $display("%0d writes of reset values left out", writes_left_out);
       end
       "axi_errors": begin
         fork
