@@ -165,6 +165,9 @@ Later checks:
     FAIL  lvs          6 of 7 items passed, 2932 s
         fail shorts: 1 shorts: VDD to net402
 
+The drc check cuts the merged GDS into 427 windows. At 07:43, 48 minutes after it started, 177 of them had
+reported, and the run had not ended when this record was written, so the top's DRC verdict is not part of it.
+
 The rtl check fails the top as it failed the slice: among the registers without a partner are the stages of the
 synchronizers (svc_sync keeps them in an unpacked array), which the synthesis of 1545a24 now names as the RTL
 does. Top-8 was synthesized before that. The router's short at the corridor is the one short that LVS finds. The
