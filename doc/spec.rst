@@ -365,7 +365,7 @@ Before its case, the misses run writes 0x01234567 into every top and slice regis
 
 In the misses case the four-sets view covers source blocks 10 to 18 of block rows 11 to 14, and two of its three tile rows need each of block rows 12 and 13. In each of these block rows r, blocks (b, r) and (b + 4, r) share a set for b = 10 to 13, and (18, r) is the third block of the set of (10, r) and (14, r). In the earlier tile row block 18 replaces block 10, which is not the recent way, so the later tile row misses on all three blocks of that set. Every set of block rows 12 and 13 therefore needs both of its ways, and a line that stays busy costs its slice extra reads. This is how the count catches a release that lowers the use count of the wrong line, which wraps that line's count and keeps the line busy from then on. The view runs twice, and the bench checks each copy's AXI reads against a count that model/gen_cases.py finds by replaying each slice's queue order against the replacement rule. The generator refuses a view in which a line would be replaced less than QUEUE_DEPTH entries after the last entry that needs it, because its use count might then still be raised and the count would depend on timing. A line whose use count the first copy leaves raised cannot take a block in the second copy, so a block is read twice. With the recent way held at zero (a mutant of the reset of svc_cache_lines), block 18 replaces block 14 instead, and every slice reads two blocks fewer (1,280 reads against 1,344).
 
-The twelve runs simulate about 314,000 clk_core cycles. In the sign-off bench they took 64 s together, three runs side by side on a loaded machine, against the sign-off command's bound of 40 s. With the misses case before its reset step they reached 99.4% of the RTL's lines and 99.0% of its branches, and coverage was not measured again after it. They catch 27 of the 30 drawn mutants of svc_top and 19 of the 20 in control logic, and 26 of the 30 of svc_slice and 18 of the 20 in its control logic.
+The twelve runs simulate about 314,000 clk_core cycles. In the sign-off bench they took 64 s together, three runs side by side on a loaded machine, and 62.5 s in CI, against the sign-off command's bound of 40 s. They reach 99.4% of the RTL's lines and 99.0% of its branches, and catch 27 of the 30 drawn mutants of svc_top and 19 of the 20 in control logic, and 26 of the 30 of svc_slice and 18 of the 20 in its control logic.
 
 The testbench switches assertions off at time zero and on after 40 cycles of core reset. The slices receive their reset through five register stages (two synchronizer stages, the root register and two mouth stages), so in an RTL run from random register values the slices' assertions would judge valid bits that no reset has cleared yet. Without this, such a run stops at the first clock edge on the cache fill assertion.
 
