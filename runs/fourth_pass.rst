@@ -325,3 +325,6 @@ of slice-7, and its 3 detailed-route violations were not repaired. The shift sim
 run on this pass's final netlists. The hand-off views of both levels and `make signoff` as a whole were not run.
 The slice's functional IR drop and its shift drop in the channel between the cache bank columns were traced to the
 cells there but no change to the grid was tried.
+
+The CI command `.ci/run`, run with an empty HOME in a fresh copy of the checkout, passed at c690b6a in 1,792 s and
+at 667b7f6 in 1,973 s, both times beside the sign-off and flow runs of this pass.
