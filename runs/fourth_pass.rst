@@ -327,4 +327,4 @@ The slice's functional IR drop and its shift drop in the channel between the cac
 cells there but no change to the grid was tried.
 
 The CI command `.ci/run`, run with an empty HOME in a fresh copy of the checkout, passed at c690b6a in 1,792 s and
-at 667b7f6 in 1,973 s, both times beside the sign-off and flow runs of this pass.
+at 667b7f6 in 1,973 s, both times beside other runs of this pass.
