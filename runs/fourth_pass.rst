@@ -165,8 +165,19 @@ Later checks:
     FAIL  lvs          6 of 7 items passed, 2932 s
         fail shorts: 1 shorts: VDD to net402
 
-The drc check cuts the merged GDS into 427 windows. At 07:43, 48 minutes after it started, 177 of them had
-reported, and the run had not ended when this record was written, so the top's DRC verdict is not part of it.
+The run ended after 2 h 11 min:
+
+::
+
+    PASS  drc          3 of 3 items passed, 7844 s
+    FAIL  levels       0 of 1 items passed, 0 s
+        fail svc_slice: /var/cache/svc-scratch/so_slice/report.json says FAIL
+    ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for svc_top: run once with --record, and commit it
+    SIGNOFF FAIL svc_top (not signed off): 15 passed; failed: equiv, rtl, structure, crossings, macros, ir, lvs, clocks, electrical, constrained, levels, record; open: routing, slack; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The drc check passes the merged GDS, whose 427 windows it read in 2 h 11 min at eight jobs. The router's short is
+still a short in lvs. The levels check fails because the slice's own run says FAIL.
 
 The rtl check fails the top as it failed the slice: among the registers without a partner are the stages of the
 synchronizers (svc_sync keeps them in an unpacked array), which the synthesis of 1545a24 now names as the RTL

@@ -39,7 +39,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | routing | no overflow, no DRC | slice: no global-route overflow, no violations after detailed routing; top: no global-route overflow, 3 violations after 36 passes of detailed routing, one at the stacked grid macros and two at the corridor (fails) | slice-7, top-8 |
 | sign-off of the slice | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass (design, structure, bench, placement, coverage, equiv, gatesim, crossings, lvs, drc, grid, power, parasitics, corners, macros, sdc, constrained, exceptions, mutants); rtl, ir and record fail; size, slack, clocks and electrical open; routing passes once its pending row is removed | `signoff run` on slice-7's final database without the routed repair |
 | boundary skew | slice port registers and channel stage within 30 ps | 106.6 to 128.8 ps at SS, 59.1 to 81.0 ps at FF (fails) | tests/checks/targets.tcl on top-8's final database |
-| sign-off of the top | SIGNOFF PASS | not signed off: size, design, bench, placement, parasitics, corners, grid, coverage, gatesim, power, exceptions, sdc and mutants pass; structure, crossings and equiv failed on gaps in the configuration, mended since and passing on the same database with --only; electrical, macros, constrained, clocks, ir, rtl and lvs fail; slack and routing open; drc had not reported when this table was written | `signoff run` on top-8's final database in a copy of the checkout at 4d02e6f |
+| sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass (size, design, bench, placement, parasitics, corners, grid, coverage, gatesim, power, exceptions, sdc, mutants, drc, goals); structure, crossings and equiv failed on gaps in the configuration, mended since and passing on the same database with --only; electrical, macros, constrained, clocks, ir, rtl, lvs, levels (the slice's run says FAIL) and record fail; slack and routing open | `signoff run` on top-8's final database in a copy of the checkout at 4d02e6f |
 
 `signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at c690b6a in 1,792 s and at 667b7f6 in 1,973 s. The shift simulation (tests/scan/shift.py) passes on the third pass's stitched netlists with their chain map (258,904 bits of all 64 chains) and fails on the same map with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). It was not run on the final netlists of this pass.
 
