@@ -11,8 +11,12 @@ foreach k {0 1 2 3} {
 }
 create_generated_clock -name shift_g4 -source [get_ports clk_core] -edges {9 10 19} \
   [get_pins {u_test_control.u_gate_top_west.u_cell/GCLK u_test_control.u_gate_top_mouth*.u_cell/GCLK}]
-set_clock_uncertainty -setup 30 [get_clocks shift_g*]
-set_clock_uncertainty -hold 8 [get_clocks shift_g*]
+# The range domain shifts on the top group clock through the range clock multiplexer. Its output carries a clock of
+# its own name, so that the range ports are budgeted against the range flops.
+create_generated_clock -name shift_range -source [get_pins u_test_control.u_range_clock_mux.u_cell/A1] \
+  -combinational [get_pins u_test_control.u_range_clock_mux.u_cell/Y]
+set_clock_uncertainty -setup 30 [get_clocks shift_*]
+set_clock_uncertainty -hold 8 [get_clocks shift_*]
 
 # shift mode: chains shifting, staggered group clocks
 set_case_analysis 1 [get_ports scan_mode]
@@ -20,18 +24,36 @@ set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] svc_top.sdc]
 
-# scan budget at every port against the test clock
-set core [at_mean_arrival clk_core]
+# port budgets against the group clock that shifts each port's flops
+# The tester strobes scan_out[k] once in each 10 ns test cycle, after the pulse of the group that shifts it.
+set top [at_mean_arrival shift_g4]
+set range [at_mean_arrival shift_range]
+set range_ports [get_ports {range_tvalid range_tdata*}]
 set inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni {core_rst_n range_rst_n}} {
+  if {[get_full_name $port] ni {core_rst_n range_rst_n range_tvalid} && ![string match range_tdata* [get_full_name $port]]} {
     lappend inputs $port
   }
 }
-set_input_delay {*}$core -max 1000 $inputs
-set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -max 1000 [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+set_input_delay {*}$top -max 1000 $inputs
+set_input_delay {*}$top -min 0 $inputs
+set_input_delay {*}$range -max 1000 $range_ports
+set_input_delay {*}$range -min 0 $range_ports
+set outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]] && [get_full_name $port] ne "range_tready"} {
+    lappend outputs $port
+  }
+}
+set_output_delay {*}$top -max 1000 $outputs
+set_output_delay {*}$top -min 0 $outputs
+set_output_delay {*}$range -max 1000 [get_ports range_tready]
+set_output_delay {*}$range -min 0 [get_ports range_tready]
+for {set chain 0} {$chain < 64} {incr chain} {
+  set group [at_mean_arrival shift_g[expr {$chain / 16}]]
+  set_output_delay {*}$group -max 1000 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$group -min 0 [get_ports "scan_out\[$chain\]"]
+}
 
 # Both resets are asynchronous at the pins and enter through synchronizers, so their paths into registers are
 # bounded to one core period. In test mode a pin also reaches ports through the reset bypass, untimed.

@@ -133,7 +133,10 @@ Clocks and modes
      - slices 0 to 3
    * - shift_g4
      - 10 ns (shift only)
-     - the top's registers and, through the test clock multiplexer, the range domain
+     - the top's registers
+   * - shift_range
+     - 10 ns (shift only), shift_g4 through the test clock multiplexer
+     - the range domain
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +208,7 @@ Test
 
 Every flop except the shift phase counter and the gate enables is on a scan chain. There are 64 chains. Chain k starts at scan_in[k], passes through a top segment, a lockup latch, and segment k mod 16 of slice k/16, and ends at scan_out[k]. Every top segment has the same length within one flop, and every slice segment too, so the 64 chains are equal within 2%.
 
-In shift mode a five-state phase counter, held at state 0 whenever scan_en is low or the core is in reset, opens one group gate per test clock pulse. Each group therefore shifts at 100 MHz, slice k at 2k ns and the top at 8 ns in every 10 ns cycle. Data always crosses from the top, the later group, into a slice, an earlier one. The slice's capturing edge comes 2k + 2 ns after the top's launching edge, and its previous edge lies 8 − 2k ns before it, so the crossing shifts correctly, and the lockup latch adds margin. The range domain shifts on the top-group clock through the test clock multiplexer, which selects it only while scan_mode and scan_en are both high. The tester must stop both clocks low whenever scan_en changes, so the multiplexer switches between stopped clocks.
+In shift mode a five-state phase counter, held at state 0 whenever scan_en is low or the core is in reset, opens one group gate per test clock pulse. Each group therefore shifts at 100 MHz, slice k at 2k ns and the top at 8 ns in every 10 ns cycle. Data always crosses from the top, the later group, into a slice, an earlier one. The slice's capturing edge comes 2k + 2 ns after the top's launching edge, and its previous edge lies 8 − 2k ns before it, so the crossing shifts correctly, and the lockup latch adds margin. The range domain shifts on the top-group clock through the test clock multiplexer, which selects it only while scan_mode and scan_en are both high. The tester must stop both clocks low whenever scan_en changes, so the multiplexer switches between stopped clocks. In shift mode each port is timed against the group clock that shifts the flops behind it: scan_out[k] against the group of slice k/16, which the tester strobes once in each 10 ns cycle, the range ports against shift_range, and every other port against shift_g4.
 
 Floorplan
 ---------
@@ -274,7 +277,7 @@ Scan chains
 
 The chains are stitched by location after placement. In the slice the flops are cut into 16 strips of equal count along the x axis, one per segment, and each segment runs up the half of its strip nearer its scan input and down the other half, so both ends lie at the pair of scan pins under the strip. The top's flops are ordered along a snake of 4 um columns from the west edge and cut into 64 equal segments, so the chains that end furthest east take the flops furthest east. The shift phase counter and the gate enables stay off the chains, with their scan enable and scan input tied low, because they must count through shift. No segment ends on the first stage of a synchronizer.
 
-Chain k ends its top segment in a lockup latch (DLLx1, open while its clock is low), placed at the mouth of slice k/16. The stitcher puts the latch on the clock of the segment's last flop, and the clock stage then moves it to the top-group gate at that mouth, which opens on the same phase, so that no branch of a distant gate has to reach the mouth. The latch holds the top's bit for half a test cycle after the top group's edge, which adds hold margin to a crossing that is already safe by the stagger. Every scan flop (SDFH) has only an inverting output, so the bit inverts at every flop. Each slice segment leaves through a buffer beside its scan_out pin. The flow writes the chain map of each level (chains.txt), which lists every chain's cells in order across both levels with the polarity of the bit at each, for the tester and for the shift simulation.
+Chain k ends its top segment in a lockup latch (DLLx1, open while its clock is low), placed at the mouth of slice k/16. The stitcher puts the latch on the clock of the segment's last flop, and the clock stage then moves it to the top-group gate at that mouth, which opens on the same phase, so that no branch of a distant gate has to reach the mouth. The latch holds the top's bit for half a test cycle after the top group's edge, which adds hold margin to a crossing that is already safe by the stagger. Inside a top segment the flops of each clock branch (the west gate, each mouth gate and the range clock multiplexer) stand together, and a further lockup latch, on the clock of the flop before it, stands wherever the segment passes from one branch to the next. The mouth stages are balanced to the slices' port registers, later than the west region's flops, and the range domain follows the multiplexer and its own tree, so without these latches the links between branches needed hundreds of picoseconds of hold buffers and the range flops' scan inputs crossed from clk_core with no bound. The range flops are shared among the westmost segments, at most half of each, behind that segment's core flops, so that no scan input feeds a range flop directly. Every scan flop (SDFH) has only an inverting output, so the bit inverts at every flop. Each slice segment leaves through a buffer beside its scan_out pin. The flow writes the chain map of each level (chains.txt), which lists every chain's cells in order across both levels with the polarity of the bit at each, for the tester and for the shift simulation.
 
 Clock trees
 ~~~~~~~~~~~

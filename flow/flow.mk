@@ -70,7 +70,7 @@ build/$(1)/3_place.odb: build/$(1)/3_place.stamp
 
 # scan chains stitched by location
 build/$(1)/3_scan.stamp: build/$(1)/3_place.odb flow-force
-	$$(call flow_stamp,build/$(1)/3_place.odb flow/stitch.tcl flow/$(1)/setup.tcl $(flow_common) $(3) $(6) $(8))
+	$$(call flow_stamp,build/$(1)/3_place.odb flow/stitch.tcl flow/tree.tcl flow/$(1)/setup.tcl $(flow_common) $(3) $(6) $(8))
 
 build/$(1)/3_scan.odb: build/$(1)/3_scan.stamp
 	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) \

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/tree.tcl
 source [file dirname [info script]]/$::env(DESIGN)/setup.tcl
 
 read_db $build_dir/3_place.odb
@@ -176,17 +177,52 @@ if {![llength $blocks]} {
   # pieces. Piece k goes to chain k, whose lockup latch stands at the mouth of slice k/16, so the chains that
   # reach furthest east take the flops furthest east.
   set column_width [expr {round($scan_column * $dbu)}]
-  set keyed {}
-  foreach entry $flops {
-    lassign $entry inst x y
-    set column [expr {$x / $column_width}]
-    set along [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list [expr {$column * 100000000 + $along}] $entry]
+  proc snake {items} {
+    set keyed {}
+    foreach entry $items {
+      lassign $entry inst x y
+      set column [expr {$x / $::column_width}]
+      set along [expr {$column % 2 ? -$y : $y}]
+      lappend keyed [list [expr {$column * 100000000 + $along}] $entry]
+    }
+    return [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
   }
-  set snake [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+
+  # clock branch of every flop
+  set branch [dict create]
+  set core_flops {}
+  set range_flops {}
+  foreach entry $flops {
+    set inst [lindex $entry 0]
+    set group [clock_branch $inst $scan_clock_heads]
+    dict set branch [$inst getName] $group
+    if {[string match $scan_range_head $group]} {
+      lappend range_flops $entry
+    } else {
+      lappend core_flops $entry
+    }
+  }
+  puts "stitch: [llength $core_flops] core flops and [llength $range_flops] range flops"
+
+  # The range flops go to the westmost segments, at most half of each, behind that segment's core flops. No scan
+  # input or core flop then feeds a range flop but through a lockup latch.
+  set range_snake [snake $range_flops]
+  set range_share [expr {max(1, $base / 2)}]
+  set range_pieces {}
+  for {set k 0} {$k < $segments} {incr k} {
+    set count [expr {min($range_share, [llength $range_snake])}]
+    lappend range_pieces [lrange $range_snake 0 [expr {$count - 1}]]
+    set range_snake [lrange $range_snake $count end]
+  }
+  if {[llength $range_snake]} {
+    error "stitch: [llength $range_snake] range flops left over"
+  }
+
+  set snake [snake $core_flops]
   set start 0
   for {set k 0} {$k < $segments} {incr k} {
-    set size [lindex $sizes $k]
+    set range_piece [lindex $range_pieces $k]
+    set size [expr {[lindex $sizes $k] - [llength $range_piece]}]
     set path [lrange $snake $start [expr {$start + $size - 1}]]
     incr start $size
 
@@ -216,6 +252,22 @@ if {![llength $blocks]} {
     if {$reverse < $forward} {
       set path [lreverse $path]
     }
+
+    # flops of one clock branch kept together, in the order in which the branches first appear
+    set order {}
+    set grouped [dict create]
+    foreach entry $path {
+      set group [dict get $branch [[lindex $entry 0] getName]]
+      if {$group ni $order} {
+        lappend order $group
+      }
+      dict lappend grouped $group $entry
+    }
+    set path {}
+    foreach group $order {
+      set path [concat $path [dict get $grouped $group]]
+    }
+    set path [concat $path $range_piece]
     dict set chains $k [dict create input "scan_in\[$k\]" output $output path $path head $head mouth $mouth \
       slice [$slice getName] segment $segment latch_at $latch_at]
   }
@@ -249,12 +301,35 @@ dict for {index chain} $chains {
   } else {
     set net [[$block findBTerm [dict get $chain input]] getNet]
   }
+  set previous ""
+  set inner {}
   foreach entry $path {
-    set input [[lindex $entry 0] findITerm SI]
+    set inst [lindex $entry 0]
+
+    # Where the chain passes to another clock branch, a lockup latch clocked with the flop before it holds the bit
+    # for half a clock, which covers the skew between the branches in every mode.
+    if {[llength $blocks] && $previous ne ""
+        && [dict get $branch [$previous getName]] ne [dict get $branch [$inst getName]]} {
+      set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] scan_lockup_${index}_[llength $inner]]
+      set output [odb::dbNet_create $block scan_lockup_output_${index}_[llength $inner]]
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm Q] connect $output
+      $latch setLocation {*}[$inst getLocation]
+      $latch setPlacementStatus PLACED
+      dict set scan_nets [$output getName] $output
+      lappend inner [list [$inst getName] [$latch getName]]
+      set net $output
+      incr latches
+    }
+
+    set input [$inst findITerm SI]
     $input disconnect
     $input connect $net
-    set net [[[lindex $entry 0] findITerm QN] getNet]
+    set net [[$inst findITerm QN] getNet]
+    set previous $inst
   }
+  dict set chains $index inner $inner
 
   if {[llength $blocks]} {
     # Each lockup latch is clocked with its segment's last flop and opens while that clock is low, so the
@@ -330,8 +405,14 @@ dict for {index chain} $chains {
   set inverted 0
   set lines {}
   set path [dict get $chain path]
+  set inner [expr {[dict exists $chain inner] ? [dict get $chain inner] : {}}]
   foreach entry $path {
     set inst [lindex $entry 0]
+    foreach pair $inner {
+      if {[lindex $pair 0] eq [$inst getName]} {
+        lappend lines [list [lindex $pair 1] $lockup_latch $inverted]
+      }
+    }
     set inverted [expr {!$inverted}]
     lappend lines [list [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName] $inverted]
   }

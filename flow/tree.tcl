@@ -234,7 +234,7 @@ proc split_by_location {sinks size span} {
 # gates, so the levels use 72 ps.
 proc size_tree_buffers {limit} {
   set block [ord::get_db_block]
-  set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
   for {set round 1} {$round <= 2} {incr round} {
     set resized 0
     foreach inst [$block getInsts] {
@@ -265,4 +265,33 @@ proc size_tree_buffers {limit} {
       break
     }
   }
+}
+
+# the test gate, clock multiplexer or port at the head of a register's clock, traced up through buffers and clock gates
+proc clock_branch {inst heads} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    foreach pattern $heads {
+      if {[string match $pattern [$cell getName]]} {
+        return [$cell getName]
+      }
+    }
+    set input [$cell findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$cell findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return [$cell getName]
+    }
+    set net [$input getNet]
+  }
+  return ""
 }

@@ -63,6 +63,7 @@ set y $core_y2
 foreach grid [instances_of fakeram7_256x32] {
   set y [expr {$y - $grid_height}]
   place_macro -macro_name $grid -location [list $core_x1 $y] -orientation MY
+  set y [expr {$y - $grid_gap}]
 }
 
 # read and write buffers on the south edge beside the AXI pins
@@ -77,15 +78,17 @@ foreach buffer [instances_of fakeregfile_128x64] {
 core_grid M9
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
 
-# M8 and M9 carry the bumps' current, with each strap under a row or column of bumps
-# pdngen places a strap's centre at the offset from the core's edge
+# M8 and M9 carry the bumps' current as a mesh, with one strap of each rail under each row and column of its bumps
+# and more between them. They are as resistive as M7, so with straps under the bumps alone the top dropped
+# 5.2% on VSS. The mesh pitch divides the bump pitch into an odd number of parts, so that both rails' bumps
+# meet a strap of their own. pdngen places a strap's centre at the offset from the core's edge.
 set strap 1.6
 lassign $vdd_bump_origin vdd_x vdd_y
 lassign $vss_bump_origin vss_x vss_y
-add_pdn_stripe -grid core -layer M8 -width $strap -pitch $bump_pitch -starts_with POWER \
-  -offset [expr {$vdd_y - $core_y1}] -spacing [expr {$vss_y - $vdd_y - $strap}]
-add_pdn_stripe -grid core -layer M9 -width $strap -pitch $bump_pitch -starts_with POWER \
-  -offset [expr {$vdd_x - $core_x1}] -spacing [expr {$vss_x - $vdd_x - $strap}]
+add_pdn_stripe -grid core -layer M8 -width $strap -pitch $mesh_pitch -starts_with POWER \
+  -offset [expr {fmod($vdd_y - $core_y1, $mesh_pitch)}] -spacing [expr {$mesh_pitch / 2 - $strap}]
+add_pdn_stripe -grid core -layer M9 -width $strap -pitch $mesh_pitch -starts_with POWER \
+  -offset [expr {fmod($vdd_x - $core_x1, $mesh_pitch)}] -spacing [expr {$mesh_pitch / 2 - $strap}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -14,6 +14,8 @@ set slice_gap 2.0
 set channel_height 12.0
 set core_margin 1.08
 set halo 2.0
+# Abutting grid macros left a wire to the upper one's lowest pin too close to the lower one on M4.
+set grid_gap 2.16
 # placement blockage, width and height, in the south-east corner of the west region
 set corridor {18.0 25.0}
 
@@ -43,6 +45,7 @@ set repair_effort {-repair_tns 100 -skip_gate_cloning}
 set bump_pitch 50.0
 set vdd_bump_origin {25.0 25.0}
 set vss_bump_origin {50.0 50.0}
+set mesh_pitch 10.0
 
 # scan chains
 # The phase counter runs through shift, so it stays off the chains.
@@ -50,6 +53,9 @@ set scan_kept_out {u_test_control.phase*}
 set scan_synchronizer {*_sync.stage*}
 set scan_column 4.0
 set lockup_latch DLLx1_ASAP7_75t_L
+# clock branches, each behind a test gate or the range clock multiplexer
+set scan_clock_heads {u_test_control.u_gate_*.u_cell u_test_control.u_range_clock_mux.u_cell}
+set scan_range_head u_test_control.u_range_clock_mux.u_cell
 
 # clock tree
 # Hold is repaired with 10 ps to spare beyond the uncertainty, because the top is timed from the slice's views and

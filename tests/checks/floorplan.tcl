@@ -136,6 +136,12 @@ if {![info exists ::env(BUILD_DIR)]} {
 if {[catch {source $root/flow/$design/setup.tcl} message]} {
   unreadable "flow settings of $design: $message"
 }
+if {[catch {source $root/flow/tree.tcl} message]} {
+  unreadable "clock procedures of the flow: $message"
+}
+if {![info exists scan_clock_heads]} {
+  set scan_clock_heads {}
+}
 
 if {![file readable $database]} {
   unreadable "database $database is missing"
@@ -564,12 +570,14 @@ set segments [dict create]
 set lengths {}
 set broken {}
 set latch_counts {}
+set latch_misses {}
 set synchronizer_ends {}
 foreach input $inputs {
   set index [string range $input 8 end-1]
   set length 0
   set latches 0
   set last ""
+  set previous ""
   set entered {}
   set net [[$block findBTerm $input] getNet]
   set end ""
@@ -585,6 +593,20 @@ foreach input $inputs {
     }
     lassign [lindex $stops 0] kind object pin passed
     incr latches $passed
+
+    # a lockup latch stands wherever a chain passes to another clock branch and ahead of each slice segment
+    set wanted_latches 0
+    if {$kind eq "segment" && $previous ne ""} {
+      set wanted_latches [dict get $target latches]
+    } elseif {$kind eq "flop" && $previous ne ""
+              && [clock_branch $previous $scan_clock_heads] ne [clock_branch $object $scan_clock_heads]} {
+      set wanted_latches 1
+    }
+    if {$passed != $wanted_latches} {
+      lappend latch_misses "$input before [expr {$kind eq "port" ? $object : [$object getName]}]: $passed latches, $wanted_latches wanted"
+    }
+    set previous [expr {$kind eq "flop" ? $object : ""}]
+
     switch $kind {
       port {
         set end [expr {$object eq "scan_out\[$index\]" ? "complete" : "ends at $object"}]
@@ -685,10 +707,12 @@ if {![llength $inputs]} {
       $shortest $longest $span [expr {100.0 * $spread}] [expr {100.0 * [dict get $target spread]}]]
   result chains [expr {[dict size $on_chain] == $flop_count}] \
     "[dict size $on_chain] of $flop_count scan flops on a chain, each once"
-  set latch_wanted [dict get $target latches]
-  set off [lsearch -all -inline -not -exact $latch_counts $latch_wanted]
-  result chains [expr {[llength $latch_counts] && ![llength $off]}] \
-    "[lsort -unique -integer $latch_counts] lockup latches on a chain, $latch_wanted wanted ([::tcl::mathop::+ 0 {*}$latch_counts] in all)"
+  set text "[lsort -unique -integer $latch_counts] lockup latches on a chain, [::tcl::mathop::+ 0 {*}$latch_counts] in all"
+  append text ", [dict get $target latches] ahead of each slice segment and one at each change of clock branch"
+  if {[llength $latch_misses]} {
+    append text ", misses: [first_names $latch_misses]"
+  }
+  result chains [expr {[llength $latch_counts] && ![llength $latch_misses]}] $text
   result chains [expr {![llength $synchronizer_ends]}] \
     "[expr {[llength $synchronizer_ends] ? "segments end on a synchronizer: [first_names $synchronizer_ends]" : "no segment ends on a synchronizer"}]"
   if {[dict exists $target segments]} {
