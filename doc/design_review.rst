@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second reading of the plan and the requirements added the cases SR-1 to SR-6, and the four-state simulation of the top added SR-7. DR-12 came from the top's timing after its clock tree. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run in this repository that covers it.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second reading of the plan and the requirements added the cases SR-1 to SR-6, and the four-state simulation of the top added SR-7. DR-12 to DR-15 came from the top's timing after its clock tree. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run in this repository that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +72,21 @@ The plan was reviewed against the requirements before design work started, by wo
      - high
      - Every clk_core input of the command and AXI ports goes straight into a register. The command parser decodes from its input register and a registered copy of cmd_tready, and the read address, write address and write data ports have register slices whose ready input only enables the output register.
      - bench runs workload, misses, axi_errors, malformed, reset_core and reset_short; top timing after the tree
+   * - DR-13
+     - After the clock tree of top-9, u_write_engine.stage1_partial[2][14] misses setup by 178.2 ps from header_y[10], and six more bits of the partial products miss by 42.7 ps or more. Each partial product of the 12 pitch bits and 4 line bits was formed in one stage from the header registers, which sit behind a clock gate that synthesis inserted and were clocked 131 ps after the capturing register. Each line bit fans out to every bit of its product, and 398 ps of the path are buffers between header_y[10] and the first gate of the multiply.
+     - high
+     - The multiply takes two stages. The first forms eight products of the pitch with two line bits each, and the second adds them in pairs into the four partial products. A beat's address reaches m_axi_awvalid one cycle later, 9 cycles after its read starts. The rate is unchanged, because the engine starts at most one beat every five cycles and counts each address against its queue from the start of its beat.
+     - write engine unit bench; bench runs workload and misses; top timing after the tree
+   * - DR-14
+     - After the clock tree of top-9, the clock gates that synthesis put on the AXI output registers miss setup at their enables: u_write_engine.clock_gate_7 by 34.0 ps from m_axi_wready, clock_gate_2 by 13.6 ps from m_axi_awready and u_fill_engine.clock_gate_16 by 8.0 ps from m_axi_arready. The enable is the port's ready or an empty output register. The top's tree clocks these gates at about 710 ps, 265 ps ahead of the balanced registers, whose mean arrival the 400 ps input budget counts from.
+     - medium
+     - Synthesis puts no clock gate on the 200 output register flops of the three channels, so the ready reaches them through a multiplexer at their data inputs, on the balanced clock. The ready cannot be registered instead, because a transfer taken in one cycle decides what the channel shows in the next.
+     - top timing after the tree; bench runs workload, misses and axi_errors
+   * - DR-15
+     - After the clock tree of top-9, u_fill_engine.stage3_high[11] misses setup by 11.6 ps. Stage 3 added the upper bits of all three partial products of the read address in one step.
+     - medium
+     - Stage 2 adds the upper bits of the first two partial products, so stage 3 adds two numbers. A block request still gives its first m_axi_arvalid 8 cycles later.
+     - fill engine unit bench; bench run misses; top timing after the tree
    * - SR-1
      - cmd_irq carries both an AXI error and view completion, and the host cannot read which. A clear after an error also removes a completion that arrived in between, and the host waits forever.
      - high

@@ -265,7 +265,7 @@ The RTL is frozen at commit d06a58d. The outline then holds as follows.
 
 A later change of the RTL needs a reason from a report, a review or a failing test.
 
-Since the freeze the RTL has changed once, at d1a03a6, for DR-12 of the design review: the top's command and AXI inputs go straight into registers, and the write engine registers its completion count.
+Since the freeze the RTL has changed twice, both times for the top's setup after its clock tree. At d1a03a6, for DR-12 of the design review, the top's command and AXI inputs were put straight into registers and the write engine's completion count was registered. For DR-13 and DR-15 the write engine forms its address products in two stages, and the fill engine adds the upper bits of two partial products one stage earlier.
 
 Implementation
 --------------
@@ -286,7 +286,7 @@ In the slice one tree is built from clk_core at the middle of the south edge. Be
 
 The SRAMs' clock pins are taken off the net while the tree is built and joined to the nearest leaf of the same clock afterwards, because the tree builder would otherwise put them on a branch of their own, well ahead of the registers. After the tree the constraints are read again with the tree marked as built, so that the port budgets count from the mean arrival of the built tree, and setup and hold are repaired against the propagated clocks.
 
-In the top, clk_core is built as one tree to the group gates, which are sized up to ICGx4. Each slice gate stands under its slice's clock pin, and the west group's gate at the middle of its own registers. The slice's own latency, from its clock pin to its registers, is read from the slice's run. Each group gate then gets a delay up to the latest leaf of the strip, and each slice gate a delay up to the same point less the slice's latency, so that each slice's port registers and the channel stage at its mouth see the same clock within the 30 ps that the specification allows. Leaves that are still early get buffers of their own on their register pins, in up to four rounds, each buffer counted as at least 10 ps against a fixed target. The range clock multiplexer is sized up to AO22x2.
+In the top, clk_core is built as one tree to the group gates, which are sized up to ICGx4. Each slice gate stands under its slice's clock pin, and the west group's gate at the middle of its own registers. The slice's own latency, from its clock pin to its registers, is read from the slice's run. Each group gate then gets a delay up to the latest leaf of the strip, and each slice gate a delay up to the same point less the slice's latency, so that each slice's port registers and the channel stage at its mouth see the same clock within the 30 ps that the specification allows. Leaves that are still early get buffers of their own on their register pins, in up to four rounds, each buffer counted as at least 10 ps against a fixed target. The range clock multiplexer is sized up to AO22x2. The clock gates that synthesis puts on flops sharing an enable stay at the leaves of the tree, about 265 ps ahead of the balanced registers. Synthesis therefore puts none on the AXI output registers, whose enable follows their port's ready (design review, DR-14).
 
 Routing
 ~~~~~~~
@@ -368,7 +368,7 @@ Before its case, the misses run writes 0x01234567 into every top and slice regis
 
 In the misses case the four-sets view covers source blocks 10 to 18 of block rows 11 to 14, and two of its three tile rows need each of block rows 12 and 13. In each of these block rows r, blocks (b, r) and (b + 4, r) share a set for b = 10 to 13, and (18, r) is the third block of the set of (10, r) and (14, r). In the earlier tile row block 18 replaces block 10, which is not the recent way, so the later tile row misses on all three blocks of that set. Every set of block rows 12 and 13 therefore needs both of its ways, and a line that stays busy costs its slice extra reads. This is how the count catches a release that lowers the use count of the wrong line, which wraps that line's count and keeps the line busy from then on. The view runs twice, and the bench checks each copy's AXI reads against a count that model/gen_cases.py finds by replaying each slice's queue order against the replacement rule. The generator refuses a view in which a line would be replaced less than QUEUE_DEPTH entries after the last entry that needs it, because its use count might then still be raised and the count would depend on timing. A line whose use count the first copy leaves raised cannot take a block in the second copy, so a block is read twice. With the recent way held at zero (a mutant of the reset of svc_cache_lines), block 18 replaces block 14 instead, and every slice reads two blocks fewer (1,280 reads against 1,344).
 
-The twelve runs simulate about 314,000 clk_core cycles. In the sign-off bench they took 64 s together, three runs side by side on a loaded machine, and 62.5 s in CI, against the sign-off command's bound of 40 s. They reach 99.4% of the RTL's lines and 99.0% of its branches, and catch 27 of the 30 drawn mutants of svc_top and 19 of the 20 in control logic, and 26 of the 30 of svc_slice and 18 of the 20 in its control logic.
+The twelve runs simulate about 314,000 clk_core cycles. In the sign-off bench they took 64 s together, three runs side by side on a loaded machine, and 62.5 s in CI, against the sign-off command's bound of 40 s. They reach 99.4% of the RTL's lines and 99.0% of its branches, and catch 26 of the 30 drawn mutants of svc_top and 19 of the 20 in control logic (27 of the 30 before the write engine's products took two stages), and 26 of the 30 of svc_slice and 18 of the 20 in its control logic.
 
 The testbench switches assertions off at time zero and on after 40 cycles of core reset. The slices receive their reset through five register stages (two synchronizer stages, the root register and two mouth stages), so in an RTL run from random register values the slices' assertions would judge valid bits that no reset has cleared yet. Without this, such a run stops at the first clock edge on the cache fill assertion.
 
@@ -382,4 +382,5 @@ These weaknesses of the tests are known:
 - Bit 44 of the Newton denominator's magnitude in the secant loop, stuck at 0, survives because that bit is never set. Inside the register ranges (points within 2048 m, direction components below 8, 1/k below 4096 m) the denominator stays below 2^42.4.
 - Bit 11 of the product of projector pose multiplier 0, stuck at 1, survives. The pose sums drop the low 12 bits of the product, so the bit reaches only r² = (x² + y² + 2^21) >> 22. There it moves r² by 2^-22 in about one product in 4096 (the bit is already set in half of them), and proj_u by at most |u − cx|·|k1|·2^-22, about 10^-5 pixel for the bench's cameras against the 1/64 pixel step of proj_u.
 - Bit 2 of the carry-save sum row of the shared height product in the secant loop, inverted, survives. The height is bits 48:12 of the sum, so the change reaches it only when bits 11:2 of the sum are all ones or all zeros, and then by one unit. No case brings such a change to an output.
+- In the write engine, bit 0 of the index of digit_product[2*k], inverted, survives. For the third partial product it takes the product of y bits 11:10 in place of that of y bits 9:8, which moves the address only for an output row of 256 or more. Every case places its rectangles at output row 0 and writes rows 0 to 31, so no case reaches y bits above 4 of the address product.
 - In the cache queue, the way bit of block 3 of entry 23 can take the value written for that entry's other blocks (a surviving control mutant). Entry 23 holds sample b, so this shows only at a seam pixel whose neighbor footprint has four blocks, with its last two blocks in different ways, and whose entry the head reads after the write. No case brings that to an output.

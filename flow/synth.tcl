@@ -46,6 +46,9 @@ splitnets
 renames -wire t:*DFF*
 
 # clock gates on bit-level flops
+# The AXI output registers load while their port's ready is high. Behind a gate, the port would reach the gate's
+# enable, which the top's tree clocks about 265 ps ahead of the balanced registers, so these keep a multiplexer.
+dffunmap -ce-only */w:m_axi_*ready */i:* %i %co3 {t:$_*DFF*} %i
 # the scan enable of each gate is tied low here and joined to scan_en when the flops are swapped
 clockgate -pos $clock_gate ENA:CLK:GCLK -tie_lo SE -min_net_size 8
 yosys rename -enumerate -pattern clock_gate_% t:$clock_gate

@@ -139,8 +139,7 @@ module svc_fill_engine (
   logic [1:0] stage1_camera;
   logic stage2_valid;
   logic [13:0] stage2_low;
-  logic [3:0] stage2_high0;
-  logic [7:0] stage2_high1;
+  logic [8:0] stage2_high01;
   logic [11:0] stage2_high2;
   logic [1:0] stage2_camera;
   logic stage3_valid;
@@ -189,8 +188,7 @@ module svc_fill_engine (
   // low twelve bits of offset and column
   always_ff @(posedge clk_core) begin
     stage2_low <= 14'(stage1_partial[0][11:0]) + 14'({stage1_partial[1][7:0], 4'd0}) + 14'({stage1_partial[2][3:0], 8'd0}) + 14'(stage1_column);
-    stage2_high0 <= stage1_partial[0][15:12];
-    stage2_high1 <= stage1_partial[1][15:8];
+    stage2_high01 <= 9'(stage1_partial[0][15:12]) + 9'(stage1_partial[1][15:8]);
     stage2_high2 <= stage1_partial[2][15:4];
     stage2_camera <= stage1_camera;
   end
@@ -198,7 +196,7 @@ module svc_fill_engine (
   // low base bits, high offset bits
   always_ff @(posedge clk_core) begin
     stage3_low <= 15'(frame_base[stage2_camera][15:4]) + 15'(stage2_low);
-    stage3_high <= 14'(stage2_high0) + 14'(stage2_high1) + 14'(stage2_high2);
+    stage3_high <= 14'(stage2_high01) + 14'(stage2_high2);
     stage3_camera <= stage2_camera;
   end
 

@@ -182,6 +182,9 @@ module svc_write_engine (
 
   // address pipeline
   // the sum is cut at bits 14 and 28 of the 16-byte address, because a full-width carry does not fit a cycle
+  logic digit_valid;
+  logic [13:0] digit_product [8];
+  logic [12:0] digit_column;
   logic stage1_valid;
   logic [15:0] stage1_partial [4];
   logic [12:0] stage1_column;
@@ -201,24 +204,36 @@ module svc_write_engine (
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
+      digit_valid <= 1'b0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
       stage4_valid <= 1'b0;
     end else begin
-      stage1_valid <= header_valid;
+      digit_valid <= header_valid;
+      stage1_valid <= digit_valid;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
       stage4_valid <= stage3_valid;
     end
   end
 
+  // products of two line bits
+  // The line bits come from gated header registers and fan out to every product bit, so the multiply
+  // takes two stages.
+  always_ff @(posedge clk_core) begin
+    for (int j = 0; j < 8; j++) begin
+      digit_product[j] <= out_pitch[15:4] * header_y[2*j +: 2];
+    end
+    digit_column <= header_column;
+  end
+
   // partial products of four line bits
   always_ff @(posedge clk_core) begin
     for (int k = 0; k < 4; k++) begin
-      stage1_partial[k] <= out_pitch[15:4] * header_y[4*k +: 4];
+      stage1_partial[k] <= 16'(digit_product[2*k]) + {digit_product[2*k+1], 2'd0};
     end
-    stage1_column <= header_column;
+    stage1_column <= digit_column;
   end
 
   // low fourteen bits of offset and column

@@ -57,7 +57,7 @@ The address is formed in units of 16 bytes over five stages. The product of the 
    * - 1
      - three partial products
    * - 2
-     - address bits 11:0 of the offset plus bx, upper partial-product bits kept
+     - address bits 11:0 of the offset plus bx, upper bits of the first two partial products summed, those of the third kept
    * - 3
      - base bits 11:0 added, upper partial products summed
    * - 4
@@ -92,7 +92,7 @@ The engine counts the flits of each slice modulo 3. A beat is complete when its 
 
    m_axi_awaddr = OUT_BASE + y·OUT_PITCH + 2·x
 
-in the same way as the fill engine (four partial products of four y bits, the sum cut at bits 14 and 28 of the 16-byte address) and presents m_axi_wdata = {word1, word0} with all strobes set. The address and data channels run independently, each through a register slice at its port, as in the fill engine. Up to four addresses wait in a queue in front of the m_axi_aw slice. A beat goes from the buffer straight into the m_axi_w slice, so a new beat is read only while the slice's spare entry is free, and nothing else can fill it before the beat arrives. Up to two beats then wait at the W port. The engine starts at most one beat every five cycles, which is more than twice the write rate of four slices at an interval of 6. It never has more than 40 writes without a response. m_axi_bready is high whenever rst_n is high. m_axi_bvalid and m_axi_bresp are registered at the port with a copy of m_axi_bready, like the read data, and a response other than OKAY gives a write_error pulse. A failed write still counts toward completion.
+in the same way as the fill engine (four partial products of four y bits, the sum cut at bits 14 and 28 of the 16-byte address) and presents m_axi_wdata = {word1, word0} with all strobes set. The header registers feed every bit of the products, so the products take two stages: eight products of the pitch with two y bits each, and then their sums in pairs. A beat whose read starts in cycle t is offered on the W channel in cycle t + 4 and on the AW channel in cycle t + 9, when both channels are free. The address and data channels run independently, each through a register slice at its port, as in the fill engine. Up to four addresses wait in a queue in front of the m_axi_aw slice. A beat goes from the buffer straight into the m_axi_w slice, so a new beat is read only while the slice's spare entry is free, and nothing else can fill it before the beat arrives. Up to two beats then wait at the W port. The engine starts at most one beat every five cycles, which is more than twice the write rate of four slices at an interval of 6. It never has more than 40 writes without a response. m_axi_bready is high whenever rst_n is high. m_axi_bvalid and m_axi_bresp are registered at the port with a copy of m_axi_bready, like the read data, and a response other than OKAY gives a write_error pulse. A failed write still counts toward completion.
 
 A view start (the view_start pulse with view_mask from the command parser) clears the drained flags and records the mask. A status flit marks its slice as drained and gives a no_camera pulse when data[0] is set and a rejected pulse when data[1] is set. The engine counts beats from the completion of their third flit until their write response. view_done is a one-cycle pulse in the cycle after the first one in which every slice of the mask has drained and that count is zero. Since a slice sends its status flit after its last data flit, every beat of the view is then written and answered.
 

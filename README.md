@@ -10,7 +10,7 @@ The design is **not signed off**. In its fourth pass (runs/fourth_pass.rst) both
 
 The RTL is frozen at d06a58d. From here on the outline holds: the slice core is 218.916 x 198.720 um (die 221.076 x 200.880 um), sized at 54% utilization from the cell area of the netlist with scan flops swapped in and the macros, and the strip's die is 969.516 x 214.920 um (4.51:1), with a 75 um west region, 2 um between slices and a channel of 11.88 um under them. A later RTL change needs a reason from a report, a review or a failing test. Two open items already give such reasons: the slice's cell count (signoff/pending svc_slice:size) and the accuracy on rays that meet an obstacle (model-accuracy).
 
-One change has been made since the freeze, at d1a03a6, for the reason in row DR-12 of the design review: top-8's input ports missed setup by up to 242.5 ps after its tree, so every command and AXI input of the top now goes straight into a register, and the write engine registers its completion count. The layouts of the fourth pass are still those of d06a58d.
+Two changes have been made since the freeze. The first, at d1a03a6, is for the reason in row DR-12 of the design review: top-8's input ports missed setup by up to 242.5 ps after its tree, so every command and AXI input of the top now goes straight into a register, and the write engine registers its completion count. The second is for rows DR-13 to DR-15: top-9 still missed setup after its tree by 178.2 ps, so the write engine forms its address products in two stages, the fill engine adds the upper bits of two partial products a stage earlier, and synthesis puts no clock gate on the AXI output registers. Built with it through its tree stage on the flow of fbe8aa3 (run top-9r), the top meets setup (0.0 ps, TNS 0.0 ps) and hold (+3.2 ps). The layouts of the fourth pass are still those of d06a58d.
 
 ## Targets and results
 
