@@ -22,7 +22,9 @@ read_sdc $::env(SDC)
 free_scan_controls $flow_case
 estimate_parasitics -placement
 report_clock_skew -digits 1
-size_tree_buffers 72.0
+# 62 ps at the slow corner is about 50 ps at the typical one, where the limit is 60 ps (top-8 read 192.2 and
+# 155.85 ps at one pin).
+size_tree_buffers 62.0
 # the sizing leaves the estimate stale (EST-0104 in the repair that follows)
 estimate_parasitics -placement
 

@@ -56,7 +56,9 @@ foreach {layer adjustment} $route_adjustments {
 global_route -start_incremental
 
 # tree buffers whose sinks see too much slew
-size_tree_buffers 72.0
+# 62 ps at the slow corner is about 50 ps at the typical one, where the limit is 60 ps (top-8 read 192.2 and
+# 155.85 ps at one pin).
+size_tree_buffers 62.0
 
 # a buffer at each bare output port, beside the port
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]

@@ -315,7 +315,7 @@ dict for {index chain} $chains {
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
       [$latch findITerm Q] connect $output
-      $latch setLocation {*}[$inst getLocation]
+      $latch setLocation {*}[$previous getLocation]
       $latch setPlacementStatus PLACED
       dict set scan_nets [$output getName] $output
       lappend inner [list [$inst getName] [$latch getName]]

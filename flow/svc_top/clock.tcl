@@ -23,7 +23,8 @@ foreach index {0 1 2 3} {
 }
 
 # lockup latches on the mouth clocks
-# A chain's last top flop is often in the west region or behind a clone of a functional clock gate, while its
+# Only the latch ahead of each slice segment moves. A latch inside a top segment keeps the clock of the flop
+# before it, whose branch it guards. A chain's last top flop is often in the west region or behind a clone of a functional clock gate, while its
 # latch stands at a slice mouth up to 650 um away. Each such latch moves to the nearest mouth gate, which opens
 # on the same top group phase, and clock gates left without loads are removed, so that the west tree stays
 # inside the west region.
@@ -35,7 +36,7 @@ foreach index {0 1 2 3} {
 }
 set moved 0
 foreach latch [$block getInsts] {
-  if {[[$latch getMaster] getName] ne $lockup_latch} {
+  if {[[$latch getMaster] getName] ne $lockup_latch || ![regexp {^scan_lockup_\d+$} [$latch getName]]} {
     continue
   }
   set x [lindex [$latch getLocation] 0]
@@ -93,6 +94,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -obstruction_aware -repair_clock_nets
 attach_macro_clocks $detached
 set_propagated_clock [all_clocks]
+# Leaves along the channel and the trunk's wire to the west gate kept over 100 ps of slew at the slow corner after sizing.
+for {set round 0} {$round < 2} {incr round} {
+  split_slow_clock_nets $clock_split_slew $clock_split_buffer
+}
 # the slices leave rows only in the west region and the channel, so a buffer may travel far to a legal site
 detailed_placement -max_displacement {2000 400}
 

@@ -65,6 +65,9 @@ set hold_margin 10
 # of its instances, where the slice stops at 20%.
 set hold_buffer_percent 40
 set group_gate ICGx4_ASAP7_75t_R
+# clock nets split after the tree where a sink's slew exceeds this estimate at the slow corner
+set clock_split_slew 65.0
+set clock_split_buffer BUFx8_ASAP7_75t_L
 set range_clock_mux AO22x2_ASAP7_75t_R
 # delay buffers at the leaves
 set balance_window 10.0
