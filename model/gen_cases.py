@@ -289,11 +289,15 @@ def bowl_samples(radii):
 
 
 def start(case, skipped=()):
-    """Registers from reset, then one sample per sector at gain 1 to shape the bowl."""
+    """Registers from reset, then one sample per sector at gain 1 to shape the bowl.
+
+    The bowl goes in back to back, one sample per clk_range cycle. Gaps between samples are
+    left to the range and basic cases, which send their own samples with gaps.
+    """
     case.top_registers({TOP_RANGE_SHIFT: 0, TOP_IRQ_ENABLE: 0x3f})
     case.idle(16)
     samples = [sample for sample in bowl_samples(scene.bowl_radii()) if sample >> 24 not in skipped]
-    case.range_samples(samples, gaps(len(samples), 1))
+    case.range_samples(samples, [0] * len(samples))
     case.idle(RANGE_SETTLE)
 
 
@@ -330,11 +334,17 @@ def case_workload(parts):
 
 def case_seam(parts):
     """Every slice aimed at a seam, with half of the pixels in a seam band, then every slice turned
-    past its right neighbor's axis, so that hits fall in all eight azimuth octants."""
+    past its right neighbor's axis, so that hits fall in all eight azimuth octants.
+
+    In the last view, sample b of pixel (11, 1) of slice 0, which takes queue entry 23, needs four
+    blocks, and its last two blocks lie in different ways of the cache.
+    """
     case = Case("seam", parts)
     start(case)
     case.run_view(scene.seam_view(32, 16))
     case.run_view(scene.turned_view(16, 8))
+    case.run_view(scene.seam_view(16, 8, name="seam corner", distance=6.8, turn=0.9, tilt=-0.9,
+                                  horizontal_fov=12.0, vertical_fov=13.0))
     return case
 
 
@@ -404,12 +414,22 @@ def case_range(parts):
 
 
 def case_params(parts):
-    """New camera parameters between two views."""
+    """New camera parameters between views.
+
+    The third calibration adds 1.8 mm to the x translation of the front camera and gives it the focal
+    length and principal point of the words 246102 and 113187. For pixel (0, 7) of slice 0, x^2 + y^2
+    then lies less than 2^11 below a rounding step of r^2, and u lies one unit left of the frame, so
+    a change of the low bits of x^2 moves that sample into the frame.
+    """
     case = Case("params", parts)
     start(case)
     case.run_view(scene.workload_view(16, 8, name="first calibration"))
-    case.run_view(scene.workload_view(16, 8, name="second calibration"),
-                  cameras=scene.recalibrated_cameras(scene.BENCH_SCALE))
+    cameras = scene.recalibrated_cameras(scene.BENCH_SCALE)
+    case.run_view(scene.workload_view(16, 8, name="second calibration"), cameras=cameras)
+    third = list(cameras)
+    third[0] = dataclasses.replace(cameras[0], translation=cameras[0].translation + np.array([0.0018, 0.0, 0.0]),
+                                   fx=246102 / 2048, cx=113187 / 2048)
+    case.run_view(scene.workload_view(16, 8, name="third calibration"), cameras=third)
     return case
 
 
@@ -427,13 +447,15 @@ def case_rebase(parts):
 def case_horizon(parts):
     """Rows from 3 degrees above to 12 degrees below the horizon, then the same rows with the far
     distance at 1500 m, so that the first wall pass starts from points up to 1500 m out and its
-    products reach their widest operands."""
+    products reach their widest operands. A last view finds the wall 1390 to 1680 m ahead and behind,
+    where the pose products take the top Booth digit of 2."""
     case = Case("horizon", parts)
     start(case)
     case.run_view(scene.horizon_view(32, 16))
     far = scene.horizon_view(16, 8, name="far horizon")
     far.far_t = 1500.0
     case.run_view(far)
+    case.run_view(scene.far_wall_view(), cameras=scene.raised_cameras(scene.BENCH_SCALE))
     return case
 
 

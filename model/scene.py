@@ -1,6 +1,6 @@
 """Test scenes: the vehicle, its cameras, the source images, the range grid and the views."""
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
@@ -46,6 +46,7 @@ FAR_T = 64.0
 RESIDUAL_BOUND = 0.002
 STEP_BOUND = 0.001
 SEAM_BAND_DEGREES = 5.625
+FAR_WALL_K = 0.000245
 BACKGROUND = (0x10, 0x80, 0x80)
 
 
@@ -89,6 +90,15 @@ def cameras(scale=1):
 def recalibrated_cameras(scale=1):
     """The same cameras after a new calibration: turned, moved and refocused a little."""
     return [camera(index, scale, recalibrated=True) for index in range(4)]
+
+
+def raised_cameras(scale=1):
+    """The cameras with the principal points of the front and rear ones 40 pixels lower at bench size,
+    so that their images reach 20.5 degrees above the horizon."""
+    result = cameras(scale)
+    for index in (0, 2):
+        result[index] = replace(result[index], cy=result[index].cy + 40.0 * BENCH_SCALE / scale)
+    return result
 
 
 def source_image(index, width=BENCH_WIDTH, height=BENCH_HEIGHT):
@@ -195,16 +205,19 @@ def workload_view(width=64, height=32, radii=None, name="workload"):
     return View(name, rectangles, (4 * width, height), radii or bowl_radii())
 
 
-def seam_view(width=64, height=32, radii=None, name="seam"):
-    """Every slice looks at the seam to its left, aimed at its point 6 m from the center."""
+def seam_view(width=64, height=32, radii=None, name="seam", distance=6.0, turn=0.0, tilt=0.0,
+              horizontal_fov=20.0, vertical_fov=16.0):
+    """Every slice looks at the seam to its left, aimed at its point distance m from the center,
+    then turned left by turn and lowered by tilt degrees."""
     rectangles = []
     eye = np.array(EYE)
     for slice_id in range(4):
         angle = np.radians(slice_id * 90.0 + 45.0)
-        target = np.array([6.0 * np.cos(angle), 6.0 * np.sin(angle), 0.0]) - eye
-        yaw = np.degrees(np.arctan2(target[1], target[0]))
-        pitch = np.degrees(np.arctan2(-target[2], np.hypot(target[0], target[1])))
-        rectangles.append(look(slice_id, (slice_id * width, 0), (width, height), yaw, pitch, 20.0, 16.0))
+        target = np.array([distance * np.cos(angle), distance * np.sin(angle), 0.0]) - eye
+        yaw = np.degrees(np.arctan2(target[1], target[0])) + turn
+        pitch = np.degrees(np.arctan2(-target[2], np.hypot(target[0], target[1]))) + tilt
+        rectangles.append(look(slice_id, (slice_id * width, 0), (width, height), yaw, pitch,
+                               horizontal_fov, vertical_fov))
     return View(name, rectangles, (4 * width, height), radii or bowl_radii())
 
 
@@ -219,6 +232,19 @@ def horizon_view(width=64, height=32, radii=None, name="horizon"):
         rectangle.first[2] += -0.0002 - (rectangle.first[2] + 6 * rectangle.row_step[2])
         rectangles.append(rectangle)
     return View(name, rectangles, (4 * width, height), radii or bowl_radii())
+
+
+def far_wall_view(width=16, height=8, radii=None, name="far wall"):
+    """Slices 0 and 1 look ahead and slices 2 and 3 behind, 20.5 degrees above the horizon.
+
+    The bowl rises at the least k that the register holds and far_t is 2000 m, so the hits lie
+    1390 to 1680 m out and half of them beyond 1536 m, where the top Booth digit of a coordinate
+    is 2. Slices 1 and 3 see these hits through a neighbor's parameters.
+    """
+    rectangles = []
+    for slice_id, yaw in enumerate((0.0, 0.0, 180.0, 180.0)):
+        rectangles.append(look(slice_id, (slice_id * width, 0), (width, height), yaw, -20.5, 8.0, 4.0))
+    return View(name, rectangles, (4 * width, height), radii or bowl_radii(), bowl_k=FAR_WALL_K, far_t=2000.0)
 
 
 def turned_view(width=32, height=16, radii=None, name="turned"):

@@ -923,6 +923,11 @@ module svc_top_tb;
     u_range.period = range_period;
     $display("test %s, case %s, clk_core %0.3f ns, clk_range %0.3f ns", test, case_name, period, range_period);
 
+    // Only the workload and misses runs keep the 120-cycle read latency, because the throughput figure and
+    // the slow-memory checks depend on it. At 120 cycles the other runs spend most of their time waiting for fills.
+    if (test != "workload" && test != "misses")
+      u_memory.read_latency = 24;
+    void'($value$plusargs("read_latency=%d", u_memory.read_latency));
     if (test == "misses") begin
       u_memory.read_extra = 80;
       u_memory.slow_permille = 10;
