@@ -206,5 +206,55 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - not routed
      - 969.516 x 214.920 um
      - Fourth pass
+   * - slice-8 route
+     - 1545a24 (slice RTL of d06a58d), flow 4d02e6f, routed at fbe8aa3
+     - detailed route, 0 violations; routed repair (40457be) not finished when this table was written
+     - global route -11.7
+     - global route -82.6
+     - global route -6.6
+     - 0
+     - 0
+     - not counted
+     - fifth pass
+   * - top-9r
+     - 66075b6's RTL on the flow of fbe8aa3, slice-7 views
+     - tree stage
+     - 0.0
+     - 0.0
+     - +3.2
+     - not routed
+     - not routed
+     - 24,083 cells
+     - fifth pass
+   * - top-10
+     - d1a03a6, flow 425ade0, slice-7 final views
+     - global route
+     - -67.5 (tree -11.1)
+     - -230.4
+     - +6.2
+     - 0
+     - not routed
+     - 23,676 cells
+     - fifth pass
+   * - top-11
+     - d1a03a6, flow 40457be, slice-7 final views
+     - global route
+     - -63.6 (tree 0.0)
+     - -215.9
+     - +7.6
+     - 0
+     - not routed
+     - not counted
+     - fifth pass
+   * - top-12
+     - 66075b6, flow 40457be, slice-7 final views
+     - global route
+     - -99.5 (tree -50.9)
+     - -3,330.5
+     - +6.9
+     - 0
+     - not routed
+     - not counted
+     - fifth pass
 
-The other records are Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.
+The other records are Fifth pass, Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.
