@@ -41,7 +41,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | boundary skew | slice port registers and channel stage within 30 ps | 106.6 to 128.8 ps at SS, 59.1 to 81.0 ps at FF (fails) | tests/checks/targets.tcl on top-8's final database |
 | sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass (size, design, bench, placement, parasitics, corners, grid, coverage, gatesim, power, exceptions, sdc, mutants, drc, goals); structure, crossings and equiv failed on gaps in the configuration, mended since and passing on the same database with --only; electrical, macros, constrained, clocks, ir, rtl, lvs, levels (the slice's run says FAIL) and record fail; slack and routing open | `signoff run` on top-8's final database in a copy of the checkout at 4d02e6f |
 
-`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at c690b6a in 1,792 s and at 667b7f6 in 1,973 s. The shift simulation (tests/scan/shift.py) passes on the third pass's stitched netlists with their chain map (258,904 bits of all 64 chains) and fails on the same map with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). It was not run on the final netlists of this pass.
+`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at c690b6a in 1,792 s and at 667b7f6 in 1,973 s. It has not passed on the fifth pass's commits: a run at 5ad7089 beside the slice's routed repair lost its proof jobs to the memory watch (signoff/pending ci-run). The shift simulation (tests/scan/shift.py) passes on the third pass's stitched netlists with their chain map (258,904 bits of all 64 chains) and fails on the same map with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). It was not run on the final netlists of this pass.
 
 ## Documents
 
