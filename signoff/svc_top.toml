@@ -27,6 +27,14 @@ modes = ["func", "capture"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# In shift the range domain's flops take the top group clock through the range clock multiplexer, declared as
+# shift_range on the multiplexer's output: the group clocks' period and the specification's uncertainty.
+[[timing.clock]]
+name = ["shift_range"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 # the placed slice, hardened
 [[macro]]
 name = "svc_slice"
