@@ -31,7 +31,7 @@ estimate_parasitics -placement
 # repair against the propagated clocks
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -skip_pin_swap {*}$repair_effort
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring
 check_placement -verbose

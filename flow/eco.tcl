@@ -144,15 +144,24 @@ puts "eco: [dict size $nets] nets on changed cells, $destroyed of them still had
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_eco_congestion.rpt
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that the repair did not touch. That
-# net's wires are then destroyed as well and the route is run again, at most five times.
+# net's wires are then destroyed as well and the route is run again, at most five times. The error carries only
+# its number, so the pin is read from the stage's log, where the router names it.
 proc route_eco {block build_dir} {
   for {set round 1} {$round <= 5} {incr round} {
     if {![catch {detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} err]} {
       return
     }
-    if {![regexp {Pin (\S+)/(\S+) does not have access point} $err -> inst_name pin_name]} {
+    set text $err
+    if {[string match *DRT-1231* $err] && [file exists $build_dir/5_eco.log]} {
+      set log [open $build_dir/5_eco.log]
+      set text [read $log]
+      close $log
+    }
+    set found [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text]
+    if {![llength $found]} {
       error $err
     }
+    lassign [lrange $found end-2 end] - inst_name pin_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     set net [$iterm getNet]
     puts "eco: route round $round stopped at $inst_name/$pin_name, rerouting [$net getName] too"

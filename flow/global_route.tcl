@@ -27,7 +27,7 @@ if {$route_setup_repair} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap {*}$route_repair_effort
 }
 if {$route_hold_repair} {
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -max_buffer_percent $hold_buffer_percent
 }
 detailed_placement
 # The incremental router can stop on an edge whose usage reads 65535 against a limit of a few thousand

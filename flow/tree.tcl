@@ -296,8 +296,10 @@ proc clock_branch {inst heads} {
   return ""
 }
 
-# Clock nets whose sinks still see more slew than the limit are split. Each half of the sinks, by location along
-# the net's longer side, gets a buffer of its own at its middle, or halfway from the driver for a single sink.
+# Register leaf nets whose sinks still see more slew than the limit are split. Each half of the sinks, by location
+# along the net's longer side, gets a buffer of its own at its middle. Nets of the tree's upper levels, which drive
+# only buffers, gates and slice clock pins, and nets of one sink are left to the tree's sizing: a repeater there
+# delays every register below it (top-12 had five on the trunk, and its west gate saw the clock at 726 ps).
 set clock_splits 0
 proc split_slow_clock_nets {limit master} {
   set block [ord::get_db_block]
@@ -309,9 +311,13 @@ proc split_slow_clock_nets {limit master} {
     }
     set worst 0.0
     set sinks {}
+    set registers 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
+      }
+      if {[[[$iterm getInst] getMaster] isSequential]} {
+        incr registers
       }
       set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       if {$pin ne ""} {
@@ -319,20 +325,19 @@ proc split_slow_clock_nets {limit master} {
         lappend sinks $iterm
       }
     }
-    if {$worst > $limit} {
+    if {$worst > $limit && $registers > 0 && [llength $sinks] > 1} {
       lappend slow [list $net $sinks]
     }
   }
   set buffers 0
   foreach entry $slow {
     lassign $entry net sinks
-    lassign [[$net getFirstOutput] getAvgXY] - driver_x driver_y
     set box [$net getTermBBox]
     set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
     set keyed [lmap iterm $sinks {list [lindex [$iterm getAvgXY] $axis] $iterm}]
     set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
     set half [expr {[llength $sorted] / 2}]
-    set parts [expr {[llength $sorted] > 1 ? [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]] : [list $sorted]}]
+    set parts [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
     foreach part $parts {
       set sum_x 0
       set sum_y 0
@@ -343,10 +348,6 @@ proc split_slow_clock_nets {limit master} {
       }
       set x [expr {$sum_x / [llength $part]}]
       set y [expr {$sum_y / [llength $part]}]
-      if {[llength $part] == 1} {
-        set x [expr {($x + $driver_x) / 2}]
-        set y [expr {($y + $driver_y) / 2}]
-      }
       set loads [lmap iterm $part {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
       insert_buffer -buffer_cell $master -load_pins $loads \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_split_$::clock_splits

@@ -256,5 +256,15 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - not routed
      - not counted
      - fifth pass
+   * - top-13
+     - 66075b6, flow of the sixth pass (split of register leaf nets only, hold repair within setup slack), slice-7 final views
+     - global route
+     - -74.5 (tree -0.5)
+     - -330.4
+     - +1.3
+     - 0
+     - not routed
+     - not counted
+     - sixth pass
 
-The other records are Fifth pass, Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.
+The other records are Sixth pass, Fifth pass, Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.

@@ -36,6 +36,8 @@ set port_buffer BUFx4_ASAP7_75t_R
 # hold inside a slice can read worse in flat timing of the strip than in the slice alone.
 set hold_margin 10
 set hold_buffer_percent 20
+# Hold buffers may cost setup slack, which the routed repair then takes back.
+set hold_repair_options {-allow_setup_violations}
 
 # routing
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}

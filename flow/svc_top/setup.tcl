@@ -64,6 +64,12 @@ set hold_margin 10
 # The top's scan and port paths cross group branches of the tree, so its hold repair may add buffers up to 40%
 # of its instances, where the slice stops at 20%.
 set hold_buffer_percent 40
+# Hold buffers go only where setup can pay for them. With setup violations allowed, top-12's repair after the tree
+# met 1,852 hold misses (worst -147.9 ps, from ports whose minimum budget is 0 ps and whose registers sit some
+# 1,000 ps down a tree derated by 5%) with 3,565 buffers, and took setup from 0.0 to -50.9 ps: four of them on
+# m_axi_arready's stem, ahead of its fan-out to every read address register, where only its short branches needed
+# them.
+set hold_repair_options {}
 set group_gate ICGx4_ASAP7_75t_R
 # clock nets split after the tree where a sink's slew exceeds this estimate at the slow corner
 set clock_split_slew 65.0

@@ -94,6 +94,19 @@ switch $damage {
       error "no stitched scan flop"
     }
   }
+  load {
+    # a functional data input joined to the first scan input's net
+    set net [[$block findBTerm "scan_in\[0\]"] getNet]
+    foreach inst [$block getInsts] {
+      set input [$inst findITerm D]
+      if {$input ne "NULL" && [$inst findITerm SI] ne "NULL" && [$input getNet] ne "NULL"} {
+        break
+      }
+    }
+    $input disconnect
+    $input connect $net
+    puts "damage: data input of [$inst getName] joined to [$net getName]"
+  }
   default {
     error "unknown damage $damage"
   }

@@ -721,6 +721,63 @@ if {![llength $inputs]} {
       "[dict size $segments] of $wanted_segments slice segments on a chain"
   }
 }
+# scan-only nets
+# The scan inputs and the lockup latches must feed nothing but scan inputs, slice scan inputs and scan outputs,
+# through buffers and latches, since the at-speed modes leave their paths without a setup check.
+proc functional_loads {net} {
+  global scan_flops
+  set found {}
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {$current eq "NULL" || [dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]]} {
+        lappend found [$bterm getName]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [dict exists $scan_flops [$inst getName]]} {
+        continue
+      } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+        continue
+      } elseif {[passes_through $iterm]} {
+        lappend queue [output_net $inst]
+      } else {
+        lappend found [$inst getName]/$pin
+      }
+    }
+  }
+  return $found
+}
+set scan_sources {}
+foreach input $inputs {
+  lappend scan_sources [list $input [[$block findBTerm $input] getNet]]
+}
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    lappend scan_sources [list [$inst getName] [output_net $inst]]
+  }
+}
+set functional {}
+foreach source $scan_sources {
+  lassign $source name net
+  foreach load [functional_loads $net] {
+    lappend functional "$name to $load"
+  }
+}
+result chains [expr {[llength $inputs] && ![llength $functional]}] \
+  "[llength $scan_sources] scan inputs and lockup latches feed [expr {[llength $functional] ? "functional loads: [first_names $functional]" : "only scan inputs and scan outputs"}]"
+
 set names [lmap inst $kept_out {$inst getName}]
 result chains [expr {![llength $loose]}] \
   "[llength $kept_out] flops kept off the chains ([expr {[llength $names] ? [first_names $names] : "none"}])[expr {[llength $loose] ? ", not tied low: [first_names $loose]" : ", scan pins tied low"}]"
