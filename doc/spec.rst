@@ -288,6 +288,10 @@ The SRAMs' clock pins are taken off the net while the tree is built and joined t
 
 In the top, clk_core is built as one tree to the group gates, which are sized up to ICGx4. Each slice gate stands under its slice's clock pin, and the west group's gate at the middle of its own registers. The slice's own latency, from its clock pin to its registers, is read from the slice's run. Each group gate then gets a delay up to the latest leaf of the strip, and each slice gate a delay up to the same point less the slice's latency, so that each slice's port registers and the channel stage at its mouth see the same clock within the 30 ps that the specification allows. Leaves that are still early get buffers of their own on their register pins, in up to four rounds, each buffer counted as at least 10 ps against a fixed target. The range clock multiplexer is sized up to AO22x2. The clock gates that synthesis puts on flops sharing an enable stay at the leaves of the tree, about 265 ps ahead of the balanced registers. Synthesis therefore puts none on the AXI output registers, whose enable follows their port's ready (design review, DR-14).
 
+After the balance, register leaf nets whose sinks still see more than 65 ps of slew at SS are split in two, each half behind a BUFx8 at its middle, and tree buffers are sized up until their sinks see at most 62 ps at SS (about 50 ps at TT). Nets of the upper levels are left to the sizing, because a repeater there delays every register below it. The top's registers sit about 950 ps down a tree that is derated by 5%, and every port has a minimum budget of 0 ps, so some 1,800 endpoints miss hold before repair. Hold buffers are therefore added only where the path's setup slack covers them, so that they land on the short branches of a port's fan-out and not on its stem.
+
+In func and capture mode the scan links into the lockup latches and the slices' scan inputs, the paths from scan_in and the paths to scan_out have no setup check, while their hold is checked. These paths carry data only in shift, and the floorplan check shows that every scan input and lockup latch feeds nothing but scan inputs, slice scan inputs and scan outputs.
+
 Routing
 ~~~~~~~
 
