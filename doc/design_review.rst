@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - After the clock tree of top-9, u_write_engine.stage1_partial[2][14] misses setup by 178.2 ps from header_y[10], and six more bits of the partial products miss by 42.7 ps or more. Each partial product of the 12 pitch bits and 4 line bits was formed in one stage from the header registers, which sit behind a clock gate that synthesis inserted and were clocked 131 ps after the capturing register. Each line bit fans out to every bit of its product, and 398 ps of the path are buffers between header_y[10] and the first gate of the multiply.
      - high
      - The multiply takes two stages. The first forms eight products of the pitch with two line bits each, and the second adds them in pairs into the four partial products. A beat's address reaches m_axi_awvalid one cycle later, 9 cycles after its read starts. The rate is unchanged, because the engine starts at most one beat every five cycles and counts each address against its queue from the start of its beat.
-     - write engine unit bench; bench runs workload and misses; top timing after the tree
+     - write engine unit bench; bench runs workload, misses and rebase (output rows 264 to 9,367); top timing after the tree
    * - DR-14
      - After the clock tree of top-9, the clock gates that synthesis put on the AXI output registers miss setup at their enables: u_write_engine.clock_gate_7 by 34.0 ps from m_axi_wready, clock_gate_2 by 13.6 ps from m_axi_awready and u_fill_engine.clock_gate_16 by 8.0 ps from m_axi_arready. The enable is the port's ready or an empty output register. The top's tree clocks these gates at about 710 ps, 265 ps ahead of the balanced registers, whose mean arrival the 400 ps input budget counts from.
      - medium

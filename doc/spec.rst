@@ -361,7 +361,7 @@ The self-checking testbench of svc_top (tb/) is written from this specification 
      - new camera parameters between views, the last of which puts one sample at the frame edge, where the rounding of r² decides whether it is taken
    * - rebase
      - rebase
-     - the same blocks with the frame bases rotated by one camera
+     - the same blocks with the frame bases rotated by one camera, the second time with the rectangles at output rows 264 to 9,367
    * - horizon
      - horizon
      - rows from 3 degrees above to 12 degrees below the horizon, once with FAR_T at 64 m and once at 1500 m, then the bowl wall 1390 to 1680 m ahead and behind
@@ -374,13 +374,14 @@ Before its case, the misses run writes 0x01234567 into every top and slice regis
 
 In the misses case the four-sets view covers source blocks 10 to 18 of block rows 11 to 14, and two of its three tile rows need each of block rows 12 and 13. In each of these block rows r, blocks (b, r) and (b + 4, r) share a set for b = 10 to 13, and (18, r) is the third block of the set of (10, r) and (14, r). In the earlier tile row block 18 replaces block 10, which is not the recent way, so the later tile row misses on all three blocks of that set. Every set of block rows 12 and 13 therefore needs both of its ways, and a line that stays busy costs its slice extra reads. This is how the count catches a release that lowers the use count of the wrong line, which wraps that line's count and keeps the line busy from then on. The view runs twice, and the bench checks each copy's AXI reads against a count that model/gen_cases.py finds by replaying each slice's queue order against the replacement rule. The generator refuses a view in which a line would be replaced less than QUEUE_DEPTH entries after the last entry that needs it, because its use count might then still be raised and the count would depend on timing. A line whose use count the first copy leaves raised cannot take a block in the second copy, so a block is read twice. With the recent way held at zero (a mutant of the reset of svc_cache_lines), block 18 replaces block 14 instead, and every slice reads two blocks fewer (1,280 reads against 1,344).
 
-Three views bring out single bits that the other views never carry to an output.
+Four views bring out single bits that the other views never carry to an output.
 
 - The far wall view of the horizon case sets bowl_k to 0.000245, the least value of its register, and FAR_T to 2000 m, and looks 20.5 degrees above the horizon, ahead in slices 0 and 1 and behind in slices 2 and 3. Half of its hits lie beyond 1536 m in x, where the top Booth digit of the coordinate in the pose products is 2. The front and rear cameras get principal points 40 pixels lower, so that they see these hits, slices 0 and 2 as their own cameras and slices 1 and 3 as neighbors. A dropped bit of the doubled multiplicand in that digit of pose multiplier 2 in slice 1 changes 7 of its 16 beats.
 - The third calibration of the params case adds 1.8 mm to the x translation of the front camera and sets its focal length and principal point to the words 246102 and 113187. The sample of pixel (0, 7) of slice 0 then lies one unit left of the frame, with x² + y² less than 2^11 below a rounding step of r², so bit 11 of x² decides whether the sample is taken. That bit of pose multiplier 0 stuck at 1 changes one beat.
 - In the seam corner view of the seam case, sample b of pixel (11, 1) of slice 0 takes queue entry 23 and needs four blocks, the third in way 0 and the fourth in way 1. No set of that view takes a third block before this entry, so the ways do not depend on timing. A way write of that entry that lands on the wrong block changes one beat.
+- The rotated frames view of the rebase case places the slices' rectangles at output rows 264, 3,696, 6,968 and 9,360 with an OUT_PITCH of 64, the only output rows of 256 or more in the bench. Among them each of y bits 8 to 13 is both set and clear, and bits 9:8 and 11:10 each take all four values. A write engine whose third partial product of the address takes the product of y bits 11:10 in place of that of y bits 9:8 moves the writes of every rectangle of that view, so the rebase run fails.
 
-The twelve runs simulate about 234,000 clk_core cycles, of which the misses run takes 52,000 and the workload run 44,000. In the sign-off bench they took 41.5 s together at svc_top and 43.2 s at svc_slice, on a machine loaded to 11 to 15 of its 15 cores, against the sign-off command's bound of 40 s. The command counts the processor time of the runs and builds the bench with its own Verilator options, and the simulation ran at about 5,600 cycles per second there. The runs reach 99.4% of the RTL's lines and 99.0% of its branches, and catch 28 of the 30 drawn mutants of svc_top and 19 of the 20 in its control logic, and 27 of the 30 drawn mutants of svc_slice and 19 of the 20 in its control logic.
+The twelve runs simulate about 225,000 clk_core cycles, of which the misses run takes about 50,000 and the workload run 44,000. In the sign-off bench they took 42.7 s together at svc_top and 43.2 s at svc_slice (the latter before the write engine's two-stage products), on a machine loaded to 11 to 15 of its 15 cores, against the sign-off command's bound of 40 s. The command counts the processor time of the runs and builds the bench with its own Verilator options, and the simulation ran at about 5,600 cycles per second there. The runs reach 99.4% of the RTL's lines and 99.0% of its branches, and catch 28 of the 30 drawn mutants of svc_top and 19 of the 20 in its control logic, and 27 of the 30 drawn mutants of svc_slice and 19 of the 20 in its control logic.
 
 The testbench switches assertions off at time zero and on after 40 cycles of core reset. The slices receive their reset through five register stages (two synchronizer stages, the root register and two mouth stages), so in an RTL run from random register values the slices' assertions would judge valid bits that no reset has cleared yet. Without this, such a run stops at the first clock edge on the cache fill assertion.
 
@@ -392,4 +393,3 @@ These weaknesses of the tests are known:
 - Entries 2 and 3 of the cache's fill tracker are never used, and two surviving mutants of svc_slice lie in them (the 16th-word compare of entry 3 stuck at 0, and the word count enable of entry 2 stuck at 1). A slice holds two block credits, and each credit comes back through the credit merge at least two cycles after the last fill word of its block, so at most two fills are pending and the lowest free entry is always 0 or 1.
 - Bit 44 of the Newton denominator's magnitude in the secant loop, stuck at 0, survives because that bit is never set. Inside the register ranges (points within 2048 m, direction components below 8, 1/k below 4096 m) the denominator stays below 2^42.4.
 - Bit 2 of the carry-save sum row of the shared height product in the secant loop, inverted, changes no output. The carry row is zero in bits 2:0 for every pair of operands, so the inversion moves only bit 2 of the product and carries no further. The height (bits 48:12) and the height rate (bits 46:14) do not read that bit. Those carry bits depend only on bits 1:0 of both operands, and a simulation of the product unit with 200 operand pairs for each of the 16 combinations of those bits found them zero.
-- In the write engine, bit 0 of the index of digit_product[2*k], inverted, survives. For the third partial product it takes the product of y bits 11:10 in place of that of y bits 9:8, which moves the address only for an output row of 256 or more. Every case places its rectangles at output row 0 and writes rows 0 to 31, so no case reaches y bits above 4 of the address product.

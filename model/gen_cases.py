@@ -174,6 +174,8 @@ class Case:
         self.entries.append((CONTROL_WAIT, 0))
 
         beats, flags = view.render(self.parts, setup, self.memory)
+        if max(beats) + 16 > MEMORY_BYTES:
+            raise ValueError(f"view {setup_view.name} writes past the bench's memory")
         if count_reads:
             flags["reads"] = predicted_reads(self.parts, setup)
         self.views.append((setup_view.name, beats, flags))
@@ -434,13 +436,24 @@ def case_params(parts):
 
 
 def case_rebase(parts):
-    """Two views with the same blocks and the frame bases rotated by one camera."""
+    """Two views with the same blocks and the frame bases rotated by one camera.
+
+    The second view stacks the rectangles at column 0 from output rows 264, 3696, 6968 and 9360,
+    so that its pitch is 64 bytes and each of y bits 8 to 13 is set in one rectangle and clear in
+    another. Bits 9:8 and bits 11:10 take all four values.
+    """
     case = Case("rebase", parts)
     start(case)
     case.run_view(scene.workload_view(16, 8, name="own frames"))
     bases = case.bases[1:] + case.bases[:1]
     pitches = SOURCE_PITCHES[1:] + SOURCE_PITCHES[:1]
-    case.run_view(scene.workload_view(16, 8, name="rotated frames"), frames=(bases, pitches))
+
+    rotated = scene.workload_view(16, 8, name="rotated frames")
+    rows = (0x0108, 0x0e70, 0x1b38, 0x2490)
+    rotated.rectangles = [dataclasses.replace(rectangle, origin=(0, row))
+                          for rectangle, row in zip(rotated.rectangles, rows)]
+    rotated.frame_size = (16, max(rows) + 8)
+    case.run_view(rotated, frames=(bases, pitches))
     return case
 
 

@@ -370,11 +370,11 @@ Every case starts from reset. It writes RANGE_SHIFT 0 and IRQ_ENABLE, waits 16 c
      - 512
      - DR-1
    * - rebase
-     - two workload views at 32 x 16 pixels per slice, the second with the frame bases and pitches of cameras 0 to 3 taken from cameras 1, 2, 3 and 0, so that the same blocks hold other data
-     - 319
+     - two workload views at 16 x 8 pixels per slice, the second with the frame bases and pitches of cameras 0 to 3 taken from cameras 1, 2, 3 and 0, so that the same blocks hold other data. In the second view the rectangles are stacked at column 0 from output rows 264, 3,696, 6,968 and 9,360, so its frame is 16 pixels wide with a pitch of 64 bytes, and each of y bits 8 to 13 is set in one rectangle and clear in another.
+     - 324
      - 256
-     - 512
-     - DR-6
+     - 128
+     - DR-6, DR-13
    * - misses
      - the basic view; a corners view of 32 x 8 pixels per slice at about one source pixel per output pixel, aligned so that pixel 6 of every tile needs four blocks; and a two-ways view of 32 x 16 pixels per slice whose blocks fill both ways of their sets, for which expected.hex gives the number of AXI reads (READS 480) that the bench checks
      - 383
@@ -387,5 +387,7 @@ Every case starts from reset. It writes RANGE_SHIFT 0 and IRQ_ENABLE, waits 16 c
      - 256
      - 1,024
      - DR-3, SR-4
+
+The output frame of the rebase case's second view reaches 0xf75df, across the slots of later views. The bench checks each beat against the view that writes it, so frames that overlap in memory do not disturb the check.
 
 The samples that a view uses are all sent before its view start, with 64 idle cycles after the last one, except those of the range case that are sent 2,000 cycles into view 1. Those arrive after the grid copy and therefore belong to view 2. The comment lines at the top of expected.hex give, for every view, its number of beats, whether NO_CAMERA and REJECTED are set by it and, where the view fixes it, the number of AXI reads.

@@ -31,9 +31,9 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | scan | 64 chains within 2% of one length | 1,347 to 1,349 flops (0.15%), top segments of 57 and 58 flops, 64 lockup latches | top-7 chain map |
 | hold buffers | under 10% of cell area | slice 8,438 buffers, 2.82% of cell area; top 3,464 buffers, 7.55% | slice-7 and top-8 final databases |
 | SLVT | at most 25% of cells | slice 2.7%, top 0.4% (82 of 23,369 cells) | slice-7 and top-8 final databases |
-| bench | every run passes, under 40 s | 16 of 16 items pass; 41.5 s (top) and 43.2 s (slice) of simulation on a machine loaded to 11 to 15 of its 15 cores, 233,750 cycles (fails by a little) | `signoff run --only bench` at cc3f26d's bench on the RTL before 66075b6; 45 s at cc3f26d |
+| bench | every run passes, under 40 s | 16 of 16 items pass; 42.7 s (top) of simulation, 225,435 cycles, and 43.2 s (slice) on the RTL before 66075b6, on a machine loaded to 11 to 15 of its 15 cores (fails by a little) | `signoff run --only bench` with the bench of 2d1face's successor on the RTL of d316680 (top) and of cc3f26d (slice) |
 | coverage | 90% of lines and branches | top 99.4% and 99.0%; slice 99.3% and 99.4% | CI at 667b7f6 for the top, signoff at d06a58d for the slice |
-| mutants | 85% of 30, 70% of 20 in control | on the RTL before 66075b6: top 28 of 30 and 19 of 20, slice 27 of 30 and 19 of 20, every survivor shown to change no output; 66075b6 adds a survivor in the write engine's address products that only output rows of 256 or more bring out, and the top has not been run again (fails the project's rule) | `signoff run --only mutants` on the bench of cc3f26d; 26 of 30 on 66075b6 before its new views |
+| mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20, slice 27 of 30 and 19 of 20, every survivor shown to change no output | `signoff run --only mutants`: top on the RTL of d316680 with the rebase case's output rows of 264 and more, which catch the write engine's address-product survivor of 66075b6; slice on the RTL before 66075b6 |
 | four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at d06a58d |
 | shift IR | 0.75% slice, 2.25% top | slice 0.876% VDD and 0.915% VSS on the routed final database, worst in the channel between the cache bank columns (fails); top 4.855% VDD and 5.042% VSS in a slice's slot on the routed final database (fails) | tests/ir on slice-7 and on top-8's final database |
 | routing | no overflow, no DRC | slice: no global-route overflow, no violations after detailed routing; top: no global-route overflow, 3 violations after 36 passes of detailed routing, one at the stacked grid macros and two at the corridor (fails) | slice-7, top-8 |
