@@ -31,7 +31,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | scan | 64 chains within 2% of one length | 1,347 to 1,349 flops (0.15%), top segments of 57 and 58 flops, 64 lockup latches | top-7 chain map |
 | hold buffers | under 10% of cell area | slice 8,438 buffers, 2.82% of cell area; top 3,464 buffers, 7.55% | slice-7 and top-8 final databases |
 | SLVT | at most 25% of cells | slice 2.7%, top 0.4% (82 of 23,369 cells) | slice-7 and top-8 final databases |
-| bench | every run passes, under 40 s | 16 of 16 items pass; 42.7 s (top) of simulation, 225,435 cycles, and 43.2 s (slice) on the RTL before 66075b6, on a machine loaded to 11 to 15 of its 15 cores (fails by a little) | `signoff run --only bench` with the bench of 2d1face's successor on the RTL of d316680 (top) and of cc3f26d (slice) |
+| bench | every run passes, under 40 s | 16 of 16 items pass; 42.7 s (top) of simulation, 225,435 cycles, and 43.2 s (slice) on the RTL before 66075b6, on a machine loaded to 11 to 15 of its 15 cores (fails by a little) | `signoff run --only bench` with the bench of e0e21d4 on the RTL of d316680 (top) and of cc3f26d (slice) |
 | coverage | 90% of lines and branches | top 99.4% and 99.0%; slice 99.3% and 99.4% | CI at 667b7f6 for the top, signoff at d06a58d for the slice |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20, slice 27 of 30 and 19 of 20, every survivor shown to change no output | `signoff run --only mutants`: top on the RTL of d316680 with the rebase case's output rows of 264 and more, which catch the write engine's address-product survivor of 66075b6; slice on the RTL before 66075b6 |
 | four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at d06a58d |
