@@ -366,7 +366,7 @@ The self-checking testbench of svc_top (tb/) is written from this specification 
      - horizon
      - rows from 3 degrees above to 12 degrees below the horizon, once with FAR_T at 64 m and once at 1500 m, then the bowl wall 1390 to 1680 m ahead and behind
 
-The bench's memory answers a read 120 cycles after its address in the workload and misses runs, because the throughput figure and the slow-memory checks depend on it, and 24 cycles after it in the other runs. Every case first shapes the bowl with one sample per sector, sent back to back at one sample per clk_range cycle. The range and basic cases send their own samples with gaps of up to three clk_range cycles.
+The bench's memory answers a read 120 cycles after its address in the workload and misses runs, because the throughput figure and the slow-memory checks depend on it, and 24 cycles after it in the other runs. Every case first shapes the bowl with one sample per sector, sent back to back at one sample per clk_range cycle, except that basic leaves out five sectors, which get six samples each at RANGE_SHIFT 1 instead, and range leaves out sectors 40 to 55. The range and basic cases send their own samples with gaps of up to three clk_range cycles.
 
 The basic case shapes sectors 2, 8, 91, 134 and 177 first, with six samples each at gain 1/2 from the far radius and none at gain 1. These are the first five entries of its range.hex, and the reset_short run queues its own five samples (radius 0.5 m) for the same sectors just before the short reset. A sample that the range FIFO hands on after the reset therefore moves the wall of these sectors by 1 to 4 m, which changes 3 to 10 of the 64 output beats. With the write pointer of the FIFO left out of the core reset in a copy of the RTL, reset_short fails on 8 beats. The same copy passes with a case that samples every sector at gain 1.
 

@@ -266,5 +266,15 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - not routed
      - not counted
      - sixth pass
+   * - top-13b
+     - 66075b6, flow of 2d1face (top-13 with no setup check at speed into the lockup latches), slice-7 final views
+     - global route
+     - -49.4 (tree -0.5)
+     - -255.9
+     - +1.3
+     - 0
+     - not routed
+     - not counted
+     - sixth pass
 
 The other records are Sixth pass, Fifth pass, Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.

@@ -305,7 +305,7 @@ Bench cases
    * - expected.hex
      - {view[7:0], byte_address[39:0], data[127:0]}, every output beat of every view, byte 0 in bits 7:0
 
-Every case starts from reset. It writes RANGE_SHIFT 0 and IRQ_ENABLE, waits 16 cycles and sends one range sample for each sector, so that the grid holds the scene's radii exactly. After 64 idle cycles it writes the frame and output registers, every slice register and all 64 parameter words of every slice, and starts the view. Each of these groups is one packet ending in cmd_tlast, and the view start is a packet of its own. A slice register or parameter word is written once for each value it takes, with the mask of every slice that takes that value. Before each later view only the registers and words that change are written, after the wait for the previous view. A view is checked right after its VIEW_DONE.
+Every case starts from reset. It writes RANGE_SHIFT 0 and IRQ_ENABLE, waits 16 cycles and sends one range sample for each sector, so that the grid holds the scene's radii exactly. The basic and range cases leave some sectors out of these samples, as their rows below give. After 64 idle cycles it writes the frame and output registers, every slice register and all 64 parameter words of every slice, and starts the view. Each of these groups is one packet ending in cmd_tlast, and the view start is a packet of its own. A slice register or parameter word is written once for each value it takes, with the mask of every slice that takes that value. Before each later view only the registers and words that change are written, after the wait for the previous view. A view is checked right after its VIEW_DONE.
 
 .. list-table::
    :header-rows: 1
@@ -340,34 +340,34 @@ Every case starts from reset. It writes RANGE_SHIFT 0 and IRQ_ENABLE, waits 16 c
      - beats
      - covers
    * - basic
-     - one surround view at 16 x 8 pixels per slice, for reset and error runs
-     - 308
-     - 256
+     - one surround view at 16 x 8 pixels per slice, for reset and error runs. Before the bowl samples, sectors 2, 8, 91, 134 and 177 get six samples each at RANGE_SHIFT 1, and the bowl samples leave them out.
+     - 312
+     - 281
      - 64
      -
    * - workload
-     - two workload views at 64 x 32 pixels per slice, back to back, with only the output base written between them. The workload view has the surround's looks with a field of 24 x 12 degrees, so one output pixel steps about one source pixel (0.9 to 1.5), as a full-size view samples its cameras. The surround view's 90 degrees step 3.7 to 5 source pixels and make nearly every footprint a miss.
+     - two workload views at 64 x 32 pixels per slice, back to back, with only the output base written between them. The workload view has the surround's looks with a field of 24 x 12 degrees, so one output pixel steps about one source pixel (a median of 0.9 to 1.5 along a row, by slice), as a full-size view samples its cameras. At the same size the surround view's 90 degrees step 3.5 to 4.3 source pixels. Replayed against the replacement rule, 25% of its footprints miss, against 3% in the workload view.
      - 311
      - 256
      - 2,048
      - DR-5, DR-11
    * - seam
-     - one seam view, in which half of the pixels lie in a seam band and about a fifth are blended from two cameras, and a turned view at 16 x 8 pixels per slice, each slice looking 100 degrees past its own axis, so that the hits fall in all eight azimuth octants
-     - 340
+     - a seam view of 32 x 16 pixels per slice, in which half of the pixels lie in a seam band and 18% are blended from two cameras. Then a turned view at 16 x 8 pixels per slice, each slice looking 100 degrees past its own axis, so that the hits fall in all eight azimuth octants. Last a seam corner view at 16 x 8 pixels per slice with a field of 12 x 13 degrees, aimed 6.8 m out and turned 0.9 degrees left and up, in which sample b of pixel (11, 1) of slice 0 needs four blocks.
+     - 371
      - 256
-     - 1,088
+     - 384
      -
    * - range
-     - four workload views at 32 x 16 pixels per slice. Sectors 40 to 55 never get a sample and keep the far radius of the reset. Before view 1 RANGE_SHIFT becomes 1 and sectors 250 to 13 get two samples of 3.2 m each. During view 1 sectors 112 to 149 get 4.1 m, which first shows in view 2. Before view 3 sectors 250 to 13 get 5.5 m, filtered on from their state of view 1. Right behind view 2's start a burst of 24 samples of 3.0 m (sectors 58 to 69 and 186 to 197) is sent with no gaps, so the range FIFO fills while the grid copy runs.
-     - 327
+     - four workload views, view 1 at 32 x 16 and the others at 16 x 8 pixels per slice. Sectors 40 to 55 never get a sample and keep the far radius of the reset. Before view 1 RANGE_SHIFT becomes 1 and sectors 250 to 13 get two samples of 3.2 m each. During view 1 sectors 112 to 149 get 4.1 m, which first shows in view 2. Right behind view 2's start a burst of 24 samples of 3.0 m (sectors 58 to 69 and 186 to 197) is sent with no gaps, so the range FIFO fills while the grid copy runs. Before view 3 sectors 250 to 13 get 5.5 m, filtered on from their state of view 1.
+     - 381
      - 362
-     - 1,024
+     - 448
      - DR-4, SR-2
    * - params
-     - two workload views at 32 x 16 pixels per slice, the second after all four cameras are recalibrated (turned by 1.5, −1 and 0.5 degrees, moved by a few centimeters, k1 raised by 0.01, focal lengths scaled by 1.03 and principal points moved)
-     - 515
+     - three workload views at 16 x 8 pixels per slice. Before the second all four cameras are recalibrated (turned by 1.5, −1 and 0.5 degrees, moved by a few centimeters, k1 raised by 0.01, focal lengths scaled by 1.03 and principal points moved). Before the third the front camera's x translation grows by 1.8 mm and its fx and cx words become 246102 and 113187.
+     - 527
      - 256
-     - 512
+     - 192
      - DR-1
    * - rebase
      - two workload views at 16 x 8 pixels per slice, the second with the frame bases and pitches of cameras 0 to 3 taken from cameras 1, 2, 3 and 0, so that the same blocks hold other data. In the second view the rectangles are stacked at column 0 from output rows 264, 3,696, 6,968 and 9,360, so its frame is 16 pixels wide with a pitch of 64 bytes, and each of y bits 8 to 13 is set in one rectangle and clear in another.
@@ -376,16 +376,16 @@ Every case starts from reset. It writes RANGE_SHIFT 0 and IRQ_ENABLE, waits 16 c
      - 128
      - DR-6, DR-13
    * - misses
-     - the basic view; a corners view of 32 x 8 pixels per slice at about one source pixel per output pixel, aligned so that pixel 6 of every tile needs four blocks; and a two-ways view of 32 x 16 pixels per slice whose blocks fill both ways of their sets, for which expected.hex gives the number of AXI reads (READS 480) that the bench checks
-     - 383
+     - a corners view of 24 x 8 pixels per slice, aligned so that pixel 6 of every tile needs four blocks. It steps one source pixel along a row, and its eight rows sample the same source row. Then the four-sets view of 64 x 24 pixels per slice twice, at one source pixel per output pixel from source point (82.5, 92.5), whose blocks fill both ways of their sets. For each copy expected.hex gives the number of AXI reads (READS 1344) that the bench checks.
+     - 355
      - 256
-     - 448
+     - 1,632
      - DR-5, DR-11
    * - horizon
-     - one horizon view
-     - 304
+     - a horizon view at 32 x 16 pixels per slice, the same rows at 16 x 8 pixels per slice with FAR_T at 1500 m, and a far wall view at 16 x 8 pixels per slice with a field of 8 x 4 degrees, 20.5 degrees above the horizon, whose hits lie 1,387 to 1,679 m ahead and behind
+     - 354
      - 256
-     - 1,024
+     - 384
      - DR-3, SR-4
 
 The output frame of the rebase case's second view reaches 0xf75df, across the slots of later views. The bench checks each beat against the view that writes it, so frames that overlap in memory do not disturb the check.
