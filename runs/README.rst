@@ -276,5 +276,15 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - not routed
      - not counted
      - sixth pass
+   * - top-13c
+     - 66075b6, top-13b's tree stage routed again with setup repair at global route, slice-7 final views
+     - global route
+     - -19.5 (tree -0.5)
+     - -49.8
+     - +1.3
+     - 0
+     - not routed
+     - not counted
+     - sixth pass
 
 The other records are Sixth pass, Fifth pass, Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.

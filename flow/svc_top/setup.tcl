@@ -89,9 +89,9 @@ set first_step 25.0
 # under slice 0 (x 76 to 79 um, y 2 to 14 um), where every bus leaves the west region.
 set route_adjustments {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_repair_effort {-repair_tns 100 -skip_gate_cloning}
-# Setup repair at global route stopped the top's stage with GRT-0229, an edge usage of 65535 in the incremental
-# router after 17 congestion iterations, so the top leaves setup to the tree stage's repair.
-set route_setup_repair 0
+# Setup repair at global route once stopped the top's incremental router with GRT-0229, which the stage now
+# meets by routing the level again. Without it top-13b read -49.4 ps at global route, with it -19.5 ps.
+set route_setup_repair 1
 set route_hold_repair 1
 # Top-8's detailed route reached 3 violations in its 34th pass and kept them to the 40th, at up to 3.5 minutes a
 # pass spent on one region, so the route ends after its 36th pass and what is left goes to the report.
