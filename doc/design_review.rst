@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second reading of the plan and the requirements added the cases SR-1 to SR-6, and the four-state simulation of the top added SR-7. DR-12 to DR-15 came from the top's timing after its clock tree. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run in this repository that covers it.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second reading of the plan and the requirements added the cases SR-1 to SR-6, and the four-state simulation of the top added SR-7. DR-12 to DR-15 came from the top's timing after its clock tree, and DR-16 from its timing at global route. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run in this repository that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +87,11 @@ The plan was reviewed against the requirements before design work started, by wo
      - medium
      - Stage 2 adds the upper bits of the first two partial products, so stage 3 adds two numbers. A block request still gives its first m_axi_arvalid 8 cycles later.
      - fill engine unit bench; bench run misses; top timing after the tree
+   * - DR-16
+     - At global route of top-13b, u_stage2.request_out_valid misses setup at u_slice1's request_ready pin by 49.4 ps. A channel stage gave its slice request_ready = rst_n && !request_in_valid, so the eastern stage's register, one slice width (about 240 um) away, reached the slice's port through one gate, and the slice's own logic behind request_ready needs 305.8 ps before its clock (slice timing view at SS).
+     - medium
+     - Each stage registers the flit from the east before it meets the slice's flit, and request_ready comes from that register at the slice's own mouth. The registered flit still owns the slot. A flit of slice k reaches the top after 2k + 1 cycles instead of k + 1; credits and the miss queue cover the three more cycles of slice 3.
+     - channel unit bench (tb_channel); bench runs workload and misses; top timing at global route
    * - SR-1
      - cmd_irq carries both an AXI error and view completion, and the host cannot read which. A clear after an error also removes a completion that arrived in between, and the host waits forever.
      - high

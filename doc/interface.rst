@@ -478,7 +478,7 @@ svc_slice takes its index from slice_id, tied at the top. All ports are on clk_c
 Buses along the strip
 ---------------------
 
-Every bus has one register stage in the channel at each slice's mouth. The fill, control and credit buses run east from the top's region past slices 0 to 3, and each slice takes the flits addressed to it. The request bus runs west.
+Every bus has one register stage in the channel at each slice's mouth, and the request bus has two. The fill, control and credit buses run east from the top's region past slices 0 to 3, and each slice takes the flits addressed to it. The request bus runs west: at each mouth the flit from the east is first registered, and then it or the slice's own flit is registered onto the bus, so a flit of slice k reaches the top after 2k + 1 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -514,7 +514,7 @@ Where requests meet
    * - a fill and a footprint read at one cache bank
      - the fill is written, and the read waits one cycle
    * - flits of two slices at one request stage
-     - the flit from upstream (east) is forwarded, and the stage's own slice keeps its flit for a later cycle; flits of one slice stay in order
+     - the flit from upstream (east), held in the stage's first register, is forwarded, and the stage's own slice keeps its flit for a later cycle; request_ready is low in every cycle in which that register holds a flit, and flits of one slice stay in order
    * - a configuration word and a running view
      - the word waits at cmd_tready until the view is complete
    * - a view start and a running view

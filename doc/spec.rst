@@ -94,7 +94,7 @@ Units
      - one transfer per cycle on each channel
    * - channel stages
      - top
-     - one register stage per bus at each slice mouth
+     - one register stage per bus at each slice mouth, two on the request bus
      -
    * - reset and test control
      - top

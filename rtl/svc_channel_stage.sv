@@ -79,22 +79,44 @@ module svc_channel_stage (
   end
 
   // westward request slot
-  // the upstream flit always owns the slot, because the bus has no back-pressure
-  assign slice_request_ready = rst_n && !request_in_valid;
+  // The upstream flit is registered at this stage before it meets the slice's flit, so that the slice's ready
+  // comes from a register at its own mouth and not from the stage to the east, one slice width away (design
+  // review, DR-16). The registered upstream flit always owns the slot, because the bus has no back-pressure.
+  // These registers have no enable, so that no clock gate of synthesis waits on the long wire from the east.
+  logic upstream_valid;
+  logic [1:0] upstream_slice;
+  logic [1:0] upstream_kind;
+  logic [63:0] upstream_data;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      upstream_valid <= 1'b0;
+    end else begin
+      upstream_valid <= request_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    upstream_slice <= request_in_slice;
+    upstream_kind <= request_in_kind;
+    upstream_data <= request_in_data;
+  end
+
+  assign slice_request_ready = rst_n && !upstream_valid;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       request_out_valid <= 1'b0;
     end else begin
-      request_out_valid <= request_in_valid || slice_request_valid;
+      request_out_valid <= upstream_valid || slice_request_valid;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (request_in_valid) begin
-      request_out_slice <= request_in_slice;
-      request_out_kind <= request_in_kind;
-      request_out_data <= request_in_data;
+    if (upstream_valid) begin
+      request_out_slice <= upstream_slice;
+      request_out_kind <= upstream_kind;
+      request_out_data <= upstream_data;
     end else begin
       request_out_slice <= slice_id;
       request_out_kind <= slice_request_kind;

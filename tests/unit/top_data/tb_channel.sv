@@ -169,9 +169,14 @@ module tb_channel;
     end
   end
 
+  // An upstream flit waits one cycle in the stage's own register and then owns the slot, so a stage must not
+  // take its slice's flit in the cycle after an upstream flit reached it.
+  logic upstream_held [4];
+
   always @(posedge clk_core) begin
     for (int k = 0; k < 4; k++) begin
-      if (slice_ready[k] && request_valid[k+1]) begin
+      upstream_held[k] <= rst_n && request_valid[k+1];
+      if (slice_ready[k] && upstream_held[k]) begin
         $display("FAIL cycle %0d: stage %0d takes its slice's flit over an upstream flit", cycle, k);
         errors++;
       end
