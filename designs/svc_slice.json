@@ -60,6 +60,7 @@
       "rtl/svc_clock_mux.sv",
       "rtl/svc_test_control.sv",
       "rtl/svc_write_engine.sv",
+      "rtl/svc_port_gate.sv",
       "rtl/svc_top.sv",
       "tb/macros/*.v",
       "tb/svc_tb_*.sv",

@@ -43,6 +43,7 @@
     "rtl/svc_clock_mux.sv",
     "rtl/svc_test_control.sv",
     "rtl/svc_write_engine.sv",
+    "rtl/svc_port_gate.sv",
     "rtl/svc_top.sv"
   ],
   "inc": [],

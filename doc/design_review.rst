@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second reading of the plan and the requirements added the cases SR-1 to SR-6, and the four-state simulation of the top added SR-7. DR-12 to DR-15 came from the top's timing after its clock tree, and DR-16 from its timing at global route. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run in this repository that covers it.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second reading of the plan and the requirements added the cases SR-1 to SR-6, and the four-state simulation of the top added SR-7. DR-12 to DR-15 came from the top's timing after its clock tree, and DR-16 and DR-17 from its timing at global route. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run in this repository that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +92,11 @@ The plan was reviewed against the requirements before design work started, by wo
      - medium
      - Each stage registers the flit from the east before it meets the slice's flit, and request_ready comes from that register at the slice's own mouth. The registered flit still owns the slot. A flit of slice k reaches the top after 2k + 1 cycles instead of k + 1; credits and the miss queue cover the three more cycles of slice 3.
      - channel unit bench (tb_channel); bench runs workload and misses; top timing at global route
+   * - DR-17
+     - At global route of top-14, the root register in the west missed setup at slice 3's mouth stage by 59.1 ps, across about 800 um through eight wire buffers, and m_axi_arvalid, m_axi_awvalid and m_axi_wvalid missed by 53.3, 44.8 and 30.0 ps. Each AXI valid was gated by the root twice, in its engine and at the top's port gate, from the far end of the root's fanout tree.
+     - medium
+     - Each mouth's reset starts at a feed stage, a copy of the root on the mouth's clock that takes the synchronizer's output, so the placer can put it between the top's region and the mouth; the mouth and slice stages keep their edges. The port gate is a unit of its own with its own copy of the root, which takes the synchronizer's output as the root does and so changes on the same edges; the engines' valids are their output registers alone, cleared from the first edge of their reset, since the port gate closes the port a cycle earlier.
+     - fill and write engine unit benches (valids clear from the first reset edge); bench runs reset_core and reset_short; four-state check; top timing at global route
    * - SR-1
      - cmd_irq carries both an AXI error and view completion, and the host cannot read which. A clear after an error also removes a completion that arrived in between, and the host waits forever.
      - high

@@ -98,7 +98,7 @@ Units
      -
    * - reset and test control
      - top
-     - reset synchronizers, group clock gates, shift phase counter, test clock multiplexer
+     - reset synchronizers and stages, the port gate, group clock gates, shift phase counter, test clock multiplexer
      -
 
 .. include:: spec/secant.rst
@@ -165,7 +165,7 @@ Resets
 
 core_rst_n and range_rst_n are asynchronous at the pins and active low. Each is synchronized into both domains. Every register has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous one. What each reset alone does at the ports is given in the interface manual (Resets). Inside the block, a core reset clears all clk_core state, both range FIFO pointers and the grid initialization state, and then writes the far radius into both grids. A range reset clears both FIFO pointers and keeps the grids and all clk_core state.
 
-The core reset reaches the logic through a pipeline of registers. Each pin enters through two synchronizer stages, and the second stage takes the pin as well as the first stage. A pulse therefore clears both stages at the first rising edge that it covers, and only the release passes through both. The root register resets the top's own logic, and two stages at each slice mouth carry the root to the channel stage and then to the slice. The table gives the edges after which each stage is low when a pulse covers edge 0 alone.
+The core reset reaches the logic through a pipeline of registers. Each pin enters through two synchronizer stages, and the second stage takes the pin as well as the first stage. A pulse therefore clears both stages at the first rising edge that it covers, and only the release passes through both. The root register resets the top's own logic. Three stages for each slice mouth carry the reset to the channel stage and then to the slice: a feed stage, a copy of the root on the mouth's clock that lies between the top's region and the mouth, so that the reset reaches slice 3's mouth, about 800 um from the synchronizer, in two cycles, then the mouth stage and the slice stage. The table gives the edges after which each stage is low when a pulse covers edge 0 alone.
 
 .. list-table::
    :header-rows: 1
@@ -182,6 +182,10 @@ The core reset reaches the logic through a pipeline of registers. Each pin enter
      - top group
      - the top's logic
      - 1 and 2
+   * - feed stage
+     - mouth gate
+     - the mouth stage
+     - 1 and 2
    * - mouth stage
      - mouth gate
      - the channel stage
@@ -197,7 +201,7 @@ The core reset reaches the logic through a pipeline of registers. Each pin enter
 
 Every stage is held for at least two cycles, and the stages are released in the order of the table. Each unit has therefore been reset before any unit that it feeds leaves reset. The top leaves reset while stage 0 is still in reset and reads only cleared flits from it, and each channel stage leaves reset while its slice is still in reset. No flit from before the reset reaches the top, and a pulse that covers one edge gives the same release latency at the ports as a long reset.
 
-The core outputs are gated by the synchronizer and the root, so they close at the first covered edge, two cycles before the root clears the registers that drive them. The inputs are not gated, because every command and AXI input goes straight into a register (see the interface manual, Port registers). In the cycle after the outputs close, a unit can therefore still count a transfer that the port did not show, and the root clears it in the next cycle, before it has any effect outside the unit. Each unit keeps a registered copy of its own ready output to tell a taken word or beat from one that is only offered.
+The core outputs are gated by the synchronizer and a copy of the root that the port gate keeps for itself, so they close at the first covered edge, two cycles before the root clears the registers that drive them, and open with the root. The copy takes the synchronizer's output as the root does and lies beside the ports, so no output waits on the root's fanout tree (design review, DR-17). The inputs are not gated, because every command and AXI input goes straight into a register (see the interface manual, Port registers). In the cycle after the outputs close, a unit can therefore still count a transfer that the port did not show, and the root clears it in the next cycle, before it has any effect outside the unit. Each unit keeps a registered copy of its own ready output to tell a taken word or beat from one that is only offered.
 
 A pulse that covers one edge holds the synchronizer for only two cycles, less than a clk_range period. The hold is a copy of the core reset held 16 cycles longer, and it resets the core side of the range FIFO and, through a synchronizer on clk_range that both the range pin and the hold clear, the range side. The two FIFO sides clear each other's pointer through a request and acknowledge handshake. A side's own reset holds its handshake in the pending state and suppresses its acknowledge, and its request goes out when that reset ends. Both handshake states are then known when either side leaves reset, also after power-up.
 
@@ -383,7 +387,7 @@ Four views bring out single bits that the other views never carry to an output.
 
 The twelve runs simulate about 225,000 clk_core cycles, of which the misses run takes about 50,000 and the workload run 44,000. In the sign-off bench they took 42.7 s together at svc_top and 43.2 s at svc_slice (the latter before the write engine's two-stage products), on a machine loaded to 11 to 15 of its 15 cores, against the sign-off command's bound of 40 s. The command counts the processor time of the runs and builds the bench with its own Verilator options, and the simulation ran at about 5,600 cycles per second there. The runs reach 99.4% of the RTL's lines and 99.0% of its branches, and catch 28 of the 30 drawn mutants of svc_top and 19 of the 20 in its control logic, and 27 of the 30 drawn mutants of svc_slice and 19 of the 20 in its control logic.
 
-The testbench switches assertions off at time zero and on after 40 cycles of core reset. The slices receive their reset through five register stages (two synchronizer stages, the root register and two mouth stages), so in an RTL run from random register values the slices' assertions would judge valid bits that no reset has cleared yet. Without this, such a run stops at the first clock edge on the cache fill assertion.
+The testbench switches assertions off at time zero and on after 40 cycles of core reset. The slices receive their reset through five register stages (two synchronizer stages, the feed stage, a copy of the root, and the mouth and slice stages), so in an RTL run from random register values the slices' assertions would judge valid bits that no reset has cleared yet. Without this, such a run stops at the first clock edge on the cache fill assertion.
 
 These weaknesses of the tests are known:
 

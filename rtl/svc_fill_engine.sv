@@ -258,8 +258,9 @@ module svc_fill_engine (
     .out_data(address_register)
   );
 
-  // ports are quiet in the reset cycle itself, before the registers have cleared
-  assign m_axi_arvalid = address_valid && rst_n;
+  // The valids are the output registers alone, cleared from the first edge of the engine's reset. The top's
+  // port gate closes the ports a cycle earlier (design review, DR-17). Ready is the engine's reset.
+  assign m_axi_arvalid = address_valid;
   assign m_axi_araddr = {address_register, 4'd0};
   assign m_axi_rready = rst_n;
 

@@ -7,7 +7,6 @@ module svc_reset_control (
   input  logic range_rst_n,
   output logic phase_reset_n,
   output logic core_reset_n,
-  output logic port_enable,
   output logic range_reset_core_n,
   output logic range_reset_n,
   output logic [3:0] mouth_reset_n,
@@ -92,17 +91,20 @@ module svc_reset_control (
     core_reset_n <= phase_reset_n;
   end
 
-  // The ports close with the synchronizer, before the root has cleared the registers that
-  // drive them, and open with the root.
-  assign port_enable = phase_reset_n && core_reset_n;
+  // The port gate (svc_port_gate) keeps its own copy of the root.
 
-  // two stages at each slice mouth
+  // three stages for each slice mouth
+  // The feed stage is a copy of the root on the mouth's clock. It lies between the synchronizer in the west and
+  // the mouth, so that the reset reaches slice 3's mouth, some 800 um away, in two cycles and still on the
+  // root's edges (design review, DR-17). The mouth stage resets the channel stage and the slice stage the slice.
   for (genvar k = 0; k < 4; k++) begin : gen_mouth
+    logic feed_stage_n;
     logic mouth_stage_n;
     logic slice_stage_n;
 
     always_ff @(posedge mouth_clock[k]) begin
-      mouth_stage_n <= core_reset_n;
+      feed_stage_n <= phase_reset_n;
+      mouth_stage_n <= feed_stage_n;
       slice_stage_n <= mouth_stage_n;
     end
 

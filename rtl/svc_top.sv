@@ -47,7 +47,6 @@ module svc_top (
   logic range_clock;
   logic phase_reset_n;
   logic rst_n;
-  logic port_enable;
   logic range_reset_core_n;
   logic range_reset_n;
   logic [3:0] mouth_rst_n;
@@ -154,7 +153,6 @@ module svc_top (
     .range_rst_n(range_rst_n),
     .phase_reset_n(phase_reset_n),
     .core_reset_n(rst_n),
-    .port_enable(port_enable),
     .range_reset_core_n(range_reset_core_n),
     .range_reset_n(range_reset_n),
     .mouth_reset_n(mouth_rst_n),
@@ -162,18 +160,28 @@ module svc_top (
   );
 
   // port gate
-  // A reset closes every core output at the first edge that it covers, two cycles before the root
-  // clears the registers behind them. The inputs go straight into the units' port registers, so in
-  // the cycle after the port closes a unit can still count a transfer that the port did not show.
-  // The root reset clears it in the next cycle.
-  assign cmd_tready = parser_tready && port_enable;
-  assign cmd_irq = parser_irq && port_enable;
-  assign cmd_status = port_enable ? parser_status : '0;
-  assign m_axi_arvalid = fill_arvalid && port_enable;
-  assign m_axi_rready = fill_rready && port_enable;
-  assign m_axi_awvalid = write_awvalid && port_enable;
-  assign m_axi_wvalid = write_wvalid && port_enable;
-  assign m_axi_bready = write_bready && port_enable;
+  // The inputs go straight into the units' port registers, so in the cycle after the port closes a unit can
+  // still count a transfer that the port did not show. The root reset clears it in the next cycle.
+  svc_port_gate u_port_gate (
+    .clk_core(top_clock),
+    .phase_reset_n(phase_reset_n),
+    .parser_tready(parser_tready),
+    .parser_irq(parser_irq),
+    .parser_status(parser_status),
+    .fill_arvalid(fill_arvalid),
+    .fill_rready(fill_rready),
+    .write_awvalid(write_awvalid),
+    .write_wvalid(write_wvalid),
+    .write_bready(write_bready),
+    .cmd_tready(cmd_tready),
+    .cmd_irq(cmd_irq),
+    .cmd_status(cmd_status),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_rready(m_axi_rready),
+    .m_axi_awvalid(m_axi_awvalid),
+    .m_axi_wvalid(m_axi_wvalid),
+    .m_axi_bready(m_axi_bready)
+  );
 
   // commands
   svc_command_parser u_command_parser (

@@ -344,10 +344,11 @@ module svc_write_engine (
     .out_data(m_axi_wdata)
   );
 
-  // ports are quiet in the reset cycle itself, before the registers have cleared
+  // The valids are the output registers alone, cleared from the first edge of the engine's reset. The top's
+  // port gate closes the ports a cycle earlier (design review, DR-17). Ready is the engine's reset.
   assign m_axi_awaddr = {address_register, 4'd0};
-  assign m_axi_awvalid = address_valid && rst_n;
-  assign m_axi_wvalid = data_valid && rst_n;
+  assign m_axi_awvalid = address_valid;
+  assign m_axi_wvalid = data_valid;
   assign m_axi_bready = rst_n;
 
   // write responses

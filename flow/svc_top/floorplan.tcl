@@ -120,9 +120,10 @@ set_io_pin_constraint -pin_names [port_names m_axi_*] \
 place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_south -min_distance 1 -min_distance_in_tracks
 
 # channel stages at each slice's mouth
-# the stage, its clock gates and its reset stages are held in the channel under their slice
+# the stage, its clock gates and its mouth and slice reset stages are held in the channel under their slice
 # The reset stages are found by a plain substring, because their names keep the escaped brackets of the
-# generate block and a glob pattern does not match them.
+# generate block and a glob pattern does not match them. The feed stage is left free, so that it can stand
+# between the synchronizer in the west and the mouth (design review, DR-17).
 set block [ord::get_db_block]
 foreach x $slice_x index {0 1 2 3} {
   set region [odb::dbRegion_create $block mouth$index]
@@ -132,7 +133,8 @@ foreach x $slice_x index {0 1 2 3} {
   set members 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match u_stage$index.* $name] || [string first "gen_mouth\\\[$index\\\]." $name] >= 0
+    if {[string match u_stage$index.* $name]
+        || ([string first "gen_mouth\\\[$index\\\]." $name] >= 0 && [string first feed_stage $name] < 0)
         || [string match u_test_control.u_gate_slice$index.* $name]
         || [string match u_test_control.u_gate_top_mouth$index.* $name]} {
       $group addInst $inst

@@ -94,7 +94,10 @@ module tb_fill_engine;
   end
 
   // read address channel
+  logic reset_before = 1'b0;
+
   always @(posedge clk_core) begin
+    reset_before <= !rst_n;
     if (rst_n) begin
       if (m_axi_arvalid && m_axi_arready) begin
         pending_address.push_back(m_axi_araddr);
@@ -111,7 +114,8 @@ module tb_fill_engine;
       end
     end else begin
       m_axi_arready <= 1'b0;
-      if (m_axi_arvalid || m_axi_rready) begin
+      // arvalid is an output register, clear from the first reset edge on; rready is the reset itself
+      if ((m_axi_arvalid && reset_before) || m_axi_rready) begin
         $display("FAIL cycle %0d: arvalid or rready in reset", cycle);
         errors++;
       end

@@ -146,8 +146,10 @@ module tb_write_engine;
   int no_camera_seen = 0;
   int rejected_seen = 0;
   int max_outstanding = 0;
+  logic reset_before = 1'b0;
 
   always @(posedge clk_core) begin
+    reset_before <= !rst_n;
     if (rst_n) begin
       if (m_axi_awvalid && m_axi_awready) begin
         addresses.push_back(m_axi_awaddr);
@@ -160,7 +162,8 @@ module tb_write_engine;
     end else begin
       m_axi_awready <= 1'b0;
       m_axi_wready <= 1'b0;
-      if (m_axi_awvalid || m_axi_wvalid || m_axi_bready) begin
+      // the valids are output registers, clear from the first reset edge on; bready is the reset itself
+      if (((m_axi_awvalid || m_axi_wvalid) && reset_before) || m_axi_bready) begin
         $display("FAIL cycle %0d: AXI valid or ready in reset", cycle);
         errors++;
       end
