@@ -275,6 +275,21 @@ module svc_top_tb;
       @(negedge clk_core);
   endtask
 
+  // closed ports in a core reset
+  // The core ports close at the first rising edge that a core reset covers and stay closed until the registers
+  // behind them leave reset (interface manual, Resets). The bench checks every cycle that follows a covered
+  // edge: no ready or valid is high, and cmd_status and cmd_irq read zero.
+  bit reset_covered;
+
+  always @(posedge clk_core)
+    reset_covered <= !core_rst_n;
+
+  always @(negedge clk_core)
+    if (reset_covered && (cmd_tready || cmd_irq || cmd_status != '0 || m_axi_arvalid || m_axi_rready
+        || m_axi_awvalid || m_axi_wvalid || m_axi_bready))
+      fail($sformatf("a core port is open in reset: tready %b irq %b status %b arvalid %b rready %b awvalid %b wvalid %b bready %b",
+                     cmd_tready, cmd_irq, cmd_status, m_axi_arvalid, m_axi_rready, m_axi_awvalid, m_axi_wvalid, m_axi_bready));
+
   // watchdogs
   initial begin
     watchdog_cycles = 600000;
