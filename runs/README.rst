@@ -286,5 +286,35 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - not routed
      - not counted
      - sixth pass
+   * - slice-9
+     - slice RTL of d06a58d, built from a clean checkout at bcdd7ac
+     - detailed route, 0 violations (1 h 07 min at ten threads, peak 33.8 GB); routed repair SLICE9_ECO
+     - -1.5 placed, -15.9 after the tree, -7.2 at global route
+     - -1.5 placed, -60.0 after the tree, -88.3 at global route
+     - +7.4 after the tree, +1.1 at global route
+     - none at global route (25.71% used)
+     - 0
+     - 139,502 at synthesis, 7,717 hold buffers / 221.076 x 200.880 um
+     - sixth pass
+   * - top-14
+     - 817b083, slice-9 tree views, flow of 817b083
+     - global route
+     - +20.4 placed, -13.2 after the tree, -26.6 at global route
+     - -13.7 after the tree, -64.5 at global route
+     - +8.1 after the tree, -6.0 at global route
+     - 0
+     - not routed
+     - 16,380 at synthesis, 2,938 hold buffers
+     - sixth pass
+   * - top-15
+     - 0e01aab, slice-9 tree views, flow of 0e01aab
+     - global route
+     - +12.4 placed, -12.9 after the tree, -3.6 at global route (-0.7 read again with the routed estimate)
+     - -51.1 after the tree, -4.5 at global route (-0.7)
+     - -2.0 after the tree, +5.9 at global route (+6.1)
+     - 0
+     - not routed
+     - 16,341 at synthesis, 3,603 hold buffers
+     - sixth pass
 
 The other records are Sixth pass, Fifth pass, Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.

@@ -10,30 +10,30 @@ The design is **not signed off**. The fifth pass (runs/fifth_pass.rst) routed sl
 
 The RTL is frozen at d06a58d. From here on the outline holds: the slice core is 218.916 x 198.720 um (die 221.076 x 200.880 um), sized at 54% utilization from the cell area of the netlist with scan flops swapped in and the macros, and the strip's die is 969.516 x 214.920 um (4.51:1), with a 75 um west region, 2 um between slices and a channel of 11.88 um under them. A later RTL change needs a reason from a report, a review or a failing test. Two open items already give such reasons: the slice's cell count (signoff/pending svc_slice:size) and the accuracy on rays that meet an obstacle (model-accuracy).
 
-Two changes have been made since the freeze. The first, at d1a03a6, is for the reason in row DR-12 of the design review: top-8's input ports missed setup by up to 242.5 ps after its tree, so every command and AXI input of the top now goes straight into a register, and the write engine registers its completion count. The second is for rows DR-13 to DR-15: top-9 still missed setup after its tree by 178.2 ps, so the write engine forms its address products in two stages, the fill engine adds the upper bits of two partial products a stage earlier, and synthesis puts no clock gate on the AXI output registers. Built with it through its tree stage on the flow of fbe8aa3 (run top-9r), the top meets setup (0.0 ps, TNS 0.0 ps) and hold (+3.2 ps). The layouts of the fourth pass are still those of d06a58d.
+Three changes have been made since the freeze. The first, at d1a03a6, is for the reason in row DR-12 of the design review: top-8's input ports missed setup by up to 242.5 ps after its tree, so every command and AXI input of the top now goes straight into a register, and the write engine registers its completion count. The second is for rows DR-13 to DR-15: top-9 still missed setup after its tree by 178.2 ps, so the write engine forms its address products in two stages, the fill engine adds the upper bits of two partial products a stage earlier, and synthesis puts no clock gate on the AXI output registers. Built with it through its tree stage on the flow of fbe8aa3 (run top-9r), the top meets setup (0.0 ps, TNS 0.0 ps) and hold (+3.2 ps). The layouts of the fourth pass are still those of d06a58d. The third, at 817b083 and 0e01aab, is for rows DR-16 and DR-17, from the top's timing at global route: top-13b missed setup at slice 1's request_ready by 49.4 ps, because a channel stage's ready was a gate behind the stage to its east, so each stage now registers the flit from the east first (a flit of slice k reaches the top after 2k + 1 cycles); and top-14 missed by 59.1 ps from the root reset to slice 3's mouth stage and by up to 53.3 ps at the AXI valid outputs, so each mouth's reset starts at a feed stage that stands between the west and the mouth, the port gate keeps its own copy of the root, and the engines' AXI valids are their output registers alone. Top-15, built with them, reads -3.6 ps at global route. The slice's RTL has not changed since the freeze.
 
 ## Targets and results
 
-Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the passes in runs/first_pass.rst, runs/second_pass.rst, runs/third_pass.rst and runs/fourth_pass.rst.
+Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the passes in runs/first_pass.rst, runs/second_pass.rst, runs/third_pass.rst, runs/fourth_pass.rst, runs/fifth_pass.rst and runs/sixth_pass.rst.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, slice | 1.0 GHz | placed -2.4 ps; after the tree -24.8 ps setup, +8.0 ps hold; global route -7.1 / -2.5 ps; extracted after detailed routing, without the routed repair, -21.6 / -10.9 ps (fails) | slice-7, RTL d06a58d, flow 126942d |
-| clock, top | 1.0 GHz | top-8: placed +6.0 ps; after the tree -234.6 ps setup, +6.5 ps hold; global route -263.0 / -2.9 ps; extracted after detailed routing -256.3 / -19.0 ps, and in sign-off -262.9 ps setup at SS, -19.0 ps hold at SS and -10.1 ps at FF (fails). top-9 with registered inputs: -178.2 ps setup, +6.1 ps hold after the tree (fails) | top-8 (RTL d06a58d) against slice-7's final views; top-9 at d1a03a6 and c690b6a |
-| throughput | at least 333 pixels per 1000 cycles | 427 | bench run workload in CI at c690b6a |
+| clock, top | 1.0 GHz | top-15 (RTL 0e01aab against slice-9's tree views): placed +12.4 ps; after the tree -12.9 ps setup, -2.0 ps hold; global route -3.6 ps setup (TNS -4.5 ps), +5.9 ps hold, and -0.7 / +6.1 ps with its repaired database routed globally again (fails by 0.7 ps; not routed). The last routed top, top-8 (RTL d06a58d), read -262.9 ps setup in sign-off | top-15 at 0e01aab; top-8 in runs/fourth_pass.rst |
+| throughput | at least 333 pixels per 1000 cycles | 426 | bench run workload in CI at 95a8da7 |
 | accuracy | within 1/16 pixel of double precision | 2,106 disagreements, all on rays that meet an obstacle, worst 90.4 pixels (fails); every other ray class within 0.050 pixel | make model at d06a58d |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at d06a58d |
 | cache hit | at most 9 cycles | 6 to 9 | cache unit bench at 3d01cea |
 | cells, slice | 26,000 planned, 52,000 ceiling | 138,066 (fails) | synthesis at d06a58d |
-| cells, top | 14,000 planned, 28,000 ceiling | 15,281 at d06a58d; 15,586 with registered inputs | synthesis of top-8 and top-9 |
+| cells, top | 14,000 planned, 28,000 ceiling | 16,341 at synthesis of 0e01aab (15,281 at d06a58d) | synthesis of top-15 and top-8 |
 | slice utilization | 54% | 54.0% at the floorplan (core 218.916 x 198.720 um); 58.0% on the final database after the tree's 8,438 hold buffers (fails) | slice-7 |
 | strip | 4.5:1, channels at most 12 um | 969.516 x 214.920 um, 4.51:1; channel 11.88 um | top-7 floorplan |
 | scan | 64 chains within 2% of one length | 1,347 to 1,349 flops (0.15%), top segments of 57 and 58 flops, 64 lockup latches | top-7 chain map |
 | hold buffers | under 10% of cell area | slice 8,438 buffers, 2.82% of cell area; top 3,464 buffers, 7.55% | slice-7 and top-8 final databases |
 | SLVT | at most 25% of cells | slice 2.7%, top 0.4% (82 of 23,369 cells) | slice-7 and top-8 final databases |
-| bench | every run passes, under 40 s | 16 of 16 items pass; 42.7 s (top) of simulation, 225,435 cycles, and 43.2 s (slice) on the RTL before 66075b6, on a machine loaded to 11 to 15 of its 15 cores (fails by a little) | `signoff run --only bench` with the bench of e0e21d4 on the RTL of d316680 (top) and of cc3f26d (slice) |
+| bench | every run passes, under 40 s | 16 of 16 items pass at both levels, 426 pixels per 1000 cycles; the slice's runs took 41 s of simulation (fails by a little), the top's under 40 s | CI at 95a8da7 |
 | coverage | 90% of lines and branches | top 99.4% and 99.0%; slice 99.3% and 99.4% | CI at 667b7f6 for the top, signoff at d06a58d for the slice |
-| mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20, slice 27 of 30 and 19 of 20, every survivor shown to change no output | `signoff run --only mutants`: top on the RTL of d316680 with the rebase case's output rows of 264 and more, which catch the write engine's address-product survivor of 66075b6; slice on the RTL before 66075b6 |
+| mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20; every top survivor shown to change no output, one slice survivor (the blend packer's row transfer) with no test (signoff/pending slice-mutant-survivor) | CI at 95a8da7 |
 | four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at d06a58d |
 | shift IR | 0.75% slice, 2.25% top | slice 0.876% VDD and 0.915% VSS on the routed final database, worst in the channel between the cache bank columns (fails); top 4.855% VDD and 5.042% VSS in a slice's slot on the routed final database (fails) | tests/ir on slice-7 and on top-8's final database |
 | routing | no overflow, no DRC | slice: no global-route overflow, no violations after detailed routing; top: no global-route overflow, 3 violations after 36 passes of detailed routing, one at the stacked grid macros and two at the corridor (fails) | slice-7, top-8 |
@@ -41,7 +41,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | boundary skew | slice port registers and channel stage within 30 ps | 106.6 to 128.8 ps at SS, 59.1 to 81.0 ps at FF (fails) | tests/checks/targets.tcl on top-8's final database |
 | sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass (size, design, bench, placement, parasitics, corners, grid, coverage, gatesim, power, exceptions, sdc, mutants, drc, goals); structure, crossings and equiv failed on gaps in the configuration, mended since and passing on the same database with --only; electrical, macros, constrained, clocks, ir, rtl, lvs, levels (the slice's run says FAIL) and record fail; slack and routing open | `signoff run` on top-8's final database in a copy of the checkout at 4d02e6f |
 
-`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at c690b6a in 1,792 s and at 667b7f6 in 1,973 s. It has not passed on the fifth pass's commits: a run at 5ad7089 beside the slice's routed repair lost its proof jobs to the memory watch (signoff/pending ci-run). The shift simulation (tests/scan/shift.py) passes on the third pass's stitched netlists with their chain map (258,904 bits of all 64 chains) and fails on the same map with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). It was not run on the final netlists of this pass.
+`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s and at 95a8da7 in 1,133 s. The shift simulation (tests/scan/shift.py) passes on the third pass's stitched netlists with their chain map (258,904 bits of all 64 chains) and fails on the same map with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). It was not run on the final netlists of this pass.
 
 ## Documents
 
