@@ -99,6 +99,12 @@ global routes had no overflow.
      - -3.6 / -4.5 / +5.9
      - read again with the routed estimate: u_command_parser.data[31] -0.7 (TNS -0.7), hold +6.1
 
+svc_top_place_5.png shows top-15 at global route, drawn by flow/image.tcl and flow/image.py from its database
+without the M9 mesh: the west region with the grid copy and write buffer macros, the corridor left empty at the
+channel's entrance, the four slices and the channel under them.
+
+.. image:: svc_top_place_5.png
+
 The registered request slot removed the request_ready miss of top-13b (u_slice3/request_ready +8.0 ps on top-14).
 Top-14's misses were the reset's distance to slice 3's mouth and the port gate's place at the end of the root's
 fanout tree, which 0e01aab mends (DR-17). In both runs the flow's own report also lists the phase counter to the
