@@ -129,6 +129,61 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A pin of an unchanged cell beside a new or moved one can lose its access point to the new cell's shapes: the
+# router stopped with DRT-1231 on the scan inputs of unchanged flops in three rounds in a row on slice-9, each on
+# another pin. The nets of every cell in the same row within 0.3 um of a changed cell lose their wires too.
+proc neighbour_insts {block changed reach} {
+  set step [ord::microns_to_dbu 2.0]
+  set reach [ord::microns_to_dbu $reach]
+  set buckets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $step}]
+    for {set col [expr {[$box xMin] / $step}]} {$col <= [$box xMax] / $step} {incr col} {
+      dict lappend buckets "$col,$row" $inst
+    }
+  }
+  set found [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $reach}]
+    set x2 [expr {[$box xMax] + $reach}]
+    set row [expr {[$box yMin] / $step}]
+    for {set col [expr {$x1 / $step - 1}]} {$col <= $x2 / $step} {incr col} {
+      if {![dict exists $buckets "$col,$row"]} {
+        continue
+      }
+      foreach other [dict get $buckets "$col,$row"] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $x1 && [$other_box xMin] <= $x2 && [$other_box yMin] == [$box yMin]} {
+          dict set found [$other getName] $other
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend changed $inst
+  }
+}
+set beside 0
+foreach inst [neighbour_insts $block $changed 0.3] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $nets [$net getName]]} {
+      dict set nets [$net getName] $net
+      incr beside
+    }
+  }
+}
+puts "eco: $beside more nets on cells beside them"
+
 set destroyed 0
 dict for {name net} $nets {
   set wire [$net getWire]
@@ -137,15 +192,16 @@ dict for {name net} $nets {
     incr destroyed
   }
 }
-puts "eco: [dict size $nets] nets on changed cells, $destroyed of them still had wires"
+puts "eco: [dict size $nets] nets on changed cells and beside them, $destroyed of them still had wires"
 
 # The incremental router left a few edges over capacity around the new buffers on the slice (GRT-0116). The
 # detailed router resolves them, and its violations are counted at the end of the stage.
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_eco_congestion.rpt
 
-# The router can stop on a pin without an access point (DRT-1231) on a net that the repair did not touch. That
-# net's wires are then destroyed as well and the route is run again, at most five times. The error carries only
-# its number, so the pin is read from the stage's log, where the router names it.
+# The router can still stop on a pin without an access point (DRT-1231) on a net that the repair did not touch.
+# The nets of every cell that it has named, and of the cells beside them, then lose their wires as well, and the
+# route is run again, at most five times. The error carries only its number, so the pins are read from the
+# stage's log, where the router names them.
 proc route_eco {block build_dir} {
   for {set round 1} {$round <= 5} {incr round} {
     if {![catch {detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} err]} {
@@ -161,13 +217,26 @@ proc route_eco {block build_dir} {
     if {![llength $found]} {
       error $err
     }
-    lassign [lrange $found end-2 end] - inst_name pin_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set net [$iterm getNet]
-    puts "eco: route round $round stopped at $inst_name/$pin_name, rerouting [$net getName] too"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    # every cell named so far, with the cells beside it, loses the wires of all its nets
+    set insts [dict create]
+    foreach {- inst_name pin_name} $found {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL"} {
+        dict set insts $inst_name $inst
+      }
     }
+    set cells [concat [dict values $insts] [neighbour_insts $block [dict values $insts] 0.3]]
+    set destroyed 0
+    foreach inst $cells {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+        }
+      }
+    }
+    puts "eco: route round $round stopped at [join [dict keys $insts] {, }]; $destroyed more nets lose their wires"
   }
   error "eco: detailed routing stopped on pin access five times"
 }
