@@ -4,7 +4,7 @@ Schelde-SVC is the depth-adaptive surround-view compositor of an automotive visi
 
 ![svc_slice after detailed routing, slice-7](runs/svc_slice_route.png)
 
-The design is **not signed off**. The fifth pass (runs/fifth_pass.rst) routed slice-8 with no violations, whose routed repair had not finished at the last commit, and took the top's new scan stitching, shift constraints, tree, M8/M9 mesh and RTL to global route (top-10 to top-12, no overflow); none of its layouts has a final database or a sign-off run yet. In its fourth pass (runs/fourth_pass.rst) both levels have a routed database and a GDS. The slice (slice-7) is detailed-routed with no violations, and its sign-off run of the third pass ends SIGNOFF FAIL with 19 checks passed. The top (top-8) was detailed-routed to 3 violations in 36 passes, got a final database and a GDS with the four slices merged, and had its first sign-off run, which shows every class of its failures: setup at the command input (-262.9 ps), hold at the channel stages and in shift, clock-pin slew, slew, an unbounded scan crossing and configuration gaps, the last since mended and passing on the same database. Both layouts are of the RTL of d06a58d. The causes of the slice's rtl, clocks and electrical failures were found and the flow changed, the top's inputs are now registered (d1a03a6), and the routed repair, which needs the machine to itself, has not yet routed the slice. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
+The design is **not signed off**. In the sixth pass (runs/sixth_pass.rst) the slice was built again from a clean checkout (slice-9, the slice RTL of the freeze) and routed with no violations; its routed repair is described in that record and in signoff/pending slice-eco. The top's RTL changed for its global-route misses (DR-16, DR-17), and top-15, built with it against slice-9's tree views, reads -3.6 ps setup and +5.9 ps hold at global route with no overflow; no top of this RTL is routed. The last routed top (top-8, RTL d06a58d) and its sign-off run are in runs/fourth_pass.rst; the last complete sign-off run of the slice is slice-7's (runs/third_pass.rst). CI passed at bcdd7ac and 95a8da7. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
 
 ## RTL freeze
 
