@@ -109,7 +109,22 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# New and resized cells keep one site free on each side. Abutted to an unchanged flop, such a cell left the flop's
+# scan input without an access point, and the router stopped with DRT-1231 on the same pin however often its nets
+# were routed again (slice-9, u_secant_loop.pixels[6][23]/SI).
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match FILLER* [[$inst getMaster] getName]]} {
+    lappend new_cells $inst
+  }
+}
+if {[llength $new_cells]} {
+  set_placement_padding -instances $new_cells -left 1 -right 1
+}
 detailed_placement
+if {[llength $new_cells]} {
+  set_placement_padding -instances $new_cells -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -129,9 +144,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# A pin of an unchanged cell beside a new or moved one can lose its access point to the new cell's shapes: the
-# router stopped with DRT-1231 on the scan inputs of unchanged flops in three rounds in a row on slice-9, each on
-# another pin. The nets of every cell in the same row within 0.3 um of a changed cell lose their wires too.
+# cells in the same row within reach (um) of the given cells, for the router's stops below
 proc neighbour_insts {block changed reach} {
   set step [ord::microns_to_dbu 2.0]
   set reach [ord::microns_to_dbu $reach]
@@ -164,25 +177,6 @@ proc neighbour_insts {block changed reach} {
   return [dict values $found]
 }
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    lappend changed $inst
-  }
-}
-set beside 0
-foreach inst [neighbour_insts $block $changed 0.3] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $nets [$net getName]]} {
-      dict set nets [$net getName] $net
-      incr beside
-    }
-  }
-}
-puts "eco: $beside more nets on cells beside them"
 
 set destroyed 0
 dict for {name net} $nets {
@@ -192,7 +186,7 @@ dict for {name net} $nets {
     incr destroyed
   }
 }
-puts "eco: [dict size $nets] nets on changed cells and beside them, $destroyed of them still had wires"
+puts "eco: [dict size $nets] nets on changed cells, $destroyed of them still had wires"
 
 # The incremental router left a few edges over capacity around the new buffers on the slice (GRT-0116). The
 # detailed router resolves them, and its violations are counted at the end of the stage.
