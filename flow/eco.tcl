@@ -115,7 +115,7 @@ foreach inst [$block getInsts] {
 set new_cells {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![string match FILLER* [[$inst getMaster] getName]]} {
-    lappend new_cells $inst
+    lappend new_cells [sta::find_instance [$inst getName]]
   }
 }
 if {[llength $new_cells]} {
