@@ -248,3 +248,27 @@ CI now stops the slice at global placement, stitches a copy of it for the floorp
      - both pass
 
 The longest branch, placement and then the slice's early run, took 26 minutes here, and the function checks about as long beside it, so ``make ci`` is near 26 minutes against the aim of 20.
+
+Sixth pass
+----------
+
+``.ci/run`` was run with an empty HOME in a fresh clone of each commit below, on a machine shared with the slice's
+routed repair, and passed every part. Times are the whole of ``make ci`` from ``build/ci/times.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - time
+     - parts, in seconds
+   * - bcdd7ac
+     - 1,046 s
+     - function 554 (slice) and 752 (top), placement 783, scan 11, floorplan 11, views 124, early 48 (top) and 263 (slice)
+   * - 95a8da7
+     - 1,133 s
+     - function 651 and 776, placement 825, scan 15, floorplan 15, views 155, early 61 and 308
+   * - 868b1a3
+     - 910 s
+     - function 534 and 642, placement 626, scan 11, floorplan 13, views 132, early 48 and 284
+
+At 95a8da7 the slice's bench runs took 41 s in all, over the 40 s bound (signoff/pending bench-time).
