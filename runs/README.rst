@@ -288,7 +288,7 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - sixth pass
    * - slice-9
      - slice RTL of d06a58d, built from a clean checkout at bcdd7ac
-     - detailed route, 0 violations (1 h 07 min at ten threads, peak 33.8 GB); routed repair SLICE9_ECO
+     - detailed route, 0 violations (1 h 07 min at ten threads, peak 33.8 GB); routed repair stopped on pin access three times, running again with padded new cells (cf8e52a) at this commit
      - -1.5 placed, -15.9 after the tree, -7.2 at global route
      - -1.5 placed, -60.0 after the tree, -88.3 at global route
      - +7.4 after the tree, +1.1 at global route

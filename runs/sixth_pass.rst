@@ -115,12 +115,20 @@ func and capture. The flow's repair still spends wire buffers on these paths.
 Slice-9 is slice-8's RTL and floorplan built again from a clean checkout at bcdd7ac: synthesis to detailed
 routing took 1 h 50 min, the detailed route 1 h 07 min at ten threads with no violations (peak 33.8 GB). Its
 routed repair read setup -23.6 ps and hold -6.7 ps at the extracted parasitics, cleared 87 slew violations (353
-buffers), brought setup to -2.7 ps by sizing and inserted 1,663 hold buffers.
+buffers), brought setup to -2.7 ps by sizing and inserted 1,663 hold buffers. Its detailed route then stopped on
+pin access (DRT-1231) in three rounds in a row, each during the second pass, on the scan input or scan enable of
+an unchanged flop: u_projector.side_read[1], u_secant_loop.pixels[6][23], then u_ray_gen.tile_start[0][28] and
+u_secant_loop.full_z[29]. With 98b1b13 the nets of every cell in the same row within 0.3 um of a changed cell
+were rerouted as well (11,990 nets), and the route stopped again on u_secant_loop.pixels[6][23]/SI: the pin has
+no access point however its nets are routed, so the cause is the placement beside it. From 868b1a3 (with the fix
+of cf8e52a) the repair legalizes its new and resized cells with one free site on each side (2,201 cells, at most
+8.4 um moved), and that run was in detailed routing when this record was written.
 
 Not run
 -------
 
-Slice-8's routed repair was restarted with the DRT-1231 handling at 17:58 and had reached its second pass of
-detailed routing (3,055 violations at 40%) when the machine was replaced; neither it nor the top's route of top-13c
-ran to the end, and none of their databases is left. The flat timing, the shift simulation and the sign-off runs of
-this pass are listed under the runs below.
+Slice-8's routed repair was restarted with the DRT-1231 handling and had reached its second pass of detailed
+routing (3,055 violations at 40%) when the machine was replaced; neither it nor the top's route of top-13c ran to
+the end, and none of their databases is left. In this pass no level has a final database of its current RTL and
+flow: slice-9's routed repair had not finished, so it has no final database, GDS, views or sign-off run, and no
+top of the RTL of 0e01aab is routed. Flat timing, the shift simulation and make signoff as a whole were not run.
