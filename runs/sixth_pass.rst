@@ -124,6 +124,28 @@ no access point however its nets are routed, so the cause is the placement besid
 of cf8e52a) the repair legalizes its new and resized cells with one free site on each side (2,201 cells, at most
 8.4 um moved), and that run was in detailed routing when this record was written.
 
+Slice-9's final database without the routed repair
+--------------------------------------------------
+
+So that slice-9's layout could be judged at all, its detailed route was taken as the repaired database in a copy
+of the checkout at d04e441 (outside the project's folder), and flow/final.tcl and flow/gds.py were run there on
+their own. The final stage read setup -23.6 ps (TNS -139.5 ps) and hold -6.7 ps at the extracted parasitics,
+the figures that the routed repair started from. On that database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - tests/checks/targets.tcl
+     - utilization 57.8% against 54 +- 2% (fails), SLVT 2.0% of cells, hold buffers 2.57% of cell area
+   * - tests/checks/floorplan.tcl
+     - 7 items pass, utilization fails; chains pass, with 16 scan inputs and lockup latches feeding only scan inputs and scan outputs
+   * - tests/ir/run.sh (shift)
+     - VDD 0.361%, VSS 0.353% against 0.75% (passes; slice-7 read 0.876% and 0.915%)
+   * - signoff run --only size, structure, rtl and the timing checks (signoff 1.6d, -j 8)
+     - size open (129,880 cells against 78,000), structure passes (7 of 7), rtl open (4 of 6: 24 of 21,215 registers differ from the RTL, 90 RTL registers without a partner, 6 of 434 macro inputs undecided; slice-7 had 1,938 failing registers), antenna not applicable; slack, clocks, electrical, parasitics, corners, routing, power, ir and macros had not reported when this record was written
+
 Not run
 -------
 
