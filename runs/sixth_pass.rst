@@ -144,7 +144,10 @@ the figures that the routed repair started from. On that database:
    * - tests/ir/run.sh (shift)
      - VDD 0.361%, VSS 0.353% against 0.75% (passes; slice-7 read 0.876% and 0.915%)
    * - signoff run --only size, structure, rtl and the timing checks (signoff 1.6d, -j 8)
-     - size open (129,880 cells against 78,000), structure passes (7 of 7), rtl open (4 of 6: 24 of 21,215 registers differ from the RTL, 90 RTL registers without a partner, 6 of 434 macro inputs undecided; slice-7 had 1,938 failing registers), antenna not applicable; slack, clocks, electrical, parasitics, corners, routing, power, ir and macros had not reported when this record was written
+     - SIGNOFF FAIL with 6 checks passed (structure, macros, parasitics, corners, power 63.74 mW at TT on the workload, routing with no open, short or rule violation); ir and clocks failed only on their pending rows, since nothing under them fails any more: functional static drop VSS 0.530% and VDD 0.557% against 0.6% (slice-7 1.223% and 1.112%), clock-pin slew 58.5 ps at TT against 60 ps (slice-7 67.85 ps), port register skew 39.2 ps at SS against 50 ps; open: size (129,880 cells against 78,000), rtl (4 of 6: 24 of 21,215 registers differ from the RTL, 90 RTL registers without a partner, 6 of 434 macro inputs undecided; slice-7 had 1,938 failing registers), slack (setup -23.6 ps on 16 endpoints, hold -4.5 ps at FF on 5) and electrical (87 pins over 320 ps at SS, the scan enables of the cache's clock gate copies at 444.3 ps); antenna not applicable. The other checks were left out of this run
+
+svc_slice_route.png, the README's picture, now shows this database (cells, macros and the M5 and M6 straps),
+drawn by flow/image.tcl and flow/image.py.
 
 Not run
 -------

@@ -2,9 +2,9 @@
 
 Schelde-SVC is the depth-adaptive surround-view compositor of an automotive vision SoC. Every output pixel is a ray from a virtual eye that is intersected with a bowl shaped by the range sensors, projected into one or two of four fisheye cameras, sampled through a read-only cache, filtered and blended at the seams. The block is an ASAP7 strip at 1.0 GHz with four hardened camera slices (svc_slice) and a top (svc_top) that owns the command, range and AXI ports and the buses along the strip.
 
-![svc_slice after detailed routing, slice-7](runs/svc_slice_route.png)
+![svc_slice after detailed routing, slice-9, final database without the routed repair](runs/svc_slice_route.png)
 
-The design is **not signed off**. In the sixth pass (runs/sixth_pass.rst) the slice was built again from a clean checkout (slice-9, the slice RTL of the freeze) and routed with no violations; its routed repair is described in that record and in signoff/pending slice-eco. The top's RTL changed for its global-route misses (DR-16, DR-17), and top-15, built with it against slice-9's tree views, reads -3.6 ps setup and +5.9 ps hold at global route with no overflow; no top of this RTL is routed. The last routed top (top-8, RTL d06a58d) and its sign-off run are in runs/fourth_pass.rst; the last complete sign-off run of the slice is slice-7's (runs/third_pass.rst). CI passed at bcdd7ac, 95a8da7 and 868b1a3. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
+The design is **not signed off**. In the sixth pass (runs/sixth_pass.rst) the slice was built again from a clean checkout (slice-9, the slice RTL of the freeze) and routed with no violations; its routed repair stopped on pin access and is listed in signoff/pending slice-eco. Judged without that repair, slice-9 passes sign-off's IR drop and clock checks, which slice-7 failed, and still misses setup by 23.6 ps. The top's RTL changed for its global-route misses (DR-16, DR-17), and top-15, built with it against slice-9's tree views, reads -3.6 ps setup and +5.9 ps hold at global route with no overflow; no top of this RTL is routed. The last routed top (top-8, RTL d06a58d) and its sign-off run are in runs/fourth_pass.rst; the last complete sign-off run of the slice is slice-7's (runs/third_pass.rst). CI passed at bcdd7ac, 95a8da7 and 868b1a3. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
 
 ## RTL freeze
 
@@ -18,26 +18,26 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock, slice | 1.0 GHz | placed -2.4 ps; after the tree -24.8 ps setup, +8.0 ps hold; global route -7.1 / -2.5 ps; extracted after detailed routing, without the routed repair, -21.6 / -10.9 ps (fails) | slice-7, RTL d06a58d, flow 126942d |
+| clock, slice | 1.0 GHz | slice-9: placed -1.5 ps; after the tree -15.9 ps setup, +7.4 ps hold; global route -7.2 / +1.1 ps; final database without the routed repair, in sign-off, -23.6 ps setup at SS (16 endpoints) and -4.5 ps hold at FF (fails); the routed repair (setup -2.7 ps by sizing, 1,663 hold buffers) stopped on pin access in its detailed route | slice-9, slice RTL of d06a58d, built at bcdd7ac; sign-off subset in a copy at d04e441 |
 | clock, top | 1.0 GHz | top-15 (RTL 0e01aab against slice-9's tree views): placed +12.4 ps; after the tree -12.9 ps setup, -2.0 ps hold; global route -3.6 ps setup (TNS -4.5 ps), +5.9 ps hold, and -0.7 / +6.1 ps with its repaired database routed globally again (fails by 0.7 ps; not routed). The last routed top, top-8 (RTL d06a58d), read -262.9 ps setup in sign-off | top-15 at 0e01aab; top-8 in runs/fourth_pass.rst |
 | throughput | at least 333 pixels per 1000 cycles | 426 | bench run workload in CI at 95a8da7 |
 | accuracy | within 1/16 pixel of double precision | 2,106 disagreements, all on rays that meet an obstacle, worst 90.4 pixels (fails); every other ray class within 0.050 pixel | make model at d06a58d |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at d06a58d |
 | cache hit | at most 9 cycles | 6 to 9 | cache unit bench at 3d01cea |
-| cells, slice | 26,000 planned, 52,000 ceiling | 138,066 (fails) | synthesis at d06a58d |
+| cells, slice | 26,000 planned, 52,000 ceiling | 139,502 at synthesis; 129,880 on slice-9's final database, buffers and ties aside, against the 78,000 that sign-off allows (fails) | synthesis of slice-9; sign-off size check |
 | cells, top | 14,000 planned, 28,000 ceiling | 16,341 at synthesis of 0e01aab (15,281 at d06a58d) | synthesis of top-15 and top-8 |
-| slice utilization | 54% | 54.0% at the floorplan (core 218.916 x 198.720 um); 58.0% on the final database after the tree's 8,438 hold buffers (fails) | slice-7 |
+| slice utilization | 54% | 54.0% at the floorplan (core 218.916 x 198.720 um); 57.8% on slice-9's final database after the tree's 7,717 hold buffers (fails) | slice-9, tests/checks/targets.tcl |
 | strip | 4.5:1, channels at most 12 um | 969.516 x 214.920 um, 4.51:1; channel 11.88 um | top-7 floorplan |
 | scan | 64 chains within 2% of one length | 1,347 to 1,349 flops (0.15%), top segments of 57 and 58 flops, 64 lockup latches | top-7 chain map |
-| hold buffers | under 10% of cell area | slice 8,438 buffers, 2.82% of cell area; top 3,464 buffers, 7.55% | slice-7 and top-8 final databases |
-| SLVT | at most 25% of cells | slice 2.7%, top 0.4% (82 of 23,369 cells) | slice-7 and top-8 final databases |
+| hold buffers | under 10% of cell area | slice 2.57% (slice-9 final, 7,717 buffers); top 3,603 buffers after top-15's tree, area not read; top-8 7.55% | slice-9 and top-15; top-8 final database |
+| SLVT | at most 25% of cells | slice 2.0% (slice-9 final); top 0.4% (top-8 final) | tests/checks/targets.tcl |
 | bench | every run passes, under 40 s | 16 of 16 items pass at both levels, 426 pixels per 1000 cycles; the slice's runs took 41 s of simulation (fails by a little), the top's under 40 s | CI at 95a8da7 |
 | coverage | 90% of lines and branches | top 99.4% and 99.0%; slice 99.3% and 99.4% | CI at 667b7f6 for the top, signoff at d06a58d for the slice |
 | mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20; every top survivor shown to change no output, one slice survivor (the blend packer's row transfer) with no test (signoff/pending slice-mutant-survivor) | CI at 95a8da7 |
 | four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at d06a58d |
-| shift IR | 0.75% slice, 2.25% top | slice 0.876% VDD and 0.915% VSS on the routed final database, worst in the channel between the cache bank columns (fails); top 4.855% VDD and 5.042% VSS in a slice's slot on the routed final database (fails) | tests/ir on slice-7 and on top-8's final database |
-| routing | no overflow, no DRC | slice: no global-route overflow, no violations after detailed routing; top: no global-route overflow, 3 violations after 36 passes of detailed routing, one at the stacked grid macros and two at the corridor (fails) | slice-7, top-8 |
-| sign-off of the slice | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass (design, structure, bench, placement, coverage, equiv, gatesim, crossings, lvs, drc, grid, power, parasitics, corners, macros, sdc, constrained, exceptions, mutants); rtl, ir and record fail; size, slack, clocks and electrical open; routing passes once its pending row is removed | `signoff run` on slice-7's final database without the routed repair |
+| shift IR | 0.75% slice, 2.25% top | slice 0.361% VDD and 0.353% VSS on slice-9's final database (passes); top 4.855% VDD and 5.042% VSS in a slice's slot on top-8's final database (fails) | tests/ir on slice-9 and top-8 |
+| routing | no overflow, no DRC | slice-9: no global-route overflow, no violations after detailed routing, and sign-off's routing check passes (no open, short or rule violation); top: no global-route overflow, 3 violations after 36 passes of detailed routing, one at the stacked grid macros and two at the corridor (fails) | slice-7, top-8 |
+| sign-off of the slice | SIGNOFF PASS | slice-9 without the routed repair, a subset of the checks: structure, macros, parasitics, corners, power and routing pass; ir (VSS 0.530%, VDD 0.557% against 0.6%) and clocks (58.5 ps clock-pin slew against 60 ps) pass on every item and fail only on their pending rows, removed since; size, rtl (24 registers differ), slack and electrical open. The last complete run is slice-7's: SIGNOFF FAIL with 19 checks passed | `signoff run --only` in a copy of the checkout at d04e441; runs/third_pass.rst |
 | boundary skew | slice port registers and channel stage within 30 ps | 106.6 to 128.8 ps at SS, 59.1 to 81.0 ps at FF (fails) | tests/checks/targets.tcl on top-8's final database |
 | sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass (size, design, bench, placement, parasitics, corners, grid, coverage, gatesim, power, exceptions, sdc, mutants, drc, goals); structure, crossings and equiv failed on gaps in the configuration, mended since and passing on the same database with --only; electrical, macros, constrained, clocks, ir, rtl, lvs, levels (the slice's run says FAIL) and record fail; slack and routing open | `signoff run` on top-8's final database in a copy of the checkout at 4d02e6f |
 
