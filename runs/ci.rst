@@ -270,5 +270,8 @@ routed repair, and passed every part. Times are the whole of ``make ci`` from ``
    * - 868b1a3
      - 910 s
      - function 534 and 642, placement 626, scan 11, floorplan 13, views 132, early 48 and 284
+   * - 9a057fd
+     - 953 s
+     - function 585 and 706, placement 705, scan 11, floorplan 14, views 116, early 48 and 248
 
 At 95a8da7 the slice's bench runs took 41 s in all, over the 40 s bound (signoff/pending bench-time).

@@ -4,7 +4,7 @@ Schelde-SVC is the depth-adaptive surround-view compositor of an automotive visi
 
 ![svc_slice after detailed routing, slice-9, final database without the routed repair](runs/svc_slice_route.png)
 
-The design is **not signed off**. In the sixth pass (runs/sixth_pass.rst) the slice was built again from a clean checkout (slice-9, the slice RTL of the freeze) and routed with no violations; its routed repair stopped on pin access and is listed in signoff/pending slice-eco. Judged without that repair, slice-9 passes sign-off's IR drop and clock checks, which slice-7 failed, and still misses setup by 23.6 ps. The top's RTL changed for its global-route misses (DR-16, DR-17), and top-15, built with it against slice-9's tree views, reads -3.6 ps setup and +5.9 ps hold at global route with no overflow; no top of this RTL is routed. The last routed top (top-8, RTL d06a58d) and its sign-off run are in runs/fourth_pass.rst; the last complete sign-off run of the slice is slice-7's (runs/third_pass.rst). CI passed at bcdd7ac, 95a8da7 and 868b1a3. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
+The design is **not signed off**. In the sixth pass (runs/sixth_pass.rst) the slice was built again from a clean checkout (slice-9, the slice RTL of the freeze) and routed with no violations; its routed repair stopped on pin access and is listed in signoff/pending slice-eco. Judged without that repair, slice-9 passes sign-off's IR drop and clock checks, which slice-7 failed, and still misses setup by 23.6 ps. The top's RTL changed for its global-route misses (DR-16, DR-17), and top-15, built with it against slice-9's tree views, reads -3.6 ps setup and +5.9 ps hold at global route with no overflow; no top of this RTL is routed. The last routed top (top-8, RTL d06a58d) and its sign-off run are in runs/fourth_pass.rst; the last complete sign-off run of the slice is slice-7's (runs/third_pass.rst). CI passed at bcdd7ac, 95a8da7, 868b1a3 and 9a057fd. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
 
 ## RTL freeze
 
@@ -41,7 +41,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | boundary skew | slice port registers and channel stage within 30 ps | 106.6 to 128.8 ps at SS, 59.1 to 81.0 ps at FF (fails) | tests/checks/targets.tcl on top-8's final database |
 | sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass (size, design, bench, placement, parasitics, corners, grid, coverage, gatesim, power, exceptions, sdc, mutants, drc, goals); structure, crossings and equiv failed on gaps in the configuration, mended since and passing on the same database with --only; electrical, macros, constrained, clocks, ir, rtl, lvs, levels (the slice's run says FAIL) and record fail; slack and routing open | `signoff run` on top-8's final database in a copy of the checkout at 4d02e6f |
 
-`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s and at 868b1a3 in 910 s. The shift simulation (tests/scan/shift.py) passes on the third pass's stitched netlists with their chain map (258,904 bits of all 64 chains) and fails on the same map with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). It was not run on the final netlists of this pass.
+`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s and at 9a057fd in 953 s. The shift simulation (tests/scan/shift.py) passes on the third pass's stitched netlists with their chain map (258,904 bits of all 64 chains) and fails on the same map with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). It was not run on the final netlists of this pass.
 
 ## Documents
 
