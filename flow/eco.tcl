@@ -39,7 +39,7 @@ puts "eco: [llength $bare_outputs] output ports without a buffer, $slew_violatio
 set margin [sta::time_ui_sta $hold_margin]
 if {$setup_before >= 0 && $hold_before >= $margin && ![llength $bare_outputs] && $slew_violations == 0} {
   puts "eco: nothing to repair"
-  save_stage 5_eco
+  save_stage 5_eco_place
   exit
 }
 
@@ -129,115 +129,21 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The router keeps a net's wires, so every net on a new, moved or resized cell loses its wires.
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-# cells in the same row within reach (um) of the given cells, for the router's stops below
-proc neighbour_insts {block changed reach} {
-  set step [ord::microns_to_dbu 2.0]
-  set reach [ord::microns_to_dbu $reach]
-  set buckets [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set row [expr {[$box yMin] / $step}]
-    for {set col [expr {[$box xMin] / $step}]} {$col <= [$box xMax] / $step} {incr col} {
-      dict lappend buckets "$col,$row" $inst
-    }
-  }
-  set found [dict create]
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set x1 [expr {[$box xMin] - $reach}]
-    set x2 [expr {[$box xMax] + $reach}]
-    set row [expr {[$box yMin] / $step}]
-    for {set col [expr {$x1 / $step - 1}]} {$col <= $x2 / $step} {incr col} {
-      if {![dict exists $buckets "$col,$row"]} {
-        continue
-      }
-      foreach other [dict get $buckets "$col,$row"] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] >= $x1 && [$other_box xMin] <= $x2 && [$other_box yMin] == [$box yMin]} {
-          dict set found [$other getName] $other
-        }
-      }
-    }
-  }
-  return [dict values $found]
-}
-
-
+# Every signal and clock wire is destroyed, so that the level is routed again from its guides. Rerouting only the
+# nets on changed cells stopped with DRT-1231 (a pin without an access point) in the second or third pass on
+# slice-8 and slice-9, each time on the scan input of a flop that the repair had not touched, and rerouting that
+# flop's nets and its neighbours' brought the same stop back.
 set destroyed 0
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-puts "eco: [dict size $nets] nets on changed cells, $destroyed of them still had wires"
+puts "eco: $destroyed nets lose their wires"
 
 # The incremental router left a few edges over capacity around the new buffers on the slice (GRT-0116). The
 # detailed router resolves them, and its violations are counted at the end of the stage.
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_eco_congestion.rpt
 
-# The router can still stop on a pin without an access point (DRT-1231) on a net that the repair did not touch.
-# The nets of every cell that it has named, and of the cells beside them, then lose their wires as well, and the
-# route is run again, at most five times. The error carries only its number, so the pins are read from the
-# stage's log, where the router names them.
-proc route_eco {block build_dir} {
-  for {set round 1} {$round <= 5} {incr round} {
-    if {![catch {detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} err]} {
-      return
-    }
-    set text $err
-    if {[string match *DRT-1231* $err] && [file exists $build_dir/5_eco.log]} {
-      set log [open $build_dir/5_eco.log]
-      set text [read $log]
-      close $log
-    }
-    set found [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text]
-    if {![llength $found]} {
-      error $err
-    }
-    # every cell named so far, with the cells beside it, loses the wires of all its nets
-    set insts [dict create]
-    foreach {- inst_name pin_name} $found {
-      set inst [$block findInst $inst_name]
-      if {$inst ne "NULL"} {
-        dict set insts $inst_name $inst
-      }
-    }
-    set cells [concat [dict values $insts] [neighbour_insts $block [dict values $insts] 0.3]]
-    set destroyed 0
-    foreach inst $cells {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr destroyed
-        }
-      }
-    }
-    puts "eco: route round $round stopped at [join [dict keys $insts] {, }]; $destroyed more nets lose their wires"
-  }
-  error "eco: detailed routing stopped on pin access five times"
-}
-route_eco $block $build_dir
-
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
-  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-save_stage 5_eco
+save_stage 5_eco_place

@@ -100,15 +100,23 @@ build/$(1)/5_route.odb: build/$(1)/5_route.stamp
 	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_ROUTE_THREADS) \
 	  openroad -exit -no_init flow/route.tcl > build/$(1)/5_route.log 2>&1
 
-# repair of the routed level, rerouting only the nets that it touches
-build/$(1)/5_eco.stamp: build/$(1)/5_route.odb flow-force
+# repair of the routed level: sizing, slew and hold buffers, legalized around the cells that stay
+build/$(1)/5_eco_place.stamp: build/$(1)/5_route.odb flow-force
 	$$(call flow_stamp,build/$(1)/5_route.odb flow/extract.tcl flow/eco.tcl flow/tree.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
 
-build/$(1)/5_eco.odb: build/$(1)/5_eco.stamp
+build/$(1)/5_eco_place.odb: build/$(1)/5_eco_place.stamp
 	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) STAGE=5_route \
 	  openroad -exit -no_init flow/extract.tcl > build/$(1)/5_route_extract.log 2>&1
-	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_ROUTE_THREADS) SDC=constraints/$(1).func.sdc \
-	  openroad -exit -no_init flow/eco.tcl > build/$(1)/5_eco.log 2>&1
+	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) SDC=constraints/$(1).func.sdc \
+	  openroad -exit -no_init flow/eco.tcl > build/$(1)/5_eco_place.log 2>&1
+
+# the repaired level routed again from its guides
+build/$(1)/5_eco.stamp: build/$(1)/5_eco_place.odb flow-force
+	$$(call flow_stamp,build/$(1)/5_eco_place.odb flow/eco_route.tcl flow/$(1)/setup.tcl $(flow_common) $(3))
+
+build/$(1)/5_eco.odb: build/$(1)/5_eco.stamp
+	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_ROUTE_THREADS) \
+	  openroad -exit -no_init flow/eco_route.tcl > build/$(1)/5_eco.log 2>&1
 
 # final database, netlist, parasitics and clock latency
 build/$(1)/6_final.stamp: build/$(1)/5_eco.odb flow-force
@@ -137,12 +145,13 @@ build/$(1)/handoff/$(1).lef: build/$(1)/6_final.odb build/$(1)/6_final.gds flow/
 	cp build/$(1)/6_final.gds build/$(1)/handoff/$(1).gds
 	cp build/$(1)/chains.txt build/$(1)/handoff/$(1).chains.txt
 
-.PHONY: scan-$(1) cts-$(1) global-route-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) handoff-$(1)
+.PHONY: scan-$(1) cts-$(1) global-route-$(1) route-$(1) eco-place-$(1) eco-$(1) final-$(1) gds-$(1) handoff-$(1)
 handoff-$(1): build/$(1)/handoff/$(1).lef
 scan-$(1): build/$(1)/3_scan.odb
 cts-$(1): build/$(1)/4_cts.odb
 global-route-$(1): build/$(1)/5_1_global_route.odb
 route-$(1): build/$(1)/5_route.odb
+eco-place-$(1): build/$(1)/5_eco_place.odb
 eco-$(1): build/$(1)/5_eco.odb
 final-$(1): build/$(1)/6_final.odb
 gds-$(1): build/$(1)/6_final.gds
