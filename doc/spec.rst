@@ -341,7 +341,7 @@ The self-checking testbench of svc_top (tb/) is written from this specification 
      - every slice aimed at a seam, then turned so that hits fall in all eight azimuth octants, then a seam view in which one sample b needs four blocks in both ways of the cache
    * - misses
      - misses
-     - every register set away from its reset value and a core reset before the case, which then leaves out the writes that repeat a reset value, and slow and stalling memory, write data held for 3000 cycles, four-block footprints, and a view with three blocks in one set, run twice with its AXI reads counted
+     - every register set away from its reset value and a core reset before the case, which then leaves out the writes that repeat a reset value, and slow and stalling memory, four-block footprints, a view with three blocks in one set, run twice with its AXI reads counted, and a view in which only slice 2 reads, with read and write data held at its start and then one write beat let through in every 17 cycles
    * - reset_core
      - basic
      - a core reset with a read outstanding and a write address waiting for its data, then the whole case again
@@ -378,6 +378,8 @@ Before its case, the misses run writes 0x01234567 into every top and slice regis
 
 In the misses case the four-sets view covers source blocks 10 to 18 of block rows 11 to 14, and two of its three tile rows need each of block rows 12 and 13. In each of these block rows r, blocks (b, r) and (b + 4, r) share a set for b = 10 to 13, and (18, r) is the third block of the set of (10, r) and (14, r). In the earlier tile row block 18 replaces block 10, which is not the recent way, so the later tile row misses on all three blocks of that set. Every set of block rows 12 and 13 therefore needs both of its ways, and a line that stays busy costs its slice extra reads. This is how the count catches a release that lowers the use count of the wrong line, which wraps that line's count and keeps the line busy from then on. The view runs twice, and the bench checks each copy's AXI reads against a count that model/gen_cases.py finds by replaying each slice's queue order against the replacement rule. The generator refuses a view in which a line would be replaced less than QUEUE_DEPTH entries after the last entry that needs it, because its use count might then still be raised and the count would depend on timing. A line whose use count the first copy leaves raised cannot take a block in the second copy, so a block is read twice. With the recent way held at zero (a mutant of the reset of svc_cache_lines), block 18 replaces block 14 instead, and every slice reads two blocks fewer (1,280 reads against 1,344).
 
+The last view of the misses case, the lone-slice view, holds the first data flit of a beat at its request stage while a full row waits behind the beat, a state that no other view reaches. A slice that waits for a write credit sends its header a fixed number of cycles after the credit, and the credit merge serves each slice in every fourth cycle, so the flits of waiting slices fall into fixed cycles modulo 4 and those of one never meet the first data flit of another. A slice with credits in hand sends a row as soon as it is complete, which without misses is the same cycle of the pixel slot in every slice, and of these headers only those of slice 2 reach the request stages of slices 0 and 1 in the cycles of their first data flits. In this view slices 0, 1 and 3 look 60 degrees up, where no camera sees, and read nothing, while slice 2 looks at one block of its own camera. The bench holds the read data for the first 1,000 cycles of the view, which delays slice 2 alone, and the write data for 1,350 cycles, by which time slices 0, 1 and 3 have spent their ten credits. It then lets one write beat through in every 17 cycles for 16 rounds of four beats. Every slice gets a credit each 68 cycles, and slices 0 and 1 wait for every credit with a full row behind the outgoing one, while slice 2 still has credits in hand and sends a row every 64 cycles. Its headers move by four cycles a round against the first data flits of slices 0 and 1, and within the 16 rounds a header reaches the request stage of each of them in the cycle in which that slice first offers its data flit, which then waits three cycles. With send_data inverted in the row transfer condition of the blend packer, the waiting row overwrites the outgoing one in that time, and the view misses two beats. A probe of the packer in a copy of the RTL found the state twice in the run, and two or three times with each of six other seeds of the memory's random delays.
+
 Four views bring out single bits that the other views never carry to an output.
 
 - The far wall view of the horizon case sets bowl_k to 0.000245, the least value of its register, and FAR_T to 2000 m, and looks 20.5 degrees above the horizon, ahead in slices 0 and 1 and behind in slices 2 and 3. Half of its hits lie beyond 1536 m in x, where the top Booth digit of the coordinate in the pose products is 2. The front and rear cameras get principal points 40 pixels lower, so that they see these hits, slices 0 and 2 as their own cameras and slices 1 and 3 as neighbors. A dropped bit of the doubled multiplicand in that digit of pose multiplier 2 in slice 1 changes 7 of its 16 beats.
@@ -385,7 +387,7 @@ Four views bring out single bits that the other views never carry to an output.
 - In the seam corner view of the seam case, sample b of pixel (11, 1) of slice 0 takes queue entry 23 and needs four blocks, the third in way 0 and the fourth in way 1. No set of that view takes a third block before this entry, so the ways do not depend on timing. A way write of that entry that lands on the wrong block changes one beat.
 - The rotated frames view of the rebase case places the slices' rectangles at output rows 264, 3,696, 6,968 and 9,360 with an OUT_PITCH of 64, the only output rows of 256 or more in the bench. Among them each of y bits 8 to 13 is both set and clear, and bits 9:8 and 11:10 each take all four values. A write engine whose third partial product of the address takes the product of y bits 11:10 in place of that of y bits 9:8 moves the writes of every rectangle of that view, so the rebase run fails.
 
-The twelve runs simulate about 225,000 clk_core cycles, of which the misses run takes about 50,000 and the workload run 44,000. In the sign-off bench they took 42.7 s together at svc_top and 43.2 s at svc_slice (the latter before the write engine's two-stage products), on a machine loaded to 11 to 15 of its 15 cores, against the sign-off command's bound of 40 s. The command counts the processor time of the runs and builds the bench with its own Verilator options, and the simulation ran at about 5,600 cycles per second there. The runs reach 99.4% of the RTL's lines and 99.0% of its branches, and catch 27 of the 30 drawn mutants of svc_top and 19 of the 20 in its control logic, and 27 of the 30 drawn mutants of svc_slice and 18 of the 20 in its control logic (CI at 95a8da7).
+The twelve runs simulate about 225,000 clk_core cycles, of which the misses run takes about 50,000 and the workload run 44,000. In the sign-off bench they took 42.7 s together at svc_top and 43.2 s at svc_slice (the latter before the write engine's two-stage products), on a machine loaded to 11 to 15 of its 15 cores, against the sign-off command's bound of 40 s. The command counts the processor time of the runs and builds the bench with its own Verilator options, and the simulation ran at about 5,600 cycles per second there. The runs reach 99.4% of the RTL's lines and 99.0% of its branches (CI at 95a8da7), and catch 28 of the 30 drawn mutants of svc_top and 19 of the 20 in its control logic, and 27 of the 30 drawn mutants of svc_slice and 19 of the 20 in its control logic (sign-off runs of both levels with the lone-slice view).
 
 The testbench switches assertions off at time zero and on after 40 cycles of core reset. The slices receive their reset through five register stages (two synchronizer stages, the feed stage, a copy of the root, and the mouth and slice stages), so in an RTL run from random register values the slices' assertions would judge valid bits that no reset has cleared yet. Without this, such a run stops at the first clock edge on the cache fill assertion.
 
@@ -394,7 +396,6 @@ These weaknesses of the tests are known:
 - No test catches the loss of the cache's look-through of pending use-count releases. Without it a line can be replaced a few cycles later than it could, and no value at the ports changes, so only the cycle count of the misses run shows it.
 - Bit 3 of the blend packer's row-origin read pointer, stuck at 1 at the input of its increment, changes no output. The origin store has eight entries and is addressed by bits 2:0 of the pointers, the sum's bits 2:0 do not depend on bit 3, and only the assertion against an empty store reads bit 3.
 - Two surviving mutants of svc_top change no output, as the netlist shows. A stuck credit valid at the first channel stage adds only empty credit flits, because the credit merge clears credit_write and credit_block in every cycle in which its valid is low. In the azimuth's octant select, the compare of case item 3'b100 with its magnitude bit stuck at 0 also matches item 3'b101, but that item's own compare has priority in the quadrant multiplexer, so the quadrant and negate outputs stay the same.
-- In the blend packer, send_data inverted in the row transfer's condition (transfer while the last data flit of a beat waits, in place of when it goes) survives svc_slice's mutants. It changes an output only when a full row waits behind the outgoing beat and the beat's first data flit is held at the request stage by a flit from the east in the same cycle. A probe of the bench found a full row behind a beat in its last phase eight times, all in the misses run after its write data holds, and never with the flit held; eight more holds of 600 cycles in the misses run did not reach it either, so no run covers it.
 - Entries 2 and 3 of the cache's fill tracker are never used, and two surviving mutants of svc_slice lie in them (the 16th-word compare of entry 3 stuck at 0, and the word count enable of entry 2 stuck at 1). A slice holds two block credits, and each credit comes back through the credit merge at least two cycles after the last fill word of its block, so at most two fills are pending and the lowest free entry is always 0 or 1.
 - Bit 44 of the Newton denominator's magnitude in the secant loop, stuck at 0, survives because that bit is never set. Inside the register ranges (points within 2048 m, direction components below 8, 1/k below 4096 m) the denominator stays below 2^42.4.
 - Bit 2 of the carry-save sum row of the shared height product in the secant loop, inverted, changes no output. The carry row is zero in bits 2:0 for every pair of operands, so the inversion moves only bit 2 of the product and carries no further. The height (bits 48:12) and the height rate (bits 46:14) do not read that bit. Those carry bits depend only on bits 1:0 of both operands, and a simulation of the product unit with 200 operand pairs for each of the 16 combinations of those bits found them zero.

@@ -351,7 +351,7 @@ def case_seam(parts):
 
 
 def case_misses(parts):
-    """Views aligned to the source blocks, for the run with slow memory.
+    """Views aligned to the source blocks, for the run with slow memory, and a view in which only slice 2 reads.
 
     In the aligned views pixel 6 of every tile needs four blocks, two of them new, so its ways
     are read back from the queue after their fills.
@@ -368,6 +368,10 @@ def case_misses(parts):
     four_sets = scene.corner_view(width=64, height=24, origin=(82, 92), offset=0.5, name="four sets")
     case.run_view(four_sets, count_reads=True)
     case.run_view(dataclasses.replace(four_sets, name="four sets again"), count_reads=True)
+
+    # Slices 0, 1 and 3 read nothing in the last view, so held read data delays slice 2 alone. Its
+    # rectangle is narrower, because it starts late in the bench's run and should not end last.
+    case.run_view(scene.lone_view(), count_reads=True)
     return case
 
 

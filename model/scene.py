@@ -290,6 +290,31 @@ def aim(eye, camera, target, radii, k=BOWL_K, far_t=FAR_T):
     return direction, jacobian, across, up
 
 
+def aligned_rectangle(slice_id, width, height, origin, offset, step, radii):
+    """Slice slice_id's rectangle on its own camera, output pixel (c, r) at source point origin + offset + step (c, r)."""
+    pixels = [(6 + 8 * i, 8 * j) for j in range(height // 8) for i in range(width // 8)]
+    own = camera(slice_id, BENCH_SCALE)
+    aims = [aim(EYE, own, (origin[0] + offset + step * column, origin[1] + offset + step * row), radii)[0] for column, row in pixels]
+
+    # D0 + c Du + r Dv = s_k d_k at every aimed pixel, least squares, with s_0 = 1
+    count = len(pixels)
+    matrix = np.zeros((3 * count, 9 + count - 1))
+    right = np.zeros(3 * count)
+    for k, ((column, row), direction) in enumerate(zip(pixels, aims)):
+        for axis in range(3):
+            equation = 3 * k + axis
+            matrix[equation, axis] = 1.0
+            matrix[equation, 3 + axis] = column
+            matrix[equation, 6 + axis] = row
+            if k == 0:
+                right[equation] = direction[axis]
+            else:
+                matrix[equation, 9 + k - 1] = -direction[axis]
+    solution = np.linalg.lstsq(matrix, right, rcond=None)[0]
+    return Rectangle(slice_id, (slice_id * width, 0), (width, height), np.array(EYE, dtype=float),
+                     solution[0:3], solution[3:6], solution[6:9])
+
+
 def corner_view(width=32, height=16, origin=(97, 87), offset=0.85, step=1, radii=None, name="corners"):
     """Every slice's own camera at about one source pixel per output pixel, aligned to its blocks.
 
@@ -298,27 +323,18 @@ def corner_view(width=32, height=16, origin=(97, 87), offset=0.85, step=1, radii
     the fourth.
     """
     radii = radii or bowl_radii()
-    pixels = [(6 + 8 * i, 8 * j) for j in range(height // 8) for i in range(width // 8)]
-    rectangles = []
-    for slice_id in range(4):
-        own = camera(slice_id, BENCH_SCALE)
-        aims = [aim(EYE, own, (origin[0] + offset + step * column, origin[1] + offset + step * row), radii)[0] for column, row in pixels]
+    rectangles = [aligned_rectangle(slice_id, width, height, origin, offset, step, radii) for slice_id in range(4)]
+    return View(name, rectangles, (4 * width, height), radii)
 
-        # D0 + c Du + r Dv = s_k d_k at every aimed pixel, least squares, with s_0 = 1
-        count = len(pixels)
-        matrix = np.zeros((3 * count, 9 + count - 1))
-        right = np.zeros(3 * count)
-        for k, ((column, row), direction) in enumerate(zip(pixels, aims)):
-            for axis in range(3):
-                equation = 3 * k + axis
-                matrix[equation, axis] = 1.0
-                matrix[equation, 3 + axis] = column
-                matrix[equation, 6 + axis] = row
-                if k == 0:
-                    right[equation] = direction[axis]
-                else:
-                    matrix[equation, 9 + k - 1] = -direction[axis]
-        solution = np.linalg.lstsq(matrix, right, rcond=None)[0]
-        rectangles.append(Rectangle(slice_id, (slice_id * width, 0), (width, height), np.array(EYE, dtype=float),
-                                    solution[0:3], solution[3:6], solution[6:9]))
+
+def lone_view(width=32, height=8, lone_width=24, origin=(98, 82), step=0.125, radii=None, name="lone slice"):
+    """Slice 2 looks at one block of its own camera, and the other slices look 60 degrees up, where no camera sees.
+
+    Only slice 2 reads, and after its first block every footprint hits.
+    """
+    radii = radii or bowl_radii()
+    rectangles = [look(slice_id, (slice_id * width, 0), (width, height), slice_id * 90.0, -60.0, 20.0, 10.0)
+                  for slice_id in range(4)]
+    lone = aligned_rectangle(2, lone_width, height, origin, 0.5, step, radii)
+    rectangles[2] = replace(lone, origin=(2 * width, 0))
     return View(name, rectangles, (4 * width, height), radii)

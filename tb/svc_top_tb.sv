@@ -821,21 +821,31 @@ module svc_top_tb;
     u_memory.write_error_permille = 60;
   endtask
 
-  // write data held off for 3000 cycles, far longer than a slice takes to send its ten credited beats
-  task automatic write_stall_sequence();
-    int peak;
-    while (views_started < 2 && !case_finished)
+  // In view 3 only slice 2 reads, so the read hold delays it alone and it keeps write credits in hand.
+  // One write beat in 17 cycles then gives every slice a credit each 68 cycles against a 64-cycle row,
+  // so the headers of slice 2 move past the first data flits of slices 0 and 1 by four cycles a round.
+  task automatic credit_sweep_sequence();
+    int saved;
+    while (views_started < 4 && !case_finished)
       @(negedge clk_core);
-    settle(400);
+    if (case_finished) begin
+      fail("the case ended before view 3");
+      return;
+    end
+    saved = u_memory.data_stall_percent;
+    u_memory.data_stall_percent = 0;
+    u_memory.hold_read = 1;
     u_memory.hold_wdata = 1;
-    peak = 0;
-    for (int i = 0; i < 3000; i++) begin
-      if (u_memory.write_address.size() - u_memory.write_data.size() > peak)
-        peak = u_memory.write_address.size() - u_memory.write_data.size();
+    settle(1000);
+    u_memory.hold_read = 0;
+    settle(350);
+    for (int i = 0; i < 16 * 68; i++) begin
+      u_memory.hold_wdata = i % 17 != 0;
       @(negedge clk_core);
     end
     u_memory.hold_wdata = 0;
-    $display("write data held for 3000 cycles, %0d write addresses waiting at most", peak);
+    u_memory.data_stall_percent = saved;
+    $display("view 3: read data held for 1000 cycles, write data for 1350, then one write beat in 17 cycles for 1088");
   endtask
 
   // core reset with a read outstanding and a write address waiting for its data
@@ -967,7 +977,7 @@ module svc_top_tb;
         reset_after_writes();
         fork
           run_whole_case();
-          write_stall_sequence();
+          credit_sweep_sequence();
         join
         $display("%0d writes of reset values left out", writes_left_out);
       end

@@ -33,7 +33,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | SLVT | at most 25% of cells | slice 2.0% (slice-9 final); top 0.4% (top-8 final) | tests/checks/targets.tcl |
 | bench | every run passes, under 40 s | 16 of 16 items pass at both levels, 426 pixels per 1000 cycles; the slice's runs took 41 s of simulation (fails by a little), the top's under 40 s | CI at 95a8da7 |
 | coverage | 90% of lines and branches | top 99.4% and 99.0%; slice 99.3% and 99.4% | CI at 667b7f6 for the top, signoff at d06a58d for the slice |
-| mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20; every top survivor shown to change no output, one slice survivor (the blend packer's row transfer) with no test (signoff/pending slice-mutant-survivor) | CI at 95a8da7 |
+| mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20, slice 27 of 30 and 19 of 20; every survivor is listed with its reason among the known weaknesses of the tests in the specification | `signoff run --only bench,mutants` on both levels with the lone-slice view |
 | four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at d06a58d |
 | shift IR | 0.75% slice, 2.25% top | slice 0.361% VDD and 0.353% VSS on slice-9's final database (passes); top 4.855% VDD and 5.042% VSS in a slice's slot on top-8's final database (fails) | tests/ir on slice-9 and top-8 |
 | routing | no overflow, no DRC | slice-9: no global-route overflow, no violations after detailed routing, and sign-off's routing check passes (no open, short or rule violation); top: no global-route overflow, 3 violations after 36 passes of detailed routing, one at the stacked grid macros and two at the corridor (fails) | slice-7, top-8 |
