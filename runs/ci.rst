@@ -275,3 +275,20 @@ routed repair, and passed every part. Times are the whole of ``make ci`` from ``
      - function 585 and 706, placement 705, scan 11, floorplan 14, views 116, early 48 and 248
 
 At 95a8da7 the slice's bench runs took 41 s in all, over the 40 s bound (signoff/pending bench-time).
+
+Seventh pass
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - time
+     - parts, in seconds
+   * - 9d4197d
+     - 1,145 s
+     - function 544 (slice) and 757 (top), placement 837, scan 14, floorplan 14, views 162, early 59 (top) and 308 (slice)
+
+At 9d4197d, with the misses run's lone-slice view, neither level's bench check noted a total over 40 s, and the
+mutants passed with survivors 20, 26, 31 and 96 at the slice and 7, 24 and 106 at the top, each listed among the
+known weaknesses of the tests in the specification. The machine was shared with the top's detailed route.

@@ -31,7 +31,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | scan | 64 chains within 2% of one length | 1,347 to 1,349 flops (0.15%), top segments of 57 and 58 flops, 64 lockup latches | top-7 chain map |
 | hold buffers | under 10% of cell area | slice 2.57% (slice-9 final, 7,717 buffers); top 3,603 buffers after top-15's tree, area not read; top-8 7.55% | slice-9 and top-15; top-8 final database |
 | SLVT | at most 25% of cells | slice 2.0% (slice-9 final); top 0.4% (top-8 final) | tests/checks/targets.tcl |
-| bench | every run passes, under 40 s | 16 of 16 items pass at both levels, 426 pixels per 1000 cycles; the slice's runs took 41 s of simulation (fails by a little), the top's under 40 s | CI at 95a8da7 |
+| bench | every run passes, under 40 s | 15 of 15 items at the slice and 16 of 16 at the top pass, 426 pixels per 1000 cycles; no total over 40 s noted at either level (the slice noted 41 s at 95a8da7) | CI at 9d4197d |
 | coverage | 90% of lines and branches | top 99.4% and 99.0%; slice 99.3% and 99.4% | CI at 667b7f6 for the top, signoff at d06a58d for the slice |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20, slice 27 of 30 and 19 of 20; every survivor is listed with its reason among the known weaknesses of the tests in the specification | `signoff run --only bench,mutants` on both levels with the lone-slice view |
 | four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at d06a58d |
@@ -41,7 +41,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | boundary skew | slice port registers and channel stage within 30 ps | 106.6 to 128.8 ps at SS, 59.1 to 81.0 ps at FF (fails) | tests/checks/targets.tcl on top-8's final database |
 | sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass (size, design, bench, placement, parasitics, corners, grid, coverage, gatesim, power, exceptions, sdc, mutants, drc, goals); structure, crossings and equiv failed on gaps in the configuration, mended since and passing on the same database with --only; electrical, macros, constrained, clocks, ir, rtl, lvs, levels (the slice's run says FAIL) and record fail; slack and routing open | `signoff run` on top-8's final database in a copy of the checkout at 4d02e6f |
 
-`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s and at 9a057fd in 953 s. The shift simulation (tests/scan/shift.py) passes on the third pass's stitched netlists with their chain map (258,904 bits of all 64 chains) and fails on the same map with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). It was not run on the final netlists of this pass.
+`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s at 9a057fd in 953 s and at 9d4197d in 1,145 s. The shift simulation (tests/scan/shift.py) passes on the third pass's stitched netlists with their chain map (258,904 bits of all 64 chains) and fails on the same map with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). It was not run on the final netlists of this pass.
 
 ## Documents
 
