@@ -316,5 +316,15 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - not routed
      - 16,341 at synthesis, 3,603 hold buffers
      - sixth pass
+   * - top-16
+     - 0e01aab (unchanged at 6f8d66c), slice-9 final views without the routed repair
+     - detailed route, stopped by hand in its 19th pass
+     - +12.4 placed, -15.4 after the tree, -14.1 at global route (-14.0 read again with the routed estimate, aside from a test gate's enable)
+     - -150.7 after the tree, -90.9 at global route
+     - +4.8 after the tree, +0.7 at global route
+     - 0
+     - 741 after the 18th pass
+     - 16,341 at synthesis, 4,153 hold buffers
+     - seventh pass
 
-The other records are Sixth pass, Fifth pass, Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.
+The other records are Seventh pass, Sixth pass, Fifth pass, Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.
