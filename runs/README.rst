@@ -326,5 +326,15 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - 741 after the 18th pass
      - 16,341 at synthesis, 4,153 hold buffers
      - seventh pass
+   * - slice-9r
+     - slice RTL of d06a58d; slice-9 with the routed repair of ef5a220, built by make at a457dbe
+     - final database, GDS and views; complete sign-off run
+     - -2.7 after the repair's sizing, -18.2 after its detailed route and in sign-off
+     - -86.7 in sign-off
+     - -14.6 at FF in sign-off
+     - none at global route
+     - 0 (1 h 02 min at twelve threads, peak 34.4 GB)
+     - 153,103 cells, 9,380 hold buffers / 221.076 x 200.880 um
+     - seventh pass
 
 The other records are Seventh pass, Sixth pass, Fifth pass, Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.

@@ -97,6 +97,81 @@ top's clock tree: the west region's registers need the same share of wire and ce
 their arrival follows the reference pin at both corners; with that, the inputs need no hold chains, and the
 corner's cells spread again. It was not tried in this pass.
 
+Slice-9r: the routed repair, routed again from its guides
+---------------------------------------------------------
+
+Slice-9r is slice-9 (built at bcdd7ac) with the routed repair of ef5a220, run by make in the project's folder:
+eco-place, eco, final, gds and views, at eight threads and twelve for the detailed route. The placement stage
+repeated the sixth pass's repair in 8 minutes. Its detailed route from the guides, with all 151,220 nets' wires
+destroyed, ended with no violations after 1 h 02 min (peak 34.4 GB) and did not stop on pin access:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - violations
+     - 43,955
+     - 6,920
+     - 5,001
+     - 162
+     - 4
+     - 1
+     - 1
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-9, detailed route
+     - routed repair, before routing
+     - slice-9r, final database
+   * - setup at SS (flow's extraction)
+     - -23.6 ps, TNS -139.5 ps
+     - -2.7 ps (sizing)
+     - -18.2 ps, TNS -86.7 ps
+   * - hold at FF (flow's extraction)
+     - -6.7 ps
+     - met by 1,663 buffers
+     - -14.4 ps
+   * - data slew over the limit (sign-off)
+     - 87 pins
+     - 0 (353 buffers)
+     - 0
+   * - utilization (tests/checks/targets.tcl)
+     - 57.8%
+     -
+     - 58.1% (fails 54 +- 2%)
+   * - hold buffers, share of cell area
+     - 2.57%
+     -
+     - 3.10% (9,380 buffers)
+   * - SLVT cells
+     - 2.0%
+     -
+     - 2.1%
+   * - shift IR (tests/ir/run.sh)
+     - VDD 0.361%, VSS 0.353%
+     -
+     - VDD 0.367%, VSS 0.348% (passes 0.75%)
+
+The repair's gain was largely lost in the new route: every net was routed again, so the sizing made against the
+old parasitics no longer fits them, and the hold buffers were sized against wires that changed. The sign-off
+command's notes on closing report slack within 7 ps after such a route on a small block; on this slice the change was
+15 ps of setup and 21 ps of hold. tests/checks/floorplan.tcl passes orientation, layers and all chain items (16
+chains of 1,290 to 1,291 flops, 20,642 scan flops) and fails utilization. svc_slice_route.png, the README's
+picture, now shows slice-9r.
+
+.. image:: svc_slice_route.png
+
 Shift simulation
 ----------------
 
@@ -111,3 +186,12 @@ route does not change, with slice-9's final netlist in each slice and the top's 
     shift: compile 2700 s, run 13 s
 
 The four-state check (tests/xcheck) passed on the RTL at 9d4197d and on top-16's synthesized netlist, in 84 s each.
+
+Not run
+-------
+
+No top of the current RTL has a detailed route, so the top has no final database, GDS with the slices merged, views
+or sign-off run in this pass, and flat timing of the strip (tests/flat/run.sh), the top's targets, floorplan and
+shift IR checks and make signoff as a whole were not run. The shift simulation ran on top-16's global-route
+netlist, not on a final one. Slice-9r's repair was not run a second time on its new route, and the top was not
+built against slice-9r's views.

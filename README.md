@@ -2,9 +2,9 @@
 
 Schelde-SVC is the depth-adaptive surround-view compositor of an automotive vision SoC. Every output pixel is a ray from a virtual eye that is intersected with a bowl shaped by the range sensors, projected into one or two of four fisheye cameras, sampled through a read-only cache, filtered and blended at the seams. The block is an ASAP7 strip at 1.0 GHz with four hardened camera slices (svc_slice) and a top (svc_top) that owns the command, range and AXI ports and the buses along the strip.
 
-![svc_slice after detailed routing, slice-9, final database without the routed repair](runs/svc_slice_route.png)
+![svc_slice after detailed routing, slice-9r, final database with the routed repair](runs/svc_slice_route.png)
 
-The design is **not signed off**. In the sixth pass (runs/sixth_pass.rst) the slice was built again from a clean checkout (slice-9, the slice RTL of the freeze) and routed with no violations; its routed repair stopped on pin access and is listed in signoff/pending slice-eco. Judged without that repair, slice-9 passes sign-off's IR drop and clock checks, which slice-7 failed, and still misses setup by 23.6 ps. The top's RTL changed for its global-route misses (DR-16, DR-17), and top-15, built with it against slice-9's tree views, reads -3.6 ps setup and +5.9 ps hold at global route with no overflow; no top of this RTL is routed. The last routed top (top-8, RTL d06a58d) and its sign-off run are in runs/fourth_pass.rst; the last complete sign-off run of the slice is slice-7's (runs/third_pass.rst). CI passed at bcdd7ac, 95a8da7, 868b1a3 and 9a057fd. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
+The design is **not signed off**. In the seventh pass (runs/seventh_pass.rst) the routed repair was split into a placement stage and a detailed route from the guides, and it now ends: slice-9r, slice-9 with that repair built by make, routed with no violations, and in its complete sign-off run the electrical check now passes every item, while the new route undid much of the repair's timing gain (setup -18.2 ps, hold -14.6 ps at FF; signoff/pending svc_slice:slack, slice-eco). Top-16, the current top RTL built against slice-9's final views, read -14.1 ps setup at global route; its detailed route was stopped in its 19th pass at a corner of the west region that hold buffers on the AXI and command inputs fill to 97%, which the record traces to the clock tree (the input budgets' reference pin at slice 3's mouth leads the west registers at SS and trails them at FF). No top of the current RTL is routed, so the top has no final database or sign-off run of this RTL, and flat timing was not run. The shift simulation passes all 64 chains on top-16's and slice-9's netlists. The last routed top (top-8, RTL d06a58d) and its sign-off run are in runs/fourth_pass.rst. CI passed at bcdd7ac, 95a8da7, 868b1a3, 9a057fd and 9d4197d. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
 
 ## RTL freeze
 
@@ -14,34 +14,34 @@ Three changes have been made since the freeze. The first, at d1a03a6, is for the
 
 ## Targets and results
 
-Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the passes in runs/first_pass.rst, runs/second_pass.rst, runs/third_pass.rst, runs/fourth_pass.rst, runs/fifth_pass.rst and runs/sixth_pass.rst.
+Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the passes in runs/first_pass.rst, runs/second_pass.rst, runs/third_pass.rst, runs/fourth_pass.rst, runs/fifth_pass.rst, runs/sixth_pass.rst and runs/seventh_pass.rst.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock, slice | 1.0 GHz | slice-9: placed -1.5 ps; after the tree -15.9 ps setup, +7.4 ps hold; global route -7.2 / +1.1 ps; final database without the routed repair, in sign-off, -23.6 ps setup at SS (16 endpoints) and -4.5 ps hold at FF (fails); the routed repair (setup -2.7 ps by sizing, 1,663 hold buffers) stopped on pin access in its detailed route | slice-9, slice RTL of d06a58d, built at bcdd7ac; sign-off subset in a copy at d04e441 |
-| clock, top | 1.0 GHz | top-15 (RTL 0e01aab against slice-9's tree views): placed +12.4 ps; after the tree -12.9 ps setup, -2.0 ps hold; global route -3.6 ps setup (TNS -4.5 ps), +5.9 ps hold, and -0.7 / +6.1 ps with its repaired database routed globally again (fails by 0.7 ps; not routed). The last routed top, top-8 (RTL d06a58d), read -262.9 ps setup in sign-off | top-15 at 0e01aab; top-8 in runs/fourth_pass.rst |
+| clock, slice | 1.0 GHz | slice-9r (slice-9 with the routed repair, routed again from its guides): setup -18.2 ps at SS (15 endpoints, TNS -86.7 ps) and hold -14.6 ps at FF (54 endpoints) in sign-off (fails); slice-9 without the repair read -23.6 / -4.5 ps; at global route -7.2 / +1.1 ps | slice-9r, slice RTL of d06a58d, built by make at a457dbe; `signoff run` |
+| clock, top | 1.0 GHz | top-16 (RTL 0e01aab against slice-9's final views): placed +12.4 ps; after the tree -15.4 ps setup, +4.8 ps hold; global route -14.1 ps setup (TNS -90.9 ps), +0.7 ps hold (fails); its detailed route was stopped in its 19th pass. The last routed top, top-8 (RTL d06a58d), read -262.9 ps setup in sign-off | top-16 at 6f8d66c; top-8 in runs/fourth_pass.rst |
 | throughput | at least 333 pixels per 1000 cycles | 426 | bench run workload in CI at 95a8da7 |
 | accuracy | within 1/16 pixel of double precision | 2,106 disagreements, all on rays that meet an obstacle, worst 90.4 pixels (fails); every other ray class within 0.050 pixel | make model at d06a58d |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at d06a58d |
 | cache hit | at most 9 cycles | 6 to 9 | cache unit bench at 3d01cea |
 | cells, slice | 26,000 planned, 52,000 ceiling | 139,502 at synthesis; 129,880 on slice-9's final database, buffers and ties aside, against the 78,000 that sign-off allows (fails) | synthesis of slice-9; sign-off size check |
 | cells, top | 14,000 planned, 28,000 ceiling | 16,341 at synthesis of 0e01aab (15,281 at d06a58d) | synthesis of top-15 and top-8 |
-| slice utilization | 54% | 54.0% at the floorplan (core 218.916 x 198.720 um); 57.8% on slice-9's final database after the tree's 7,717 hold buffers (fails) | slice-9, tests/checks/targets.tcl |
+| slice utilization | 54% | 54.0% at the floorplan (core 218.916 x 198.720 um); 58.1% on slice-9r's final database, with 9,380 hold buffers (fails) | slice-9r, tests/checks/targets.tcl |
 | strip | 4.5:1, channels at most 12 um | 969.516 x 214.920 um, 4.51:1; channel 11.88 um | top-7 floorplan |
-| scan | 64 chains within 2% of one length | 1,347 to 1,349 flops (0.15%), top segments of 57 and 58 flops, 64 lockup latches | top-7 chain map |
-| hold buffers | under 10% of cell area | slice 2.57% (slice-9 final, 7,717 buffers); top 3,603 buffers after top-15's tree, area not read; top-8 7.55% | slice-9 and top-15; top-8 final database |
-| SLVT | at most 25% of cells | slice 2.0% (slice-9 final); top 0.4% (top-8 final) | tests/checks/targets.tcl |
+| scan | 64 chains within 2% of one length | 1,357 to 1,359 flops (0.15%) across top-16 and slice-9; the shift simulation passes 260,728 bits of all 64 chains on their netlists | top-16 chain map, tests/scan/shift.py |
+| hold buffers | under 10% of cell area | slice 3.10% (slice-9r final, 9,380 buffers); top 4,153 buffers at top-16's global route, area not read; top-8 7.55% | slice-9r, top-16, top-8 final database |
+| SLVT | at most 25% of cells | slice 2.1% (slice-9r final); top 0.4% (top-8 final) | tests/checks/targets.tcl |
 | bench | every run passes, under 40 s | 15 of 15 items at the slice and 16 of 16 at the top pass, 426 pixels per 1000 cycles; no total over 40 s noted at either level (the slice noted 41 s at 95a8da7) | CI at 9d4197d |
 | coverage | 90% of lines and branches | top 99.4% and 99.0%; slice 99.3% and 99.4% | CI at 667b7f6 for the top, signoff at d06a58d for the slice |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20, slice 27 of 30 and 19 of 20; every survivor is listed with its reason among the known weaknesses of the tests in the specification | `signoff run --only bench,mutants` on both levels with the lone-slice view |
-| four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at d06a58d |
-| shift IR | 0.75% slice, 2.25% top | slice 0.361% VDD and 0.353% VSS on slice-9's final database (passes); top 4.855% VDD and 5.042% VSS in a slice's slot on top-8's final database (fails) | tests/ir on slice-9 and top-8 |
-| routing | no overflow, no DRC | slice-9: no global-route overflow, no violations after detailed routing, and sign-off's routing check passes (no open, short or rule violation); top: no global-route overflow, 3 violations after 36 passes of detailed routing, one at the stacked grid macros and two at the corridor (fails) | slice-7, top-8 |
+| four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at 9d4197d and on top-16's synthesis |
+| shift IR | 0.75% slice, 2.25% top | slice 0.367% VDD and 0.348% VSS on slice-9r's final database (passes); top 4.855% VDD and 5.042% VSS in a slice's slot on top-8's final database (fails) | tests/ir on slice-9r and top-8 |
+| routing | no overflow, no DRC | slice-9r: no global-route overflow, no violations after the repair's detailed route; top-16: no global-route overflow, detailed route stopped with 741 violations after its 18th pass, at a corner filled to 97% with hold buffers (fails); top-8 ended with 3 | slice-9r, top-16, top-8 |
 | sign-off of the slice | SIGNOFF PASS | slice-9 without the routed repair, a subset of the checks: structure, macros, parasitics, corners, power and routing pass; ir (VSS 0.530%, VDD 0.557% against 0.6%) and clocks (58.5 ps clock-pin slew against 60 ps) pass on every item and fail only on their pending rows, removed since; size, rtl (24 registers differ), slack and electrical open. The last complete run is slice-7's: SIGNOFF FAIL with 19 checks passed | `signoff run --only` in a copy of the checkout at d04e441; runs/third_pass.rst |
 | boundary skew | slice port registers and channel stage within 30 ps | 106.6 to 128.8 ps at SS, 59.1 to 81.0 ps at FF (fails) | tests/checks/targets.tcl on top-8's final database |
 | sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass (size, design, bench, placement, parasitics, corners, grid, coverage, gatesim, power, exceptions, sdc, mutants, drc, goals); structure, crossings and equiv failed on gaps in the configuration, mended since and passing on the same database with --only; electrical, macros, constrained, clocks, ir, rtl, lvs, levels (the slice's run says FAIL) and record fail; slack and routing open | `signoff run` on top-8's final database in a copy of the checkout at 4d02e6f |
 
-`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s at 9a057fd in 953 s and at 9d4197d in 1,145 s. The shift simulation (tests/scan/shift.py) passes on the third pass's stitched netlists with their chain map (258,904 bits of all 64 chains) and fails on the same map with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). It was not run on the final netlists of this pass.
+`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s, at 9a057fd in 953 s and at 9d4197d in 1,145 s. The shift simulation (tests/scan/shift.py) passes on top-16's netlist with slice-9's final netlist (260,728 bits of all 64 chains), and on the third pass's stitched netlists with their chain map (258,904 bits), where it fails with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). Top-16's netlist was written from its global-route database, since the top has no final database of this RTL.
 
 ## Documents
 
@@ -61,7 +61,7 @@ The flow, the bench and the checks need these tools on the PATH: the sign-off co
 | `make cases` | regenerates the bench cases in tests/cases from the model |
 | `make unit` | the unit benches in tests/unit |
 | `make global-place-svc_slice` | synthesis, floorplan, power grid and global placement, as CI runs them |
-| `make place-LEVEL`, `scan-LEVEL`, `cts-LEVEL`, `global-route-LEVEL`, `route-LEVEL`, `final-LEVEL`, `gds-LEVEL` | each stage of a level (svc_slice or svc_top) and the ones before it |
+| `make place-LEVEL`, `scan-LEVEL`, `cts-LEVEL`, `global-route-LEVEL`, `route-LEVEL`, `eco-place-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `gds-LEVEL` | each stage of a level (svc_slice or svc_top) and the ones before it; eco-place is the routed repair up to its legal placement, eco its detailed route from the guides |
 | `make handoff-LEVEL` | GDS, abstract, Liberty for each corner, netlist, SPEF, SDC of each mode and the chain map of a level |
 | `make signoff` | every level from a clean checkout to its hand-off views, `signoff run` on both, and the project's own checks: flat timing, the shift simulation, the four-state check, targets, floorplan and scan, shift IR and the IR maps |
 | `signoff run signoff/svc_top.toml` | the sign-off of a level (svc_slice first) |
