@@ -172,6 +172,31 @@ picture, now shows slice-9r.
 
 .. image:: svc_slice_route.png
 
+Slice-9r's complete sign-off run
+--------------------------------
+
+``signoff run signoff/svc_slice.toml -j 10 --record`` ran in the project's folder on slice-9r and took 52 minutes:
+
+::
+
+    FAIL  electrical   19 of 20 items passed, 1836 s
+            fail pending/*: nothing fails under the pending row svc_slice:electrical: remove the row
+    OPEN  slack        43 of 54 items passed, 1848 s
+            fail setup/func/SS: -0.018184 ns, u_cache.lookup_pointer[3] to u_cache.check_tag[12]; 15 of 42785 endpoints miss
+            fail hold/func/FF: -0.014619 ns, u_secant_loop.full_z[22] to u_config.diru_y[19]/SI; 54 of 42785 endpoints miss
+    OPEN  rtl          4 of 6 items passed, 2049 s
+    FAIL  clocks       12 of 15 items passed, 2720 s
+            fail slew/func/TT: 75.191 ps (at most 60), u_projector.g_multiplier[5]...product[34]/CLK; 6 of 20642 pins over
+    PASS  routing      6 of 6 items passed, 3105 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL svc_slice (not signed off): 22 passed; failed: clocks, electrical; open: size, rtl, slack
+
+The electrical check passes every item, so its pending row was removed. The clock-pin slew fails on six pins,
+because the repair sized the tree's buffers against the old route and then destroyed the clock nets' wires with the
+others; it is listed (svc_slice:clocks). The rtl check reads 25 differing registers, 90 without a partner and 15
+undecided macro inputs, as the sixth pass's subset run did, so the complete run in the copy stands alone with its
+1,129. The run's figures are in runs/signoff.csv, which the command writes with --record.
+
 Shift simulation
 ----------------
 

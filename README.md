@@ -37,7 +37,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at 9d4197d and on top-16's synthesis |
 | shift IR | 0.75% slice, 2.25% top | slice 0.367% VDD and 0.348% VSS on slice-9r's final database (passes); top 4.855% VDD and 5.042% VSS in a slice's slot on top-8's final database (fails) | tests/ir on slice-9r and top-8 |
 | routing | no overflow, no DRC | slice-9r: no global-route overflow, no violations after the repair's detailed route; top-16: no global-route overflow, detailed route stopped with 741 violations after its 18th pass, at a corner filled to 97% with hold buffers (fails); top-8 ended with 3 | slice-9r, top-16, top-8 |
-| sign-off of the slice | SIGNOFF PASS | slice-9 without the routed repair, a subset of the checks: structure, macros, parasitics, corners, power and routing pass; ir (VSS 0.530%, VDD 0.557% against 0.6%) and clocks (58.5 ps clock-pin slew against 60 ps) pass on every item and fail only on their pending rows, removed since; size, rtl (24 registers differ), slack and electrical open. The last complete run is slice-7's: SIGNOFF FAIL with 19 checks passed | `signoff run --only` in a copy of the checkout at d04e441; runs/third_pass.rst |
+| sign-off of the slice | SIGNOFF PASS | slice-9r, complete run with --record: SIGNOFF FAIL with 22 checks passed (lock, structure, design, bench, equiv, coverage, grid, lvs, placement, crossings, drc, gatesim, macros, parasitics, corners, mutants, power, ir, exceptions, constrained, sdc, routing); electrical passes every item and failed only on its pending row, removed since; clocks fails on 6 clock pins at 75.2 ps against 60 ps at TT (listed since); size, rtl (25 registers differ) and slack (-18.2 / -14.6 ps) open | `signoff run signoff/svc_slice.toml --record` at a457dbe's flow in the project's folder; runs/seventh_pass.rst |
 | boundary skew | slice port registers and channel stage within 30 ps | 106.6 to 128.8 ps at SS, 59.1 to 81.0 ps at FF (fails) | tests/checks/targets.tcl on top-8's final database |
 | sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass (size, design, bench, placement, parasitics, corners, grid, coverage, gatesim, power, exceptions, sdc, mutants, drc, goals); structure, crossings and equiv failed on gaps in the configuration, mended since and passing on the same database with --only; electrical, macros, constrained, clocks, ir, rtl, lvs, levels (the slice's run says FAIL) and record fail; slack and routing open | `signoff run` on top-8's final database in a copy of the checkout at 4d02e6f |
 
