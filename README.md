@@ -4,7 +4,7 @@ Schelde-SVC is the depth-adaptive surround-view compositor of an automotive visi
 
 ![svc_slice after detailed routing, slice-9r, final database with the routed repair](runs/svc_slice_route.png)
 
-The design is **not signed off**. In the seventh pass (runs/seventh_pass.rst) the routed repair was split into a placement stage and a detailed route from the guides, and it now ends: slice-9r, slice-9 with that repair built by make, routed with no violations, and in its complete sign-off run the electrical check now passes every item, while the new route undid much of the repair's timing gain (setup -18.2 ps, hold -14.6 ps at FF; signoff/pending svc_slice:slack, slice-eco). Top-16, the current top RTL built against slice-9's final views, read -14.1 ps setup at global route; its detailed route was stopped in its 19th pass at a corner of the west region that hold buffers on the AXI and command inputs fill to 97%, which the record traces to the clock tree (the input budgets' reference pin at slice 3's mouth leads the west registers at SS and trails them at FF). No top of the current RTL is routed, so the top has no final database or sign-off run of this RTL, and flat timing was not run. The shift simulation passes all 64 chains on top-16's and slice-9's netlists. The last routed top (top-8, RTL d06a58d) and its sign-off run are in runs/fourth_pass.rst. CI passed at bcdd7ac, 95a8da7, 868b1a3, 9a057fd and 9d4197d. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
+The design is **not signed off**. In the seventh pass (runs/seventh_pass.rst) the routed repair was split into a placement stage and a detailed route from the guides, and it now ends: slice-9r, slice-9 with that repair built by make, routed with no violations, and in its complete sign-off run (22 checks pass) the electrical check now passes every item, while the new route undid much of the repair's timing gain (setup -18.2 ps, hold -14.6 ps at FF) and left six clock pins at 75.2 ps of slew against 60 ps (signoff/pending svc_slice:slack, svc_slice:clocks, slice-eco). Top-16, the current top RTL built against slice-9's final views, read -14.1 ps setup at global route; its detailed route was stopped in its 19th pass at a corner of the west region that hold buffers on the AXI and command inputs fill to 97%, which the record traces to the clock tree (the input budgets' reference pin at slice 3's mouth leads the west registers at SS and trails them at FF). No top of the current RTL is routed, so the top has no final database or sign-off run of this RTL, and flat timing was not run. The shift simulation passes all 64 chains on top-16's and slice-9's netlists. The last routed top (top-8, RTL d06a58d) and its sign-off run are in runs/fourth_pass.rst. CI passed at bcdd7ac, 95a8da7, 868b1a3, 9a057fd and 9d4197d. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
 
 ## RTL freeze
 
