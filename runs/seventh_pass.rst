@@ -3,7 +3,8 @@ Seventh pass
 
 This pass judged slice-9 in a complete sign-off run, built the top against slice-9's routed views and started its
 detailed route, ran the shift simulation on the netlists of both levels, and split the routed repair into a
-placement stage and a detailed route from the guides, so that the repair no longer stops on pin access.
+placement stage and a detailed route from the guides. The repair then ended on slice-9 for the first time (slice-9r),
+whose complete sign-off run was recorded in runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
