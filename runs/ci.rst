@@ -288,6 +288,9 @@ Seventh pass
    * - 9d4197d
      - 1,145 s
      - function 544 (slice) and 757 (top), placement 837, scan 14, floorplan 14, views 162, early 59 (top) and 308 (slice)
+   * - 1109bf5
+     - 807 s
+     - function 472 and 637, placement 587, scan 10, floorplan 11, views 100, early 42 and 220
 
 At 9d4197d, with the misses run's lone-slice view, neither level's bench check noted a total over 40 s, and the
 mutants passed with survivors 20, 26, 31 and 96 at the slice and 7, 24 and 106 at the top, each listed among the

@@ -4,7 +4,7 @@ Schelde-SVC is the depth-adaptive surround-view compositor of an automotive visi
 
 ![svc_slice after detailed routing, slice-9r, final database with the routed repair](runs/svc_slice_route.png)
 
-The design is **not signed off**. In the seventh pass (runs/seventh_pass.rst) the routed repair was split into a placement stage and a detailed route from the guides, and it now ends: slice-9r, slice-9 with that repair built by make, routed with no violations, and in its complete sign-off run (22 checks pass) the electrical check now passes every item, while the new route undid much of the repair's timing gain (setup -18.2 ps, hold -14.6 ps at FF) and left six clock pins at 75.2 ps of slew against 60 ps (signoff/pending svc_slice:slack, svc_slice:clocks, slice-eco). Top-16, the current top RTL built against slice-9's final views, read -14.1 ps setup at global route; its detailed route was stopped in its 19th pass at a corner of the west region that hold buffers on the AXI and command inputs fill to 97%, which the record traces to the clock tree (the input budgets' reference pin at slice 3's mouth leads the west registers at SS and trails them at FF). No top of the current RTL is routed, so the top has no final database or sign-off run of this RTL, and flat timing was not run. The shift simulation passes all 64 chains on top-16's and slice-9's netlists. The last routed top (top-8, RTL d06a58d) and its sign-off run are in runs/fourth_pass.rst. CI passed at bcdd7ac, 95a8da7, 868b1a3, 9a057fd and 9d4197d. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
+The design is **not signed off**. In the seventh pass (runs/seventh_pass.rst) the routed repair was split into a placement stage and a detailed route from the guides, and it now ends: slice-9r, slice-9 with that repair built by make, routed with no violations, and in its complete sign-off run (22 checks pass) the electrical check now passes every item, while the new route undid much of the repair's timing gain (setup -18.2 ps, hold -14.6 ps at FF) and left six clock pins at 75.2 ps of slew against 60 ps (signoff/pending svc_slice:slack, svc_slice:clocks, slice-eco). Top-16, the current top RTL built against slice-9's final views, read -14.1 ps setup at global route; its detailed route was stopped in its 19th pass at a corner of the west region that hold buffers on the AXI and command inputs fill to 97%, which the record traces to the clock tree (the input budgets' reference pin at slice 3's mouth leads the west registers at SS and trails them at FF). No top of the current RTL is routed, so the top has no final database or sign-off run of this RTL, and flat timing was not run. The shift simulation passes all 64 chains on top-16's and slice-9's netlists. The last routed top (top-8, RTL d06a58d) and its sign-off run are in runs/fourth_pass.rst. CI passed at bcdd7ac, 95a8da7, 868b1a3, 9a057fd, 9d4197d and 1109bf5. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
 
 ## RTL freeze
 
@@ -41,7 +41,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | boundary skew | slice port registers and channel stage within 30 ps | 106.6 to 128.8 ps at SS, 59.1 to 81.0 ps at FF (fails) | tests/checks/targets.tcl on top-8's final database |
 | sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass (size, design, bench, placement, parasitics, corners, grid, coverage, gatesim, power, exceptions, sdc, mutants, drc, goals); structure, crossings and equiv failed on gaps in the configuration, mended since and passing on the same database with --only; electrical, macros, constrained, clocks, ir, rtl, lvs, levels (the slice's run says FAIL) and record fail; slack and routing open | `signoff run` on top-8's final database in a copy of the checkout at 4d02e6f |
 
-`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s, at 9a057fd in 953 s and at 9d4197d in 1,145 s. The shift simulation (tests/scan/shift.py) passes on top-16's netlist with slice-9's final netlist (260,728 bits of all 64 chains), and on the third pass's stitched netlists with their chain map (258,904 bits), where it fails with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). Top-16's netlist was written from its global-route database, since the top has no final database of this RTL.
+`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s, at 9a057fd in 953 s, at 9d4197d in 1,145 s and at 1109bf5 in 807 s. The shift simulation (tests/scan/shift.py) passes on top-16's netlist with slice-9's final netlist (260,728 bits of all 64 chains), and on the third pass's stitched netlists with their chain map (258,904 bits), where it fails with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). Top-16's netlist was written from its global-route database, since the top has no final database of this RTL.
 
 ## Documents
 
