@@ -2,8 +2,19 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/tree.tcl
 source [file dirname [info script]]/$::env(DESIGN)/setup.tcl
 
+# The first round repairs the routed level, the second the level that the first routed, each against its own
+# parasitics. A round either routes every net again from the guides or keeps the wires of every net that it does
+# not touch: on slice-9, the first round's new route of every net took setup from -2.7 ps after its repair to
+# -18.2 ps.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+lassign [dict get {1 {5_route 5_eco_place} 2 {5_eco 5_eco2_place}} $round] from to
+# A level's setup may name the rounds that route every net again; by default only the first does.
+if {![info exists eco_full_reroute]} {
+  set eco_full_reroute {1}
+}
+
 read_libraries $macros $blocks
-read_db $build_dir/5_route.odb
+read_db $build_dir/$from.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_kit_rc
@@ -13,7 +24,7 @@ set_routing_layers -signal ${min_layer}-${max_layer} -clock M4-${max_layer}
 set block [ord::get_db_block]
 
 # parasitics of the routed level, extracted in a session of their own by extract.tcl
-read_spef $build_dir/5_route.spef
+read_spef $build_dir/$from.spef
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [sta::time_sta_ui $setup_before] [sta::time_sta_ui $hold_before]]
@@ -39,7 +50,7 @@ puts "eco: [llength $bare_outputs] output ports without a buffer, $slew_violatio
 set margin [sta::time_ui_sta $hold_margin]
 if {$setup_before >= 0 && $hold_before >= $margin && ![llength $bare_outputs] && $slew_violations == 0} {
   puts "eco: nothing to repair"
-  save_stage 5_eco_place
+  save_stage $to
   exit
 }
 
@@ -129,21 +140,42 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Every signal and clock wire is destroyed, so that the level is routed again from its guides. Rerouting only the
-# nets on changed cells stopped with DRT-1231 (a pin without an access point) in the second or third pass on
-# slice-8 and slice-9, each time on the scan input of a flop that the repair had not touched, and rerouting that
-# flop's nets and its neighbours' brought the same stop back.
+# In a round of eco_full_reroute every signal and clock wire is destroyed, so that the level is routed again from
+# its guides.
+# Rerouting only the nets on changed cells stopped with DRT-1231 (a pin without an access point) in the second or
+# third pass on slice-8 and slice-9, each time on the scan input of a flop that the repair had not touched, and
+# rerouting that flop's nets and its neighbours' brought the same stop back; those runs had no padding around the
+# new cells. Other rounds destroy only the wires of nets on a new, resized or moved cell, and the detailed route
+# stage destroys more where the router still names a pin without access.
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
 set destroyed 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"
+      && ($round in $eco_full_reroute || [dict exists $changed_nets [$net getName]])} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-puts "eco: $destroyed nets lose their wires"
+puts "eco: round $round, [dict size $changed_nets] nets on changed cells, $destroyed nets lose their wires"
 
 # The incremental router left a few edges over capacity around the new buffers on the slice (GRT-0116). The
 # detailed router resolves them, and its violations are counted at the end of the stage.
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/${to}_congestion.rpt
 
-save_stage 5_eco_place
+save_stage $to

@@ -2,8 +2,11 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/$::env(DESIGN)/setup.tcl
 
 # detailed route of the repaired level, whose wires eco.tcl destroyed, from its guides
+# (round 1 reads 5_eco_place and saves 5_eco, round 2 reads 5_eco2_place and saves 5_eco2)
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+lassign [dict get {1 {5_eco_place 5_eco} 2 {5_eco2_place 5_eco2}} $round] from to
 read_libraries $macros $blocks
-read_db $build_dir/5_eco_place.odb
+read_db $build_dir/$from.odb
 set_routing_layers -signal ${min_layer}-${max_layer} -clock M4-${max_layer}
 set block [ord::get_db_block]
 if {![info exists route_end_iteration]} {
@@ -48,14 +51,14 @@ proc neighbour_insts {block changed reach} {
 # The nets of every cell that it has named, and of the cells beside them, then lose their wires as well, and the
 # route is run again, at most five times. The error carries only its number, so the pins are read from the
 # stage's log, where the router names them.
-proc route_eco {block build_dir} {
+proc route_eco {block build_dir to} {
   for {set round 1} {$round <= 5} {incr round} {
-    if {![catch {detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter $::route_end_iteration -verbose 1} err]} {
+    if {![catch {detailed_route -output_drc $build_dir/${to}_drc.rpt -droute_end_iter $::route_end_iteration -verbose 1} err]} {
       return
     }
     set text $err
-    if {[string match *DRT-1231* $err] && [file exists $build_dir/5_eco.log]} {
-      set log [open $build_dir/5_eco.log]
+    if {[string match *DRT-1231* $err] && [file exists $build_dir/$to.log]} {
+      set log [open $build_dir/$to.log]
       set text [read $log]
       close $log
     }
@@ -86,10 +89,10 @@ proc route_eco {block build_dir} {
   }
   error "eco: detailed routing stopped on pin access five times"
 }
-route_eco $block $build_dir
+route_eco $block $build_dir $to
 
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
-save_stage 5_eco
+save_stage $to

@@ -118,6 +118,24 @@ build/$(1)/5_eco.odb: build/$(1)/5_eco.stamp
 	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_ROUTE_THREADS) \
 	  openroad -exit -no_init flow/eco_route.tcl > build/$(1)/5_eco.log 2>&1
 
+# a second repair on the repaired level's own parasitics, which keeps the wires of the nets that it leaves alone
+# It stands apart from the final database: on slice-9r its detailed route ended with 1,040 violations.
+build/$(1)/5_eco2_place.stamp: build/$(1)/5_eco.odb flow-force
+	$$(call flow_stamp,build/$(1)/5_eco.odb flow/extract.tcl flow/eco.tcl flow/tree.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
+
+build/$(1)/5_eco2_place.odb: build/$(1)/5_eco2_place.stamp
+	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) STAGE=5_eco \
+	  openroad -exit -no_init flow/extract.tcl > build/$(1)/5_eco_extract.log 2>&1
+	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) SDC=constraints/$(1).func.sdc ECO_ROUND=2 \
+	  openroad -exit -no_init flow/eco.tcl > build/$(1)/5_eco2_place.log 2>&1
+
+build/$(1)/5_eco2.stamp: build/$(1)/5_eco2_place.odb flow-force
+	$$(call flow_stamp,build/$(1)/5_eco2_place.odb flow/eco_route.tcl flow/$(1)/setup.tcl $(flow_common) $(3))
+
+build/$(1)/5_eco2.odb: build/$(1)/5_eco2.stamp
+	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_ROUTE_THREADS) ECO_ROUND=2 \
+	  openroad -exit -no_init flow/eco_route.tcl > build/$(1)/5_eco2.log 2>&1
+
 # final database, netlist, parasitics and clock latency
 build/$(1)/6_final.stamp: build/$(1)/5_eco.odb flow-force
 	$$(call flow_stamp,build/$(1)/5_eco.odb flow/final.tcl flow/tree.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
@@ -145,7 +163,7 @@ build/$(1)/handoff/$(1).lef: build/$(1)/6_final.odb build/$(1)/6_final.gds flow/
 	cp build/$(1)/6_final.gds build/$(1)/handoff/$(1).gds
 	cp build/$(1)/chains.txt build/$(1)/handoff/$(1).chains.txt
 
-.PHONY: scan-$(1) cts-$(1) global-route-$(1) route-$(1) eco-place-$(1) eco-$(1) final-$(1) gds-$(1) handoff-$(1)
+.PHONY: scan-$(1) cts-$(1) global-route-$(1) route-$(1) eco-place-$(1) eco-$(1) eco2-place-$(1) eco2-$(1) final-$(1) gds-$(1) handoff-$(1)
 handoff-$(1): build/$(1)/handoff/$(1).lef
 scan-$(1): build/$(1)/3_scan.odb
 cts-$(1): build/$(1)/4_cts.odb
@@ -153,6 +171,8 @@ global-route-$(1): build/$(1)/5_1_global_route.odb
 route-$(1): build/$(1)/5_route.odb
 eco-place-$(1): build/$(1)/5_eco_place.odb
 eco-$(1): build/$(1)/5_eco.odb
+eco2-place-$(1): build/$(1)/5_eco2_place.odb
+eco2-$(1): build/$(1)/5_eco2.odb
 final-$(1): build/$(1)/6_final.odb
 gds-$(1): build/$(1)/6_final.gds
 

@@ -70,6 +70,18 @@ set hold_buffer_percent 40
 # m_axi_arready's stem, ahead of its fan-out to every read address register, where only its short branches needed
 # them.
 set hold_repair_options {}
+# Hold delay cells
+# The platform bars every xp size, the HB delay cells among them. Top-16's hold repair put 1,090 buffers of 13 ps
+# each at FF (BUFx2 and the like) on the AXI and command inputs west of the corridor, where the cells then filled
+# 93 to 97% of the area over the AXI pins and the detailed route stalled. HB4xp67 gives 34 ps at FF for 1.4 times
+# BUFx2's area, so the top frees it for its repairs: after the tree, top-17 held 2,039 of them where top-16 held
+# 3,921 BUFx2, and those bins held 77% at most.
+set hold_delay_cells {HB4xp67_ASAP7_75t_R}
+rename mark_dont_use mark_kit_dont_use
+proc mark_dont_use {} {
+  mark_kit_dont_use
+  unset_dont_use [get_lib_cells [lmap cell $::hold_delay_cells {string cat */ $cell}]]
+}
 set group_gate ICGx4_ASAP7_75t_R
 # clock nets split after the tree where a sink's slew exceeds this estimate at the slow corner
 set clock_split_slew 65.0
@@ -96,3 +108,6 @@ set route_hold_repair 1
 # Top-8's detailed route reached 3 violations in its 34th pass and kept them to the 40th, at up to 3.5 minutes a
 # pass spent on one region, so the route ends after its 36th pass and what is left goes to the report.
 set route_end_iteration 36
+# The top's repair after the route keeps the wires of the nets that it does not touch in both rounds, because a
+# detailed route of the whole top from its guides took hours on top-16.
+set eco_full_reroute {}
