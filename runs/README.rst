@@ -336,5 +336,25 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - 0 (1 h 02 min at twelve threads, peak 34.4 GB)
      - 153,103 cells, 9,380 hold buffers / 221.076 x 200.880 um
      - seventh pass
+   * - top-17
+     - 0e01aab (unchanged), slice-9r final views; HB4xp67 freed at the top
+     - global route (detailed route started at the end of the eighth pass)
+     - -18.1 after the tree, -19.3 at global route
+     - -126.7 after the tree, -125.1 at global route
+     - -5.7 after the tree, -25.3 at global route
+     - 0
+     - not routed in this pass
+     - 26,472 after the tree, 2,039 HB4xp67
+     - eighth pass
+   * - slice-9r2
+     - slice-9r with a second routed repair that keeps untouched wires
+     - detailed route of the repair, 1,040 violations; no final database
+     - +0.1 after the repair's sizing, before its route
+     - not read
+     - met before the route (456 hold buffers)
+     - none at global route
+     - 1,040 (1 h 04 min at twelve threads, peak 34.2 GB)
+     - 456 hold and 28 slew buffers added to slice-9r
+     - eighth pass
 
-The other records are Seventh pass, Sixth pass, Fifth pass, Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.
+The other records are Eighth pass, Seventh pass, Sixth pass, Fifth pass, Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.

@@ -1,0 +1,116 @@
+Eighth pass
+===========
+
+This pass built the top against slice-9r's final views (top-17) with a delay cell freed for its hold repair, traced
+what the input ports' budgets cost at the top, and ran a second routed repair on slice-9r that keeps the wires of
+the nets that it leaves alone. Neither level gained a new final database: the top was not routed in this pass, and
+the second repair's detailed route ended with violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - commit
+   * - the top frees HB4xp67_ASAP7_75t_R, which the platform's bar on xp sizes had kept out of every repair (flow/svc_top/setup.tcl)
+     - top-16's detailed route stalled where 1,090 hold buffers of BUFx2 size filled 93 to 97% of 5 um bins west of the corridor, over the AXI pins
+     - this pass
+   * - the routed repair has a second round (make eco2-place-LEVEL and eco2-LEVEL) on the first round's own parasitics; a level's setup names the rounds that route every net again (eco_full_reroute, the first round by default, none at the top)
+     - slice-9r's first round reached -2.7 ps setup before its route and -18.2 ps after it, because it routed every net again; the top's detailed route from its guides took hours
+     - this pass
+
+Top-17: the top against slice-9r's views
+----------------------------------------
+
+Top RTL of 0e01aab (unchanged), slice-9r's final views (slice latency 304.9 ps at SS, 177.1 ps at FF), make at four
+threads. The tree's balance ended with its 267 leaves and slice pins between 923.6 and 956.4 ps at SS on the
+placement estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - note
+   * - after the tree
+     - -18.1
+     - -126.7
+     - -5.7
+     - hold repair from -146.4 ps, then RSZ-0064; 2,039 HB4xp67 in the level (top-16: 3,921 BUFx2_ASAP7_75t_R); 26,472 instances (top-16: 28,001)
+   * - global route
+     - -19.3
+     - -125.1
+     - -25.3
+     - no overflow on any layer; the incremental route after the repair stopped on GRT-0228 and the stage routed the level again
+
+Cell area in 5 um bins over the south-west corner (x 0 to 80 um, y 0 to 40 um), read from each global-route
+database: the worst bins west of the corridor hold 69 to 77% (top-16: 94 to 99%), and 747 cells of the hold
+kind stand there (top-16: 1,904).
+
+The figures are the flow's, with both corners loaded and the parasitics estimated from the global routes. The
+worst setup paths run from m_axi_rdata into u_fill_engine.beat_ahead_data through three HB4xp67 (147.5, 152.0 and
+116.0 ps at SS), the worst hold path from cmd_tdata[35] into u_command_parser.word[35] (-25.3 ps at FF).
+
+The input ports' budgets, read on that path:
+
+::
+
+    setup at SS, m_axi_rdata[25]   reference pin 1024.3 ps (late derate), capture clock 905.1 ps (early derate)
+    hold at FF, cmd_tdata[35]      reference scan_lockup_58/CLK 586.7 ps (early derate), capture clock 693.3 ps
+                                   (late derate); clock reconvergence pessimism 0.0 on both paths
+
+The leaves themselves agree within about 25 ps: re-timed on the global routes, the west leaves read 951.7 to
+990.7 ps at SS (mean 970.5) and the mouth leaves 948.1 to 997.9 ps, with the slice pins at 657 to 662 ps plus the
+slice's 304.9 ps. The difference at the ports is the 5% derate on a latency of about 975 ps at SS and 650 ps at FF,
+which the timer does not take back for a budget counted from a reference pin (the reports show 0.0 of reconvergence pessimism).
+An input port of the top therefore loses about 100 ps of its setup budget at SS and needs about 65 ps more delay
+at FF than a register-to-register path would, plus the uncertainty and the flow's 10 ps hold margin. The seventh pass
+read the same kind of figures as the reference pin leading the west registers at SS and trailing them at FF, a
+fault of the tree; they were derated arrivals. The window
+is still open (setup slack 112.8 ps at SS on the cmd_tdata[35] path whose hold fails), but the hold repair stopped
+with RSZ-0064 before it closed it. Lowering the top's latency at the port registers, or repairing hold on the
+ports with finer steps, has not been tried.
+
+The detailed route of top-17 was started at the end of the pass at twelve threads; its result is not part of this
+record.
+
+Slice-9r2: a second repair that keeps the untouched wires
+---------------------------------------------------------
+
+Slice-9r's routed database (5_eco) was extracted in a session of its own and repaired again (make
+eco2-place-svc_slice, four threads):
+
+::
+
+    eco: before, setup -18.2 ps, hold -14.4 ps
+    clock: round 1, 4 tree buffers sized up for clock-pin slew
+    [INFO RSZ-0038] Inserted 28 buffers in 25 nets.
+    [INFO RSZ-0051] Resized 12 instances: 4 up, 0 up match, 0 down, 8 VT
+    eco: after setup sizing, setup 0.1 ps
+    [INFO RSZ-0032] Inserted 456 hold buffers.
+    eco: round 2, 982 nets on changed cells, 498 nets lose their wires
+
+The detailed route (make eco2-svc_slice, twelve threads, 1 h 04 min, peak 34.2 GB) stopped twice on a pin
+without an access point, each time on a flop that the repair had not touched, and the stage destroyed the wires
+of the named cells and their neighbours and routed again:
+
+::
+
+    [ERROR DRT-1231] Pin u_cache.u_queue.entries\[2085\]$_DFFE_PP_/SE does not have access point
+    eco: route round 1 stopped at u_cache.u_queue.entries\[2085\]$_DFFE_PP_; 10 more nets lose their wires
+    [ERROR DRT-1231] Pin u_secant_loop.numerator_product\[6\]$_DFF_P_/D does not have access point
+    eco: route round 2 stopped at ..., u_secant_loop.numerator_product\[6\]$_DFF_P_; 5 more nets lose their wires
+    [INFO DRT-0199]   Number of violations = 1040.
+
+The third attempt ended with 1,040 violations (464 shorts, 335 end-of-line keep-outs, 136 metal spacings, 46
+end-of-line spacings, 32 cut spacings, 21 rechecks, 6 cut shorts), unchanged over its last iterations, which
+took no time: the router found nothing that it was allowed to rip up. The shorts lie between kept wires and
+new ones in the secant loop (for example u_secant_loop.cell_25304 against u_secant_loop.stage[0][31] on M4 at
+39.89, 49.58 um). The earlier attempts' wires stay in the database after a stop, and the cause was not traced
+further.
+
+Slice-9r2 is therefore not a final database, and the final stage still takes the first round's route
+(slice-9r). The figures before the route show what the round can give: setup +0.1 ps and hold met, against
+-18.2 ps and -14.6 ps on slice-9r in sign-off.
