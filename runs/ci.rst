@@ -291,7 +291,12 @@ Seventh pass
    * - 1109bf5
      - 807 s
      - function 472 and 637, placement 587, scan 10, floorplan 11, views 100, early 42 and 220
+   * - 51c82ef
+     - 1,038 s
+     - function 571 and 754, placement 756, scan 14, floorplan 13, views 145, early 50 and 282
 
 At 9d4197d, with the misses run's lone-slice view, neither level's bench check noted a total over 40 s, and the
 mutants passed with survivors 20, 26, 31 and 96 at the slice and 7, 24 and 106 at the top, each listed among the
 known weaknesses of the tests in the specification. The machine was shared with the top's detailed route.
+
+At 51c82ef, with HB4xp67 freed at the top, CI ran beside the top's detailed route (twelve threads).

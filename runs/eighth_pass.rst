@@ -111,6 +111,9 @@ new ones in the secant loop (for example u_secant_loop.cell_25304 against u_seca
 39.89, 49.58 um). The earlier attempts' wires stay in the database after a stop, and the cause was not traced
 further.
 
+With the rounds named in the slice's setup, make ran the first round's eco-place of slice-9r again and wrote the
+same database byte for byte (SHA-1 5639b86c...), so slice-9r's detailed route and final database stand unchanged.
+
 Slice-9r2 is therefore not a final database, and the final stage still takes the first round's route
 (slice-9r). The figures before the route show what the round can give: setup +0.1 ps and hold met, against
 -18.2 ps and -14.6 ps on slice-9r in sign-off.

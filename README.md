@@ -4,7 +4,7 @@ Schelde-SVC is the depth-adaptive surround-view compositor of an automotive visi
 
 ![svc_slice after detailed routing, slice-9r, final database with the routed repair](runs/svc_slice_route.png)
 
-The design is **not signed off**. In the eighth pass (runs/eighth_pass.rst) the top was built against slice-9r's final views (top-17) with a delay cell (HB4xp67) freed for its hold repair: the corner of the west region where top-16's detailed route stalled is now filled to 77% at most, against 97%, and global route ends with no overflow at -19.3 ps setup and -25.3 ps hold in the flow's timing. The seventh pass traced the input ports' hold chains to the tree; re-timed on the global routes, the leaves agree within about 25 ps, and the cost is the 5% derate on the whole clock latency of a budget counted from a reference pin (about 100 ps of setup at SS, 65 ps of hold at FF, signoff/pending top-grt-setup). A second routed repair on slice-9r that keeps the untouched wires reached +0.1 ps setup and met hold before its route, but its detailed route ended with 1,040 violations, so slice-9r (setup -18.2 ps, hold -14.6 ps at FF, six clock pins at 75.2 ps against 60 ps) stays the slice's final database (signoff/pending svc_slice:slack, svc_slice:clocks, slice-eco). No top of the current RTL is routed, so the top has no final database or sign-off run of this RTL, and flat timing was not run. The shift simulation passes all 64 chains on top-16's and slice-9's netlists. The last routed top (top-8, RTL d06a58d) and its sign-off run are in runs/fourth_pass.rst. CI passed at bcdd7ac, 95a8da7, 868b1a3, 9a057fd, 9d4197d and 1109bf5. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
+The design is **not signed off**. In the eighth pass (runs/eighth_pass.rst) the top was built against slice-9r's final views (top-17) with a delay cell (HB4xp67) freed for its hold repair: the corner of the west region where top-16's detailed route stalled is now filled to 77% at most, against 97%, and global route ends with no overflow at -19.3 ps setup and -25.3 ps hold in the flow's timing. The seventh pass traced the input ports' hold chains to the tree; re-timed on the global routes, the leaves agree within about 25 ps, and the cost is the 5% derate on the whole clock latency of a budget counted from a reference pin (about 100 ps of setup at SS, 65 ps of hold at FF, signoff/pending top-grt-setup). A second routed repair on slice-9r that keeps the untouched wires reached +0.1 ps setup and met hold before its route, but its detailed route ended with 1,040 violations, so slice-9r (setup -18.2 ps, hold -14.6 ps at FF, six clock pins at 75.2 ps against 60 ps) stays the slice's final database (signoff/pending svc_slice:slack, svc_slice:clocks, slice-eco). No top of the current RTL is routed, so the top has no final database or sign-off run of this RTL, and flat timing was not run. The shift simulation passes all 64 chains on top-16's and slice-9's netlists. The last routed top (top-8, RTL d06a58d) and its sign-off run are in runs/fourth_pass.rst. CI passed at bcdd7ac, 95a8da7, 868b1a3, 9a057fd, 9d4197d, 1109bf5 and 51c82ef. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
 
 ## RTL freeze
 
@@ -41,7 +41,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | boundary skew | slice port registers and channel stage within 30 ps | 106.6 to 128.8 ps at SS, 59.1 to 81.0 ps at FF (fails) | tests/checks/targets.tcl on top-8's final database |
 | sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass (size, design, bench, placement, parasitics, corners, grid, coverage, gatesim, power, exceptions, sdc, mutants, drc, goals); structure, crossings and equiv failed on gaps in the configuration, mended since and passing on the same database with --only; electrical, macros, constrained, clocks, ir, rtl, lvs, levels (the slice's run says FAIL) and record fail; slack and routing open | `signoff run` on top-8's final database in a copy of the checkout at 4d02e6f |
 
-`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s, at 9a057fd in 953 s, at 9d4197d in 1,145 s and at 1109bf5 in 807 s. The shift simulation (tests/scan/shift.py) passes on top-16's netlist with slice-9's final netlist (260,728 bits of all 64 chains), and on the third pass's stitched netlists with their chain map (258,904 bits), where it fails with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). Top-16's netlist was written from its global-route database, since the top has no final database of this RTL.
+`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s, at 9a057fd in 953 s, at 9d4197d in 1,145 s, at 1109bf5 in 807 s and at 51c82ef in 1,038 s. The shift simulation (tests/scan/shift.py) passes on top-16's netlist with slice-9's final netlist (260,728 bits of all 64 chains), and on the third pass's stitched netlists with their chain map (258,904 bits), where it fails with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). Top-16's netlist was written from its global-route database, since the top has no final database of this RTL.
 
 ## Documents
 
