@@ -338,12 +338,12 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - seventh pass
    * - top-17
      - 0e01aab (unchanged), slice-9r final views; HB4xp67 freed at the top
-     - global route (detailed route started at the end of the eighth pass)
+     - detailed route
      - -18.1 after the tree, -19.3 at global route
      - -126.7 after the tree, -125.1 at global route
      - -5.7 after the tree, -25.3 at global route
      - 0
-     - not routed in this pass
+     - 0 after 10 iterations (35 min at twelve threads, peak 16.0 GB)
      - 26,472 after the tree, 2,039 HB4xp67
      - eighth pass
    * - slice-9r2

@@ -3,8 +3,9 @@ Eighth pass
 
 This pass built the top against slice-9r's final views (top-17) with a delay cell freed for its hold repair, traced
 what the input ports' budgets cost at the top, and ran a second routed repair on slice-9r that keeps the wires of
-the nets that it leaves alone. Neither level gained a new final database: the top was not routed in this pass, and
-the second repair's detailed route ended with violations.
+the nets that it leaves alone. The top of the current RTL was routed with no violations for the first time (top-17);
+neither level gained a new final database in this record, and the second repair's detailed route on the slice
+ended with violations.
 
 .. list-table::
    :header-rows: 1
@@ -73,8 +74,16 @@ is still open (setup slack 112.8 ps at SS on the cmd_tdata[35] path whose hold f
 with RSZ-0064 before it closed it. Lowering the top's latency at the port registers, or repairing hold on the
 ports with finer steps, has not been tried.
 
-The detailed route of top-17 was started at the end of the pass at twelve threads; its result is not part of this
-record.
+The detailed route of top-17 (make route-svc_top, twelve threads) ended with no violations in 35 minutes, peak
+16.0 GB, where top-16's had been stopped after 2 h 45 min with 741:
+
+::
+
+    violations after each iteration: 10288, 2076, 1421, 112, 10, 2, 2, 2, 2, 0
+    [INFO DRT-0267] cpu time = 04:38:05, elapsed time = 00:34:59, memory = 12679.78 (MB), peak = 16037.28 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+Its routed repair, final database and sign-off run are not part of this record.
 
 Slice-9r2: a second repair that keeps the untouched wires
 ---------------------------------------------------------
