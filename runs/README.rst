@@ -338,12 +338,12 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - seventh pass
    * - top-17
      - 0e01aab (unchanged), slice-9r final views; HB4xp67 freed at the top
-     - detailed route
-     - -18.1 after the tree, -19.3 at global route
-     - -126.7 after the tree, -125.1 at global route
-     - -5.7 after the tree, -25.3 at global route
+     - final database and GDS, after the routed repair
+     - -18.1 after the tree, -19.3 at global route, -44.2 routed, +2.4 after the repair's sizing, -70.1 in the final report
+     - -126.7 after the tree, -125.1 at global route, -2,100.6 in the final report
+     - -5.7 after the tree, -25.3 at global route, -6.0 routed, -10.8 in the final report
      - 0
-     - 0 after 10 iterations (35 min at twelve threads, peak 16.0 GB)
+     - 0 after the detailed route (35 min at twelve threads, peak 16.0 GB); 682 after the repair's route
      - 26,472 after the tree, 2,039 HB4xp67
      - eighth pass
    * - slice-9r2

@@ -3,9 +3,9 @@ Eighth pass
 
 This pass built the top against slice-9r's final views (top-17) with a delay cell freed for its hold repair, traced
 what the input ports' budgets cost at the top, and ran a second routed repair on slice-9r that keeps the wires of
-the nets that it leaves alone. The top of the current RTL was routed with no violations for the first time (top-17);
-neither level gained a new final database in this record, and the second repair's detailed route on the slice
-ended with violations.
+the nets that it leaves alone. The top of the current RTL was routed with no violations for the first time (top-17), but
+its routed repair's detailed route ended with 682 violations, which its final database and GDS carry; the second
+repair's detailed route on the slice ended with violations too.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,30 @@ The detailed route of top-17 (make route-svc_top, twelve threads) ended with no 
     [INFO DRT-0267] cpu time = 04:38:05, elapsed time = 00:34:59, memory = 12679.78 (MB), peak = 16037.28 (MB)
     [INFO ANT-0002] Found 0 net violations.
 
-Its routed repair, final database and sign-off run are not part of this record.
+Its routed repair (make build/svc_top/6_final.gds; the top keeps the wires of untouched nets in both rounds)
+then ran on the extracted route:
+
+::
+
+    eco: before, setup -44.2 ps, hold -6.0 ps
+    eco: 8 output ports without a buffer, 27 slew violations
+    [INFO RSZ-0038] Inserted 336 buffers in 216 nets.
+    eco: 7 slew violations after repair
+    eco: after setup sizing, setup 2.4 ps
+    [INFO RSZ-0032] Inserted 183 hold buffers.
+    eco: round 1, 1216 nets on changed cells, 689 nets lose their wires
+    violations after each iteration: 6401, 682
+    [ERROR DRT-1231] Pin u_fill_engine.block_y\[4\]\[3\]$_DFFE_PP_/SI does not have access point
+    eco: route round 1 stopped at u_fill_engine.block_y\[4\]\[3\]$_DFFE_PP_; 8 more nets lose their wires
+    violations after each iteration of the retry: 7141, 1360, 1268, ... 682, then 682 to the last iteration
+
+The retry in the same session ended with 682 violations (417 metal spacings, 114 shorts, 55 end-of-line
+keep-outs, 52 cut spacings, 31 rechecks, 13 end-of-line spacings), as many as the stopped attempt had left after
+its last iteration; on slice-9r2 the frozen count (1,040) likewise equals the count after the last iteration
+before a stop. The router appears to keep the stopped attempt's violations as they stand; a retry in a fresh
+session from a saved database has not been tried. The stage does not fail on violations, so make went on to the
+final database and GDS of top-17 at 16:15, which therefore carry the 682 violations. The final stage's own report
+(both corners, extracted): setup -70.1 ps (TNS -2,100.6 ps), hold -10.8 ps.
 
 Slice-9r2: a second repair that keeps the untouched wires
 ---------------------------------------------------------

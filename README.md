@@ -4,7 +4,7 @@ Schelde-SVC is the depth-adaptive surround-view compositor of an automotive visi
 
 ![svc_slice after detailed routing, slice-9r, final database with the routed repair](runs/svc_slice_route.png)
 
-The design is **not signed off**. In the eighth pass (runs/eighth_pass.rst) the top was built against slice-9r's final views (top-17) with a delay cell (HB4xp67) freed for its hold repair: the corner of the west region where top-16's detailed route stalled is now filled to 77% at most, against 97%, and global route ends with no overflow at -19.3 ps setup and -25.3 ps hold in the flow's timing; its detailed route ended with no violations in 35 minutes. The seventh pass traced the input ports' hold chains to the tree; re-timed on the global routes, the leaves agree within about 25 ps, and the cost is the 5% derate on the whole clock latency of a budget counted from a reference pin (about 100 ps of setup at SS, 65 ps of hold at FF, signoff/pending top-grt-setup). A second routed repair on slice-9r that keeps the untouched wires reached +0.1 ps setup and met hold before its route, but its detailed route ended with 1,040 violations, so slice-9r (setup -18.2 ps, hold -14.6 ps at FF, six clock pins at 75.2 ps against 60 ps) stays the slice's final database (signoff/pending svc_slice:slack, svc_slice:clocks, slice-eco). The top of the current RTL has no final database or sign-off run yet, and flat timing was not run. The shift simulation passes all 64 chains on top-16's and slice-9's netlists. The last routed top (top-8, RTL d06a58d) and its sign-off run are in runs/fourth_pass.rst. CI passed at bcdd7ac, 95a8da7, 868b1a3, 9a057fd, 9d4197d, 1109bf5 and 51c82ef. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
+The design is **not signed off**. In the eighth pass (runs/eighth_pass.rst) the top was built against slice-9r's final views (top-17) with a delay cell (HB4xp67) freed for its hold repair: the corner of the west region where top-16's detailed route stalled is now filled to 77% at most, against 97%, and global route ends with no overflow at -19.3 ps setup and -25.3 ps hold in the flow's timing; its detailed route ended with no violations in 35 minutes, and its routed repair's route, retried in the same session after a stop on a pin without access, ended with 682 violations, which top-17's final database and GDS carry (setup -70.1 ps, hold -10.8 ps in the flow's final report). The seventh pass traced the input ports' hold chains to the tree; re-timed on the global routes, the leaves agree within about 25 ps, and the cost is the 5% derate on the whole clock latency of a budget counted from a reference pin (about 100 ps of setup at SS, 65 ps of hold at FF, signoff/pending top-grt-setup). A second routed repair on slice-9r that keeps the untouched wires reached +0.1 ps setup and met hold before its route, but its detailed route ended with 1,040 violations, so slice-9r (setup -18.2 ps, hold -14.6 ps at FF, six clock pins at 75.2 ps against 60 ps) stays the slice's final database (signoff/pending svc_slice:slack, svc_slice:clocks, slice-eco). The top of the current RTL has no sign-off run yet, and flat timing was not run. The shift simulation passes all 64 chains on top-16's and slice-9's netlists. The last routed top (top-8, RTL d06a58d) and its sign-off run are in runs/fourth_pass.rst. CI passed at bcdd7ac, 95a8da7, 868b1a3, 9a057fd, 9d4197d, 1109bf5 and 51c82ef. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
 
 ## RTL freeze
 
@@ -36,7 +36,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20, slice 27 of 30 and 19 of 20; every survivor is listed with its reason among the known weaknesses of the tests in the specification | `signoff run --only bench,mutants` on both levels with the lone-slice view |
 | four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at 9d4197d and on top-16's synthesis |
 | shift IR | 0.75% slice, 2.25% top | slice 0.367% VDD and 0.348% VSS on slice-9r's final database (passes); top 4.855% VDD and 5.042% VSS in a slice's slot on top-8's final database (fails) | tests/ir on slice-9r and top-8 |
-| routing | no overflow, no DRC | slice-9r: no global-route overflow, no violations after the repair's detailed route; top-16: no global-route overflow, detailed route stopped with 741 violations after its 18th pass, at a corner filled to 97% with hold buffers (fails); top-17: no global-route overflow, the corner at 77%, no violations after its detailed route (35 min); top-8 ended with 3 | slice-9r, top-16, top-17, top-8 |
+| routing | no overflow, no DRC | slice-9r: no global-route overflow, no violations after the repair's detailed route; top-16: no global-route overflow, detailed route stopped with 741 violations after its 18th pass, at a corner filled to 97% with hold buffers (fails); top-17: no global-route overflow, the corner at 77%, no violations after its detailed route (35 min), 682 after its routed repair's route (fails); top-8 ended with 3 | slice-9r, top-16, top-17, top-8 |
 | sign-off of the slice | SIGNOFF PASS | slice-9r, complete run with --record: SIGNOFF FAIL with 22 checks passed (lock, structure, design, bench, equiv, coverage, grid, lvs, placement, crossings, drc, gatesim, macros, parasitics, corners, mutants, power, ir, exceptions, constrained, sdc, routing); electrical passes every item and failed only on its pending row, removed since; clocks fails on 6 clock pins at 75.2 ps against 60 ps at TT (listed since); size, rtl (25 registers differ) and slack (-18.2 / -14.6 ps) open | `signoff run signoff/svc_slice.toml --record` at a457dbe's flow in the project's folder; runs/seventh_pass.rst |
 | boundary skew | slice port registers and channel stage within 30 ps | 106.6 to 128.8 ps at SS, 59.1 to 81.0 ps at FF (fails) | tests/checks/targets.tcl on top-8's final database |
 | sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass (size, design, bench, placement, parasitics, corners, grid, coverage, gatesim, power, exceptions, sdc, mutants, drc, goals); structure, crossings and equiv failed on gaps in the configuration, mended since and passing on the same database with --only; electrical, macros, constrained, clocks, ir, rtl, lvs, levels (the slice's run says FAIL) and record fail; slack and routing open | `signoff run` on top-8's final database in a copy of the checkout at 4d02e6f |
