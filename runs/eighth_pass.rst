@@ -149,3 +149,21 @@ same database byte for byte (SHA-1 5639b86c...), so slice-9r's detailed route an
 Slice-9r2 is therefore not a final database, and the final stage still takes the first round's route
 (slice-9r). The figures before the route show what the round can give: setup +0.1 ps and hold met, against
 -18.2 ps and -14.6 ps on slice-9r in sign-off.
+
+Top-17's final database was then judged by ``signoff run signoff/svc_top.toml --only slack,routing -j 8`` (signoff
+1.6d, its own output folder outside the project), 212 s for slack and 406 s for routing:
+
+::
+
+    OPEN  slack        43 of 54 items passed, 212 s
+            fail setup/func/SS: -0.068428 ns (at least 0), cmd_tdata[20] to u_command_parser.data[20]$_DFF_P_/D; 60 of 9284 endpoints miss, by 2.002 ns in all
+            fail hold/func/FF: -0.010075 ns (at least 0), u_stage3.request_out_data[22]$_DFF_P_/QN to u_stage3.upstream_data[23]$_DFF_P_/SI; 2 of 9457 endpoints miss
+            fail hold/shift/SS: -0.0702 ns (at least 0), u_range_ingress.u_fifo.read_gray[2]$_SDFFE_PP0P_/QN to u_range_ingress.u_fifo.u_read_pointer_sync.stage[0][2]$_DFF_P_/D; 9 of 9491 endpoints miss
+    FAIL  routing      6 of 7 items passed, 406 s
+            fail pending/*: nothing fails under the pending row svc_top:routing: remove the row
+
+The routing check passes every item on top-17's final database, so its pending row was removed; the router's 682
+violations stand under svc_top:drc until the drc check runs. The worst setup is an input port's path, as the
+global route's analysis above predicts, and the shift hold miss is the range FIFO's read pointer into its
+synchronizer on the top group clock, untraced. The rest of the sign-off command, flat timing and the top's own
+checks did not run on top-17.

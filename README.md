@@ -4,7 +4,7 @@ Schelde-SVC is the depth-adaptive surround-view compositor of an automotive visi
 
 ![svc_slice after detailed routing, slice-9r, final database with the routed repair](runs/svc_slice_route.png)
 
-The design is **not signed off**. In the eighth pass (runs/eighth_pass.rst) the top was built against slice-9r's final views (top-17) with a delay cell (HB4xp67) freed for its hold repair: the corner of the west region where top-16's detailed route stalled is now filled to 77% at most, against 97%, and global route ends with no overflow at -19.3 ps setup and -25.3 ps hold in the flow's timing; its detailed route ended with no violations in 35 minutes, and its routed repair's route, retried in the same session after a stop on a pin without access, ended with 682 violations, which top-17's final database and GDS carry (setup -70.1 ps, hold -10.8 ps in the flow's final report). The seventh pass traced the input ports' hold chains to the tree; re-timed on the global routes, the leaves agree within about 25 ps, and the cost is the 5% derate on the whole clock latency of a budget counted from a reference pin (about 100 ps of setup at SS, 65 ps of hold at FF, signoff/pending top-grt-setup). A second routed repair on slice-9r that keeps the untouched wires reached +0.1 ps setup and met hold before its route, but its detailed route ended with 1,040 violations, so slice-9r (setup -18.2 ps, hold -14.6 ps at FF, six clock pins at 75.2 ps against 60 ps) stays the slice's final database (signoff/pending svc_slice:slack, svc_slice:clocks, slice-eco). The top of the current RTL has no sign-off run yet, and flat timing was not run. The shift simulation passes all 64 chains on top-16's and slice-9's netlists. The last routed top (top-8, RTL d06a58d) and its sign-off run are in runs/fourth_pass.rst. CI passed at bcdd7ac, 95a8da7, 868b1a3, 9a057fd, 9d4197d, 1109bf5 and 51c82ef. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
+The design is **not signed off**. In the eighth pass (runs/eighth_pass.rst) the top was built against slice-9r's final views (top-17) with a delay cell (HB4xp67) freed for its hold repair: the corner of the west region where top-16's detailed route stalled is now filled to 77% at most, against 97%, and global route ends with no overflow at -19.3 ps setup and -25.3 ps hold in the flow's timing; its detailed route ended with no violations in 35 minutes, and its routed repair's route, retried in the same session after a stop on a pin without access, ended with 682 violations, which top-17's final database and GDS carry (setup -70.1 ps, hold -10.8 ps in the flow's final report). The seventh pass traced the input ports' hold chains to the tree; re-timed on the global routes, the leaves agree within about 25 ps, and the cost is the 5% derate on the whole clock latency of a budget counted from a reference pin (about 100 ps of setup at SS, 65 ps of hold at FF, signoff/pending top-grt-setup). A second routed repair on slice-9r that keeps the untouched wires reached +0.1 ps setup and met hold before its route, but its detailed route ended with 1,040 violations, so slice-9r (setup -18.2 ps, hold -14.6 ps at FF, six clock pins at 75.2 ps against 60 ps) stays the slice's final database (signoff/pending svc_slice:slack, svc_slice:clocks, slice-eco). On top-17's final database the sign-off command's slack check reads -68.4 ps setup at SS (an input port's path) and -10.1 ps hold at FF, and its routing check passes every item; the rest of the command, flat timing and the top's own checks did not run on it. The shift simulation passes all 64 chains on top-16's and slice-9's netlists. The last routed top (top-8, RTL d06a58d) and its sign-off run are in runs/fourth_pass.rst. CI passed at bcdd7ac, 95a8da7, 868b1a3, 9a057fd, 9d4197d, 1109bf5 and 51c82ef. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
 
 ## RTL freeze
 
@@ -19,7 +19,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, slice | 1.0 GHz | slice-9r (slice-9 with the routed repair, routed again from its guides): setup -18.2 ps at SS (15 endpoints, TNS -86.7 ps) and hold -14.6 ps at FF (54 endpoints) in sign-off (fails); slice-9 without the repair read -23.6 / -4.5 ps; at global route -7.2 / +1.1 ps | slice-9r, slice RTL of d06a58d, built by make at a457dbe; `signoff run` |
-| clock, top | 1.0 GHz | top-17 (RTL 0e01aab against slice-9r's final views): after the tree -18.1 ps setup, -5.7 ps hold; global route -19.3 ps setup (TNS -125.1 ps), -25.3 ps hold (fails). Top-16 (slice-9's views) read -14.1 ps and +0.7 ps at global route; its detailed route was stopped in its 19th pass. The last routed top, top-8 (RTL d06a58d), read -262.9 ps setup in sign-off | top-17 in the eighth pass; top-16 at 6f8d66c; top-8 in runs/fourth_pass.rst |
+| clock, top | 1.0 GHz | top-17 (RTL 0e01aab against slice-9r's final views): after the tree -18.1 ps setup, -5.7 ps hold; global route -19.3 ps setup (TNS -125.1 ps), -25.3 ps hold; final database after the routed repair, sign-off slack check: -68.4 ps setup at SS, -10.1 ps hold at FF, -70.2 ps hold in shift (fails). Top-16 (slice-9's views) read -14.1 ps and +0.7 ps at global route; its detailed route was stopped in its 19th pass. The last routed top, top-8 (RTL d06a58d), read -262.9 ps setup in sign-off | top-17 at e20cb5c, eighth pass; top-16 at 6f8d66c; top-8 in runs/fourth_pass.rst |
 | throughput | at least 333 pixels per 1000 cycles | 426 | bench run workload in CI at 95a8da7 |
 | accuracy | within 1/16 pixel of double precision | 2,106 disagreements, all on rays that meet an obstacle, worst 90.4 pixels (fails); every other ray class within 0.050 pixel | make model at d06a58d |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at d06a58d |
