@@ -60,3 +60,30 @@ for {set chain 0} {$chain < 64} {incr chain} {
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n range_rst_n}] -to [all_registers -data_pins]
 # an asynchronous pin has no edge to hold against
 set_false_path -hold -from [get_ports {core_rst_n range_rst_n}]
+
+# With scan_en high every scan flop takes its scan input, so the functional crossings between the core and range
+# registers carry no data in shift. The range domain shifts on the top group clock behind the range clock
+# multiplexer, about 240 ps after the core flops of the group at SS, so the crossings' data inputs would read hold
+# misses that no shift pulse can cause. Their hold check is left out in shift; their setup stays bounded by the
+# group clock, and the scan links between the domains keep both checks.
+set range_registers [all_registers -clock shift_range]
+set range_names [lmap register $range_registers {get_full_name $register}]
+set core_registers {}
+foreach register [all_registers -clock shift_g4] {
+  if {[get_full_name $register] ni $range_names} {
+    lappend core_registers $register
+  }
+}
+proc functional_inputs {registers} {
+  set pins {}
+  foreach register $registers {
+    foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "D"} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+set_false_path -hold -from $core_registers -to [functional_inputs $range_registers]
+set_false_path -hold -from $range_registers -to [functional_inputs $core_registers]

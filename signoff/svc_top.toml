@@ -570,10 +570,21 @@ modes = ["func"]
 from = ["core_rst_n", "range_rst_n", "u_reset_control.core_hold_n"]
 reason = "each reset pin enters each domain through a synchronizer of its own, and the stretched core reset clears the range side through the range domain's synchronizer"
 
+# A top segment that ends in the range FIFO's write side reaches its lockup latch in func mode too, as the FIFO's
+# entries do below; this entry comes first so that the synchronizers' entry takes only their first stages.
+[[crossing]]
+scheme = "other"
+from = ["u_range_ingress.u_fifo.u_write_pointer_sync.d", "u_range_ingress.u_fifo.write_state[1]"]
+to = ["scan_lockup_*"]
+reason = "scan path only, read only in shift"
+
+# Synthesis names the write side's Gray pointer and acknowledge after the synchronizers' inputs that they drive
+# (u_write_pointer_sync.d, u_write_acknowledge_sync.d), and the read pointer's top bit after the binary count
+# that it equals (read_binary[3]).
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_range_ingress.u_fifo.write_gray", "u_range_ingress.u_fifo.read_gray", "u_range_ingress.u_fifo.write_binary[3]", "u_range_ingress.u_fifo.read_binary[3]", "u_range_ingress.u_fifo.write_acknowledge", "u_range_ingress.u_fifo.read_acknowledge", "u_grid_copy.init_done"]
-reason = "the range FIFO's Gray pointers (synthesis merges each pointer's top bit with the top bit of its binary count), the acknowledges of the FIFO's reset handshake and the grid copy's done flag, each through a two-stage synchronizer"
+from = ["u_range_ingress.u_fifo.u_write_pointer_sync.d", "u_range_ingress.u_fifo.read_gray", "u_range_ingress.u_fifo.read_binary[3]", "u_range_ingress.u_fifo.u_write_acknowledge_sync.d", "u_range_ingress.u_fifo.read_acknowledge", "u_grid_copy.init_done"]
+reason = "the range FIFO's Gray pointers, the acknowledges of the FIFO's reset handshake and the grid copy's done flag, each through a two-stage synchronizer"
 
 # Each request is write_state == REQUEST or read_state == REQUEST, with IDLE 00, PENDING 01 and REQUEST 10. The only
 # transitions that change both bits (PENDING to REQUEST, and REQUEST to PENDING on a reset) pass 00 or 11, where the

@@ -108,6 +108,8 @@ set route_hold_repair 1
 # Top-8's detailed route reached 3 violations in its 34th pass and kept them to the 40th, at up to 3.5 minutes a
 # pass spent on one region, so the route ends after its 36th pass and what is left goes to the report.
 set route_end_iteration 36
-# The top's repair after the route keeps the wires of the nets that it does not touch in both rounds, because a
-# detailed route of the whole top from its guides took hours on top-16.
-set eco_full_reroute {}
+# The top's repair after the route routes every net again from the guides in its first round, as the slice's
+# does. Top-17's first round kept the wires of untouched nets: its route stopped on DRT-1231 and the retry in the
+# same session froze at 682 violations, while top-17's detailed route of every net from the guides had ended
+# clean in 35 minutes at twelve threads.
+set eco_full_reroute {1}
