@@ -71,7 +71,7 @@ CI_BAD_SOURCE ?= $(CI_STITCH)/3_scan.odb
 
 ci-bad-inputs:
 	@mkdir -p $(CI_DIR)
-	@for damage in flip pin cell chain load; do \
+	@for damage in flip pin cell chain load enable; do \
 	  SOURCE=$(CI_BAD_SOURCE) DAMAGE=$$damage OUTPUT=$(CI_DIR)/bad_$$damage.odb \
 	    $(CI_OPENROAD) tests/checks/damage.tcl > $(CI_DIR)/bad_$$damage.log 2>&1 || exit 1; \
 	  if DESIGN=svc_slice DATABASE=$(CI_DIR)/bad_$$damage.odb \

@@ -65,7 +65,9 @@ set_false_path -hold -from [get_ports {core_rst_n range_rst_n}]
 # registers carry no data in shift. The range domain shifts on the top group clock behind the range clock
 # multiplexer, about 240 ps after the core flops of the group at SS, so the crossings' data inputs would read hold
 # misses that no shift pulse can cause. Their hold check is left out in shift; their setup stays bounded by the
-# group clock, and the scan links between the domains keep both checks.
+# group clock, and the scan links between the domains keep both checks. The phase counter's flops, which stay off
+# the chains with their scan enables tied low, are left out of the exception; that every flop on a chain takes
+# scan_en through buffers only is an item of the project's floorplan and scan check.
 set range_registers [all_registers -clock shift_range]
 set range_names [lmap register $range_registers {get_full_name $register}]
 set core_registers {}
@@ -77,10 +79,16 @@ foreach register [all_registers -clock shift_g4] {
 proc functional_inputs {registers} {
   set pins {}
   foreach register $registers {
+    if {[string match u_test_control.phase* [get_full_name $register]]} {
+      continue
+    }
+    # scan flops only: a lockup latch's data input is a scan link
+    set inputs [dict create]
     foreach pin [get_pins -of_objects $register -filter "direction == input"] {
-      if {[get_property $pin lib_pin_name] eq "D"} {
-        lappend pins $pin
-      }
+      dict set inputs [get_property $pin lib_pin_name] $pin
+    }
+    if {[dict exists $inputs SI] && [dict exists $inputs D]} {
+      lappend pins [dict get $inputs D]
     }
   }
   return $pins

@@ -106,8 +106,13 @@ if {[catch {repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_clon
   puts "eco: setup sizing stopped: $err"
 }
 puts [format "eco: after setup sizing, setup %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-# The hold repair is kept to 2% more cells, so that the router patches the routed level rather than redoing it.
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 2
+# The hold repair is kept to 2% more cells, so that the router patches the routed level rather than redoing it,
+# and takes the level's own hold repair options. With setup violations allowed, top-17's round put a third
+# HB4xp67 on command inputs whose setup slack could not pay for it (124 ps at SS for 41 ps at FF), and its final
+# database read -67.3 ps setup on them with +57.6 ps of hold.
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -max_buffer_percent 2
+puts [format "eco: after hold repair, setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Cells that the repair left as they were are locked while the new ones are legalized, so that only new and
 # resized cells move and the rest keep their routes.

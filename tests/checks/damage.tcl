@@ -107,6 +107,21 @@ switch $damage {
     $input connect $net
     puts "damage: data input of [$inst getName] joined to [$net getName]"
   }
+  enable {
+    # the scan enable of one stitched flop joined to its own data input's net
+    foreach inst [$block getInsts] {
+      set enable [$inst findITerm SE]
+      set input [$inst findITerm D]
+      if {$enable ne "NULL" && $input ne "NULL" && [[$inst findITerm SI] getNet] ne "NULL"
+          && [$input getNet] ne "NULL" && [$enable getNet] ne "NULL"} {
+        break
+      }
+    }
+    set net [$input getNet]
+    $enable disconnect
+    $enable connect $net
+    puts "damage: scan enable of [$inst getName] joined to [$net getName]"
+  }
   default {
     error "unknown damage $damage"
   }

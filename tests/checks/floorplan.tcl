@@ -778,6 +778,53 @@ foreach source $scan_sources {
 result chains [expr {[llength $inputs] && ![llength $functional]}] \
   "[llength $scan_sources] scan inputs and lockup latches feed [expr {[llength $functional] ? "functional loads: [first_names $functional]" : "only scan inputs and scan outputs"}]"
 
+# scan enables
+# Every flop on a chain must take its scan enable from the scan_en port through buffers only, since shift mode
+# leaves out hold on data inputs that scan_en deselects (the crossings between the top's core and range registers).
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc from_scan_enable {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en" && [$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set next NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL"} {
+        set next [$iterm getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+set enable_cache [dict create]
+set off_enable {}
+foreach name [dict keys $scan_flops] {
+  set net [[[$block findInst $name] findITerm SE] getNet]
+  set key [expr {$net eq "NULL" ? "NULL" : [$net getName]}]
+  if {![dict exists $enable_cache $key]} {
+    dict set enable_cache $key [expr {$net ne "NULL" && [from_scan_enable $net]}]
+  }
+  if {![dict get $enable_cache $key]} {
+    lappend off_enable $name
+  }
+}
+result chains [expr {[dict size $scan_flops] && ![llength $off_enable]}] \
+  "[expr {[dict size $scan_flops] - [llength $off_enable]}] of [dict size $scan_flops] flops on the chains take scan_en through buffers[expr {[llength $off_enable] ? ", not: [first_names $off_enable]" : ""}]"
+
 set names [lmap inst $kept_out {$inst getName}]
 result chains [expr {![llength $loose]}] \
   "[llength $kept_out] flops kept off the chains ([expr {[llength $names] ? [first_names $names] : "none"}])[expr {[llength $loose] ? ", not tied low: [first_names $loose]" : ", scan pins tied low"}]"
