@@ -34,13 +34,6 @@ set_false_path -setup -to [get_ports scan_out*]
 # scan inputs feed only the scan inputs of scan flops, which are selected only while scan_en is high, so at
 # 1 GHz with scan_en low they have no setup check either.
 set_false_path -setup -to [get_pins u_slice*/scan_in*]
-# The lockup latches stand on the chains alone, between a scan flop's output and the next scan input, so the
-# paths into them carry data only in shift, where the latches are timed on the group clocks. The flow adds them
-# with the chains, so the placed netlist has none yet.
-set lockup_inputs [get_pins -quiet scan_lockup_*/D]
-if {[llength $lockup_inputs]} {
-  set_false_path -setup -to $lockup_inputs
-}
 
 # The range FIFO's Gray pointers, its entries and the reset handshake cross between the registers of the two
 # clocks only through synchronizers or pointer-qualified reads, so each crossing is bounded to one core period.
@@ -57,6 +50,15 @@ set_max_delay 1000 -ignore_clock_latency -from $core_registers -to $range_regist
 # hold between the asynchronous clocks has no fixed edge to hold against
 set_false_path -hold -from $range_registers -to $core_registers
 set_false_path -hold -from $core_registers -to $range_registers
+
+# The lockup latches stand on the chains alone, between a scan flop's output and the next scan input, so the
+# paths into them carry data only in shift, where the latches are timed on the group clocks. From the core's
+# registers they have no setup check; from the range domain's they cross clocks and keep the crossing's bound
+# above. The flow adds the latches with the chains, so the placed netlist has none yet.
+set lockup_inputs [get_pins -quiet scan_lockup_*/D]
+if {[llength $lockup_inputs]} {
+  set_false_path -setup -from $core_registers -to $lockup_inputs
+}
 
 # Both resets are asynchronous at the pins and enter through synchronizers, so their paths into registers are
 # bounded to one core period. In test mode a pin also reaches ports through the reset bypass, untimed.
