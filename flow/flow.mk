@@ -2,6 +2,11 @@ FLOW_THREADS ?= 4
 FLOW_MODES := func shift capture
 FLOW_SRAMS := fakeram_256x64 fakeram_32x46 fakeram7_256x32 fakeram7_64x28 fakeregfile_128x64
 FLOW_ROUTE_THREADS ?= $(FLOW_THREADS)
+
+# The final database takes the last routed repair round that each level runs: on slice-9r the second round's
+# detailed route ended with 1,040 violations, so the slice's takes the first; on top-17f the second ended with none.
+FLOW_ROUTED_svc_slice := 5_eco
+FLOW_ROUTED_svc_top := 5_eco2
 FLOW_KIT := $(FLOW_HOME)/platforms/asap7
 FLOW_KIT_LIBS := $(FLOW_KIT)/lib/NLDM
 FLOW_TECH_LEF := $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef
@@ -119,7 +124,6 @@ build/$(1)/5_eco.odb: build/$(1)/5_eco.stamp
 	  openroad -exit -no_init flow/eco_route.tcl > build/$(1)/5_eco.log 2>&1
 
 # a second repair on the repaired level's own parasitics, which keeps the wires of the nets that it leaves alone
-# It stands apart from the final database: on slice-9r its detailed route ended with 1,040 violations.
 build/$(1)/5_eco2_place.stamp: build/$(1)/5_eco.odb flow-force
 	$$(call flow_stamp,build/$(1)/5_eco.odb flow/extract.tcl flow/eco.tcl flow/tree.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
 
@@ -137,11 +141,11 @@ build/$(1)/5_eco2.odb: build/$(1)/5_eco2.stamp
 	  openroad -exit -no_init flow/eco_route.tcl > build/$(1)/5_eco2.log 2>&1
 
 # final database, netlist, parasitics and clock latency
-build/$(1)/6_final.stamp: build/$(1)/5_eco.odb flow-force
-	$$(call flow_stamp,build/$(1)/5_eco.odb flow/final.tcl flow/tree.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
+build/$(1)/6_final.stamp: build/$(1)/$$(FLOW_ROUTED_$(1)).odb flow-force
+	$$(call flow_stamp,build/$(1)/$$(FLOW_ROUTED_$(1)).odb flow/final.tcl flow/tree.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
 
 build/$(1)/6_final.odb: build/$(1)/6_final.stamp
-	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) SDC=constraints/$(1).func.sdc \
+	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) SDC=constraints/$(1).func.sdc ROUTED=$$(FLOW_ROUTED_$(1)) \
 	  openroad -exit -no_init flow/final.tcl > build/$(1)/6_final.log 2>&1
 
 # layout with the cells' and blocks' own streams

@@ -133,7 +133,8 @@ if {[file exists $pending_file]} {
 if {![info exists ::env(BUILD_DIR)]} {
   set ::env(BUILD_DIR) [file dirname [file normalize $database]]
 }
-if {[catch {source $root/flow/$design/setup.tcl} message]} {
+# The level's settings may build on the flow's common procedures (the top wraps mark_dont_use).
+if {[catch {source $root/flow/common.tcl; source $root/flow/$design/setup.tcl} message]} {
   unreadable "flow settings of $design: $message"
 }
 if {[catch {source $root/flow/tree.tcl} message]} {
