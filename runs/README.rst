@@ -356,5 +356,35 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - 1,040 (1 h 04 min at twelve threads, peak 34.2 GB)
      - 456 hold and 28 slew buffers added to slice-9r
      - eighth pass
+   * - top-17e
+     - 0e01aab (unchanged), slice-9r final views; top-17's route, repair routing every net again
+     - final database and GDS; sign-off run stopped in drc
+     - +2.4 after the repair's sizing, -67.3 in the final report
+     - -2,074.8 in the final report
+     - -11.7 in the final report
+     - 0
+     - 0 after the repair's route (30 min 36 s at twelve threads, peak 15.1 GB)
+     - 183 hold buffers added by the repair
+     - ninth pass
+   * - top-17f
+     - as top-17e, the repair's hold repair allowing no setup violation
+     - final database and GDS; complete sign-off run
+     - +0.2 before the repair's route, -13.3 in the final report, -14.8 in sign-off
+     - -44.1 in the final report
+     - -8.0 before the route, -11.4 in the final report, -10.7 at FF in sign-off
+     - 0
+     - 0 after the repair's route (50 min 23 s at eight threads, peak 14.2 GB); sign-off drc passes
+     - 135 hold buffers added by the repair
+     - ninth pass
+   * - top-17g
+     - top-17f with a second routed repair that keeps untouched wires
+     - final database and GDS (the top's final); complete sign-off run
+     - +0.1 before the round's route, +2.4 in the final report, -5.3 at SS in sign-off
+     - 0.0 in the final report, -16.0 in sign-off
+     - -5.5 before the route, -6.7 in the final report, -4.9 at FF in sign-off
+     - 0
+     - 0 after the round's route (47 min 27 s at six threads, peak 13.8 GB)
+     - 23,817 cells, 2,349 hold buffers (6.45% of cell area) / 969.516 x 214.920 um
+     - ninth pass
 
-The other records are Eighth pass, Seventh pass, Sixth pass, Fifth pass, Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.
+The other records are Ninth pass, Eighth pass, Seventh pass, Sixth pass, Fifth pass, Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.

@@ -4,7 +4,7 @@ Schelde-SVC is the depth-adaptive surround-view compositor of an automotive visi
 
 ![svc_slice after detailed routing, slice-9r, final database with the routed repair](runs/svc_slice_route.png)
 
-The design is **not signed off**. In the eighth pass (runs/eighth_pass.rst) the top was built against slice-9r's final views (top-17) with a delay cell (HB4xp67) freed for its hold repair: the corner of the west region where top-16's detailed route stalled is now filled to 77% at most, against 97%, and global route ends with no overflow at -19.3 ps setup and -25.3 ps hold in the flow's timing; its detailed route ended with no violations in 35 minutes, and its routed repair's route, retried in the same session after a stop on a pin without access, ended with 682 violations, which top-17's final database and GDS carry (setup -70.1 ps, hold -10.8 ps in the flow's final report). The seventh pass traced the input ports' hold chains to the tree; re-timed on the global routes, the leaves agree within about 25 ps, and the cost is the 5% derate on the whole clock latency of a budget counted from a reference pin (about 100 ps of setup at SS, 65 ps of hold at FF, signoff/pending top-grt-setup). A second routed repair on slice-9r that keeps the untouched wires reached +0.1 ps setup and met hold before its route, but its detailed route ended with 1,040 violations, so slice-9r (setup -18.2 ps, hold -14.6 ps at FF, six clock pins at 75.2 ps against 60 ps) stays the slice's final database (signoff/pending svc_slice:slack, svc_slice:clocks, slice-eco). On top-17's final database the sign-off command's slack check reads -68.4 ps setup at SS (an input port's path) and -10.1 ps hold at FF, and its routing check passes every item; the rest of the command, flat timing and the top's own checks did not run on it. The shift simulation passes all 64 chains on top-16's and slice-9's netlists. The last routed top (top-8, RTL d06a58d) and its sign-off run are in runs/fourth_pass.rst. CI passed at bcdd7ac, 95a8da7, 868b1a3, 9a057fd, 9d4197d, 1109bf5 and 51c82ef. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
+The design is **not signed off**. In the ninth pass (runs/ninth_pass.rst) the top of the current RTL (0e01aab, against slice-9r's final views) reached a final database with no router violations, top-17g: its routed repair now routes every net again in its first round and keeps untouched wires in its second, and its hold repair may no longer break setup. The complete sign-off run on top-17g passes every check of its own but two: slack, with setup -5.3 ps at SS (8 endpoints) and hold -4.9 ps at FF (16 endpoints), all at input ports' registers, whose budgets counted from a reference pin take the 5% derate on the whole clock latency (signoff/pending svc_top:slack, top-grt-setup); and ir, with a static drop of 2.90% on VSS and 2.76% on VDD against 1.8% (svc_top:ir). Its levels check fails because the slice's run does. The slice is unchanged: slice-9r misses setup by 18.2 ps and hold by 14.6 ps at FF, with six clock pins at 75.2 ps against 60 ps (svc_slice:slack, svc_slice:clocks). Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
 
 ## RTL freeze
 
@@ -19,7 +19,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, slice | 1.0 GHz | slice-9r (slice-9 with the routed repair, routed again from its guides): setup -18.2 ps at SS (15 endpoints, TNS -86.7 ps) and hold -14.6 ps at FF (54 endpoints) in sign-off (fails); slice-9 without the repair read -23.6 / -4.5 ps; at global route -7.2 / +1.1 ps | slice-9r, slice RTL of d06a58d, built by make at a457dbe; `signoff run` |
-| clock, top | 1.0 GHz | top-17 (RTL 0e01aab against slice-9r's final views): after the tree -18.1 ps setup, -5.7 ps hold; global route -19.3 ps setup (TNS -125.1 ps), -25.3 ps hold; final database after the routed repair, sign-off slack check: -68.4 ps setup at SS, -10.1 ps hold at FF, -70.2 ps hold in shift (fails). Top-16 (slice-9's views) read -14.1 ps and +0.7 ps at global route; its detailed route was stopped in its 19th pass. The last routed top, top-8 (RTL d06a58d), read -262.9 ps setup in sign-off | top-17 at e20cb5c, eighth pass; top-16 at 6f8d66c; top-8 in runs/fourth_pass.rst |
+| clock, top | 1.0 GHz | top-17g (RTL 0e01aab against slice-9r's final views, two routed repair rounds): setup -5.3 ps at SS (8 endpoints, TNS -16.0 ps) and hold -4.9 ps at FF (16 endpoints), all at input ports' registers, in sign-off (fails); shift meets both. Top-17f (one round) read -14.8 / -10.7 ps, top-17 -68.4 / -10.1 ps; top-17 at global route -19.3 / -25.3 ps | top-17g built by make at 2d69039, ninth pass; `signoff run` |
 | throughput | at least 333 pixels per 1000 cycles | 426 | bench run workload in CI at 95a8da7 |
 | accuracy | within 1/16 pixel of double precision | 2,106 disagreements, all on rays that meet an obstacle, worst 90.4 pixels (fails); every other ray class within 0.050 pixel | make model at d06a58d |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at d06a58d |
@@ -28,9 +28,9 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | cells, top | 14,000 planned, 28,000 ceiling | 16,341 at synthesis of 0e01aab (15,281 at d06a58d) | synthesis of top-15 and top-8 |
 | slice utilization | 54% | 54.0% at the floorplan (core 218.916 x 198.720 um); 58.1% on slice-9r's final database, with 9,380 hold buffers (fails) | slice-9r, tests/checks/targets.tcl |
 | strip | 4.5:1, channels at most 12 um | 969.516 x 214.920 um, 4.51:1; channel 11.88 um | top-7 floorplan |
-| scan | 64 chains within 2% of one length | 1,357 to 1,359 flops (0.15%) across top-16 and slice-9; the shift simulation passes 260,728 bits of all 64 chains on their netlists | top-16 chain map, tests/scan/shift.py |
-| hold buffers | under 10% of cell area | slice 3.10% (slice-9r final, 9,380 buffers); top 4,153 buffers at top-16's global route, area not read; top-8 7.55% | slice-9r, top-16, top-8 final database |
-| SLVT | at most 25% of cells | slice 2.1% (slice-9r final); top 0.4% (top-8 final) | tests/checks/targets.tcl |
+| scan | 64 chains within 2% of one length | 1,357 to 1,359 flops (0.15%) across top-17g and slice-9r | tests/checks/floorplan.tcl on top-17g's final database |
+| hold buffers | under 10% of cell area | slice 3.10% (slice-9r final, 9,380 buffers); top 6.45% (top-17g final, 2,349 buffers) | tests/checks/targets.tcl |
+| SLVT | at most 25% of cells | slice 2.1% (slice-9r final); top 0.9% (top-17g final) | tests/checks/targets.tcl |
 | bench | every run passes, under 40 s | 15 of 15 items at the slice and 16 of 16 at the top pass, 426 pixels per 1000 cycles; no total over 40 s noted at either level (the slice noted 41 s at 95a8da7) | CI at 9d4197d |
 | coverage | 90% of lines and branches | top 99.4% and 99.0%; slice 99.3% and 99.4% | CI at 667b7f6 for the top, signoff at d06a58d for the slice |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20, slice 27 of 30 and 19 of 20; every survivor is listed with its reason among the known weaknesses of the tests in the specification | `signoff run --only bench,mutants` on both levels with the lone-slice view |
@@ -38,7 +38,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | shift IR | 0.75% slice, 2.25% top | slice 0.367% VDD and 0.348% VSS on slice-9r's final database (passes); top 4.855% VDD and 5.042% VSS in a slice's slot on top-8's final database (fails) | tests/ir on slice-9r and top-8 |
 | routing | no overflow, no DRC | slice-9r: no global-route overflow, no violations after the repair's detailed route; top-16: no global-route overflow, detailed route stopped with 741 violations after its 18th pass, at a corner filled to 97% with hold buffers (fails); top-17: no global-route overflow, the corner at 77%, no violations after its detailed route (35 min), 682 after its routed repair's route (fails); top-8 ended with 3 | slice-9r, top-16, top-17, top-8 |
 | sign-off of the slice | SIGNOFF PASS | slice-9r, complete run with --record: SIGNOFF FAIL with 22 checks passed (lock, structure, design, bench, equiv, coverage, grid, lvs, placement, crossings, drc, gatesim, macros, parasitics, corners, mutants, power, ir, exceptions, constrained, sdc, routing); electrical passes every item and failed only on its pending row, removed since; clocks fails on 6 clock pins at 75.2 ps against 60 ps at TT (listed since); size, rtl (25 registers differ) and slack (-18.2 / -14.6 ps) open | `signoff run signoff/svc_slice.toml --record` at a457dbe's flow in the project's folder; runs/seventh_pass.rst |
-| boundary skew | slice port registers and channel stage within 30 ps | 106.6 to 128.8 ps at SS, 59.1 to 81.0 ps at FF (fails) | tests/checks/targets.tcl on top-8's final database |
+| boundary skew | slice port registers and channel stage within 30 ps | 62.4 to 68.6 ps at SS, 37.0 to 42.6 ps at FF (fails); a slice's own 248 port registers span 62.4 ps at SS | tests/checks/targets.tcl on top-17g's final database |
 | sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass (size, design, bench, placement, parasitics, corners, grid, coverage, gatesim, power, exceptions, sdc, mutants, drc, goals); structure, crossings and equiv failed on gaps in the configuration, mended since and passing on the same database with --only; electrical, macros, constrained, clocks, ir, rtl, lvs, levels (the slice's run says FAIL) and record fail; slack and routing open | `signoff run` on top-8's final database in a copy of the checkout at 4d02e6f |
 
 `signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s, at 9a057fd in 953 s, at 9d4197d in 1,145 s, at 1109bf5 in 807 s and at 51c82ef in 1,038 s. The shift simulation (tests/scan/shift.py) passes on top-16's netlist with slice-9's final netlist (260,728 bits of all 64 chains), and on the third pass's stitched netlists with their chain map (258,904 bits), where it fails with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). Top-16's netlist was written from its global-route database, since the top has no final database of this RTL.
