@@ -93,5 +93,12 @@ proc functional_inputs {registers} {
   }
   return $pins
 }
-set_false_path -hold -from $core_registers -to [functional_inputs $range_registers]
-set_false_path -hold -from $range_registers -to [functional_inputs $core_registers]
+# A netlist without scan flops yet (before the flow swaps them in) has no such inputs.
+set range_inputs [functional_inputs $range_registers]
+if {[llength $range_inputs]} {
+  set_false_path -hold -from $core_registers -to $range_inputs
+}
+set core_inputs [functional_inputs $core_registers]
+if {[llength $core_inputs]} {
+  set_false_path -hold -from $range_registers -to $core_inputs
+}
