@@ -99,12 +99,15 @@ frozen.
 Sign-off of the top
 -------------------
 
-``signoff run signoff/svc_top.toml`` (complete, -j 12) on top-17g's final database, 2d69039:
+``signoff run signoff/svc_top.toml`` (-j 12) on top-17g's final database, with the files of 2d69039, ran every
+check up to lvs. At 1,479 s, during drc, the kernel's out-of-memory killer ended it: CI had been started beside it,
+next to the two sessions of flat timing and the shift simulation's compile. Its lines:
 
 ::
 
     PASS  lock, size, structure, design, crossings, bench, placement, equiv, gatesim, coverage, power, rtl,
-          grid, parasitics, electrical, corners, constrained, clocks, routing, exceptions, sdc, macros, mutants
+          grid, parasitics, electrical, corners, constrained, clocks, routing, exceptions, sdc, macros, mutants,
+          lvs
     OPEN  slack        50 of 54 items passed
           setup/func/SS: -0.005292 ns, m_axi_rdata[63] to u_fill_engine.beat_ahead_data[63]$_DFF_P_/D;
           8 of 9291 endpoints miss, by 0.01599 ns in all (capture the same)
@@ -114,7 +117,10 @@ Sign-off of the top
           drop/VSS: 2.8971 % (at most 1.8), 20.3 mV at u_slice2 (634.959, 111.753)
           drop/VDD: 2.761 % (at most 1.8), 19.3 mV at u_slice2 (634.959, 112.137)
 
-The lines for drc, lvs, levels, goals and record are in the closing part of this record below. The complete run on
+drc, levels and goals were then started again with --only in a folder of their own. That run is reported under
+"Closing" below. record did not run on top-17g: runs/signoff.csv has no row for the top.
+
+The complete run on
 top-17f (0e86581's flow, before 9cf42c6) passed drc (its 432 windows in 4,836 s), lvs, electrical, clocks, macros,
 constrained and rtl on every item. Each of these failed only on its pending row, which was then removed. Its slack
 read -14.8 ps setup at SS on cmd_tdata[50] (14 endpoints) and -10.7 ps hold at FF (23 endpoints), and its IR the
@@ -137,3 +143,32 @@ The project's own checks on top-17g
   4,308 flops on the chains taking scan_en through buffers, 139 scan inputs and lockup latches feeding only scan
   inputs and scan outputs. Until 2d69039 it stopped at the top before any item, because the top's settings wrap a
   procedure of flow/common.tcl, which the check had not read.
+- tests/flat/run.sh on top-17g's and slice-9r's netlists and parasitics, from the sign-off command's exports, in
+  every mode and corner (two sta sessions at a time, beside other runs):
+
+  ::
+
+      mode     corner  setup WNS  setup TNS  hold WNS  hold TNS (ps)
+      func     SS          -18.2     -394.0     -14.4     -57.5
+      func     TT          148.4        0.0     -13.9    -120.5
+      func     FF          230.2        0.0     -21.2   -1206.0
+      shift    SS          132.5        0.0     -14.4     -57.5
+      shift    TT          322.9        0.0     -13.9     -58.7
+      capture  SS          -18.2     -394.0     -14.4     -57.5
+      capture  TT          148.4        0.0     -13.9    -120.5
+      capture  FF          230.2        0.0     -21.2   -1206.0
+
+  shift at FF: see Closing below. The setup and SS hold misses are slice-9r's own (its scan link
+  u_config.diru_y[19]/SI, -14.4 ps, in every slice). At FF the worst hold is the top's command inputs
+  (cmd_tdata[35] into u_command_parser.word[35], -21.2 ps, against -4.9 ps in the top's own sign-off run). The
+  top's constraint files are read in the flat session, so a budget's mean clock arrival there counts the slices'
+  registers too. This difference was not traced further.
+- tests/scan/shift.py on top-17g's final netlist with slice-9r's final netlist and the top's chain map:
+  SCAN PASS, 64 chains of 1,357 to 1,359 flops loaded with no mismatch, two capture pulses, 260,728 bits compared
+  (compile 2,664 s, run 9 s). This is the first run on a routed top's final netlist.
+- tests/ir/run.sh svc_top on top-17g's final database fails (limit 2.25%). VDD reads 2.090, 2.480, 2.660 and
+  2.638% and VSS 2.420, 2.258, 2.786 and 2.538% in the slots of slices 0 to 3, each worst at the slice whose slot
+  it is. The top group's slot reads 0.632% and 1.149%. Top-8 had read up to 4.855% and 5.042%. The maps
+  (runs/svc_top_shift_VDD.png, runs/svc_top_shift_VSS.png) are drawn for slice 2's slot. Their own
+  worst points read 1.708% and 1.720%, and that difference from the table was not traced.
+

@@ -28,20 +28,20 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | cells, top | 14,000 planned, 28,000 ceiling | 16,341 at synthesis of 0e01aab (15,281 at d06a58d) | synthesis of top-15 and top-8 |
 | slice utilization | 54% | 54.0% at the floorplan (core 218.916 x 198.720 um); 58.1% on slice-9r's final database, with 9,380 hold buffers (fails) | slice-9r, tests/checks/targets.tcl |
 | strip | 4.5:1, channels at most 12 um | 969.516 x 214.920 um, 4.51:1; channel 11.88 um | top-7 floorplan |
-| scan | 64 chains within 2% of one length | 1,357 to 1,359 flops (0.15%) across top-17g and slice-9r | tests/checks/floorplan.tcl on top-17g's final database |
+| scan | 64 chains within 2% of one length | 1,357 to 1,359 flops (0.15%) across top-17g and slice-9r; the shift simulation passes 260,728 bits of all 64 chains on their final netlists | tests/checks/floorplan.tcl and tests/scan/shift.py on top-17g |
 | hold buffers | under 10% of cell area | slice 3.10% (slice-9r final, 9,380 buffers); top 6.45% (top-17g final, 2,349 buffers) | tests/checks/targets.tcl |
 | SLVT | at most 25% of cells | slice 2.1% (slice-9r final); top 0.9% (top-17g final) | tests/checks/targets.tcl |
 | bench | every run passes, under 40 s | 15 of 15 items at the slice and 16 of 16 at the top pass, 426 pixels per 1000 cycles; no total over 40 s noted at either level (the slice noted 41 s at 95a8da7) | CI at 9d4197d |
 | coverage | 90% of lines and branches | top 99.4% and 99.0%; slice 99.3% and 99.4% | CI at 667b7f6 for the top, signoff at d06a58d for the slice |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20, slice 27 of 30 and 19 of 20; every survivor is listed with its reason among the known weaknesses of the tests in the specification | `signoff run --only bench,mutants` on both levels with the lone-slice view |
 | four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at 9d4197d and on top-16's synthesis |
-| shift IR | 0.75% slice, 2.25% top | slice 0.367% VDD and 0.348% VSS on slice-9r's final database (passes); top 4.855% VDD and 5.042% VSS in a slice's slot on top-8's final database (fails) | tests/ir on slice-9r and top-8 |
-| routing | no overflow, no DRC | slice-9r: no global-route overflow, no violations after the repair's detailed route; top-16: no global-route overflow, detailed route stopped with 741 violations after its 18th pass, at a corner filled to 97% with hold buffers (fails); top-17: no global-route overflow, the corner at 77%, no violations after its detailed route (35 min), 682 after its routed repair's route (fails); top-8 ended with 3 | slice-9r, top-16, top-17, top-8 |
+| shift IR | 0.75% slice, 2.25% top | slice 0.367% VDD and 0.348% VSS on slice-9r's final database (passes); top up to 2.660% VDD and 2.786% VSS in a slice's slot on top-17g's final database, 8 of 10 slot and rail figures over 2.25% (fails); top-8 read 4.855% and 5.042% | tests/ir on slice-9r and top-17g |
+| routing | no overflow, no DRC | slice-9r: no global-route overflow, no violations after the repair's detailed route; top-17g: no global-route overflow (top-17), no violations after both repair rounds' routes; top-17f's sign-off drc passes every item | slice-9r, top-17, top-17f, top-17g |
 | sign-off of the slice | SIGNOFF PASS | slice-9r, complete run with --record: SIGNOFF FAIL with 22 checks passed (lock, structure, design, bench, equiv, coverage, grid, lvs, placement, crossings, drc, gatesim, macros, parasitics, corners, mutants, power, ir, exceptions, constrained, sdc, routing); electrical passes every item and failed only on its pending row, removed since; clocks fails on 6 clock pins at 75.2 ps against 60 ps at TT (listed since); size, rtl (25 registers differ) and slack (-18.2 / -14.6 ps) open | `signoff run signoff/svc_slice.toml --record` at a457dbe's flow in the project's folder; runs/seventh_pass.rst |
 | boundary skew | slice port registers and channel stage within 30 ps | 62.4 to 68.6 ps at SS, 37.0 to 42.6 ps at FF (fails); a slice's own 248 port registers span 62.4 ps at SS | tests/checks/targets.tcl on top-17g's final database |
-| sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass (size, design, bench, placement, parasitics, corners, grid, coverage, gatesim, power, exceptions, sdc, mutants, drc, goals); structure, crossings and equiv failed on gaps in the configuration, mended since and passing on the same database with --only; electrical, macros, constrained, clocks, ir, rtl, lvs, levels (the slice's run says FAIL) and record fail; slack and routing open | `signoff run` on top-8's final database in a copy of the checkout at 4d02e6f |
+| sign-off of the top | SIGNOFF PASS | top-17g, complete run ended during drc by the out-of-memory killer: 24 checks pass (lock, size, structure, design, crossings, bench, placement, equiv, gatesim, coverage, power, rtl, grid, parasitics, electrical, corners, constrained, clocks, routing, exceptions, sdc, macros, mutants, lvs); slack (-5.3 / -4.9 ps) and ir (2.90% against 1.8%) open; drc, levels and goals run again alone (runs/ninth_pass.rst); record not run. Top-17f's complete run passed drc | `signoff run` on top-17g at 2d69039 and top-17f at 0e86581 |
 
-`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s, at 9a057fd in 953 s, at 9d4197d in 1,145 s, at 1109bf5 in 807 s and at 51c82ef in 1,038 s. The shift simulation (tests/scan/shift.py) passes on top-16's netlist with slice-9's final netlist (260,728 bits of all 64 chains), and on the third pass's stitched netlists with their chain map (258,904 bits), where it fails with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). Top-16's netlist was written from its global-route database, since the top has no final database of this RTL.
+`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s, at 9a057fd in 953 s, at 9d4197d in 1,145 s, at 1109bf5 in 807 s and at 51c82ef in 1,038 s. The shift simulation (tests/scan/shift.py) passes on top-16's netlist with slice-9's final netlist (260,728 bits of all 64 chains), and on the third pass's stitched netlists with their chain map (258,904 bits), where it fails with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). On top-17g's final netlist with slice-9r's it passes the same 260,728 bits. Flat timing of the strip (tests/flat/run.sh) on top-17g and slice-9r fails: setup -18.2 ps at SS and hold -14.4 ps at SS, both slice-9r's own, and hold -21.2 ps at FF on the top's command inputs (runs/ninth_pass.rst). `make signoff` as a whole, from a clean checkout, has not been run: its steps were run one by one on the builds of this pass.
 
 ## Documents
 
