@@ -154,11 +154,12 @@ The project's own checks on top-17g
       func     FF          230.2        0.0     -21.2   -1206.0
       shift    SS          132.5        0.0     -14.4     -57.5
       shift    TT          322.9        0.0     -13.9     -58.7
+      shift    FF          438.5        0.0     -14.6    -574.6
       capture  SS          -18.2     -394.0     -14.4     -57.5
       capture  TT          148.4        0.0     -13.9    -120.5
       capture  FF          230.2        0.0     -21.2   -1206.0
 
-  shift at FF: see Closing below. The setup and SS hold misses are slice-9r's own (its scan link
+  flat timing: 0 passed, 9 failed in 4,144 s. The setup and SS hold misses are slice-9r's own (its scan link
   u_config.diru_y[19]/SI, -14.4 ps, in every slice). At FF the worst hold is the top's command inputs
   (cmd_tdata[35] into u_command_parser.word[35], -21.2 ps, against -4.9 ps in the top's own sign-off run). The
   top's constraint files are read in the flat session, so a budget's mean clock arrival there counts the slices'
