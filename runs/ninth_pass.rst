@@ -173,3 +173,15 @@ The project's own checks on top-17g
   (runs/svc_top_shift_VDD.png, runs/svc_top_shift_VSS.png) are drawn for slice 2's slot. Their own
   worst points read 1.708% and 1.720%, and that difference from the table was not traced.
 
+
+Closing
+-------
+
+``signoff run signoff/svc_top.toml --only drc,levels,goals -j 8`` on top-17g's final database, in a folder of its
+own, was still cutting its drc windows when this record was written, so top-17g has no drc result yet. Top-17f's
+drc passed every item. Top-17g differs from top-17f in the 88 nets that its second round routed again, and its
+router ended with no violations. levels fails while the slice's run says FAIL.
+
+Not done in this pass: a complete sign-off run with --record on the top, ``make signoff`` as a whole from a clean
+checkout, any change to the slice (slice-9r stands, with its setup, hold and clock-slew misses), and the port-window
+remedies (lower latency at the port registers, hold cells finer than HB4xp67).
