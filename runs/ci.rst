@@ -294,9 +294,18 @@ Seventh pass
    * - 51c82ef
      - 1,038 s
      - function 571 and 754, placement 756, scan 14, floorplan 13, views 145, early 50 and 282
+   * - 737ba33
+     - failed after 902 s
+     - the top's early sign-off failed its sdc check: the shift constraints' crossing exception named no pin in the synthesized top, which has no scan flops yet
+   * - 9471add
+     - 1,145 s
+     - function 547 and 763, placement 818, scan 18, floorplan 16, views 176, early 72 and 327
 
 At 9d4197d, with the misses run's lone-slice view, neither level's bench check noted a total over 40 s, and the
 mutants passed with survivors 20, 26, 31 and 96 at the slice and 7, 24 and 106 at the top, each listed among the
 known weaknesses of the tests in the specification. The machine was shared with the top's detailed route.
 
 At 51c82ef, with HB4xp67 freed at the top, CI ran beside the top's detailed route (twelve threads).
+
+At 737ba33 and 9471add CI ran beside the top's sign-off drc and flat timing. The run at 737ba33 was the second
+attempt at that commit; the first was stopped to free memory.
