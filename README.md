@@ -39,7 +39,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | routing | no overflow, no DRC | slice-9r: no global-route overflow, no violations after the repair's detailed route; top-17g: no global-route overflow (top-17), no violations after both repair rounds' routes; top-17f's sign-off drc passes every item | slice-9r, top-17, top-17f, top-17g |
 | sign-off of the slice | SIGNOFF PASS | slice-9r, complete run with --record: SIGNOFF FAIL with 22 checks passed (lock, structure, design, bench, equiv, coverage, grid, lvs, placement, crossings, drc, gatesim, macros, parasitics, corners, mutants, power, ir, exceptions, constrained, sdc, routing); electrical passes every item and failed only on its pending row, removed since; clocks fails on 6 clock pins at 75.2 ps against 60 ps at TT (listed since); size, rtl (25 registers differ) and slack (-18.2 / -14.6 ps) open | `signoff run signoff/svc_slice.toml --record` at a457dbe's flow in the project's folder; runs/seventh_pass.rst |
 | boundary skew | slice port registers and channel stage within 30 ps | 62.4 to 68.6 ps at SS, 37.0 to 42.6 ps at FF (fails); a slice's own 248 port registers span 62.4 ps at SS | tests/checks/targets.tcl on top-17g's final database |
-| sign-off of the top | SIGNOFF PASS | top-17g, complete run ended during drc by the out-of-memory killer: 24 checks pass (lock, size, structure, design, crossings, bench, placement, equiv, gatesim, coverage, power, rtl, grid, parasitics, electrical, corners, constrained, clocks, routing, exceptions, sdc, macros, mutants, lvs); slack (-5.3 / -4.9 ps) and ir (2.90% against 1.8%) open; drc, levels and goals run again alone (runs/ninth_pass.rst); record not run. Top-17f's complete run passed drc | `signoff run` on top-17g at 2d69039 and top-17f at 0e86581 |
+| sign-off of the top | SIGNOFF PASS | top-17g, complete run ended during drc by the out-of-memory killer: 24 checks pass (lock, size, structure, design, crossings, bench, placement, equiv, gatesim, coverage, power, rtl, grid, parasitics, electrical, corners, constrained, clocks, routing, exceptions, sdc, macros, mutants, lvs); slack (-5.3 / -4.9 ps) and ir (2.90% against 1.8%) open; drc run again alone passes every item (4,539 s); levels open while the slice's run fails; record not run. Top-17f's complete run passed drc and goals | `signoff run` on top-17g at 2d69039 and top-17f at 0e86581 |
 
 `signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s, at 9a057fd in 953 s, at 9d4197d in 1,145 s, at 1109bf5 in 807 s, at 51c82ef in 1,038 s and at 9471add in 1,145 s (it failed at 737ba33 on the top's early sign-off, mended in 9471add). The shift simulation (tests/scan/shift.py) passes on top-16's netlist with slice-9's final netlist (260,728 bits of all 64 chains), and on the third pass's stitched netlists with their chain map (258,904 bits), where it fails with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). On top-17g's final netlist with slice-9r's it passes the same 260,728 bits. Flat timing of the strip (tests/flat/run.sh) on top-17g and slice-9r fails: setup -18.2 ps at SS and hold -14.4 ps at SS, both slice-9r's own, and hold -21.2 ps at FF on the top's command inputs (runs/ninth_pass.rst). `make signoff` as a whole, from a clean checkout, has not been run: its steps were run one by one on the builds of this pass.
 
