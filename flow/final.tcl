@@ -1,5 +1,4 @@
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/tree.tcl
 source [file dirname [info script]]/$::env(DESIGN)/setup.tcl
 
 read_libraries $macros $blocks
@@ -20,8 +19,4 @@ write_verilog -include_pwr_gnd $build_dir/6_final.pwr.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-clock_latency_report $build_dir/6_final.latency
+# The figures and the clock latency come from flow/final_report.tcl, which reads the parasitics for each corner.

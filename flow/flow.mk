@@ -9,8 +9,9 @@ FLOW_ROUTED_svc_slice := 5_eco
 FLOW_ROUTED_svc_top := 5_eco2
 # Slack that the threshold swaps aim for at setup and hold, in ps. The top's sign-off counts its port budgets from
 # the reference pin with the derate on the whole latency, and read setup 7.7 ps below the flow's own figure on
-# top-17g, so the top aims higher.
-FLOW_VT_TARGETS_svc_slice := 5 3
+# top-17g, so the top aims higher. The sign-off command's notes on closing give hold inside a block as 4 to 6 ps
+# worse in flat timing than alone, so the slice aims at 6 ps of hold.
+FLOW_VT_TARGETS_svc_slice := 5 6
 FLOW_VT_TARGETS_svc_top := 12 3
 FLOW_KIT := $(FLOW_HOME)/platforms/asap7
 FLOW_KIT_LIBS := $(FLOW_KIT)/lib/NLDM
@@ -145,24 +146,32 @@ build/$(1)/5_eco2.odb: build/$(1)/5_eco2.stamp
 	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_ROUTE_THREADS) ECO_ROUND=2 \
 	  openroad -exit -no_init flow/eco_route.tcl > build/$(1)/5_eco2.log 2>&1
 
-# threshold swaps on the last routed round, which keep every wire
+# threshold swaps on the last routed round, which keep every wire, in up to three rounds of a new session each
 build/$(1)/5_vt.stamp: build/$(1)/$$(FLOW_ROUTED_$(1)).odb flow-force
 	$$(call flow_stamp,build/$(1)/$$(FLOW_ROUTED_$(1)).odb flow/extract.tcl flow/vt.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
 
 build/$(1)/5_vt.odb: build/$(1)/5_vt.stamp
 	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) STAGE=$$(FLOW_ROUTED_$(1)) \
 	  openroad -exit -no_init flow/extract.tcl > build/$(1)/5_vt_extract.log 2>&1
-	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) SDC=constraints/$(1).func.sdc ROUTED=$$(FLOW_ROUTED_$(1)) \
-	  VT_SETUP_TARGET=$$(word 1,$$(FLOW_VT_TARGETS_$(1))) VT_HOLD_TARGET=$$(word 2,$$(FLOW_VT_TARGETS_$(1))) \
-	  openroad -exit -no_init flow/vt.tcl > build/$(1)/5_vt.log 2>&1
+	rm -f build/$(1)/5_vt.odb build/$(1)/5_vt*.log.round*
+	for round in 1 2 3; do \
+	  from=$$$$(if [ $$$$round = 1 ]; then echo $$(FLOW_ROUTED_$(1)); else echo 5_vt; fi); \
+	  BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) SDC=constraints/$(1).func.sdc ROUTED=$$(FLOW_ROUTED_$(1)) \
+	    VT_FROM=$$$$from VT_SETUP_TARGET=$$(word 1,$$(FLOW_VT_TARGETS_$(1))) VT_HOLD_TARGET=$$(word 2,$$(FLOW_VT_TARGETS_$(1))) \
+	    openroad -exit -no_init flow/vt.tcl > build/$(1)/5_vt.log.round$$$$round 2>&1 || exit 1; \
+	  if grep -q '^vt: both checks met' build/$(1)/5_vt.log.round$$$$round; then break; fi; \
+	done
+	cat build/$(1)/5_vt.log.round* > build/$(1)/5_vt.log
 
 # final database, netlist, parasitics and clock latency
 build/$(1)/6_final.stamp: build/$(1)/5_vt.odb flow-force
-	$$(call flow_stamp,build/$(1)/5_vt.odb flow/final.tcl flow/tree.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
+	$$(call flow_stamp,build/$(1)/5_vt.odb flow/final.tcl flow/final_report.tcl flow/tree.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
 
 build/$(1)/6_final.odb: build/$(1)/6_final.stamp
 	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) SDC=constraints/$(1).func.sdc ROUTED=5_vt \
 	  openroad -exit -no_init flow/final.tcl > build/$(1)/6_final.log 2>&1
+	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) SDC=constraints/$(1).func.sdc \
+	  openroad -exit -no_init flow/final_report.tcl > build/$(1)/6_final_report.log 2>&1
 
 # layout with the cells' and blocks' own streams
 build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/gds.py $(10)

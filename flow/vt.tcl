@@ -3,13 +3,25 @@ source [file dirname [info script]]/$::env(DESIGN)/setup.tcl
 
 # Threshold swaps on the routed level. The kit's three flavours of a cell share one layout apart from the implant
 # layers, so a swap keeps every wire and needs no new route.
+# make runs this script in rounds, each a new session, because the timer's figures after replace_cell were not
+# reliable in the same session: the first from the routed level (ROUTED), the next ones from the last round's
+# database (VT_FROM, 5_vt). The parasitics are the routed level's in every round.
+set from [expr {[info exists ::env(VT_FROM)] ? $::env(VT_FROM) : $::env(ROUTED)}]
 read_libraries $macros $blocks
-read_db $build_dir/$::env(ROUTED).odb
+read_db $build_dir/$from.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_kit_rc
 free_scan_controls $flow_case
-read_spef $build_dir/$::env(ROUTED).spef
+# The parasitics are read for each corner: read once with both corners loaded, they reached only the slow one, and
+# slice-9v's flow read hold at -0.3 ps where sign-off, one corner a session, read -8.5 ps (the wires of a clock leaf
+# to its clock gates had no delay at the fast corner).
+proc read_routed_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build_dir/$::env(ROUTED).spef
+  }
+}
+read_routed_parasitics
 set block [ord::get_db_block]
 
 proc report_state {label} {
@@ -72,7 +84,7 @@ proc path_stages {path_end} {
 # (slice-9r read -384.6 ps of setup in the session and +5.2 ps in a new one), so each pass swaps a batch, reads
 # the parasitics again and then undoes the swaps that broke the other check.
 proc refresh {} {
-  read_spef $::build_dir/$::env(ROUTED).spef
+  read_routed_parasitics
 }
 
 proc pin_named {name} {
@@ -127,6 +139,13 @@ for {set round 1} {$round <= 2} {incr round} {
   refresh
 }
 report_state "after clock drivers"
+
+# A later round whose new session finds both checks met and no clock driver to swap leaves the last round's
+# database as it is.
+if {$from ne $::env(ROUTED) && $swaps == 0 && [worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+  puts "vt: both checks met as read in a new session"
+  exit
+}
 
 # one pass: each failing path's chosen stage takes the next flavour, and swaps that break the other check are
 # undone
