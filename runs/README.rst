@@ -406,5 +406,25 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - 0 (no wire changed)
      - 86 cells swapped, no cell added / 969.516 x 214.920 um
      - tenth pass
+   * - slice-9w
+     - slice-9r with threshold swaps, parasitics read for each corner (flow/vt.tcl at db2353d)
+     - final database and GDS (the slice's final); complete sign-off run with --record
+     - +5.2 in the final report and in sign-off
+     - 0.0
+     - +0.4 in the final report and at FF in sign-off
+     - 0
+     - 0 (no wire changed); sign-off drc and routing pass
+     - 237 swaps made / 221.076 x 200.880 um
+     - eleventh pass
+   * - top-17w
+     - top-17g with threshold swaps, parasitics read for each corner, slice-9w's final views
+     - final database and GDS (the top's final); complete sign-off run with --record
+     - +12.3 in the final report, +8.6 in sign-off
+     - 0.0
+     - +0.1 in the final report, +1.45 at FF in sign-off
+     - 0
+     - 0 (no wire changed); sign-off drc and routing pass
+     - 88 swaps made / 969.516 x 214.920 um
+     - eleventh pass
 
-The other records are Tenth pass, Ninth pass, Eighth pass, Seventh pass, Sixth pass, Fifth pass, Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.
+The other records are Eleventh pass, Tenth pass, Ninth pass, Eighth pass, Seventh pass, Sixth pass, Fifth pass, Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.

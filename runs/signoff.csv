@@ -6,9 +6,9 @@ svc_slice,core_area_um2,43841.9
 svc_slice,die_area_um2,44752.2
 svc_slice,excepted_endpoints,0
 svc_slice,exceptions,6
-svc_slice,hold_slack_ns,-0.00848
+svc_slice,hold_slack_ns,0.000397
 svc_slice,period_ns,1
-svc_slice,power_mw,63.9079
+svc_slice,power_mw,63.9062
 svc_slice,setup_slack_ns,0.005198
 svc_slice,synth_cells,139495
 svc_slice,timed_endpoints,128604
@@ -20,11 +20,11 @@ svc_top,core_area_um2,207290
 svc_top,die_area_um2,209853
 svc_top,excepted_endpoints,921
 svc_top,exceptions,20
-svc_top,hold_slack_ns,-5.8e-05
+svc_top,hold_slack_ns,0.001451
 svc_top,max_delays_ns,1
 svc_top,period_ns,1
-svc_top,power_mw,270.026
-svc_top,setup_slack_ns,0.002705
+svc_top,power_mw,270.021
+svc_top,setup_slack_ns,0.008649
 svc_top,synth_cells,16333
 svc_top,timed_endpoints,28787
 svc_top,wire_length_um,454282

@@ -14,33 +14,33 @@ Three changes have been made since the freeze. The first, at d1a03a6, is for the
 
 ## Targets and results
 
-Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the passes in runs/first_pass.rst, runs/second_pass.rst, runs/third_pass.rst, runs/fourth_pass.rst, runs/fifth_pass.rst, runs/sixth_pass.rst, runs/seventh_pass.rst, runs/eighth_pass.rst, runs/ninth_pass.rst and runs/tenth_pass.rst.
+Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the passes in runs/first_pass.rst, runs/second_pass.rst, runs/third_pass.rst, runs/fourth_pass.rst, runs/fifth_pass.rst, runs/sixth_pass.rst, runs/seventh_pass.rst, runs/eighth_pass.rst, runs/ninth_pass.rst, runs/tenth_pass.rst and runs/eleventh_pass.rst.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock, slice | 1.0 GHz | slice-9v (slice-9r with threshold swaps): setup +5.2 ps at SS (passes) and hold -8.5 ps at FF (6 endpoints, scan links behind clock gates) in sign-off (fails); slice-9r read -18.2 / -14.6 ps, slice-9 without the routed repair -23.6 / -4.5 ps | slice-9v at d727464, tenth pass; `signoff run --record` |
-| clock, top | 1.0 GHz | top-17v (top-17g with threshold swaps, against slice-9v's views): setup +2.7 ps at SS and hold -0.06 ps at FF at one command input register (cmd_tdata[35]) in sign-off (fails); shift meets both. Top-17g read -5.3 / -4.9 ps, top-17 -68.4 / -10.1 ps | top-17v at 6e4a657, tenth pass; `signoff run --record` |
+| clock, slice | 1.0 GHz | slice-9w (slice-9r with the eleventh pass's threshold swaps, parasitics read for each corner): setup +5.2 ps at SS and hold +0.4 ps at FF in sign-off (passes); slice-9v read +5.2 / -8.5 ps, slice-9r -18.2 / -14.6 ps | slice-9w on db2353d, eleventh pass; `signoff run --record` |
+| clock, top | 1.0 GHz | top-17w (top-17g with the eleventh pass's threshold swaps, against slice-9w's views): setup +8.6 ps at SS and hold +1.45 ps at FF in sign-off (passes). Top-17v read +2.7 / -0.06 ps, top-17g -5.3 / -4.9 ps | top-17w on db2353d, eleventh pass; `signoff run --record` |
 | throughput | at least 333 pixels per 1000 cycles | 426 | bench run workload in CI at 95a8da7 |
 | accuracy | within 1/16 pixel of double precision | 2,106 disagreements, all on rays that meet an obstacle, worst 90.4 pixels (fails); every other ray class within 0.050 pixel | make model at d06a58d |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at d06a58d |
 | cache hit | at most 9 cycles | 6 to 9 | cache unit bench at 3d01cea |
 | cells, slice | 26,000 planned, 52,000 ceiling | 139,502 at synthesis; 129,880 on slice-9's final database, buffers and ties aside, against the 78,000 that sign-off allows (fails) | synthesis of slice-9; sign-off size check |
 | cells, top | 14,000 planned, 28,000 ceiling | 16,341 at synthesis of 0e01aab (15,281 at d06a58d) | synthesis of top-15 and top-8 |
-| slice utilization | 54% | 54.0% at the floorplan (core 218.916 x 198.720 um); 58.1% on slice-9v's final database, with 9,380 hold buffers, as on slice-9r (fails) | slice-9v, tests/checks/targets.tcl |
+| slice utilization | 54% | 54.0% at the floorplan (core 218.916 x 198.720 um); 58.1% on slice-9w's final database, with 9,380 hold buffers, as on slice-9v and slice-9r (fails) | slice-9w, tests/checks/targets.tcl |
 | strip | 4.5:1, channels at most 12 um | 969.516 x 214.920 um, 4.51:1; channel 11.88 um | top-7 floorplan |
-| scan | 64 chains within 2% of one length | 1,357 to 1,359 flops (0.15%) across top-17v and slice-9v; the shift simulation passes 260,728 bits of all 64 chains on their final netlists | tests/checks/floorplan.tcl and tests/scan/shift.py on top-17v, tenth pass |
-| hold buffers | under 10% of cell area | slice 3.10% (slice-9v final, 9,380 buffers); top 6.45% (top-17v final, 2,349 buffers) | tests/checks/targets.tcl, tenth pass |
-| SLVT | at most 25% of cells | slice 2.1% (slice-9v final); top 1.0% (top-17v final) | tests/checks/targets.tcl, tenth pass |
+| scan | 64 chains within 2% of one length | 1,357 to 1,359 flops (0.15%) across top-17w and slice-9w; the shift simulation passes 260,728 bits of all 64 chains on their final netlists | tests/checks/floorplan.tcl and tests/scan/shift.py on top-17w and slice-9w, eleventh pass |
+| hold buffers | under 10% of cell area | slice 3.10% (slice-9w final, 9,380 buffers); top 6.45% (top-17w final, 2,349 buffers) | tests/checks/targets.tcl, eleventh pass |
+| SLVT | at most 25% of cells | slice 2.1% (slice-9w final, 3,271 of 153,103 cells); top 1.0% (top-17w final, 231 of 23,817) | tests/checks/targets.tcl, eleventh pass |
 | bench | every run passes, under 40 s | 15 of 15 items at the slice and 16 of 16 at the top pass, 426 pixels per 1000 cycles; no total over 40 s noted at either level (the slice noted 41 s at 95a8da7) | CI at 9d4197d |
 | coverage | 90% of lines and branches | top 99.4% and 99.0%; slice 99.3% and 99.4% | CI at 667b7f6 for the top, signoff at d06a58d for the slice |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20, slice 27 of 30 and 19 of 20; every survivor is listed with its reason among the known weaknesses of the tests in the specification | `signoff run --only bench,mutants` on both levels with the lone-slice view |
 | four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at 9d4197d and on top-16's synthesis |
 | shift IR | 0.75% slice, 2.25% top | slice 0.367% VDD and 0.348% VSS on slice-9v (passes); top, each slice's current drawn along its M6 straps: every shift slot passes (up to 1.020% VDD and 1.150% VSS on top-17v); top-17g, with the slices fed at their straps' middles, read up to 2.786% | tests/ir at bb4f266 on slice-9v and top-17v |
-| routing | no overflow, no DRC | slice-9r: no global-route overflow, no violations after the repair's detailed route; top-17g: no global-route overflow (top-17), no violations after both repair rounds' routes; top-17f's sign-off drc passes every item | slice-9r, top-17, top-17f, top-17g |
-| sign-off of the slice | SIGNOFF PASS | slice-9v, complete run with --record: SIGNOFF OPEN with 23 checks passed (lock, structure, design, placement, crossings, equiv, coverage, bench, lvs, grid, power, parasitics, electrical, corners, ir, gatesim, exceptions, constrained, sdc, macros, drc, routing, mutants); open: size (129,880 cells against 78,000), rtl (25 registers differ), slack (hold -8.5 ps at FF) and clocks (73.7 ps at 2 pins against 60 ps) | `signoff run signoff/svc_slice.toml --record` at d727464, 4,704 s; runs/tenth_pass.rst |
+| routing | no overflow, no DRC | slice-9r: no global-route overflow, no violations after the repair's detailed route; top-17g: no global-route overflow (top-17), no violations after both repair rounds' routes; top-17f's, top-17w's and slice-9w's sign-off drc and routing pass every item | slice-9r, top-17, top-17f, top-17g, slice-9w, top-17w |
+| sign-off of the slice | SIGNOFF PASS | slice-9w, complete run with --record: SIGNOFF OPEN with 24 checks passed (lock, design, structure, bench, placement, coverage, equiv, crossings, grid, lvs, macros, gatesim, power, drc, parasitics, electrical, slack, corners, mutants, ir, exceptions, constrained, sdc, routing); open: size (129,880 cells against 78,000), rtl (25 registers differ) and clocks (73.7 ps at 2 pins against 60 ps) | `signoff run signoff/svc_slice.toml --record` on db2353d, 3,081 s; runs/eleventh_pass.rst |
 | static IR, top at workload power (own stand-in) | 1.8% | VDD 1.122% and VSS 2.007% (fails) at clkbuf_macro_1 between the register files, with each slice's current drawn along its straps; sign-off's ir check reads 2.898% VSS and 2.762% VDD at a slice's node | tests/ir group func on top-17v; runs/svc_top_workload_VSS.png |
-| boundary skew | slice port registers and channel stage within 30 ps | 62.4 to 68.6 ps at SS, 37.0 to 42.6 ps at FF (fails); a slice's own 248 port registers span 62.4 ps at SS | tests/checks/targets.tcl on top-17v's and slice-9v's final databases (the same figures as top-17g's) |
-| sign-off of the top | SIGNOFF PASS | top-17v, complete run with --record: SIGNOFF OPEN with 26 checks passed (lock, size, structure, design, crossings, placement, grid, equiv, parasitics, electrical, corners, power, routing, macros, bench, coverage, rtl, exceptions, constrained, clocks, sdc, gatesim, lvs, mutants, drc, goals); open: slack (hold -0.06 ps), ir (2.898% VSS and 2.762% VDD at a slice's node against 1.8%) and levels (the slice's run is OPEN) | `signoff run signoff/svc_top.toml --record` at 6e4a657, 6,848 s; runs/tenth_pass.rst |
+| boundary skew | slice port registers and channel stage within 30 ps | 62.4 to 68.6 ps at SS, 37.0 to 42.6 ps at FF (fails); a slice's own 248 port registers span 62.4 ps at SS | tests/checks/targets.tcl on top-17w's and slice-9w's final databases (the same figures as top-17g's and top-17v's) |
+| sign-off of the top | SIGNOFF PASS | top-17w, complete run with --record: SIGNOFF OPEN with 27 checks passed (lock, size, structure, design, crossings, bench, placement, equiv, coverage, parasitics, electrical, slack, corners, power, grid, gatesim, constrained, clocks, exceptions, sdc, rtl, macros, routing, mutants, lvs, drc, goals); open: ir (2.898% VSS and 2.762% VDD at a slice's node against 1.8%) and levels (the slice's run is not PASS) | `signoff run signoff/svc_top.toml --record` on db2353d, 3,600 s; runs/eleventh_pass.rst |
 
 `signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s, at 9a057fd in 953 s, at 9d4197d in 1,145 s, at 1109bf5 in 807 s, at 51c82ef in 1,038 s, at 9471add in 1,145 s and at d4d02f6 in 886 s (it failed at 737ba33 on the top's early sign-off, mended in 9471add). The shift simulation (tests/scan/shift.py) passes on top-16's netlist with slice-9's final netlist (260,728 bits of all 64 chains), and on the third pass's stitched netlists with their chain map (258,904 bits), where it fails with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). On top-17g's final netlist with slice-9r's, and on top-17v's with slice-9v's, it passes the same 260,728 bits. Flat timing of the strip (tests/flat/run.sh) on top-17v and slice-9v fails 5 of 9 sessions: setup -16.6 ps at SS at the slices' configuration clock-gate enables, hold -15.3 ps at FF on the top's command inputs (the flat session counts the slices' registers in the top's port budgets) and hold -8.5 ps at FF in shift, the slice's own links (runs/tenth_pass.rst, signoff/pending flat-timing). `make signoff` as a whole, from a clean checkout, has not been run: its steps were run one by one on the builds of this pass.
 
