@@ -303,6 +303,9 @@ Seventh pass
    * - d4d02f6
      - 886 s
      - function 492 and 672, placement 643, scan 16, floorplan 12, views 117, early 45 and 243
+   * - ca4ce50
+     - 762 s
+     - function 417 and 569, placement 521, scan 10, floorplan 12, views 110, early 50 and 241
 
 At 9d4197d, with the misses run's lone-slice view, neither level's bench check noted a total over 40 s, and the
 mutants passed with survivors 20, 26, 31 and 96 at the slice and 7, 24 and 106 at the top, each listed among the
@@ -315,3 +318,6 @@ attempt at that commit; the first was stopped to free memory.
 
 At d4d02f6, the first commit with the threshold-swap stage and the top's typical slice view, CI ran beside the
 top's sign-off drc and the last sessions of flat timing.
+
+At ca4ce50, the first commit whose threshold swaps read the parasitics for each corner, CI ran beside flat timing
+and the top's own IR check.

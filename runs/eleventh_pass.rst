@@ -186,3 +186,59 @@ The project's own checks
        fails, 62.4 to 68.6 ps at SS and 37.0 to 42.6 ps at FF against 30 ps, as on top-17v
    * - tests/ir/run.sh svc_slice
      - passes, VDD 0.367% and VSS 0.348% against 0.75%
+   * - tests/ir/run.sh svc_top
+     - shift slots pass (worst VDD 1.020%, VSS 1.150% against 2.25%); workload slot fails on VSS, 2.007% against
+       1.8% at clkbuf_macro_1, VDD 1.122%, as on top-17v. The IR pictures in runs/ come from this run
+   * - tests/flat/run.sh
+     - fails 4 of 9 sessions in 3,808 s, peak 9.0 GB (table below)
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS / TNS (ps)
+     - hold WNS / TNS (ps)
+   * - func, capture
+     - SS
+     - -16.6 / -47.1
+     - +19.7 / 0.0
+   * - shift
+     - SS
+     - +132.4 / 0.0
+     - +19.7 / 0.0
+   * - func, capture
+     - TT
+     - +148.4 / 0.0
+     - +6.7 / 0.0
+   * - shift
+     - TT
+     - +322.8 / 0.0
+     - +10.8 / 0.0
+   * - func, capture
+     - FF
+     - +230.2 / 0.0
+     - -14.8 / -458.5
+   * - shift
+     - FF
+     - +438.4 / 0.0
+     - +0.4 / 0.0
+
+Shift at FF, which failed on the tenth pass's builds on the slice's own clock-gated scan links, now passes. The flat
+setup miss was traced this time. It starts at the top's reset stage at slice 3's mouth,
+u_reset_control.gen_mouth[3].slice_stage_n, clocked at 1,001.4 ps; the flop has only QN, so an inverter follows it,
+and the reset leaves the top 137 ps after the clock edge, where the slice's 150 ps port budget assumes a stage's
+clock-to-output of 75 ps. Inside slice 3 it runs from core_rst_n through about 690 ps of buffers and a gate to the
+enables of the configuration's clock gates, which are clocked 168 ps ahead of the mouth stage. Neither level's run
+sees it: each holds the other side to a budget. The hold misses at FF are the top's command inputs, which the flat
+session times against the mean clock arrival of all registers, the slices' included; the top's own run reads
++1.45 ps there.
+
+Not run
+-------
+
+- ``make signoff`` as a whole from a clean checkout; its steps were run one by one on this pass's builds.
+- flow/eco.tcl still reads the parasitics once with both corners loaded (signoff/pending flow-eco-parasitics).
+- A change for the flat setup miss (the reset's mouth stage or the slice's budget for core_rst_n), for the top's
+  grid between the register files, for the slices' clock tree and the boundary skew, or for the route of the two
+  slow clock pins.

@@ -35,14 +35,14 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | coverage | 90% of lines and branches | top 99.4% and 99.0%; slice 99.3% and 99.4% | CI at 667b7f6 for the top, signoff at d06a58d for the slice |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20, slice 27 of 30 and 19 of 20; every survivor is listed with its reason among the known weaknesses of the tests in the specification | `signoff run --only bench,mutants` on both levels with the lone-slice view |
 | four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at 9d4197d and on top-16's synthesis |
-| shift IR | 0.75% slice, 2.25% top | slice 0.367% VDD and 0.348% VSS on slice-9v (passes); top, each slice's current drawn along its M6 straps: every shift slot passes (up to 1.020% VDD and 1.150% VSS on top-17v); top-17g, with the slices fed at their straps' middles, read up to 2.786% | tests/ir at bb4f266 on slice-9v and top-17v |
+| shift IR | 0.75% slice, 2.25% top | slice 0.367% VDD and 0.348% VSS on slice-9w (passes); top, each slice's current drawn along its M6 straps: every shift slot passes (up to 1.020% VDD and 1.150% VSS on top-17w, as on top-17v); top-17g, with the slices fed at their straps' middles, read up to 2.786% | tests/ir on slice-9w and top-17w, eleventh pass |
 | routing | no overflow, no DRC | slice-9r: no global-route overflow, no violations after the repair's detailed route; top-17g: no global-route overflow (top-17), no violations after both repair rounds' routes; top-17f's, top-17w's and slice-9w's sign-off drc and routing pass every item | slice-9r, top-17, top-17f, top-17g, slice-9w, top-17w |
 | sign-off of the slice | SIGNOFF PASS | slice-9w, complete run with --record: SIGNOFF OPEN with 24 checks passed (lock, design, structure, bench, placement, coverage, equiv, crossings, grid, lvs, macros, gatesim, power, drc, parasitics, electrical, slack, corners, mutants, ir, exceptions, constrained, sdc, routing); open: size (129,880 cells against 78,000), rtl (25 registers differ) and clocks (73.7 ps at 2 pins against 60 ps) | `signoff run signoff/svc_slice.toml --record` on db2353d, 3,081 s; runs/eleventh_pass.rst |
-| static IR, top at workload power (own stand-in) | 1.8% | VDD 1.122% and VSS 2.007% (fails) at clkbuf_macro_1 between the register files, with each slice's current drawn along its straps; sign-off's ir check reads 2.898% VSS and 2.762% VDD at a slice's node | tests/ir group func on top-17v; runs/svc_top_workload_VSS.png |
+| static IR, top at workload power (own stand-in) | 1.8% | VDD 1.122% and VSS 2.007% (fails) at clkbuf_macro_1 between the register files, with each slice's current drawn along its straps; sign-off's ir check reads 2.898% VSS and 2.762% VDD at a slice's node on top-17w | tests/ir group func on top-17w (as on top-17v); runs/svc_top_workload_VSS.png |
 | boundary skew | slice port registers and channel stage within 30 ps | 62.4 to 68.6 ps at SS, 37.0 to 42.6 ps at FF (fails); a slice's own 248 port registers span 62.4 ps at SS | tests/checks/targets.tcl on top-17w's and slice-9w's final databases (the same figures as top-17g's and top-17v's) |
 | sign-off of the top | SIGNOFF PASS | top-17w, complete run with --record: SIGNOFF OPEN with 27 checks passed (lock, size, structure, design, crossings, bench, placement, equiv, coverage, parasitics, electrical, slack, corners, power, grid, gatesim, constrained, clocks, exceptions, sdc, rtl, macros, routing, mutants, lvs, drc, goals); open: ir (2.898% VSS and 2.762% VDD at a slice's node against 1.8%) and levels (the slice's run is not PASS) | `signoff run signoff/svc_top.toml --record` on db2353d, 3,600 s; runs/eleventh_pass.rst |
 
-`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s, at 9a057fd in 953 s, at 9d4197d in 1,145 s, at 1109bf5 in 807 s, at 51c82ef in 1,038 s, at 9471add in 1,145 s and at d4d02f6 in 886 s (it failed at 737ba33 on the top's early sign-off, mended in 9471add). The shift simulation (tests/scan/shift.py) passes on top-16's netlist with slice-9's final netlist (260,728 bits of all 64 chains), and on the third pass's stitched netlists with their chain map (258,904 bits), where it fails with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). On top-17g's final netlist with slice-9r's, and on top-17v's with slice-9v's, it passes the same 260,728 bits. Flat timing of the strip (tests/flat/run.sh) on top-17v and slice-9v fails 5 of 9 sessions: setup -16.6 ps at SS at the slices' configuration clock-gate enables, hold -15.3 ps at FF on the top's command inputs (the flat session counts the slices' registers in the top's port budgets) and hold -8.5 ps at FF in shift, the slice's own links (runs/tenth_pass.rst, signoff/pending flat-timing). `make signoff` as a whole, from a clean checkout, has not been run: its steps were run one by one on the builds of this pass.
+`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s, at 9a057fd in 953 s, at 9d4197d in 1,145 s, at 1109bf5 in 807 s, at 51c82ef in 1,038 s, at 9471add in 1,145 s, at d4d02f6 in 886 s and at ca4ce50 in 762 s (it failed at 737ba33 on the top's early sign-off, mended in 9471add). The shift simulation (tests/scan/shift.py) passes on top-16's netlist with slice-9's final netlist (260,728 bits of all 64 chains), and on the third pass's stitched netlists with their chain map (258,904 bits), where it fails with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). On top-17g's final netlist with slice-9r's, on top-17v's with slice-9v's and on top-17w's with slice-9w's, it passes the same 260,728 bits. Flat timing of the strip (tests/flat/run.sh) on top-17w and slice-9w fails 4 of 9 sessions: setup -16.6 ps at SS at clock-gate enables of slice 3's configuration, reached from the top's reset stage at its mouth, and hold -14.8 ps at FF on the top's command inputs (the flat session counts the slices' registers in the top's port budgets); shift at FF now passes (runs/eleventh_pass.rst, signoff/pending flat-timing). `make signoff` as a whole, from a clean checkout, has not been run: its steps were run one by one on the builds of the eleventh pass, and the top's stages before its threshold swaps were built against slice-9r's views (runs/eleventh_pass.rst).
 
 ## Documents
 
