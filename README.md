@@ -4,7 +4,7 @@ Schelde-SVC is the depth-adaptive surround-view compositor of an automotive visi
 
 ![svc_slice after detailed routing, slice-9r (slice-9v keeps its wires), final database with the routed repair](runs/svc_slice_route.png)
 
-The design is **not signed off**. In the tenth pass (runs/tenth_pass.rst) both levels' routed databases were repaired by threshold swaps alone, which keep every wire because the kit's three flavours of a cell share one layout (flow/vt.tcl). Slice-9v, the slice's final database, meets setup at every corner in sign-off (+5.2 ps) and misses hold by 8.5 ps at FF on 6 scan links captured behind clock gates, where the flow's own timing read about 11 ps better (signoff/pending svc_slice:slack); two clock pins stay at 73.7 ps against 60 ps (svc_slice:clocks); size and rtl are open as before. Top-17v, the top's final database, built against slice-9v's views, meets setup in sign-off and misses hold by 0.06 ps at one command input register (svc_top:slack). The top's static drop is 1.86% on VSS against 1.8%, at two SRAM clock buffers between the register files on the south edge (svc_top:ir); the 2.90% of top-17g was the solver feeding each slice's whole current in at the middle of its M6 straps, which the project's own IR check now spreads along them. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
+The design is **not signed off**. Both levels' routed databases were repaired by threshold swaps alone, which keep every wire because the kit's three flavours of a cell share one layout (flow/vt.tcl). In the eleventh pass (runs/eleventh_pass.rst) the swaps read the routed parasitics for each corner: read once with both corners loaded they had reached only the slow corner, which hid the slice's hold misses from the flow. Slice-9w, the slice's final database, meets setup (+5.2 ps) and hold (+0.4 ps) in sign-off; two clock pins stay at 73.7 ps against 60 ps (svc_slice:clocks), and size and rtl are open as before. Top-17w, the top's final database, built against slice-9w's views, meets setup (+8.6 ps) and hold (+1.45 ps). The top's static drop is 1.86% on VSS against 1.8%, at two SRAM clock buffers between the register files on the south edge (svc_top:ir); the 2.90% that sign-off reports at a slice's node is the solver feeding each slice's whole current in at the middle of its M6 straps, which the project's own IR check spreads along them. Flat timing of the strip finds a setup miss of 16.6 ps from the top's reset stage into slice 3's configuration clock gates that neither level's own run sees (flat-timing). Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
 
 ## RTL freeze
 
