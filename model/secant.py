@@ -24,9 +24,17 @@ def _recip_entry(index):
 
 RECIP = [_recip_entry(i) for i in range(256)]
 
-ATAN_A = [int(round(math.atan(i / 128) * 2 ** 18 / (2 * math.pi))) for i in range(129)]
-ATAN_S = [ATAN_A[i + 1] - ATAN_A[i] for i in range(128)] + [0]
-ATAN_W = [int(round((i / 128) / (1 + (i / 128) ** 2) * 2 ** 18 / (2 * math.pi))) for i in range(129)]
+# atan(r) in 2^-20 turn, raised by half the chord's sag so that the interpolation error is centred;
+# the seed's error takes the ratio up to 1 + 2^-9, so the last interval runs past 1
+ATAN_A = [int(round((math.atan(i / 128) + (i / 128) / (1 + (i / 128) ** 2) ** 2 / 8 / 128 ** 2)
+                    * 2 ** 20 / (2 * math.pi))) for i in range(130)]
+ATAN_S = [ATAN_A[i + 1] - ATAN_A[i] for i in range(129)]
+
+# square roots of (1 + (i + 1/2)/16) and twice that, in 2^-7
+ROOT = [int(round(math.sqrt((1 + (i + 0.5) / 16) * (1 + odd)) * 128)) for odd in (0, 1) for i in range(16)]
+
+# r / (1 + r^2) in 2^-18 turn at the middle of each interval, for the seed correction
+ATAN_W = [int(round((i + 0.5) / 128 / (1 + ((i + 0.5) / 128) ** 2) * 2 ** 18 / (2 * math.pi))) for i in range(129)]
 
 
 def _signed(value, bits):
@@ -43,11 +51,24 @@ def _fold(value):
     return value if value >= 0 else ~value
 
 
+def _magnitude(value):
+    return min(abs(value), (1 << 25) - 1)
+
+
 def _normalize(magnitude, width):
     """Leading-one position and 16-bit mantissa of a magnitude below 2**width."""
     position = magnitude.bit_length() - 1 if magnitude else 0
     shifted = magnitude << (width - 1 - position)
     return position, shifted >> (width - 16)
+
+
+def _root(value):
+    """Square root of a non-negative integer within about 2%, from a 32-entry table."""
+    if value <= 0:
+        return 0
+    position = value.bit_length() - 1
+    index = ((value << 4) >> position) & 0xF
+    return (ROOT[((position & 1) << 4) | index] << (position >> 1)) >> 7
 
 
 def _recip(mantissa):
@@ -140,9 +161,14 @@ def point(eye, direction, t):
     return sums, [_signed(total >> 4, 24) for total in sums]
 
 
+def fine_point(sums):
+    """P rounded to 2**-14 m."""
+    return [(total >> 2) - 2 + ((total >> 1) & 1) for total in sums]
+
+
 def hit_point(sums):
     """P rounded to 2**-14 m and saturated to 26 bits."""
-    return [_clamp((total >> 2) - 2 + ((total >> 1) & 1), -(1 << 25), (1 << 25) - 1) for total in sums]
+    return [_clamp(total, -(1 << 25), (1 << 25) - 1) for total in fine_point(sums)]
 
 
 def floor_residual(sums):
@@ -151,23 +177,25 @@ def floor_residual(sums):
 
 
 def azimuth(x, y):
-    ax = _fold(x)
-    ay = _fold(y)
+    """Azimuth in 2**-18 turn of a point in 2**-14 m, and its major leg in 2**-12 m."""
+    ax = _magnitude(x)
+    ay = _magnitude(y)
     swap = ay > ax
     b, a = (ay, ax) if swap else (ax, ay)
     position = b.bit_length() - 1 if b else 0
-    b_mantissa = (b << (22 - position)) >> 7
-    a_mantissa = (a << (22 - position)) >> 7
-    reciprocal = _recip(b_mantissa)
-    ratio = (a_mantissa * reciprocal) >> 15
-    error = b_mantissa * reciprocal - (1 << 31)
-    ratio = min(ratio, 1 << 16)
-    index = ratio >> 9
-    low = ratio & 0x1FF
+    b_mantissa = (b << (24 - position)) >> 8
+    a_mantissa = (a << (24 - position)) >> 8
+    reciprocal = _recip(b_mantissa >> 1)
+    ratio = (a_mantissa * reciprocal + (1 << 13)) >> 14
+    error = b_mantissa * reciprocal - (1 << 32)
+    index = ratio >> 11
+    low = ratio & 0x7FF
     base, sign = _octant(x < 0, y < 0, swap)
-    total = (base << 23) + sign * (ATAN_A[index] << 23) + sign * ATAN_S[index] * low * (1 << 14) \
-        - sign * ATAN_W[index] * _signed(error >> 8, 18)
-    return (total >> 23) & 0x3FFFF, b
+
+    # sum in 2^-43 turn, rounded to 2^-18 turn
+    total = (base << 25) + (1 << 24) + sign * (ATAN_A[index] << 23) + sign * ATAN_S[index] * low * (1 << 12) \
+        - sign * ATAN_W[index] * _signed(error >> 9, 18) * 4
+    return (total >> 25) & 0x3FFFF, b >> 2
 
 
 def _octant(x_negative, y_negative, swap):
@@ -187,7 +215,7 @@ def _octant(x_negative, y_negative, swap):
 def radius(grid_word, fraction):
     near = grid_word & 0xFFFF
     far = grid_word >> 16
-    return (near * (1024 - fraction) + far * fraction) >> 6
+    return (near * (1024 - fraction) + far * fraction + 32) >> 6
 
 
 def _pass(regs, grid, eye, direction, state):
@@ -197,7 +225,8 @@ def _pass(regs, grid, eye, direction, state):
     t = state["t"]
 
     sums, (x, y, z) = point(eye, direction, t)
-    theta, b = azimuth(x, y)
+    x_fine, y_fine, _ = fine_point(sums)
+    theta, b = azimuth(x_fine, y_fine)
 
     rho2 = (x * x + y * y) >> 12
     w = (z * inverse_k) >> 12
@@ -209,6 +238,14 @@ def _pass(regs, grid, eye, direction, state):
 
     grid_word = grid[theta >> 10]
     r = radius(grid_word, theta & 0x3FF)
+    # step scale: the point's radius and the crossing's, each as the larger leg plus a share of the smaller
+    a = _magnitude(y_fine if _magnitude(y_fine) <= _magnitude(x_fine) else x_fine) >> 2
+    point_long = b - (b >> 3) + (a >> 1)
+    point_radius = max(b, point_long)
+    height_reference = max(w, (eye[2] * inverse_k) >> 14, 0)
+    root = min(_root(height_reference) << 6, (1 << 20) - 1)
+    high, low = (r, root) if r >= root else (root, r)
+    step_divisor = point_radius + high + max(0, (low >> 1) - (high >> 3))
     r2 = r * r
     hw = wr + (r2 >> 12)
     on_floor = (r2 >> 12) >= rho2
@@ -228,18 +265,23 @@ def _pass(regs, grid, eye, direction, state):
         magnitude, negative, exponent_offset = _fold(direction[2]), direction[2] < 0, -3
         dt = 1 << 13
     else:
-        # hw (b + c) / ((w' - 2 p.d)(b + c) - hw b'), the change of R left out
+        # newton on hw / (rho + rho*), which is nearly linear in the distance to the wall:
+        # hw (rho + rho*) / ((w' - 2 p.d)(rho + rho*) - hw rho'), the change of R and rho* left out
         slope = ((direction[2] * inverse_k) >> 14) - 2 * dot
-        term = (slope >> 10) * (divisor >> 6)
-        major_is_y = _fold(y) > _fold(x)
+        term = (slope >> 10) * (step_divisor >> 6)
+        major_is_y = _magnitude(y_fine) > _magnitude(x_fine)
         coordinate, rate = (y, direction[1]) if major_is_y else (x, direction[0])
-        rate_negated = rate if coordinate < 0 else -rate
-        denominator = (term << 2) + (hw >> 8) * (rate_negated >> 8)
+        minor_coordinate, minor_rate = (x, direction[0]) if major_is_y else (y, direction[1])
+        rate_negated = (rate if coordinate < 0 else -rate) >> 8
+        minor_rate_negated = (minor_rate if minor_coordinate < 0 else -minor_rate) >> 8
+        if point_long > b:
+            rate_negated = rate_negated - (rate_negated >> 3) + (minor_rate_negated >> 1)
+        denominator = (term << 2) + (hw >> 8) * rate_negated
         hw_position = _fold(hw).bit_length() - 1 if _fold(hw) else 0
         hw_shift = max(0, hw_position - 24)
         step_residual = hw >> hw_shift
         magnitude, negative, exponent_offset = _fold(denominator), denominator < 0, -2 - hw_shift
-        dt = 2 * divisor
+        dt = 2 * step_divisor
     position, mantissa = _normalize(magnitude, 64)
     zero = magnitude == 0
 
@@ -269,7 +311,8 @@ def trace(regs, grid_words, x, y):
     residual_bound = (regs[RESIDUAL_BOUND] & 0xFFFFFF) << (3 if state["floor"] else 0)
     step_bound = (regs[STEP_BOUND] & 0xFFFFFF) << 2
     accepted = abs(state["residual"]) <= residual_bound and abs(state["t"] - state["t_previous"]) <= step_bound
-    sums, (x_point, y_point, _) = point(eye, direction, state["t"])
+    sums, _ = point(eye, direction, state["t"])
     hit = hit_point(sums)
-    theta, _ = azimuth(x_point, y_point)
+    x_fine, y_fine, _ = fine_point(sums)
+    theta, _ = azimuth(x_fine, y_fine)
     return {"x": hit[0], "y": hit[1], "z": hit[2], "azimuth": theta >> 2, "accepted": accepted, "t": state["t"]}

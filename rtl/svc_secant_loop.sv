@@ -318,6 +318,13 @@ module svc_secant_loop
   assign point_y = full_y[27:4];
   assign point_z = full_z[27:4];
 
+  // the azimuth takes P rounded to 2^-14 m, bits 30:2 less 2, plus bit 1
+  logic signed [28:0] fine_x;
+  logic signed [28:0] fine_y;
+
+  assign fine_x = full_x[30:2] + {28'hfffffff, full_x[1]};
+  assign fine_y = full_y[30:2] + {28'hfffffff, full_y[1]};
+
   // floor residual, z rounded to 2^-15 m
   logic signed [29:0] height_fine;
   logic signed [25:0] floor_residual;
@@ -345,14 +352,16 @@ module svc_secant_loop
 
   // azimuth
   logic [22:0] major;
+  logic [22:0] minor_leg;
   logic major_is_y;
   logic [17:0] angle;
 
   svc_azimuth u_azimuth (
     .clk(clk),
-    .x(point_x),
-    .y(point_y),
+    .x(fine_x),
+    .y(fine_y),
     .major(major),
+    .minor_leg(minor_leg),
     .major_is_y(major_is_y),
     .angle(angle)
   );
@@ -445,7 +454,6 @@ module svc_secant_loop
   logic signed [37:0] wall_base;
   logic signed [37:0] wall_base_late;
   logic [23:0] divisor;
-  logic [23:0] divisor_late;
 
   always_ff @(posedge clk) begin
     divisor <= {1'b0, major} + {6'd0, scale, 10'd0};
@@ -460,8 +468,116 @@ module svc_secant_loop
     .clk(clk), .in(wall_base), .out(wall_base_late)
   );
 
-  svc_delay #(.WIDTH(24), .DEPTH(14)) u_divisor_delay (
-    .clk(clk), .in(divisor), .out(divisor_late)
+  // step scale from the point's radius and the crossing's, each within a few percent as the larger leg
+  // plus a share of the smaller: rho = max(b, 7b/8 + a/2) and rho* = hypot(R, sqrt(max(w, E_z/k, 0)))
+  logic [23:0] point_long;
+  logic [23:0] point_radius;
+  logic [23:0] point_radius_late;
+  logic point_long_chosen;
+
+  assign point_long = {1'b0, major} - {4'd0, major[22:3]} + {2'd0, minor_leg[22:1]};
+
+  always_ff @(posedge clk) begin
+    point_long_chosen <= point_long > {1'b0, major};
+    point_radius <= (point_long > {1'b0, major}) ? point_long : {1'b0, major};
+  end
+
+  svc_delay #(.WIDTH(24), .DEPTH(11)) u_point_radius_delay (
+    .clk(clk), .in(point_radius), .out(point_radius_late)
+  );
+
+  // w at the eye's height, fixed for a view
+  logic signed [34:0] eye_height;
+
+  svc_product_sum #(.A1_WIDTH(24), .B1_WIDTH(25), .OUT_WIDTH(49), .DROP(14)) u_eye_height (
+    .clk(clk), .a1(eye_z_value), .b1({1'b0, inverse_k}), .a2(2'sd0), .b2(2'sd0), .addend(2'sd0),
+    .sum(eye_height)
+  );
+
+  logic [35:0] height_reference;
+  logic [5:0] root_position_raw;
+  logic [3:0] root_index_raw;
+  logic [5:0] root_position;
+  logic [3:0] root_index;
+  logic root_zero;
+  logic [7:0] root_mantissa;
+  logic [24:0] root_shifted;
+  logic [19:0] root;
+  logic [19:0] root_late;
+
+  always_ff @(posedge clk) begin
+    if (height < 0 && eye_height < 0) begin
+      height_reference <= '0;
+    end else if (37'(eye_height) > height) begin
+      height_reference <= 36'(eye_height);
+    end else begin
+      height_reference <= 36'(height);
+    end
+  end
+
+  svc_normalize #(.WIDTH(36), .FRACTION_WIDTH(4)) u_root_normalize (
+    .magnitude(height_reference), .position(root_position_raw), .fraction(root_index_raw)
+  );
+
+  always_ff @(posedge clk) begin
+    root_position <= root_position_raw;
+    root_index <= root_index_raw;
+    root_zero <= height_reference == '0;
+  end
+
+  // square roots of 1 + (i + 1/2)/16 and of twice that, in 2^-7
+  always_comb begin
+    case ({root_position[0], root_index})
+      5'd0: root_mantissa = 8'd130;
+      5'd1: root_mantissa = 8'd134;
+      5'd2: root_mantissa = 8'd138;
+      5'd3: root_mantissa = 8'd141;
+      5'd4: root_mantissa = 8'd145;
+      5'd5: root_mantissa = 8'd148;
+      5'd6: root_mantissa = 8'd152;
+      5'd7: root_mantissa = 8'd155;
+      5'd8: root_mantissa = 8'd158;
+      5'd9: root_mantissa = 8'd162;
+      5'd10: root_mantissa = 8'd165;
+      5'd11: root_mantissa = 8'd168;
+      5'd12: root_mantissa = 8'd171;
+      5'd13: root_mantissa = 8'd174;
+      5'd14: root_mantissa = 8'd177;
+      5'd15: root_mantissa = 8'd180;
+      5'd16: root_mantissa = 8'd184;
+      5'd17: root_mantissa = 8'd189;
+      5'd18: root_mantissa = 8'd195;
+      5'd19: root_mantissa = 8'd200;
+      5'd20: root_mantissa = 8'd205;
+      5'd21: root_mantissa = 8'd210;
+      5'd22: root_mantissa = 8'd215;
+      5'd23: root_mantissa = 8'd219;
+      5'd24: root_mantissa = 8'd224;
+      5'd25: root_mantissa = 8'd229;
+      5'd26: root_mantissa = 8'd233;
+      5'd27: root_mantissa = 8'd237;
+      5'd28: root_mantissa = 8'd242;
+      5'd29: root_mantissa = 8'd246;
+      5'd30: root_mantissa = 8'd250;
+      default: root_mantissa = 8'd254;
+    endcase
+  end
+
+  // root in 2^-12 m, saturated at 256 m
+  assign root_shifted = 25'(root_mantissa) << root_position[5:1];
+
+  always_ff @(posedge clk) begin
+    if (root_zero) begin
+      root <= '0;
+    end else if (root_shifted[24:21] != '0) begin
+      root <= '1;
+    end else begin
+      root <= {root_shifted[20:7], 6'd0};
+    end
+  end
+
+  svc_delay #(.WIDTH(20), .DEPTH(7)) u_root_delay (
+    .clk(clk), .in(root), .out(root_late)
   );
 
   // residual divisor b + c
@@ -521,45 +637,49 @@ module svc_secant_loop
     floor_candidate.index <= drop_slope_index;
   end
 
-  // wall step: newton on hw / (b + c), slope (w' - 2 p.d)(b + c) - hw b'
+  // wall step: newton on hw / (rho + rho*), slope (w' - 2 p.d)(rho + rho*) - hw rho'
+  // the scale from the point and the crossing rather than the residual's b + c keeps the step nearly
+  // linear in the distance to the wall for every c
   logic signed [24:0] wall_slope;
-  logic [17:0] divisor_step;
-  logic [17:0] divisor_slope;
-  logic signed [43:0] slope_term;
-  logic signed [43:0] slope_term_late;
+  logic signed [24:0] wall_slope_late;
   logic x_negative;
   logic y_negative;
   logic signed [14:0] major_rate;
-  logic signed [14:0] major_rate_late;
+  logic signed [14:0] minor_rate;
+  logic signed [14:0] radius_rate;
+  logic signed [14:0] radius_rate_late;
 
   always_ff @(posedge clk) begin
     wall_slope <= 25'((35'(height_rate) - (35'(dot_sum) <<< 1)) >>> 10);
-    divisor_step <= divisor[23:6];
-    divisor_slope <= divisor_step;
     x_negative <= point_x[23];
     y_negative <= point_y[23];
   end
 
-  svc_product_sum #(.A1_WIDTH(25), .B1_WIDTH(19), .OUT_WIDTH(44)) u_slope_term (
-    .clk(clk), .a1(wall_slope), .b1({1'b0, divisor_slope}), .a2(2'sd0), .b2(2'sd0),
-    .addend(2'sd0), .sum(slope_term)
+  svc_delay #(.WIDTH(25), .DEPTH(10)) u_wall_slope_delay (
+    .clk(clk), .in(wall_slope), .out(wall_slope_late)
   );
 
-  svc_delay #(.WIDTH(44), .DEPTH(8)) u_slope_term_delay (
-    .clk(clk), .in(slope_term), .out(slope_term_late)
-  );
-
-  // minus the rate of the major leg, b' with the sign flipped
+  // minus the rates of both legs and of the point radius, signs flipped
   always_ff @(posedge clk) begin
     if (major_is_y) begin
       major_rate <= 15'((y_negative ? 23'(stage[3].dy) : -23'(stage[3].dy)) >>> 8);
+      minor_rate <= 15'((x_negative ? 23'(stage[3].dx) : -23'(stage[3].dx)) >>> 8);
     end else begin
       major_rate <= 15'((x_negative ? 23'(stage[3].dx) : -23'(stage[3].dx)) >>> 8);
+      minor_rate <= 15'((y_negative ? 23'(stage[3].dy) : -23'(stage[3].dy)) >>> 8);
     end
   end
 
-  svc_delay #(.WIDTH(15), .DEPTH(12)) u_major_rate_delay (
-    .clk(clk), .in(major_rate), .out(major_rate_late)
+  always_ff @(posedge clk) begin
+    if (point_long_chosen) begin
+      radius_rate <= major_rate - (major_rate >>> 3) + (minor_rate >>> 1);
+    end else begin
+      radius_rate <= major_rate;
+    end
+  end
+
+  svc_delay #(.WIDTH(15), .DEPTH(11)) u_radius_rate_delay (
+    .clk(clk), .in(radius_rate), .out(radius_rate_late)
   );
 
   svc_delay #(.WIDTH(18), .DEPTH(14)) u_floor_candidate_delay (
@@ -596,10 +716,34 @@ module svc_secant_loop
   logic [19:0] radius;
 
   svc_product_sum #(
-    .A1_WIDTH(17), .B1_WIDTH(12), .A2_WIDTH(17), .B2_WIDTH(11), .OUT_WIDTH(26), .DROP(6)
+    .A1_WIDTH(17), .B1_WIDTH(12), .A2_WIDTH(17), .B2_WIDTH(11), .C_WIDTH(7), .OUT_WIDTH(26), .DROP(6)
   ) u_radius (
     .clk(clk), .a1({1'b0, radius_near}), .b1({1'b0, fraction_rest}), .a2({1'b0, radius_far}),
-    .b2({1'b0, fraction_grid}), .addend(2'sd0), .sum(radius)
+    .b2({1'b0, fraction_grid}), .addend(7'sd32), .sum(radius)
+  );
+
+  // step divisor rho + rho*
+  logic [19:0] crossing_high;
+  logic signed [20:0] crossing_extra;
+  logic [23:0] step_divisor;
+  logic [23:0] step_divisor_late;
+
+  always_ff @(posedge clk) begin
+    if (radius >= root_late) begin
+      crossing_high <= radius;
+      crossing_extra <= $signed({2'b00, root_late[19:1]}) - $signed({4'b0000, radius[19:3]});
+    end else begin
+      crossing_high <= root_late;
+      crossing_extra <= $signed({2'b00, radius[19:1]}) - $signed({4'b0000, root_late[19:3]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    step_divisor <= point_radius_late + {4'd0, crossing_high} + ((crossing_extra > 0) ? 24'(crossing_extra) : 24'd0);
+  end
+
+  svc_delay #(.WIDTH(24), .DEPTH(2)) u_step_divisor_delay (
+    .clk(clk), .in(step_divisor), .out(step_divisor_late)
   );
 
   // residual numerator w - rho^2 + R^2
@@ -624,9 +768,11 @@ module svc_secant_loop
   logic signed [39:0] numerator_held;
   logic signed [25:0] numerator_scaled;
 
-  svc_product_sum #(.A1_WIDTH(32), .B1_WIDTH(15), .C_WIDTH(46), .OUT_WIDTH(48)) u_newton (
-    .clk(clk), .a1(numerator[39:8]), .b1(major_rate_late), .a2(2'sd0), .b2(2'sd0),
-    .addend({slope_term_late, 2'b00}), .sum(newton_denominator)
+  svc_product_sum #(
+    .A1_WIDTH(32), .B1_WIDTH(15), .A2_WIDTH(25), .B2_WIDTH(19), .SHIFT2(2), .OUT_WIDTH(48)
+  ) u_newton (
+    .clk(clk), .a1(numerator[39:8]), .b1(radius_rate_late), .a2(wall_slope_late), .b2({1'b0, step_divisor[23:6]}),
+    .addend(2'sd0), .sum(newton_denominator)
   );
 
   assign numerator_magnitude = numerator[39] ? ~numerator[38:0] : numerator[38:0];
@@ -685,7 +831,7 @@ module svc_secant_loop
       quotient_select = newton_candidate;
       residual_select = wall_residual;
       step_residual_select = numerator_scaled;
-      interval_select = $signed({1'b0, divisor_late, 1'b0});
+      interval_select = $signed({1'b0, step_divisor_late, 1'b0});
     end
   end
 

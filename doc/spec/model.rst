@@ -153,42 +153,42 @@ The check does not pass with the parts as they stand, and every failure is a ray
      - worst (px)
    * - surround
      - full size
-     - 32,992
-     - 2
+     - 32,986
+     - 1
      - 6.09
    * - surround
      - bench size
-     - 32,969
+     - 32,962
      - 1
      - 2.03
    * - through an obstacle
      - full size
-     - 132
-     - 132
+     - 134
+     - 134
      - 90.4
    * - through an obstacle
      - bench size
-     - 130
-     - 130
+     - 132
+     - 132
      - 30.1
    * - seam
      - full size
-     - 38,381
+     - 38,385
      - 0
-     - 0.050
+     - 0.037
    * - seam
      - bench size
-     - 38,339
+     - 38,341
      - 0
-     - 0.022
+     - 0.018
    * - horizon
      - full size
-     - 30,537
+     - 30,529
      - 0
-     - 0.048
+     - 0.046
    * - horizon
      - bench size
-     - 30,399
+     - 30,391
      - 0
      - 0.021
    * - far rays
@@ -214,7 +214,7 @@ The check does not pass with the parts as they stand, and every failure is a ray
      - worst (px)
    * - floor
      - 42,122
-     - 88,965
+     - 88,969
      - 0
      - 0
      - 0
@@ -225,32 +225,32 @@ The check does not pass with the parts as they stand, and every failure is a ray
      - 0
      - 0
      - 0
-     - 0.033
+     - 0.022
    * - wall
      - 45,551
-     - 95,531
+     - 95,534
      - 0
      - 0
      - 0
-     - 0.050
+     - 0.046
    * - obstacle
      - 6,880
-     - 9,926
-     - 3
-     - 1,008
+     - 9,896
+     - 2
+     - 1,023
      - 0
      - 6.09
    * - through
      - 206
-     - 262
-     - 262
-     - 7
+     - 266
+     - 266
+     - 5
      - 81
      - 90.4
 
-Every floor, rim and wall hit is within 1/16 pixel, the worst at 0.050 pixel (seam view, slice 3, pixel (460, 6), camera 0), and none of them is rejected. No ray meets no bowl before FAR_T in these views, and the seven far rays pass with 0.010 pixel. The ray of D_z = −0.0002 lands at (6.7072, 0, 1.9987) m, on the reference.
+Every floor, rim and wall hit is within 1/16 pixel, the worst at 0.046 pixel (horizon view, slice 0, pixel (14, 19), camera 0), and none of them is rejected. No ray meets no bowl before FAR_T in these views, and the seven far rays pass with 0.010 pixel. The ray of D_z = −0.0002 lands at (6.7072, 0, 1.9987) m, on the reference.
 
-The failures are 2,106. Of the rays next to an obstacle, 1,008 served rays are rejected, because four Newton steps without dR/dt do not settle where R changes by metres from one sector to the next (Secant loop, Accuracy). Two such rays are accepted and wrong: slice 3, pixel (436, 42) meets the parked car's wall 5 cm above the floor at (−0.231, −2.971, 0.048) m in the reference, and the loop settles on the floor at (−0.219, −3.016, 0) m (6.09 pixels), and slice 0, pixel (40, 55), near the post, is 0.074 pixel off. The 206 rays through an obstacle settle on the later crossing behind it, as before.
+The failures are 2,132. Of the rays next to an obstacle, 1,023 served rays are rejected, because four Newton steps without dR/dt do not settle next to a radius step (Secant loop, Accuracy). One such ray is accepted and wrong in both camera sets: slice 3, pixel (436, 42) meets the parked car's wall 5 cm above the floor at (−0.231, −2.971, 0.048) m in the reference, and the loop settles on the floor at (−0.219, −3.016, 0) m (6.09 pixels). The 206 rays through an obstacle settle on the later crossing behind it, as before.
 
 With the exact hits rounded to the hit format the check passes, and the worst coordinate is 0.042 pixel, at a floor point 1.2 m from the camera near the corner of its image.
 
