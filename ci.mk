@@ -4,7 +4,7 @@
 CI_DIR := build/ci
 CI_PARALLEL ?= 6
 CI_FUNCTION_JOBS ?= 5
-CI_SLICE_CHECKS := lock,design,bench,mutants
+CI_SLICE_CHECKS := lock,design,bench,mutants,coverage
 CI_TOP_CHECKS := lock,design,bench,mutants,coverage
 CI_OPENROAD := openroad -exit -no_init
 
@@ -13,7 +13,7 @@ CI_STAGE := 3_1_global_place
 CI_DATABASE := build/svc_slice/$(CI_STAGE).odb
 
 .PHONY: ci ci-parts ci-lock ci-function-svc_slice ci-function-svc_top ci-place ci-views
-.PHONY: ci-early-svc_slice ci-early-svc_top ci-scan ci-floorplan ci-bad-inputs
+.PHONY: ci-early-svc_slice ci-early-svc_top ci-scan ci-floorplan ci-bad-inputs ci-bad-placement
 
 define ci_timed
 	@mkdir -p $(CI_DIR)
@@ -79,4 +79,23 @@ ci-bad-inputs:
 	    echo "bad input $$damage: the floorplan check passed it"; exit 1; \
 	  fi; \
 	  grep -h '^damage:\|^FAIL\|^FLOORPLAN' $(CI_DIR)/bad_$$damage.log; \
+	done
+
+# outside ci: each damaged copy of the globally placed slice must fail the macro and supply checks with its own finding
+CI_BAD_PLACEMENT_SOURCE ?= $(CI_DATABASE)
+
+ci-bad-placement:
+	@mkdir -p $(CI_DIR)
+	@for case in overlap/overlaps outside/outside supply/VDD unpowered/damage_buffer; do \
+	  damage=$${case%/*}; finding=$${case#*/}; \
+	  SOURCE=$(CI_BAD_PLACEMENT_SOURCE) DAMAGE=$$damage OUTPUT=$(CI_DIR)/bad_place_$$damage.odb \
+	    $(CI_OPENROAD) tests/checks/damage.tcl > $(CI_DIR)/bad_place_$$damage.log 2>&1 || { tail -3 $(CI_DIR)/bad_place_$$damage.log; exit 1; }; \
+	  if DATABASE=$(CI_DIR)/bad_place_$$damage.odb \
+	    $(CI_OPENROAD) flow/placement_checks.tcl >> $(CI_DIR)/bad_place_$$damage.log 2>&1; then \
+	    echo "bad placement $$damage: the placement checks passed it"; exit 1; \
+	  fi; \
+	  if ! grep -q "^placement: .*$$finding" $(CI_DIR)/bad_place_$$damage.log; then \
+	    echo "bad placement $$damage: no finding on $$finding"; exit 1; \
+	  fi; \
+	  grep -h '^damage:\|^placement:\|^Error' $(CI_DIR)/bad_place_$$damage.log; \
 	done

@@ -63,9 +63,9 @@ build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.stamp
 	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) \
 	  openroad -exit -no_init flow/$(1)/floorplan.tcl > build/$(1)/2_floorplan.log 2>&1
 
-# constraint check and global placement
+# constraint check, global placement, macro and supply checks
 build/$(1)/3_1_global_place.stamp: build/$(1)/2_floorplan.odb flow-force
-	$$(call flow_stamp,build/$(1)/2_floorplan.odb flow/global_place.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
+	$$(call flow_stamp,build/$(1)/2_floorplan.odb flow/global_place.tcl flow/placement_checks.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
 
 build/$(1)/3_1_global_place.odb: build/$(1)/3_1_global_place.stamp
 	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) SDC=constraints/$(1).func.sdc \

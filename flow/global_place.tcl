@@ -33,4 +33,7 @@ foreach region [$block getRegions] {
 }
 detailed_placement
 global_connect
+
+# legal macros and connected supplies
+source [file dirname [info script]]/placement_checks.tcl
 save_stage 3_1_global_place

@@ -2,8 +2,8 @@ Continuous integration
 ======================
 
 ``.ci/run`` checks the machine's tools, installs missing system packages, makes ``build/`` a plain folder in a
-fresh clone and runs ``make ci``. The parts of ``ci.mk`` run in the order below and stop at the first failure. Each
-part's time goes to ``build/ci/times.txt``.
+fresh clone and runs ``make ci``. That target runs the parts of ``ci.mk`` below side by side, six at a time, and
+fails when any part fails. Each part's time goes to ``build/ci/times.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -13,23 +13,25 @@ part's time goes to ``build/ci/times.txt``.
    * - lock
      - ``signoff lock``
    * - function
-     - ``signoff run signoff/svc_slice.toml --only lock,design,bench,mutants --out build/ci/slice``, then the same
-       for svc_top into ``build/ci/top``
+     - ``signoff run signoff/svc_slice.toml --only lock,design,bench,mutants,coverage -j 5 --out build/ci/slice``,
+       then the same for svc_top into ``build/ci/top``
    * - slice placement
-     - ``make place-svc_slice``, which builds synthesis and the floorplan first
+     - ``make global-place-svc_slice``, which builds synthesis and the floorplan first and stops on an unconstrained
+       endpoint, an illegal macro or an unconnected supply pin
    * - slice views and top synthesis
-     - ``make views-svc_slice``, ``make synth-svc_top``
+     - ``make synth-svc_top VIEWS_STAGE=3_1_global_place``, which builds the slice's views from its global placement
    * - early
-     - ``signoff run signoff/svc_slice.toml --early build/svc_slice/3_place.odb`` and
-       ``signoff run signoff/svc_top.toml --early build/svc_top/1_synth.v``
+     - ``signoff run signoff/svc_slice.toml --early build/svc_slice/3_1_global_place.odb -j 4`` and
+       ``signoff run signoff/svc_top.toml --early build/svc_top/1_synth.v -j 4``
+   * - scan
+     - ``flow/stitch.tcl`` on a copy of the globally placed slice in ``build/ci/stitch``
    * - floorplan targets
-     - ``tests/checks/floorplan.tcl`` on ``build/svc_slice/3_place.odb``, and on ``build/svc_top/3_place.odb`` where
-       a placed top exists
+     - ``tests/checks/floorplan.tcl`` on the stitched copy, ``build/ci/stitch/3_scan.odb``
 
-The checks of the function part are one variable, ``CI_CHECKS`` in ``ci.mk``, and include mutants. CI does not
-place the top, so its early run reads the synthesized netlist and its floorplan targets are checked only in a tree
-where the top has been placed. The placement stages were first called one at a time, because a stage's stamp hashed the
-previous stage's output without depending on it, and a clean ``make place-svc_slice`` stopped with
+The function part runs the same checks at both levels, ``CI_SLICE_CHECKS`` and ``CI_TOP_CHECKS`` in ``ci.mk``,
+coverage and mutants included. CI does not place the top, so its early run reads the synthesized netlist and its
+floorplan targets are not checked in CI. The placement stages were first called one at a time, because a stage's
+stamp hashed the previous stage's output without depending on it, and a clean ``make place-svc_slice`` stopped with
 ``sha1sum: build/svc_slice/2_floorplan.odb: No such file or directory``. Each stage now depends on the one
 before, and one target serves.
 
@@ -185,6 +187,9 @@ asynchronous port fails the same way as a real miss. The other three conditions 
      - cells added in placement (port buffers, repair buffers, ties) get no supply net, 9,818 pins in the stand-in's
        placed database, and ``check_power_grid`` still reports ``All shapes on net VDD are connected``
 
+Global placement now stops on an illegal macro and on an unconnected supply (see Macro and supply checks). A
+constraint that matches nothing still passes it.
+
 State at a096da1
 ----------------
 
@@ -321,3 +326,81 @@ top's sign-off drc and the last sessions of flat timing.
 
 At ca4ce50, the first commit whose threshold swaps read the parasitics for each corner, CI ran beside flat timing
 and the top's own IR check.
+
+Coverage at the slice
+---------------------
+
+``CI_SLICE_CHECKS`` left coverage out from 41508fa on, so the slice's function times above include no coverage
+run, although the table under Parts run side by side names it for both levels. On a copy of 6f566ee with coverage
+added, on a machine shared with a flow run in another tree, the slice's part took 492 s and passed every check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - time
+     - result
+   * - lock, design
+     - 0 s, 7 s
+     - pass
+   * - bench
+     - 80 s
+     - 15 of 15 runs pass, 426 pixels per 1000 cycles
+   * - coverage
+     - 83 s
+     - lines 99.33% (1,769 of 1,781), branches 99.37% (949 of 955)
+   * - mutants
+     - 490 s
+     - 27 of 30 over all modules and 19 of 20 in control logic, survivors 20, 26, 31 and 96 as before
+
+Coverage runs beside the mutants, so the part still takes about as long as its mutants. It stays shorter than the
+longest branch of ``make ci``, placement followed by the slice's early run.
+
+Macro and supply checks
+-----------------------
+
+``flow/placement_checks.tcl`` runs at the end of global placement at both levels, after ``detailed_placement``
+and ``global_connect``. The stage fails, and writes no database, on:
+
+- a macro that is not placed, reaches outside the die, or overlaps another macro;
+- a power pin of a cell or macro that is not on ``VDD``, or a ground pin that is not on ``VSS``.
+
+Macros are found as block instances and supply pins by their signal type, so each slice counts as a macro at the
+top. Macros are held to the die rather than the core, because the slice's SRAMs along its north edge stand over the
+core's upper edge. The check also runs on its own, on the database that ``DATABASE`` names
+(``openroad -exit -no_init flow/placement_checks.tcl``), in about 5 s on the slice.
+
+It was run in a copy of the work tree at 6f566ee, with its own ``build/``. The slice's global placement (145,861
+instances, 95 s at four threads) ended with the first line below, and the top's, built against that slice's views,
+with the second::
+
+    placement: clean, 7 macros inside the die and apart, 289284 supply pins on VDD and VSS
+    placement: clean, 8 macros inside the die and apart, 41100 supply pins on VDD and VSS
+
+A copy of the slice's floorplan with one cache bank moved onto another stopped global placement with exit 1, and
+no ``3_1_global_place.odb`` was written::
+
+    Error: global_place.tcl, 38 placement: failed on illegal macros (1)
+
+``make ci-bad-placement`` writes damaged copies of ``build/svc_slice/3_1_global_place.odb`` with
+``tests/checks/damage.tcl`` into ``build/ci/`` and fails unless the check rejects each one with its own finding. It
+is not part of ``make ci``. It took 27 s on the globally placed slice above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - damage
+     - finding
+   * - cache bank ``g_bank[0]`` moved onto ``g_bank[1]``
+     - ``macro u_cache.g_bank\[0\].u_bank.u_macro at 167.204 114.384 183.924 156.384 um overlaps
+       u_cache.g_bank\[1\].u_bank.u_macro``
+   * - ``g_bank[0]`` moved across the east edge of the die by half its width
+     - ``macro u_cache.g_bank\[0\].u_bank.u_macro at 213.364 158.352 230.084 200.352 um reaches outside the die at
+       0.000 0.000 221.724 201.420 um``, and an overlap with ``g_bank[2]``
+   * - ``VDD`` pin of ``cell_100`` disconnected
+     - ``cell_100/VDD is on no net, VDD wanted``
+   * - a new buffer ``damage_buffer`` with no supply
+     - ``damage_buffer/VDD is on no net, VDD wanted`` and the same for ``VSS``
+
+Each run ended with ``Error: placement_checks.tcl, 89 placement: failed on illegal macros`` or ``unconnected supply
+pins`` and the count, and exit 1. With a missing source database the target stops at ``[ERROR ORD-0007]`` and fails.

@@ -9,6 +9,8 @@ cells = 52000
 # static drop scales with current, so 0.75% at 1.25x is 0.6% at the workload's own power
 [limits]
 ir_drop_pct = 0.6
+# the ceiling is the setting 'cells' itself
+size_ratio = 1.0
 
 [routing]
 top_layer = "M6"

@@ -9,6 +9,8 @@ cells = 28000
 # static drop scales with current, so 2.25% at 1.25x is 1.8% at the workload's own power
 [limits]
 ir_drop_pct = 1.8
+# the ceiling is the setting 'cells' itself
+size_ratio = 1.0
 
 [routing]
 top_layer = "M7"

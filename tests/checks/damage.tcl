@@ -122,6 +122,53 @@ switch $damage {
     $enable connect $net
     puts "damage: scan enable of [$inst getName] joined to [$net getName]"
   }
+  overlap {
+    # onto the lower left corner of another macro
+    foreach inst [$block getInsts] {
+      if {[$inst isBlock] && $inst ne $sram} {
+        break
+      }
+    }
+    set box [$inst getBBox]
+    $sram setPlacementStatus PLACED
+    $sram setLocation [$box xMin] [$box yMin]
+    $sram setPlacementStatus FIRM
+    puts "damage: [$sram getName] moved onto [$inst getName]"
+  }
+  outside {
+    # half its width past the east edge of the die
+    set box [$sram getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    $sram setPlacementStatus PLACED
+    $sram setLocation [expr {[$die xMax] - $width / 2}] [$box yMin]
+    $sram setPlacementStatus FIRM
+    puts "damage: [$sram getName] moved across the east edge of the die"
+  }
+  supply {
+    # the power pin of one standard cell cut from VDD
+    foreach inst [$block getInsts] {
+      set pin [$inst findITerm VDD]
+      if {![$inst isBlock] && $pin ne "NULL" && [$pin getNet] ne "NULL"} {
+        break
+      }
+    }
+    $pin disconnect
+    puts "damage: VDD pin of [$inst getName] disconnected"
+  }
+  unpowered {
+    # a new buffer on a placed cell's site, with no supply connection
+    foreach inst [$block getInsts] {
+      if {![$inst isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+        break
+      }
+    }
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $master damage_buffer]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "damage: [$buffer getName] added at [$inst getName] with no supply"
+  }
   default {
     error "unknown damage $damage"
   }

@@ -24,8 +24,8 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | accuracy | within 1/16 pixel of double precision | 2,106 disagreements, all on rays that meet an obstacle, worst 90.4 pixels (fails); every other ray class within 0.050 pixel | make model at d06a58d |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at d06a58d |
 | cache hit | at most 9 cycles | 6 to 9 | cache unit bench at 3d01cea |
-| cells, slice | 26,000 planned, 52,000 ceiling | 139,502 at synthesis; 129,880 on slice-9's final database, buffers and ties aside, against the 78,000 that sign-off allows (fails) | synthesis of slice-9; sign-off size check |
-| cells, top | 14,000 planned, 28,000 ceiling | 16,341 at synthesis of 0e01aab (15,281 at d06a58d) | synthesis of top-15 and top-8 |
+| cells, slice | 26,000 planned, 52,000 ceiling | 143,580 at synthesis of 8a72ab1 (139,502 for slice-9); 129,880 on slice-9w's final database, buffers and ties aside, against the 52,000 that sign-off allows (fails) | synthesis of slice-10 and slice-9; sign-off size check |
+| cells, top | 14,000 planned, 28,000 ceiling | 16,341 at synthesis of 0e01aab (15,281 at d06a58d), under the 28,000 that sign-off allows | synthesis of top-15 and top-8 |
 | slice utilization | 54% | 54.0% at the floorplan (core 218.916 x 198.720 um); 58.1% on slice-9w's final database, with 9,380 hold buffers, as on slice-9v and slice-9r (fails) | slice-9w, tests/checks/targets.tcl |
 | strip | 4.5:1, channels at most 12 um | 969.516 x 214.920 um, 4.51:1; channel 11.88 um | top-7 floorplan |
 | scan | 64 chains within 2% of one length | 1,357 to 1,359 flops (0.15%) across top-17w and slice-9w; the shift simulation passes 260,728 bits of all 64 chains on their final netlists | tests/checks/floorplan.tcl and tests/scan/shift.py on top-17w and slice-9w, eleventh pass |
@@ -37,7 +37,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at 9d4197d and on top-16's synthesis |
 | shift IR | 0.75% slice, 2.25% top | slice 0.367% VDD and 0.348% VSS on slice-9w (passes); top, each slice's current drawn along its M6 straps: every shift slot passes (up to 1.020% VDD and 1.150% VSS on top-17w, as on top-17v); top-17g, with the slices fed at their straps' middles, read up to 2.786% | tests/ir on slice-9w and top-17w, eleventh pass |
 | routing | no overflow, no DRC | slice-9r: no global-route overflow, no violations after the repair's detailed route; top-17g: no global-route overflow (top-17), no violations after both repair rounds' routes; top-17f's, top-17w's and slice-9w's sign-off drc and routing pass every item | slice-9r, top-17, top-17f, top-17g, slice-9w, top-17w |
-| sign-off of the slice | SIGNOFF PASS | slice-9w, complete run with --record: SIGNOFF OPEN with 24 checks passed (lock, design, structure, bench, placement, coverage, equiv, crossings, grid, lvs, macros, gatesim, power, drc, parasitics, electrical, slack, corners, mutants, ir, exceptions, constrained, sdc, routing); open: size (129,880 cells against 78,000), rtl (25 registers differ) and clocks (73.7 ps at 2 pins against 60 ps) | `signoff run signoff/svc_slice.toml --record` on db2353d, 3,081 s; runs/eleventh_pass.rst |
+| sign-off of the slice | SIGNOFF PASS | slice-9w, complete run with --record: SIGNOFF OPEN with 24 checks passed (lock, design, structure, bench, placement, coverage, equiv, crossings, grid, lvs, macros, gatesim, power, drc, parasitics, electrical, slack, corners, mutants, ir, exceptions, constrained, sdc, routing); open: size (129,880 cells against 78,000, the limit of that run; the limit is now 52,000), rtl (25 registers differ) and clocks (73.7 ps at 2 pins against 60 ps) | `signoff run signoff/svc_slice.toml --record` on db2353d, 3,081 s; runs/eleventh_pass.rst |
 | static IR, top at workload power (own stand-in) | 1.8% | VDD 1.122% and VSS 2.007% (fails) at clkbuf_macro_1 between the register files, with each slice's current drawn along its straps; sign-off's ir check reads 2.898% VSS and 2.762% VDD at a slice's node on top-17w | tests/ir group func on top-17w (as on top-17v); runs/svc_top_workload_VSS.png |
 | boundary skew | slice port registers and channel stage within 30 ps | 62.4 to 68.6 ps at SS, 37.0 to 42.6 ps at FF (fails); a slice's own 248 port registers span 62.4 ps at SS | tests/checks/targets.tcl on top-17w's and slice-9w's final databases (the same figures as top-17g's and top-17v's) |
 | sign-off of the top | SIGNOFF PASS | top-17w, complete run with --record: SIGNOFF OPEN with 27 checks passed (lock, size, structure, design, crossings, bench, placement, equiv, coverage, parasitics, electrical, slack, corners, power, grid, gatesim, constrained, clocks, exceptions, sdc, rtl, macros, routing, mutants, lvs, drc, goals); open: ir (2.898% VSS and 2.762% VDD at a slice's node against 1.8%) and levels (the slice's run is not PASS) | `signoff run signoff/svc_top.toml --record` on db2353d, 3,600 s; runs/eleventh_pass.rst |
