@@ -28,8 +28,10 @@ module svc_async_fifo #(
   logic read_request_seen;
   logic write_acknowledge_seen;
   logic read_acknowledge_seen;
-  logic write_side_reset;
-  logic read_side_reset;
+  logic write_hold;
+  logic read_hold;
+  logic write_clear;
+  logic read_clear;
 
   logic [3:0] write_binary;
   logic [3:0] write_binary_next;
@@ -71,57 +73,57 @@ module svc_async_fifo #(
 
   // A side raises its request only after the acknowledge of its previous request has fallen,
   // and drops it only once the other side acknowledges with its pointer cleared. A reset that
-  // one side alone sampled therefore always clears both pointers. The side's own reset holds it
-  // in PENDING, so the state is known after power-up, and the request goes out when that reset
-  // ends. The side keeps its own pointer cleared until the acknowledge.
+  // one side alone sampled therefore always clears both pointers. A request already raised is
+  // kept through a new reset, because the other side may have cleared its pointer for it.
+  // An unknown state goes to PENDING, so the state is known after power-up.
   always_ff @(posedge write_clock) begin
-    if (write_reset) begin
-      write_state <= PENDING;
-    end else begin
-      case (write_state)
-        PENDING: begin
-          if (!read_acknowledge_seen) begin
-            write_state <= REQUEST;
-          end
+    case (write_state)
+      IDLE: begin
+        if (write_reset) begin
+          write_state <= PENDING;
         end
-        REQUEST: begin
-          if (read_acknowledge_seen) begin
-            write_state <= IDLE;
-          end
+      end
+      PENDING: begin
+        if (!write_reset && !read_acknowledge_seen) begin
+          write_state <= REQUEST;
         end
-        default: begin
+      end
+      REQUEST: begin
+        if (read_acknowledge_seen) begin
           write_state <= IDLE;
         end
-      endcase
-    end
+      end
+      default: begin
+        write_state <= PENDING;
+      end
+    endcase
   end
 
   always_ff @(posedge read_clock) begin
-    if (read_reset) begin
-      read_state <= PENDING;
-    end else begin
-      case (read_state)
-        PENDING: begin
-          if (!write_acknowledge_seen) begin
-            read_state <= REQUEST;
-          end
+    case (read_state)
+      IDLE: begin
+        if (read_reset) begin
+          read_state <= PENDING;
         end
-        REQUEST: begin
-          if (write_acknowledge_seen) begin
-            read_state <= IDLE;
-          end
+      end
+      PENDING: begin
+        if (!read_reset && !write_acknowledge_seen) begin
+          read_state <= REQUEST;
         end
-        default: begin
+      end
+      REQUEST: begin
+        if (write_acknowledge_seen) begin
           read_state <= IDLE;
         end
-      endcase
-    end
+      end
+      default: begin
+        read_state <= PENDING;
+      end
+    endcase
   end
 
   assign write_request = write_state == REQUEST;
   assign read_request = read_state == REQUEST;
-  assign write_side_reset = write_reset || write_state != IDLE || read_request_seen;
-  assign read_side_reset = read_reset || read_state != IDLE || write_request_seen;
 
   // The acknowledge rises in the same edge that clears the pointer. A side in reset sends none,
   // so the other side's state is known when that reset ends.
@@ -133,13 +135,23 @@ module svc_async_fifo #(
     read_acknowledge <= !read_reset && write_request_seen;
   end
 
+  // hold and pointer clear
+  // A side's own reset holds it but leaves its pointer alone, since the other side may still be
+  // reading that pointer. A pointer is cleared only while the other side is held. The registered
+  // acknowledge keeps a side held one cycle after the other side's request falls, because that
+  // fall and the other side's pointer clear leave in the same edge.
+  assign write_hold = write_reset || write_state != IDLE || read_request_seen || write_acknowledge;
+  assign read_hold = read_reset || read_state != IDLE || write_request_seen || read_acknowledge;
+  assign write_clear = read_request_seen || (write_request && read_acknowledge_seen);
+  assign read_clear = write_request_seen || (read_request && write_acknowledge_seen);
+
   // write side
   assign write_binary_next = write_binary + 4'd1;
   assign full = write_gray == {~read_gray_seen[3:2], read_gray_seen[1:0]};
-  assign write_ready = !write_side_reset && !full;
+  assign write_ready = !write_hold && !full;
 
   always_ff @(posedge write_clock) begin
-    if (write_side_reset) begin
+    if (write_clear) begin
       write_binary <= '0;
       write_gray <= '0;
     end else if (write_valid && write_ready) begin
@@ -163,11 +175,11 @@ module svc_async_fifo #(
   // read side
   assign read_binary_next = read_binary + 4'd1;
   assign empty = read_gray == write_gray_seen;
-  assign read_valid = !read_side_reset && !empty;
+  assign read_valid = !read_hold && !empty;
   assign read_data = memory[read_binary[2:0]];
 
   always_ff @(posedge read_clock) begin
-    if (read_side_reset) begin
+    if (read_clear) begin
       read_binary <= '0;
       read_gray <= '0;
     end else if (read_pop && read_valid) begin

@@ -587,8 +587,8 @@ from = ["u_range_ingress.u_fifo.u_write_pointer_sync.d", "u_range_ingress.u_fifo
 reason = "the range FIFO's Gray pointers, the acknowledges of the FIFO's reset handshake and the grid copy's done flag, each through a two-stage synchronizer"
 
 # Each request is write_state == REQUEST or read_state == REQUEST, with IDLE 00, PENDING 01 and REQUEST 10. The only
-# transitions that change both bits (PENDING to REQUEST, and REQUEST to PENDING on a reset) pass 00 or 11, where the
-# decode stays low, and 11 is never reached, so the synchronizer sees one clean edge.
+# transition that changes both bits (PENDING to REQUEST) passes 00 or 11, where the decode stays low, and 11 is
+# left for PENDING in one step, so the synchronizer sees one clean edge.
 [[crossing]]
 scheme = "other"
 from = ["u_range_ingress.u_fifo.write_state", "u_range_ingress.u_fifo.read_state"]

@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 bench=$root/tests/unit/top_control
-work=$root/build/top_control/unit
+work=${TOP_CONTROL_WORK:-$root/build/top_control/unit}
 kit=/opt/orfs/flow/platforms/asap7/verilog/stdcell
 mkdir -p "$work"
 
@@ -80,12 +80,24 @@ run range_fifo tb_range_fifo PASS
 fault fault_fifo svc_async_fifo.sv 's/assign write_request = write_state == REQUEST;/assign write_request = write_reset;/; s/assign read_request = read_state == REQUEST;/assign read_request = read_reset;/; s/ || write_state != IDLE//; s/ || read_state != IDLE//'
 build fault_fifo tb_range_fifo rtl/svc_sync.sv rtl/svc_reset_control.sv "$work/fault_fifo/svc_async_fifo.sv" rtl/svc_range_ingress.sv
 run fault_fifo tb_range_fifo FAIL
+fault fault_clear svc_async_fifo.sv 's/assign write_clear = /assign write_clear = write_reset || /; s/assign read_clear = /assign read_clear = read_reset || /'
+build fault_clear tb_range_fifo rtl/svc_sync.sv rtl/svc_reset_control.sv "$work/fault_clear/svc_async_fifo.sv" rtl/svc_range_ingress.sv
+run fault_clear tb_range_fifo FAIL
+fault fault_abort svc_async_fifo.sv 's/if (read_acknowledge_seen) begin/if (read_acknowledge_seen || write_reset) begin/; s/if (write_acknowledge_seen) begin/if (write_acknowledge_seen || read_reset) begin/'
+build fault_abort tb_range_fifo rtl/svc_sync.sv rtl/svc_reset_control.sv "$work/fault_abort/svc_async_fifo.sv" rtl/svc_range_ingress.sv
+run fault_abort tb_range_fifo FAIL
+fault fault_hold svc_async_fifo.sv 's/ || read_request_seen || write_acknowledge;/ || read_request_seen;/; s/ || write_request_seen || read_acknowledge;/ || write_request_seen;/'
+build fault_hold tb_range_fifo rtl/svc_sync.sv rtl/svc_reset_control.sv "$work/fault_hold/svc_async_fifo.sv" rtl/svc_range_ingress.sv
+run fault_hold tb_range_fifo FAIL
 
 # range filter and grids against the model
 build range_grid tb_range_grid "${grid_sources[@]}"
 for shift in 0 2 7; do
   run range_grid tb_range_grid PASS +samples="$work/samples_$shift.hex" +expected="$work/expected_$shift.hex" +shift=$shift
 done
+run range_grid tb_range_grid PASS +range_pulse
+build fault_clear_grid tb_range_grid rtl/svc_sync.sv rtl/svc_reset_control.sv "$work/fault_clear/svc_async_fifo.sv" rtl/svc_range_ingress.sv rtl/svc_range_filter.sv rtl/svc_grid_copy.sv rtl/svc_ram_256x32.sv tb/macros/fakeram7_256x32.v
+run fault_clear_grid tb_range_grid FAIL +range_pulse
 fault fault_grid svc_grid_copy.sv 's/end else if (word_valid) begin/end else if (1'"'"'b0) begin/'
 build fault_grid tb_range_grid "${range_sources[@]}" rtl/svc_range_filter.sv "$work/fault_grid/svc_grid_copy.sv" rtl/svc_ram_256x32.sv tb/macros/fakeram7_256x32.v
 run fault_grid tb_range_grid FAIL +samples="$work/samples_2.hex" +expected="$work/expected_2.hex" +shift=2

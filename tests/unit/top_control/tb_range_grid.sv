@@ -156,7 +156,146 @@ module tb_range_grid;
     #100;
   endtask
 
-  initial begin
+  // grid after samples at a given RANGE_SHIFT, as the specification's update rule gives it
+  logic [23:0] model_radius [256];
+  int pop_count;
+  int write_side_resets;
+  int read_side_resets;
+
+  always @(posedge clk_core) begin
+    if (sample_pop) begin
+      pop_count++;
+    end
+  end
+
+  always @(negedge range_reset_n) begin
+    write_side_resets++;
+  end
+
+  always @(negedge range_reset_core_n) begin
+    read_side_resets++;
+  end
+
+  task automatic model_update(input logic [7:0] sector, input logic [15:0] radius, input int shift);
+    logic signed [24:0] difference;
+    difference = $signed({1'b0, radius, 8'd0}) - $signed({1'b0, model_radius[sector]});
+    model_radius[sector] = model_radius[sector] + 24'(difference >>> shift);
+  endtask
+
+  // start a view and check its 256 words against the model grid
+  task automatic copy_and_check();
+    for (int sector = 0; sector < 256; sector++) begin
+      expected[expected_count + sector] = {model_radius[(sector + 1) % 256][23:8], model_radius[sector][23:8]};
+    end
+    expected_count += 256;
+    @(posedge clk_core);
+    #100;
+    copy_request = 1'b1;
+    @(posedge clk_core);
+    #100;
+    copy_request = 1'b0;
+    for (int cycle = 0; cycle < 1000 && word_count < expected_count; cycle++) begin
+      @(posedge clk_core);
+    end
+    if (word_count != expected_count) begin
+      $display("FAIL: %0d of 256 grid words", 256 - (expected_count - word_count));
+      errors++;
+      word_count = expected_count;
+    end
+  endtask
+
+  // A range_rst_n pulse that covers one clk_range edge and no clk_core edge resets the FIFO's
+  // write side alone, with both pointers at the number of samples sent since the last wrap.
+  task automatic range_pulse_case(input int count);
+    int errors_before;
+    int popped_before;
+    int resets_before;
+    int core_resets_before;
+    logic [7:0] sector;
+    logic [15:0] radius;
+
+    errors_before = errors;
+    range_tvalid = 1'b0;
+    core_rst_n = 1'b0;
+    range_rst_n = 1'b0;
+    wait (!init_done);
+    #20000;
+    core_rst_n = 1'b1;
+    #3000;
+    range_rst_n = 1'b1;
+    wait (init_done);
+
+    // every sector at 6.0 m with RANGE_SHIFT 0
+    range_shift = 3'd0;
+    for (int index = 0; index < 256; index++) begin
+      send_sample({8'(index), 8'h00, 16'h0600});
+      model_radius[index] = 24'h060000;
+    end
+    range_tvalid = 1'b0;
+    repeat (200) @(posedge clk_core);
+
+    // 6.03 and 5.97 m in turn into distinct sectors with RANGE_SHIFT 1
+    range_shift = 3'd1;
+    for (int index = 0; index < count; index++) begin
+      sector = 8'(29 * index + 7);
+      radius = index % 2 == 0 ? 16'h0608 : 16'h05f8;
+      send_sample({sector, 8'h00, radius});
+      model_update(sector, radius, 1);
+    end
+    range_tvalid = 1'b0;
+    repeat (200) @(posedge clk_core);
+
+    // low from 400 ps before a clk_range edge to 400 ps after it, between clk_core edges
+    popped_before = pop_count;
+    resets_before = write_side_resets;
+    core_resets_before = read_side_resets;
+    @(posedge clk_range);
+    #3600;
+    range_rst_n = 1'b0;
+    #800;
+    range_rst_n = 1'b1;
+    repeat (300) @(posedge clk_core);
+    if (write_side_resets != resets_before + 1 || read_side_resets != core_resets_before) begin
+      $display("FAIL: the pulse reset the write side %0d times and the read side %0d times, expected once and never", write_side_resets - resets_before, read_side_resets - core_resets_before);
+      errors++;
+    end
+    if (pop_count != popped_before) begin
+      $display("FAIL: %0d samples popped after the range reset pulse with %0d sent", pop_count - popped_before, count);
+      errors++;
+    end
+    copy_and_check();
+
+    // the port takes samples again, and each one counts once
+    send_sample({8'd200, 8'h00, 16'h0608});
+    model_update(8'd200, 16'h0608, 1);
+    range_tvalid = 1'b0;
+    repeat (200) @(posedge clk_core);
+    copy_and_check();
+
+    if (errors == errors_before) begin
+      $display("ok: range reset pulse after %0d samples: nothing popped, grid unchanged, one sample after it applied once", count);
+    end else begin
+      $display("FAIL: range reset pulse after %0d samples: %0d errors", count, errors - errors_before);
+    end
+  endtask
+
+  task automatic range_pulse_test();
+    expected_count = 0;
+    word_count = 0;
+    errors = 0;
+    #20000;
+    for (int count = 1; count <= 8; count++) begin
+      range_pulse_case(count);
+    end
+    if (errors == 0) begin
+      $display("PASS: tb_range_grid, range reset pulses after 1 to 8 samples, %0d grid words", word_count);
+    end else begin
+      $display("FAIL: tb_range_grid, %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  task automatic model_test();
     string samples_file;
     string expected_file;
     int shift;
@@ -230,6 +369,14 @@ module tb_range_grid;
       $display("FAIL: tb_range_grid, %0d errors", errors);
     end
     $finish;
+  endtask
+
+  initial begin
+    if ($test$plusargs("range_pulse")) begin
+      range_pulse_test();
+    end else begin
+      model_test();
+    end
   end
 
 endmodule
