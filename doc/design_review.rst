@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second reading of the plan and the requirements added the cases SR-1 to SR-6, and the four-state simulation of the top added SR-7. DR-12 to DR-15 came from the top's timing after its clock tree, and DR-16 and DR-17 from its timing at global route. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run in this repository that covers it.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second reading of the plan and the requirements added the cases SR-1 to SR-6, the four-state simulation of the top added SR-7, and tests at the ports added SR-8 to SR-10. DR-12 to DR-15 came from the top's timing after its clock tree, and DR-16 and DR-17 from its timing at global route. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run in this repository that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -130,5 +130,20 @@ The plan was reviewed against the requirements before design work started, by wo
    * - SR-7
      - A core reset pulse that covers one clk_core edge held the root, the mouth stages and the slice stages low for one cycle each, one cycle apart. The write and fill engines left reset while stage 0 was not yet reset and took its stale request flit. In a four-state run cmd_status[5:4] and cmd_irq stayed unknown, and the fill engine's block count took the unknown flit, so the view issued no AXI read. The core ports also stayed open for two cycles after the covered edge.
      - high
-     - Both synchronizer stages take the pin, so every stage of the reset pipeline is held for two cycles and each unit is reset before a unit that it feeds leaves reset. The core ports close at the first covered edge. A copy of the core reset held 16 cycles longer resets both sides of the range FIFO, and each FIFO side's handshake state and acknowledge are held by its own reset.
+     - Both synchronizer stages take the pin, so every stage of the reset pipeline is held for two cycles and each unit is reset before a unit that it feeds leaves reset. The core ports close at the first covered edge. A copy of the core reset held 16 cycles longer resets both sides of the range FIFO, and each FIFO side's own reset holds its acknowledge low and moves its handshake to pending unless a request is raised.
      - four-state check (tests/xcheck/run.sh) on the RTL and on the synthesized top, with a one-edge and a 40-cycle reset; bench runs reset_core and reset_short
+   * - SR-8
+     - A range_rst_n pulse that covers one clk_range edge and no clk_core edge, after N samples have drained: the write side cleared its pointer at once, the read side saw it fall from N to 0 before it was held, took the FIFO for non-empty and applied the slots from the write pointer on to the grid again.
+     - high
+     - A side's own reset holds it but leaves its pointer alone. A pointer is cleared only while the other side is held, a raised request stays up through a further reset, and a side stays held one cycle after the other side's request falls.
+     - range FIFO unit bench (write reset alone for N = 1 to 8, read reset alone, 40 rounds of random resets, the Gray step check); tb_range_grid with +range_pulse
+   * - SR-9
+     - Wall rays from a FAR_T start 100 m out on a constant 6 m bowl: the first Newton step on G = H/(b + c) landed near c, so the hits were up to 30 mm off at c = 1 m and 205 mm at 63.75 m, and with both bounds at 8 every ray was rejected at c = 1, 2, 16, 32 and 63.75 m.
+     - medium
+     - The step runs on H/(ρ̂ + ρ̂*), from the point's radius and the radius at which H vanishes, and G stays the residual of the acceptance rule.
+     - secant unit bench, cases scale_1 to scale_63.75
+   * - SR-10
+     - On a grid of 5.8 and 6.2 m in turn, radial wall hits were up to 1.3 to 1.6 mm off, 0.10 to 0.12 pixel at the ports for a camera of f = 300 pixels 4 m away, because the azimuth was off by −3.8 to +2.8 units of 2⁻¹⁸ turn and R was read at the wrong angle.
+     - medium
+     - The azimuth takes the point in 2⁻¹⁴ m with two's complement magnitudes, rounds its ratio and output, and its tables are centred; R is rounded.
+     - secant unit bench, cases azimuth and alternating_0.5 to alternating_3.5

@@ -179,7 +179,7 @@ Every clk_core input of the command and AXI ports goes straight into a register,
 Resets
 ------
 
-Both resets are active low. Each is synchronized into both domains inside the block, so the pins may be asserted and released at any time. A pulse takes effect when it covers at least one rising edge of clk_core. The block holds each synchronized reset until the other domain has seen it, so a pulse shorter than a clk_range period still clears both sides of the range FIFO.
+Both resets are active low. Each is synchronized into both domains inside the block, so the pins may be asserted and released at any time. A core_rst_n pulse takes effect when it covers a rising edge of clk_core, and a range_rst_n pulse when it covers a rising edge of either clock. The block holds each synchronized reset until the other domain has seen it, so a pulse shorter than a clk_range period still clears both sides of the range FIFO.
 
 The core ports close at the first rising edge of clk_core that a core reset covers. From that edge until the registers behind them leave reset, cmd_tready, m_axi_rready and m_axi_bready are low, no AXI valid is raised, and cmd_status and cmd_irq read zero. A transfer offered at the ports in that time is not taken.
 
@@ -189,11 +189,13 @@ The core ports close at the first rising edge of clk_core that a core reset cove
    * - event
      - effect
    * - core_rst_n low
-     - Every clk_core register is cleared, the slices included, and both sides of the range FIFO are emptied. The core ports are closed as above, and range_tready is held low until both domains are out of reset. Outstanding AXI transactions are abandoned, so the attached NoC port must be reset with core_rst_n (see Integration). After release the block writes the far radius, 0xffff (255.996 m), into all 256 words of both grids (256 cycles, both grids at once) before it accepts a command word or a range sample.
+     - Every clk_core register is cleared, the slices included, and both sides of the range FIFO are emptied. The camera parameter store keeps its contents. The core ports are closed as above, and range_tready is held low until both domains are out of reset. Outstanding AXI transactions are abandoned, so the attached NoC port must be reset with core_rst_n (see Integration). After release the block writes the far radius, 0xffff (255.996 m), into all 256 words of both grids (256 cycles, both grids at once) before it accepts a command word or a range sample.
    * - range_rst_n low
      - The range FIFO is emptied on both sides and range_tready is low. The grids, the filter history and all clk_core state are kept. A sample in the first clk_range cycle after range_tready rises is taken.
    * - both released
-     - cmd_tready rises when the grid initialization is done, 260 cycles after the core reset's release, for a pulse that covers one edge as for a long reset. range_tready rises once both domains have left reset and the grid initialization is done.
+     - cmd_tready is first high at the 260th rising edge of clk_core after the first edge that samples core_rst_n high, for a pulse that covers one edge as for a long reset. range_tready rises once both domains have left reset and the grid initialization is done.
+
+clk_range may be stopped, because the core ports and views do not need it. Every start of clk_range must be followed by a range reset that covers one of its rising edges.
 
 Command stream
 --------------
@@ -240,11 +242,13 @@ Every command word stands alone. A packet is one or more words ended by cmd_tlas
      - interrupt clear
      - clears the cause bits set in *data[5:0]*
 
+The mask, address and data[31:6] of an interrupt clear and the address and data of a view start are ignored.
+
 A word is malformed when its opcode is not listed, a reserved field is not zero, the address holds no register of its kind, or the mask of a slice write, parameter write or view start is zero. A malformed word and the rest of its packet, up to and including the word with cmd_tlast, are dropped, and the cause MALFORMED is set. Words before it in the packet have taken effect.
 
 While a view runs, cmd_tready stays low on every word but an interrupt clear, so configuration and a second view start wait until the running view is complete. An interrupt clear is always taken.
 
-The block sees an offered word one cycle later, in its port register, and relies on a word that is not taken staying offered. cmd_tready stays high in the cycle after a word is taken only if that word had already been offered for a cycle and is not a view start. Otherwise cmd_tready is low in that cycle, also when nothing was offered, because the word taken could have been a view start. While a view runs, an interrupt clear is taken in the second cycle after the first cycle in which it is offered.
+The block sees an offered word one cycle later, in its port register, and relies on a word that is not taken staying offered. cmd_tready stays high in the cycle after a word is taken only if that word had already been offered for a cycle and is not a view start. Otherwise cmd_tready is low in that cycle, also when nothing was offered, because the word taken could have been a view start. After a view start word that is malformed or dropped, cmd_tready is also low in the second cycle after it is taken. While a view runs, an interrupt clear is taken in the second cycle after the first cycle in which it is offered. From the cycle after the view sets VIEW_DONE, cmd_tready follows the rule for an idle block.
 
 Top registers
 -------------
@@ -395,7 +399,7 @@ Pixels are 16-bit YUV 4:2:2 in YUYV order: byte 0 holds Y of the even pixel, byt
 Status and interrupt
 --------------------
 
-cmd_status holds the sticky causes. cmd_irq is high while any cause that IRQ_ENABLE selects is set. When a cause is set in the same cycle as an interrupt clear names it, the new event wins and the bit stays set.
+cmd_status holds the sticky causes. cmd_irq is high while any cause that IRQ_ENABLE selects is set. When a cause is set in the same cycle as an interrupt clear names it, the new event wins and the bit stays set. READ_ERROR and WRITE_ERROR are set 3 cycles after the handshake of the failed response, and VIEW_DONE 4 cycles after the handshake of the view's last write response.
 
 .. list-table::
    :header-rows: 1
@@ -523,16 +527,20 @@ Where requests meet
      - the sample waits until the copy is done, and then updates the new next grid
    * - a range sample and the grid initialization after a core reset
      - the sample waits at the port, because range_tready stays low until the initialization is done
+   * - a RANGE_SHIFT write and range samples, at the filter
+     - a sample taken at the range port in the last 47 clk_core cycles before the write takes effect is filtered with either value, earlier samples with the old value and later ones with the new
    * - a write response and view completion
      - the view is complete only after the last write response; responses after that are not possible, since none are outstanding
    * - an interrupt clear and a new event of the same cause
      - the event wins and the cause stays set
    * - two block requests for one block in one slice
      - cannot happen; a slice's second miss on an allocated line waits for that line's fill
+   * - writes of two slices to one output address
+     - both are written, in either order
    * - an AXI read of one slice and a write of another to one address
      - the order is free; the block never reads the output frame, and the host must keep the frames apart
 
 Integration
 -----------
 
-core_rst_n must also reset the attached NoC port, so that read data and write responses of transactions abandoned by a core reset are discarded and never reach the block. The NoC port is held idle until then. Scan, clocks and the shift stagger are described in the specification (Test).
+core_rst_n must also reset the attached NoC port, so that read data and write responses of transactions abandoned by a core reset are discarded and never reach the block. The NoC port is held idle until then. The NoC port must take core_rst_n on rising edges of clk_core, as the block does, so that a pulse that covers no edge resets neither. Scan, clocks and the shift stagger are described in the specification (Test).

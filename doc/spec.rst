@@ -203,7 +203,7 @@ Every stage is held for at least two cycles, and the stages are released in the 
 
 The core outputs are gated by the synchronizer and a copy of the root that the port gate keeps for itself, so they close at the first covered edge, two cycles before the root clears the registers that drive them, and open with the root. The copy takes the synchronizer's output as the root does and lies beside the ports, so no output waits on the root's fanout tree (design review, DR-17). The inputs are not gated, because every command and AXI input goes straight into a register (see the interface manual, Port registers). In the cycle after the outputs close, a unit can therefore still count a transfer that the port did not show, and the root clears it in the next cycle, before it has any effect outside the unit. Each unit keeps a registered copy of its own ready output to tell a taken word or beat from one that is only offered.
 
-A pulse that covers one edge holds the synchronizer for only two cycles, less than a clk_range period. The hold is a copy of the core reset held 16 cycles longer, and it resets the core side of the range FIFO and, through a synchronizer on clk_range that both the range pin and the hold clear, the range side. The two FIFO sides clear each other's pointer through a request and acknowledge handshake. A side's own reset holds its handshake in the pending state and suppresses its acknowledge, and its request goes out when that reset ends. Both handshake states are then known when either side leaves reset, also after power-up.
+A pulse that covers one edge holds the synchronizer for only two cycles, less than a clk_range period. The hold is a copy of the core reset held 16 cycles longer, and it resets the core side of the range FIFO and, through a synchronizer on clk_range that both the range pin and the hold clear, the range side. The two FIFO sides clear each other's pointer through a request and acknowledge handshake. A side's own reset moves its handshake to the pending state unless a request is raised, and suppresses its acknowledge, and its request goes out when that reset ends. An unknown state goes to pending, so both handshake states are known when either side leaves reset, also after power-up. A pointer is cleared only while the side that reads it is held (Top control, Resets).
 
 In test mode (scan_mode high) the pins drive the resets directly. The phase counter takes core_rst_n itself, the root registers it, and both sides of the range FIFO take range_rst_n.
 
@@ -372,7 +372,7 @@ The self-checking testbench of svc_top (tb/) is written from this specification 
 
 The bench's memory answers a read 120 cycles after its address in the workload and misses runs, because the throughput figure and the slow-memory checks depend on it, and 24 cycles after it in the other runs. Every case first shapes the bowl with one sample per sector, sent back to back at one sample per clk_range cycle, except that basic leaves out five sectors, which get six samples each at RANGE_SHIFT 1 instead, and range leaves out sectors 40 to 55. The range and basic cases send their own samples with gaps of up to three clk_range cycles.
 
-The basic case shapes sectors 2, 8, 91, 134 and 177 first, with six samples each at gain 1/2 from the far radius and none at gain 1. These are the first five entries of its range.hex, and the reset_short run queues its own five samples (radius 0.5 m) for the same sectors just before the short reset. A sample that the range FIFO hands on after the reset therefore moves the wall of these sectors by 1 to 4 m, which changes 3 to 10 of the 64 output beats. With the write pointer of the FIFO left out of the core reset in a copy of the RTL, reset_short fails on 8 beats. The same copy passes with a case that samples every sector at gain 1.
+The basic case shapes sectors 2, 8, 91, 134 and 177 first, with six samples each at gain 1/2 from the far radius and none at gain 1. These are the first five entries of its range.hex, and the reset_short run queues its own five samples (radius 0.5 m) for the same sectors just before the short reset. A sample that the range FIFO hands on after the reset therefore moves the wall of these sectors by 1 to 4 m, which changes 3 to 10 of the 64 output beats. With the write pointer of the FIFO left out of the core reset in a copy of an earlier RTL, reset_short failed on 8 beats. The same copy passes with a case that samples every sector at gain 1.
 
 Before its case, the misses run writes 0x01234567 into every top and slice register and resets the core. It then leaves out each write of the case that only repeats a reset value, 12 in all. Among them are the writes of DIRV, which is zero in the first view of every slice, so that view fails when a slice register keeps its value through the reset.
 

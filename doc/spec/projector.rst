@@ -146,7 +146,7 @@ Seam select
    * - 15:0
      - sector offset θ0, full turn 2^16
    * - 18:16
-     - band shift g, band half-width B = 2^(g+7) (0.7 to 45 degrees)
+     - band shift g, band half-width B = 2^(g+7) (0.7 to 90 degrees)
    * - 19
      - band enable
    * - 27:20

@@ -16,13 +16,13 @@ The start estimate t0 is the floor hit −E_z/D_z, formed with a seed reciprocal
 Every pass evaluates the point at its estimate, reads the grid word of the point's sector, classes the pass as a floor or a wall pass and takes one Newton step. A pass is a floor pass when R² ≥ ρ² at the point, t < FAR_T and D_z < 0, and either the pass before was a floor pass or the point lies below the floor (z < 0). The start counts as a floor pass, so pass 1 is a floor pass exactly when the floor hit lies inside R.
 
 * A floor pass steps on the floor residual z with the slope D_z, Δt = z/D_z. z is linear in t, so the first floor step removes the seed error and the next ones only the rounding.
-* A wall pass steps on G = (w − ρ² + R²)/(b + c), where w = z/k, b = max(\|x\|, \|y\|) and c is the residual scale from BOWL_K. G has the same zeros as z − k·(ρ² − R²), since b + c > 0, and it grows about linearly in t far from the wall, where z − k·(ρ² − R²) grows with t². The step is Δt = H·(b + c)/((w′ − 2·P·D)(b + c) − H·b′), where H = w − ρ² + R² is the numerator of G, w′ = D_z/k and b′ is the rate of the major leg (the sign of that coordinate times its direction component). The change of R along the ray is left out of the slope.
+* A wall pass steps on H/(ρ̂ + ρ̂*), where H = w − ρ² + R² and w = z/k. ρ̂ estimates the point's radius ρ and ρ̂* the radius √(R² + w) at which H would vanish, so for a radial ray with R and w held H/(ρ + ρ*) equals ρ* − ρ, which is linear in t, where z − k·(ρ² − R²) grows with t². Both are formed as the larger leg plus a share of the smaller, max(u, 7u/8 + v/2) for legs u ≥ v, which is within 3% of √(u² + v²): ρ̂ from the legs b = max(\|x\|, \|y\|) and a = min(\|x\|, \|y\|), and ρ̂* from R and √w_ref, where w_ref = max(w, E_z/k, 0) and the root comes from the leading one and a 32-entry table, within 2%. w_ref takes the eye's height because a ray that comes down toward the wall from a far start meets it higher than its start point. The step is Δt = H·(ρ̂ + ρ̂*)/((w′ − 2·P·D)(ρ̂ + ρ̂*) − H·ρ̂′), where w′ = D_z/k and ρ̂′ is the rate of ρ̂ formed from the rates of the two legs (the sign of each coordinate times its direction component), with ρ̂* and the change of R along the ray left out of the slope. The residual that the acceptance rule reads is G = H/(b + c), with the residual scale c from BOWL_K.
 
 The class is taken again in every pass because the start can lie on the wrong side of the rim. A point above the floor inside R lies in front of the wall, so a wall pass that lands there stays on the wall. A wall pass that lands below the floor inside R has passed the floor hit, which is then the first crossing, and the next pass steps onto the floor. A floor pass that lands outside R, where the floor hit lies beyond the rim, turns to the wall.
 
-Every new t is clamped to [0, FAR_T], and a step is saturated to ±2²⁷ units before it is applied. The divide is a reciprocal from a 256-entry table (the 8 bits below the leading one, midpoint values) followed by a product, and a zero slope holds t. No square root is formed.
+Every new t is clamped to [0, FAR_T], and a step is saturated to ±2²⁷ units before it is applied. The divide is a reciprocal from a 256-entry table (the 8 bits below the leading one, midpoint values) followed by a product, and a zero slope holds t. The only root is the table estimate of √w_ref.
 
-The step rule was chosen with the model over the views of ``make model``. Secant steps on G, as in an earlier version, take their slope from the residual of the pass before, which is held in 2⁻¹² m. Near the root that difference is one or two units, and the last step then moved some wall rays by a millimetre. A Newton step needs no residual from the pass before. A class fixed once at the start let a wall ray whose start lay just outside R settle on the extended wall below the floor. A class taken from the point alone sent a wall pass that fell short of the wall, above the floor inside R, to the floor hit behind the wall.
+The step rule was chosen with the model over the views of ``make model``. A Newton step from far out lands near the scale of its divisor, so a step on G itself depends on c: from a FAR_T start 100 m out, the first step toward a crossing at 6.3 m lands between 1.7 m (c = 1 m) and 30.7 m (c = 63.75 m), and only c near the wall's radius leaves the remaining passes close enough to converge. With ρ̂ + ρ̂* the first step lands near the wall whatever c is, and constant bowls of 2 to 40 m converge in four passes. Secant steps on G, as in an earlier version, take their slope from the residual of the pass before, which is held in 2⁻¹² m. Near the root that difference is one or two units, and the last step then moved some wall rays by a millimetre. A Newton step needs no residual from the pass before. A class fixed once at the start let a wall ray whose start lay just outside R settle on the extended wall below the floor. A class taken from the point alone sent a wall pass that fell short of the wall, above the floor inside R, to the floor hit behind the wall.
 
 A ray is accepted when the residual of pass 4, \|F(t3)\|, is at most RESIDUAL_BOUND and the change that pass 4 applies, \|t4 − t3\| after the clamp, is at most STEP_BOUND. F is G in 2⁻¹² m after a wall pass and z in 2⁻¹⁵ m after a floor pass, which is compared with 8·RESIDUAL_BOUND. After pass 4 the point P(t4) and its azimuth are formed by the front of the loop (point and azimuth steps) in a slot that no pass uses.
 
@@ -41,7 +41,7 @@ The slice registers that the ray generator and the secant loop read have these f
    * - 0x00 to 0x02
      - EYE_X, EYE_Y, EYE_Z
      - 23:0
-     - signed, 2⁻¹⁴ m (±512 m); EYE_Z must be positive
+     - signed, 2⁻¹⁴ m (±512 m); E must lie above the bowl surface
    * - 0x03 to 0x05
      - DIR0_X, DIR0_Y, DIR0_Z
      - 31:0
@@ -57,7 +57,7 @@ The slice registers that the ray generator and the secant loop read have these f
    * - 0x0e
      - BOWL_K
      - 23:0
-     - 1/k, unsigned, 2⁻¹² m
+     - 1/k, unsigned, 2⁻¹² m, at least 2⁻¹² m
    * - 0x0e
      - BOWL_K
      - 31:24
@@ -93,6 +93,8 @@ Internal formats
      - signed 31 bits, 2⁻¹⁶ m, formed as (E + 2)·2¹⁹ + t·D in 2⁻³³ m and shifted right by 17
    * - pass point x, y, z
      - signed 24 bits, 2⁻¹² m, rounded to nearest (sum bits 27:4)
+   * - azimuth input x, y
+     - signed 29 bits, 2⁻¹⁴ m, rounded to nearest as the hit point, not saturated
    * - hit point x, y, z
      - signed 26 bits, 2⁻¹⁴ m, rounded to nearest (sum bits 30:2, less 2, plus sum bit 1), saturating
    * - floor residual z
@@ -100,17 +102,21 @@ Internal formats
    * - azimuth θ
      - unsigned 18 bits, 2⁻¹⁸ turn; sector θ[17:10], fraction θ[9:0]
    * - R
-     - unsigned 20 bits, 2⁻¹² m
+     - unsigned 20 bits, 2⁻¹² m, rounded to nearest
    * - ρ², w, H
      - signed, 2⁻¹² m²
-   * - b + c
+   * - b, a
+     - unsigned 23 bits, 2⁻¹² m, the major and minor magnitudes of the azimuth input shifted right by 2
+   * - b + c, ρ̂ + ρ̂*
      - unsigned 24 bits, 2⁻¹² m
+   * - √w_ref
+     - unsigned 20 bits, 2⁻¹² m, saturating at 256 m
    * - wall residual G
      - signed 26 bits, 2⁻¹² m, saturating
    * - step
      - signed 28 bits, 2⁻¹⁵, saturating
 
-The azimuth folds (x, y) into the first octant with ones' complement magnitudes, divides the minor by the major leg with a seed reciprocal, and reads a 129-entry arctangent table indexed by the top 7 fraction bits of the ratio. The table value is interpolated linearly with the low 9 bits, and the seed error b·y0 − 1 is corrected with a third table of r/(1 + r²). The output azimuth is θ[17:2].
+The azimuth folds (x, y) into the first octant with two's complement magnitudes, saturated at 2¹¹ m, and normalizes both legs by the major one into 17-bit mantissas. It divides the minor by the major leg with a seed reciprocal, which gives the ratio in 2⁻¹⁸, rounded, and reads a 129-entry arctangent table indexed by the ratio's bits 18:11. The table holds atan(i/128) in 2⁻²⁰ turn, raised by half the sag of the chord so that the interpolation error is centred, and its first differences. The seed error keeps the ratio below 1 + 2⁻⁹, so the last entry's difference runs past 1 and the ratio needs no clamp. The table value is interpolated linearly with the low 11 bits, the seed error b·y0 − 1 is corrected with a third table of r/(1 + r²) taken at the middle of each interval, and the sum is rounded to 2⁻¹⁸ turn. The tables are written into rtl/svc_arctangent.sv by model/write_arctangent.py. The output azimuth is θ[17:2].
 
 Pass schedule
 ~~~~~~~~~~~~~
@@ -148,7 +154,7 @@ Stage Sn is the register n cycles after the t register S0. Products take two cyc
      - one pass, estimate to next estimate
      - 25
 
-The point products w = z·(1/k), ρ², P·D, the divisor b + c and its reciprocal, and the Newton slope run beside the azimuth and meet the pass at S14 to S18. ρ² and w take their operands at S2, and P·D and the rate D_z/k at S3. The floor residual is rounded at S3, saturated at S4 and delayed to the floor test at S16 and the select at S18. The eye registers feed the point sums through a register that holds E + 2 (2⁻¹⁴ m), the rounding term of the pass point.
+The point products w = z·(1/k), ρ², P·D, the divisor b + c and its reciprocal, and the Newton slope w′ − 2·P·D run beside the azimuth and meet the pass at S14 to S18. ρ̂ and its rate are formed at S4 and S5 and √w_ref by S7. The larger and the smaller of R and √w_ref are compared at S14, ρ̂ + ρ̂* is registered at S16, and the Newton denominator takes both of its products, H·ρ̂′ and the slope times ρ̂ + ρ̂*, there. E_z/k has its own product, which changes only with the registers. ρ² and w take their operands at S2, and P·D and the rate D_z/k at S3. The floor residual is rounded at S3, saturated at S4 and delayed to the floor test at S16 and the select at S18. The eye registers feed the point sums through a register that holds E + 2 (2⁻¹⁴ m), the rounding term of the pass point.
 
 When no two passes enter S0 in adjacent cycles (I = 8 and I = 12, not I = 6), ρ² and P·D share one multiplier pair, and w and D_z/k share another. A multiplier takes the S2 operands when S2 holds a pass (not the final point) and the S3 operands otherwise. At I = 6 every product has its own multiplier, with the same timing.
 
@@ -205,7 +211,7 @@ The source coordinate must be within 1/16 pixel of double precision, and the pro
      - 2⁻¹⁵ m per axis, and for a floor hit the error of E_z times \|D_xy\|/\|D_z\|
    * - direction D
      - 2⁻¹⁸, rounded down
-     - t·2⁻¹⁸ per axis, 0.02 mm at t = 5
+     - t·2⁻¹⁸ per axis, 0.02 mm at t = 5, and for a floor hit t·2⁻¹⁸·(1 + \|D_xy\|/\|D_z\|)
    * - t
      - 2⁻¹⁵
      - \|D\|·2⁻¹⁵ (0.03 to 0.05 mm) along the ray for each unit that the last step leaves
@@ -215,10 +221,18 @@ The source coordinate must be within 1/16 pixel of double precision, and the pro
    * - H
      - 2⁻¹² m²
      - 2⁻¹²/(2·ρ) m along the ray, 0.015 mm at ρ = 8 m
+   * - R
+     - 2⁻¹² m, rounded
+     - 2⁻¹³ m radially
+   * - azimuth θ of the pass point
+     - 2⁻¹⁸ turn, rounded, from the point in 2⁻¹⁴ m
+     - within 1 unit of the azimuth of its input up to 16 m from the axis and 1.5 units beyond; R is read at θ, so a wall hit moves radially by dR/dθ times the error, 0.39 mm per unit where R changes by 0.4 m from one sector to the next
+
+Source coordinates are within 1/16 pixel wherever the sum of the errors in this table moves the coordinate by at most 3/64 pixel.
 
 With the hit, the eye, t and the floor residual one to three bits coarser (2⁻¹² m, 2⁻¹² m, 2⁻¹³ and 2⁻¹² m), the exact hits rounded to the hit format alone gave 0.21 pixel, and the floor hits of the surround view were up to 0.24 pixel off. The figures of the present formats are in the reference model's accuracy check (Reference model, Accuracy check).
 
-Rays whose hit lies next to an obstacle, where the grid radius changes by metres from one sector to the next, are not all served in four passes. There R changes quickly along the ray, the slope without dR/dt is wrong, and the Newton steps converge slowly or jump between the sides of a radius step. Most of these rays end with a residual or a last step above the bounds and are rejected. A ray that passes through the edge of an obstacle's wall and meets the floor behind it converges on that later crossing, with a small residual, and is accepted although its first crossing lies on the obstacle.
+The reference model's accuracy check counts a ray as next to an obstacle when its path from the hit to the start estimate t0, taken in double precision and sampled at 33 evenly spaced points, enters sectors s − 2 to s + 3 of a grid step \|R(s + 1) − R(s)\| of more than 0.5 m. These rays are not all served in four passes. There R changes quickly along the ray, the slope without dR/dt is wrong, and the Newton steps converge slowly or jump between the sides of a radius step. Most of these rays end with a residual or a last step above the bounds and are rejected. A ray that passes through the edge of an obstacle's wall and meets the floor behind it converges on that later crossing, with a small residual, and is accepted although its first crossing lies on the obstacle.
 
 The same holds, to a smaller degree, wherever R changes along the ray: a wavy grid seen from an eye far from the bowl axis. ``tests/unit/secant/measure_accuracy.py`` compares ``trace`` with an exact first crossing on 400 random pixels of each unit bench view, with the error taken relative to the distance from the eye. In the floor view (eye 6 m behind the axis, radius 9 ± 4.5 m) only 31% of the wall hits of the whole view are within 1·10⁻⁴, against 100% of its floor hits and of every hit of the horizon view. The same run with the slope term 2·R·dR/dt added in double precision gave 86% there, but in the views of ``make model`` it cut the rejected rays next to obstacles only from 985 to 872 and let 39 rays of more than 0.05 pixel through. The term needs the cross product x·D_y − y·D_x, a reciprocal of ρ² and three further products, so it was left out.
 
@@ -340,6 +354,27 @@ Verification
 ~~~~~~~~~~~~
 
 ``tests/unit/secant/run.sh`` generates two views into build/secant/ (or the folder given by SECANT_BUILD) with ``gen_vectors.py`` (the horizon rows of an eye on the axis with obstacles and far sectors in the grid, 1,024 rays, and a view from behind the car with floor hits inside the wall radius, 960 rays), runs svc_ray_gen and svc_secant_loop under Verilator and compares every hit with ``trace`` bit for bit. Each view runs at intervals 6, 8 and 12 (package copies in build/secant/) and with and without random back-pressure on advance. The script also drives two rays one pass length apart into the loop and expects the collision assertion to fail.
+
+The same script judges the RTL against exact crossings in double precision, with ``exact_cases.py`` and ``tb_rays.sv``, which feed ray directions straight into the loop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input
+     - limit
+   * - scale_1 to scale_63.75
+     - constant 6 m bowl, 1/k = 2 m, E = (0, 0, 2 m), 128 rays of D_z = −0.004 and −0.02 from a FAR_T start of 100, c from 1 to 63.75 m, both bounds 8
+     - every ray accepted, and the hit moves the image of an ideal camera of f = 300 pixels 4 m away, looking along the wall, by at most 3/64 pixel
+   * - alternating_0.5 to alternating_3.5
+     - grid of 5.8 and 6.2 m in turn, E on the axis, 1,024 radial rays 6 to 16 degrees below the horizon, 1/k from 0.5 to 3.5 m, c = 8 m, both bounds at their largest
+     - as above
+   * - constant_2
+     - the same rays on a constant 6 m grid, 1/k = 2 m
+     - as above
+   * - azimuth
+     - svc_azimuth alone (``tb_azimuth.sv``, ``azimuth_points.py``): 131,072 points on a circle of 6 m, and 65,896 random and octant-edge points from 0.5 to 200 m
+     - within 1 unit of 2⁻¹⁸ turn of atan2 up to 16 m and 1.5 units beyond, mean within 0.25 units
 
 Size
 ~~~~

@@ -30,7 +30,7 @@ A view start does not go out at once. The parser asks for the grid copy, the cop
 
 cmd_tready is low in reset and until the grid initialization is done, 260 cycles after core_rst_n is released. It is a register, and the parser sees a word only in the cycle after it is offered, so a view start taken in one cycle cannot close cmd_tready for the next. cmd_tready therefore stays high for a second cycle only when the word taken in the first is the one seen waiting in the input register and is not a view start. A stream of words offered without a gap is taken in two of every three cycles. While a view runs, including its grid copy, cmd_tready is low for every word except an interrupt clear seen waiting. Such a word is taken in the second cycle after it is offered, and every third cycle at most. A word that is not taken stays offered, as the AXI4-Stream rules require, and the parser relies on this.
 
-A malformed word (see the interface manual) sets MALFORMED and is dropped with the rest of its packet. The words of the packet up to and including the one with cmd_tlast are dropped without being checked. Writes to the unused top address 0x0f are taken and have no effect. Bits 3:0 of the base registers read as zero.
+A malformed word (see the interface manual) sets MALFORMED and is dropped with the rest of its packet. The words of the packet up to and including the one with cmd_tlast are dropped without being checked. Bits 3:0 of the base registers read as zero.
 
 Status and interrupt
 ~~~~~~~~~~~~~~~~~~~~
@@ -104,7 +104,7 @@ Each reset pin is synchronized by two flops into the domain that it resets, and 
      - 1 (clk_range)
      - 2 (clk_range)
 
-The two sides of the range FIFO are cleared together by a handshake. A side's own reset holds it in the pending state, with its pointer cleared and its acknowledge low. When that reset ends, the side waits until the acknowledgement of its previous request has fallen, raises a request, and drops it only after the other side acknowledges with its pointer cleared. Each side holds its own pointer and the other side's pointer cleared while the request stands. A reset that only one domain sampled, such as a 2 ns pulse of range_rst_n that no clk_range edge sees low, therefore still clears both pointers before either side leaves reset. A core reset reaches both FIFO sides through a copy held 16 cycles longer than the core synchronizer, so the range side sees even a pulse that covers one clk_core edge. range_tready is low from the time the write side sees a reset or the request until both sides are out of reset and the grids are initialized.
+The two sides of the range FIFO are cleared together by a handshake. A side's own reset holds it, with its acknowledge low, but leaves its pointer unchanged, because the other side may still be reading it. When that reset ends, the side waits until the acknowledgement of its previous request has fallen, raises a request, and keeps it raised, through a further reset too, until the other side acknowledges. The other side is held and clears its pointer while it sees the request, and stays held until one cycle after it sees the request fall. The requesting side clears its own pointer in the edge that drops the request. A pointer therefore moves by more than one Gray step only while the side that reads it is held. A reset that only one domain sampled, such as a 2 ns pulse of range_rst_n that no clk_range edge sees low, therefore still clears both pointers before either side leaves reset. A core reset reaches both FIFO sides through a copy held 16 cycles longer than the core synchronizer, so the range side sees even a pulse that covers one clk_core edge. range_tready is low from the time the write side sees a reset or the request until both sides are out of reset and the grids are initialized.
 
 .. list-table::
    :header-rows: 1
@@ -115,14 +115,14 @@ The two sides of the range FIFO are cleared together by a handshake. A side's ow
      - ports held
    * - core_rst_n alone
      - every clk_core register, the slices, the range FIFO on both sides, both grids (initialized again), the top registers and the status
-     - nothing
+     - the camera parameter store of each slice
      - cmd_tready and range_tready until the initialization is done, the AXI port (see the interface manual) while the reset lasts
    * - range_rst_n alone
      - the range FIFO on both sides
      - the grids, the filter and any sample already in its head register, all other clk_core state
      - range_tready until both FIFO sides are out of reset
 
-A pin pulse that covers no rising edge of clk_core may be missed by every synchronizer. It then has no effect at all, and the FIFO pointers stay consistent.
+A pin pulse that covers no rising edge of clk_core may be missed by every synchronizer. It then has no effect at all, and the FIFO pointers stay consistent. A range_rst_n pulse that covers a rising edge of clk_range but none of clk_core resets the write side alone and empties the FIFO as a longer range reset does.
 
 Test control
 ~~~~~~~~~~~~
@@ -165,11 +165,11 @@ The unit testbenches in tests/unit/top_control/ are run by run.sh, which also bu
      - checks
      - planted fault
    * - tb_range_fifo
-     - numbered samples through the FIFO at random rates, with each reset alone in mid-traffic (40 ns each, core_rst_n for 5 ns across clk_range edges at 3 and 7 ns, 2 ns pulses of each pin between clk_range edges) and both together; order, no stale or repeated sample, no loss after range_tready rises, range_tready low in reset, a sample taken in the first cycle of range_tready
-     - both resets synchronized into both domains without the handshake
+     - numbered samples through the FIFO at random rates, with each reset alone in mid-traffic (40 ns each, core_rst_n for 5 ns across clk_range edges at 3 and 7 ns, 2 ns pulses of each pin between clk_range edges) and both together; order, no stale or repeated sample, no loss after range_tready rises, range_tready low in reset, a sample taken in the first cycle of range_tready. On a FIFO of its own: N = 1 to 8 words written and drained, then a write reset of two write-clock cycles with the read side popping, which must hand on nothing; the same with a read reset alone; 40 rounds of resets at random phases and clock ratios, a second reset during a handshake among them; ready or valid low in the two cycles after a pointer step of more than one Gray bit crosses
+     - both resets synchronized into both domains without the handshake; a side's own reset clears its pointer; a reset drops a request already raised; the extra cycle of hold removed
    * - tb_range_grid
-     - random samples with runs of one sector, five views, RANGE_SHIFT 0, 2 and 7; every grid word compared with model/range_filter.py, the first view against the initialized grid
-     - the copy does not write the new next grid; the same-sector wait removed
+     - random samples with runs of one sector, five views, RANGE_SHIFT 0, 2 and 7; every grid word compared with model/range_filter.py, the first view against the initialized grid. With +range_pulse: every sector at 6.0 m, N = 1 to 8 samples at RANGE_SHIFT 1, then a range_rst_n pulse of 800 ps that covers one clk_range edge and no clk_core edge; nothing popped, the grid unchanged and a later sample applied once
+     - the copy does not write the new next grid; the same-sector wait removed; a side's own reset clears its pointer
    * - tb_command_parser
      - reset and initialization on cmd_tready, top registers, slice and parameter words, every malformed kind and the drop to cmd_tlast, view sequencing, a configuration word held during a view, interrupt clear during a view, an event against a simultaneous clear, IRQ_ENABLE
      - a clear wins over a simultaneous event

@@ -10,7 +10,7 @@ The design is **not signed off**. Both levels' routed databases were repaired by
 
 The RTL is frozen at d06a58d. From here on the outline holds: the slice core is 218.916 x 198.720 um (die 221.076 x 200.880 um), sized at 54% utilization from the cell area of the netlist with scan flops swapped in and the macros, and the strip's die is 969.516 x 214.920 um (4.51:1), with a 75 um west region, 2 um between slices and a channel of 11.88 um under them. A later RTL change needs a reason from a report, a review or a failing test. Two open items already give such reasons: the slice's cell count (signoff/pending svc_slice:size) and the accuracy on rays that meet an obstacle (model-accuracy).
 
-Three changes have been made since the freeze. The first, at d1a03a6, is for the reason in row DR-12 of the design review: top-8's input ports missed setup by up to 242.5 ps after its tree, so every command and AXI input of the top now goes straight into a register, and the write engine registers its completion count. The second is for rows DR-13 to DR-15: top-9 still missed setup after its tree by 178.2 ps, so the write engine forms its address products in two stages, the fill engine adds the upper bits of two partial products a stage earlier, and synthesis puts no clock gate on the AXI output registers. Built with it through its tree stage on the flow of fbe8aa3 (run top-9r), the top meets setup (0.0 ps, TNS 0.0 ps) and hold (+3.2 ps). The layouts of the fourth pass are still those of d06a58d. The third, at 817b083 and 0e01aab, is for rows DR-16 and DR-17, from the top's timing at global route: top-13b missed setup at slice 1's request_ready by 49.4 ps, because a channel stage's ready was a gate behind the stage to its east, so each stage now registers the flit from the east first (a flit of slice k reaches the top after 2k + 1 cycles); and top-14 missed by 59.1 ps from the root reset to slice 3's mouth stage and by up to 53.3 ps at the AXI valid outputs, so each mouth's reset starts at a feed stage that stands between the west and the mouth, the port gate keeps its own copy of the root, and the engines' AXI valids are their output registers alone. Top-15, built with them, reads -3.6 ps at global route. The slice's RTL has not changed since the freeze.
+Four changes have been made since the freeze. The first, at d1a03a6, is for the reason in row DR-12 of the design review: top-8's input ports missed setup by up to 242.5 ps after its tree, so every command and AXI input of the top now goes straight into a register, and the write engine registers its completion count. The second is for rows DR-13 to DR-15: top-9 still missed setup after its tree by 178.2 ps, so the write engine forms its address products in two stages, the fill engine adds the upper bits of two partial products a stage earlier, and synthesis puts no clock gate on the AXI output registers. Built with it through its tree stage on the flow of fbe8aa3 (run top-9r), the top meets setup (0.0 ps, TNS 0.0 ps) and hold (+3.2 ps). The layouts of the fourth pass are still those of d06a58d. The third, at 817b083 and 0e01aab, is for rows DR-16 and DR-17, from the top's timing at global route: top-13b missed setup at slice 1's request_ready by 49.4 ps, because a channel stage's ready was a gate behind the stage to its east, so each stage now registers the flit from the east first (a flit of slice k reaches the top after 2k + 1 cycles); and top-14 missed by 59.1 ps from the root reset to slice 3's mouth stage and by up to 53.3 ps at the AXI valid outputs, so each mouth's reset starts at a feed stage that stands between the west and the mouth, the port gate keeps its own copy of the root, and the engines' AXI valids are their output registers alone. Top-15, built with them, reads -3.6 ps at global route. The fourth change, at 8a72ab1 and the commit after it, mends three faults found at the ports, each with a test that fails on the RTL before it: the secant loop's wall step depended on the residual scale c, so that wall rays from a FAR_T start were off by up to 205 mm or rejected for any c far from the wall's radius (Specification, Secant loop, Start and steps); the azimuth was off by up to 3.8 units of 2⁻¹⁸ turn, which moved wall hits on a grid that changes from sector to sector by up to 0.67 pixel (Secant loop, Internal formats); and a range reset that only clk_range sampled let the range FIFO hand its old entries to the grid again (Top control, Resets). The slice grew from 139,502 to 143,580 cells at synthesis.
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | clock, slice | 1.0 GHz | slice-9w (slice-9r with the eleventh pass's threshold swaps, parasitics read for each corner): setup +5.2 ps at SS and hold +0.4 ps at FF in sign-off (passes); slice-9v read +5.2 / -8.5 ps, slice-9r -18.2 / -14.6 ps | slice-9w on db2353d, eleventh pass; `signoff run --record` |
 | clock, top | 1.0 GHz | top-17w (top-17g with the eleventh pass's threshold swaps, against slice-9w's views): setup +8.6 ps at SS and hold +1.45 ps at FF in sign-off (passes). Top-17v read +2.7 / -0.06 ps, top-17g -5.3 / -4.9 ps | top-17w on db2353d, eleventh pass; `signoff run --record` |
 | throughput | at least 333 pixels per 1000 cycles | 426 | bench run workload in CI at 95a8da7 |
-| accuracy | within 1/16 pixel of double precision | 2,106 disagreements, all on rays that meet an obstacle, worst 90.4 pixels (fails); every other ray class within 0.050 pixel | make model at d06a58d |
+| accuracy | within 1/16 pixel of double precision | 2,132 disagreements, all on rays next to an obstacle, worst 90.4 pixels (fails); every other ray class within 0.046 pixel. The secant unit bench's exact cases pass: constant bowls from FAR_T starts at every c from 1 to 63.75 m within 0.013 pixel, a grid of 5.8 and 6.2 m in turn within 0.042 pixel (3/64 allowed) | make model and the secant unit bench at 8a72ab1 |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at d06a58d |
 | cache hit | at most 9 cycles | 6 to 9 | cache unit bench at 3d01cea |
 | cells, slice | 26,000 planned, 52,000 ceiling | 143,580 at synthesis of 8a72ab1 (139,502 for slice-9); 129,880 on slice-9w's final database, buffers and ties aside, against the 52,000 that sign-off allows (fails) | synthesis of slice-10 and slice-9; sign-off size check |
