@@ -387,7 +387,7 @@ Four views bring out single bits that the other views never carry to an output.
 - In the seam corner view of the seam case, sample b of pixel (11, 1) of slice 0 takes queue entry 23 and needs four blocks, the third in way 0 and the fourth in way 1. No set of that view takes a third block before this entry, so the ways do not depend on timing. A way write of that entry that lands on the wrong block changes one beat.
 - The rotated frames view of the rebase case places the slices' rectangles at output rows 264, 3,696, 6,968 and 9,360 with an OUT_PITCH of 64, the only output rows of 256 or more in the bench. Among them each of y bits 8 to 13 is both set and clear, and bits 9:8 and 11:10 each take all four values. A write engine whose third partial product of the address takes the product of y bits 11:10 in place of that of y bits 9:8 moves the writes of every rectangle of that view, so the rebase run fails.
 
-The twelve runs simulate about 225,000 clk_core cycles, of which the misses run takes about 50,000 and the workload run 44,000. In the sign-off bench they took 42.7 s together at svc_top and 43.2 s at svc_slice (the latter before the write engine's two-stage products), on a machine loaded to 11 to 15 of its 15 cores, against the sign-off command's bound of 40 s. The command counts the processor time of the runs and builds the bench with its own Verilator options, and the simulation ran at about 5,600 cycles per second there. The runs reach 99.4% of the RTL's lines and 99.0% of its branches (CI at 95a8da7), and catch 28 of the 30 drawn mutants of svc_top and 19 of the 20 in its control logic, and 27 of the 30 drawn mutants of svc_slice and 19 of the 20 in its control logic (sign-off runs of both levels with the lone-slice view).
+The twelve runs simulate about 225,000 clk_core cycles, of which the misses run takes about 50,000 and the workload run 44,000. In the sign-off bench they took 42.7 s together at svc_top and 43.2 s at svc_slice (the latter before the write engine's two-stage products), on a machine loaded to 11 to 15 of its 15 cores, against the sign-off command's bound of 40 s. The command counts the processor time of the runs and builds the bench with its own Verilator options, and the simulation ran at about 5,600 cycles per second there. The runs reach 99.4% of the RTL's lines and 99.0% of its branches (CI at 95a8da7), and catch 29 of the 30 drawn mutants of svc_top and 19 of the 20 in its control logic, and 27 of the 30 drawn mutants of svc_slice and 19 of the 20 in its control logic (sign-off runs of both levels on the RTL of 391bd09).
 
 The testbench switches assertions off at time zero and on after 40 cycles of core reset. The slices receive their reset through five register stages (two synchronizer stages, the feed stage, a copy of the root, and the mouth and slice stages), so in an RTL run from random register values the slices' assertions would judge valid bits that no reset has cleared yet. Without this, such a run stops at the first clock edge on the cache fill assertion.
 
@@ -395,7 +395,7 @@ These weaknesses of the tests are known:
 
 - No test catches the loss of the cache's look-through of pending use-count releases. Without it a line can be replaced a few cycles later than it could, and no value at the ports changes, so only the cycle count of the misses run shows it.
 - Bit 3 of the blend packer's row-origin read pointer, stuck at 1 at the input of its increment, changes no output. The origin store has eight entries and is addressed by bits 2:0 of the pointers, the sum's bits 2:0 do not depend on bit 3, and only the assertion against an empty store reads bit 3.
-- Two surviving mutants of svc_top change no output, as the netlist shows. A stuck credit valid at the first channel stage adds only empty credit flits, because the credit merge clears credit_write and credit_block in every cycle in which its valid is low. In the azimuth's octant select, the compare of case item 3'b100 with its magnitude bit stuck at 0 also matches item 3'b101, but that item's own compare has priority in the quadrant multiplexer, so the quadrant and negate outputs stay the same.
+- A surviving mutant of svc_top changes no output, as the netlist shows. A stuck credit valid at the first channel stage adds only empty credit flits, because the credit merge clears credit_write and credit_block in every cycle in which its valid is low.
 - Entries 2 and 3 of the cache's fill tracker are never used, and two surviving mutants of svc_slice lie in them (the 16th-word compare of entry 3 stuck at 0, and the word count enable of entry 2 stuck at 1). A slice holds two block credits, and each credit comes back through the credit merge at least two cycles after the last fill word of its block, so at most two fills are pending and the lowest free entry is always 0 or 1.
-- Bit 44 of the Newton denominator's magnitude in the secant loop, stuck at 0, survives because that bit is never set. Inside the register ranges (points within 2048 m, direction components below 8, 1/k below 4096 m) the denominator stays below 2^42.4.
+- Bit 44 of the Newton denominator's magnitude in the secant loop, stuck at 0, survives because that bit is never set. Inside the register ranges (points within 2048 m, direction components below 8, 1/k below 4096 m) the slope term stays below 2^42.2 and the term of H below 2^41.5, so the denominator stays below 2^42.8.
 - Bit 2 of the carry-save sum row of the shared height product in the secant loop, inverted, changes no output. The carry row is zero in bits 2:0 for every pair of operands, so the inversion moves only bit 2 of the product and carries no further. The height (bits 48:12) and the height rate (bits 46:14) do not read that bit. Those carry bits depend only on bits 1:0 of both operands, and a simulation of the product unit with 200 operand pairs for each of the 16 combinations of those bits found them zero.
