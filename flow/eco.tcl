@@ -24,7 +24,10 @@ set_routing_layers -signal ${min_layer}-${max_layer} -clock M4-${max_layer}
 set block [ord::get_db_block]
 
 # parasitics of the routed level, extracted in a session of their own by extract.tcl
-read_spef $build_dir/$from.spef
+# They are read for each corner: read once with both corners loaded, they reach only the slow one.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/$from.spef
+}
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [sta::time_sta_ui $setup_before] [sta::time_sta_ui $hold_before]]
