@@ -311,6 +311,9 @@ Seventh pass
    * - ca4ce50
      - 762 s
      - function 417 and 569, placement 521, scan 10, floorplan 12, views 110, early 50 and 241
+   * - c96931f
+     - 895 s
+     - function 496 (slice, with coverage) and 644, placement 628, scan 12, floorplan 11, views 129, early 51 and 267
 
 At 9d4197d, with the misses run's lone-slice view, neither level's bench check noted a total over 40 s, and the
 mutants passed with survivors 20, 26, 31 and 96 at the slice and 7, 24 and 106 at the top, each listed among the
@@ -326,6 +329,9 @@ top's sign-off drc and the last sessions of flat timing.
 
 At ca4ce50, the first commit whose threshold swaps read the parasitics for each corner, CI ran beside flat timing
 and the top's own IR check.
+
+At c96931f, the first commit with the slice's coverage in CI, the new secant loop and range FIFO, and the placement
+checks, CI ran beside the slice's extraction and routed repair.
 
 Coverage at the slice
 ---------------------
