@@ -426,5 +426,25 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - 0 (no wire changed); sign-off drc and routing pass
      - 88 swaps made / 969.516 x 214.920 um
      - eleventh pass
+   * - slice-10
+     - 8a72ab1, flow of c96931f, built from synthesis in an empty build folder
+     - threshold swaps (first round, on the first detailed route); not final
+     - -32.2 placed, -25.8 after the tree, -46.2 at global route, -81.9 routed, -44.7 after the swaps on that route (one endpoint, u_cache.advance); -186.6 after the routed repair's route of every net, -86.3 after swaps on it (stopped)
+     - -111.3 placed, -28.9 after the tree, -337.7 at global route, -681.1 routed, -44.7 after the swaps; -4,866.9 after the routed repair's route
+     - +6.7 after the tree, -1.1 at global route, -3.4 routed, +3.8 after the swaps on that route; -26.1 after the routed repair's route
+     - none at global route (26.38% used)
+     - 0 after the detailed route (45 min at twelve threads, peak 35.4 GB) and after the repair's route
+     - 143,580 at synthesis / 221.076 x 200.880 um
+     - twelfth pass
+   * - top-18
+     - 391bd09, flow of c96931f, slice-10's views from its tree stage
+     - global route
+     - +10.4 placed, -21.7 after the tree, -11.2 at global route
+     - 0.0 placed, -39.3 after the tree, -95.5 at global route
+     - -11.5 after the tree, -17.1 at global route
+     - none at global route (14.79% used)
+     - not routed
+     - 969.516 x 214.920 um
+     - twelfth pass
 
-The other records are Eleventh pass, Tenth pass, Ninth pass, Eighth pass, Seventh pass, Sixth pass, Fifth pass, Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.
+The other records are Twelfth pass, Eleventh pass, Tenth pass, Ninth pass, Eighth pass, Seventh pass, Sixth pass, Fifth pass, Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.

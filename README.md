@@ -4,7 +4,7 @@ Schelde-SVC is the depth-adaptive surround-view compositor of an automotive visi
 
 ![svc_slice after detailed routing, slice-9r (slice-9v keeps its wires), final database with the routed repair](runs/svc_slice_route.png)
 
-The design is **not signed off**. Both levels' routed databases were repaired by threshold swaps alone, which keep every wire because the kit's three flavours of a cell share one layout (flow/vt.tcl). In the eleventh pass (runs/eleventh_pass.rst) the swaps read the routed parasitics for each corner: read once with both corners loaded they had reached only the slow corner, which hid the slice's hold misses from the flow. Slice-9w, the slice's final database, meets setup (+5.2 ps) and hold (+0.4 ps) in sign-off; two clock pins stay at 73.7 ps against 60 ps (svc_slice:clocks), and size and rtl are open as before. Top-17w, the top's final database, built against slice-9w's views, meets setup (+8.6 ps) and hold (+1.45 ps). The top's static drop is 1.86% on VSS against 1.8%, at two SRAM clock buffers between the register files on the south edge (svc_top:ir); the 2.90% that sign-off reports at a slice's node is the solver feeding each slice's whole current in at the middle of its M6 straps, which the project's own IR check spreads along them. Flat timing of the strip finds a setup miss of 16.6 ps from the top's reset stage into slice 3's configuration clock gates that neither level's own run sees (flat-timing). Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
+The design is **not signed off**. The RTL changed at 8a72ab1 and 391bd09 to mend three faults found at the ports (see RTL freeze), so the last layouts taken through the complete sign-off, slice-9w and top-17w of the eleventh pass (runs/eleventh_pass.rst), are of the RTL before them; their figures stay in the table below and say so. Built again from synthesis in the twelfth pass (runs/twelfth_pass.rst), slice-10 routes with no violations but misses setup in the cache's queue control, where the loop from the queue's head through the issue decision to the ray generator's clock gates reads -46.2 ps at global route and -81.9 ps after the detailed route (slice-9, with the same cache RTL, read -7.2 ps at global route); threshold swaps on that route took it to -44.7 ps with hold at +3.8 ps and u_cache.advance the one endpoint left, while the routed repair's new route of every net had taken it to -186.6 ps. Top-18 reached global route against slice-10's tree-stage views only. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
 
 ## RTL freeze
 
@@ -14,12 +14,12 @@ Four changes have been made since the freeze. The first, at d1a03a6, is for the 
 
 ## Targets and results
 
-Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the passes in runs/first_pass.rst, runs/second_pass.rst, runs/third_pass.rst, runs/fourth_pass.rst, runs/fifth_pass.rst, runs/sixth_pass.rst, runs/seventh_pass.rst, runs/eighth_pass.rst, runs/ninth_pass.rst, runs/tenth_pass.rst and runs/eleventh_pass.rst.
+Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the passes in runs/first_pass.rst, runs/second_pass.rst, runs/third_pass.rst, runs/fourth_pass.rst, runs/fifth_pass.rst, runs/sixth_pass.rst, runs/seventh_pass.rst, runs/eighth_pass.rst, runs/ninth_pass.rst, runs/tenth_pass.rst, runs/eleventh_pass.rst and runs/twelfth_pass.rst.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock, slice | 1.0 GHz | slice-9w (slice-9r with the eleventh pass's threshold swaps, parasitics read for each corner): setup +5.2 ps at SS and hold +0.4 ps at FF in sign-off (passes); slice-9v read +5.2 / -8.5 ps, slice-9r -18.2 / -14.6 ps | slice-9w on db2353d, eleventh pass; `signoff run --record` |
-| clock, top | 1.0 GHz | top-17w (top-17g with the eleventh pass's threshold swaps, against slice-9w's views): setup +8.6 ps at SS and hold +1.45 ps at FF in sign-off (passes). Top-17v read +2.7 / -0.06 ps, top-17g -5.3 / -4.9 ps | top-17w on db2353d, eleventh pass; `signoff run --record` |
+| clock, slice | 1.0 GHz | slice-10 (RTL of 8a72ab1): -46.2 ps setup at global route, -81.9 ps after the detailed route, -44.7 ps after threshold swaps on that route with hold at +3.8 ps, one endpoint (u_cache.advance), not yet a final database (fails). On the RTL before it, slice-9w (slice-9r with the eleventh pass's threshold swaps, parasitics read for each corner): setup +5.2 ps at SS and hold +0.4 ps at FF in sign-off (passes); slice-9v read +5.2 / -8.5 ps, slice-9r -18.2 / -14.6 ps | slice-10 on c96931f, twelfth pass (flow report); slice-9w on db2353d, eleventh pass; `signoff run --record` |
+| clock, top | 1.0 GHz | top-18 (RTL of 391bd09, against slice-10's tree-stage views): -11.2 ps setup and -17.1 ps hold at global route, not routed. On the RTL before it, top-17w (top-17g with the eleventh pass's threshold swaps, against slice-9w's views): setup +8.6 ps at SS and hold +1.45 ps at FF in sign-off (passes). Top-17v read +2.7 / -0.06 ps, top-17g -5.3 / -4.9 ps | top-18 on c96931f, twelfth pass (flow report); top-17w on db2353d, eleventh pass; `signoff run --record` |
 | throughput | at least 333 pixels per 1000 cycles | 426 | bench run workload in CI at 95a8da7 |
 | accuracy | within 1/16 pixel of double precision | 2,132 disagreements, all on rays next to an obstacle, worst 90.4 pixels (fails); every other ray class within 0.046 pixel. The secant unit bench's exact cases pass: constant bowls from FAR_T starts at every c from 1 to 63.75 m within 0.013 pixel, a grid of 5.8 and 6.2 m in turn within 0.042 pixel (3/64 allowed) | make model and the secant unit bench at 8a72ab1 |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at d06a58d |
@@ -36,7 +36,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, slice 27 of 30 and 19 of 20; every survivor is listed with its reason among the known weaknesses of the tests in the specification | the same runs at 391bd09 |
 | four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at 9d4197d and on top-16's synthesis |
 | shift IR | 0.75% slice, 2.25% top | slice 0.367% VDD and 0.348% VSS on slice-9w (passes); top, each slice's current drawn along its M6 straps: every shift slot passes (up to 1.020% VDD and 1.150% VSS on top-17w, as on top-17v); top-17g, with the slices fed at their straps' middles, read up to 2.786% | tests/ir on slice-9w and top-17w, eleventh pass |
-| routing | no overflow, no DRC | slice-9r: no global-route overflow, no violations after the repair's detailed route; top-17g: no global-route overflow (top-17), no violations after both repair rounds' routes; top-17f's, top-17w's and slice-9w's sign-off drc and routing pass every item | slice-9r, top-17, top-17f, top-17g, slice-9w, top-17w |
+| routing | no overflow, no DRC | slice-10: no global-route overflow (26.4% used), no violations after the detailed route and after the routed repair's route; top-18: no global-route overflow. Before: slice-9r: no global-route overflow, no violations after the repair's detailed route; top-17g: no global-route overflow (top-17), no violations after both repair rounds' routes; top-17f's, top-17w's and slice-9w's sign-off drc and routing pass every item | slice-10 and top-18 (twelfth pass); slice-9r, top-17, top-17f, top-17g, slice-9w, top-17w |
 | sign-off of the slice | SIGNOFF PASS | slice-9w, complete run with --record: SIGNOFF OPEN with 24 checks passed (lock, design, structure, bench, placement, coverage, equiv, crossings, grid, lvs, macros, gatesim, power, drc, parasitics, electrical, slack, corners, mutants, ir, exceptions, constrained, sdc, routing); open: size (129,880 cells against 78,000, the limit of that run; the limit is now 52,000), rtl (25 registers differ) and clocks (73.7 ps at 2 pins against 60 ps) | `signoff run signoff/svc_slice.toml --record` on db2353d, 3,081 s; runs/eleventh_pass.rst |
 | static IR, top at workload power (own stand-in) | 1.8% | VDD 1.122% and VSS 2.007% (fails) at clkbuf_macro_1 between the register files, with each slice's current drawn along its straps; sign-off's ir check reads 2.898% VSS and 2.762% VDD at a slice's node on top-17w | tests/ir group func on top-17w (as on top-17v); runs/svc_top_workload_VSS.png |
 | boundary skew | slice port registers and channel stage within 30 ps | 62.4 to 68.6 ps at SS, 37.0 to 42.6 ps at FF (fails); a slice's own 248 port registers span 62.4 ps at SS | tests/checks/targets.tcl on top-17w's and slice-9w's final databases (the same figures as top-17g's and top-17v's) |
@@ -61,7 +61,8 @@ The flow, the bench and the checks need these tools on the PATH: the sign-off co
 | `make model` | fixed-point source coordinates against double precision, fails above 1/16 pixel |
 | `make cases` | regenerates the bench cases in tests/cases from the model |
 | `make unit` | the unit benches in tests/unit |
-| `make global-place-svc_slice` | synthesis, floorplan, power grid and global placement, as CI runs them |
+| `make global-place-svc_slice` | synthesis, floorplan, power grid and global placement, as CI runs them; the stage fails on an illegal macro or a supply pin off VDD or VSS |
+| `make ci-bad-placement` | damages copies of the globally placed slice and expects each to fail those checks |
 | `make place-LEVEL`, `scan-LEVEL`, `cts-LEVEL`, `global-route-LEVEL`, `route-LEVEL`, `eco-place-LEVEL`, `eco-LEVEL`, `eco2-LEVEL`, `vt-LEVEL`, `final-LEVEL`, `gds-LEVEL` | each stage of a level (svc_slice or svc_top) and the ones before it; eco-place is the routed repair up to its legal placement, eco its detailed route from the guides, eco2 a second round that keeps untouched wires, vt the threshold swaps on the last routed round |
 | `make handoff-LEVEL` | GDS, abstract, Liberty for each corner, netlist, SPEF, SDC of each mode and the chain map of a level |
 | `make signoff` | every level from a clean checkout to its hand-off views, `signoff run` on both, and the project's own checks: flat timing, the shift simulation, the four-state check, targets, floorplan and scan, shift IR and the IR maps |
