@@ -3,9 +3,11 @@ FLOW_MODES := func shift capture
 FLOW_SRAMS := fakeram_256x64 fakeram_32x46 fakeram7_256x32 fakeram7_64x28 fakeregfile_128x64
 FLOW_ROUTE_THREADS ?= $(FLOW_THREADS)
 
-# The final database takes the last routed repair round that each level runs: on slice-9r the second round's
-# detailed route ended with 1,040 violations, so the slice's takes the first; on top-17f the second ended with none.
-FLOW_ROUTED_svc_slice := 5_eco
+# The final database takes the routed round that each level's threshold swaps start from. On slice-10 the routed
+# repair's new route of every net took setup from -64.5 ps to -186.6 ps, and swaps on it stayed at -86.3 ps, while
+# swaps on the first detailed route reached -44.7 ps with hold at +3.8 ps, so the slice's takes that route. On
+# top-17f the repair's second round ended with no violations, so the top's takes that round.
+FLOW_ROUTED_svc_slice := 5_route
 FLOW_ROUTED_svc_top := 5_eco2
 # Slack that the threshold swaps aim for at setup and hold, in ps. The top's sign-off counts its port budgets from
 # the reference pin with the derate on the whole latency, and read setup 7.7 ps below the flow's own figure on
