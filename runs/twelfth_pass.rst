@@ -155,7 +155,7 @@ with hold at −25.9 ps; the run was stopped there. The swaps were then started 
 (FLOW_ROUTED_svc_slice = 5_route), which keeps its wires. Its first round took setup from −81.9 ps (TNS
 −681.1 ps) to −44.7 ps in 20 passes and hold from −3.4 to +3.8 ps in three, with 337 swaps. TNS then equals WNS:
 u_cache.advance is the one endpoint left. Skipping the full reroute of the routed repair is therefore the better
-route for this slice, and the path above is what stands between it and setup.
+route for this slice, and flow/flow.mk now takes it (736dd7a); the path above is what stands between it and setup.
 
 ::
 

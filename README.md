@@ -63,7 +63,7 @@ The flow, the bench and the checks need these tools on the PATH: the sign-off co
 | `make unit` | the unit benches in tests/unit |
 | `make global-place-svc_slice` | synthesis, floorplan, power grid and global placement, as CI runs them; the stage fails on an illegal macro or a supply pin off VDD or VSS |
 | `make ci-bad-placement` | damages copies of the globally placed slice and expects each to fail those checks |
-| `make place-LEVEL`, `scan-LEVEL`, `cts-LEVEL`, `global-route-LEVEL`, `route-LEVEL`, `eco-place-LEVEL`, `eco-LEVEL`, `eco2-LEVEL`, `vt-LEVEL`, `final-LEVEL`, `gds-LEVEL` | each stage of a level (svc_slice or svc_top) and the ones before it; eco-place is the routed repair up to its legal placement, eco its detailed route from the guides, eco2 a second round that keeps untouched wires, vt the threshold swaps on the last routed round |
+| `make place-LEVEL`, `scan-LEVEL`, `cts-LEVEL`, `global-route-LEVEL`, `route-LEVEL`, `eco-place-LEVEL`, `eco-LEVEL`, `eco2-LEVEL`, `vt-LEVEL`, `final-LEVEL`, `gds-LEVEL` | each stage of a level (svc_slice or svc_top) and the ones before it; eco-place is the routed repair up to its legal placement, eco its detailed route from the guides, eco2 a second round that keeps untouched wires, vt the threshold swaps on the routed stage that flow/flow.mk names for the level (the slice's first detailed route, the top's second repair round) |
 | `make handoff-LEVEL` | GDS, abstract, Liberty for each corner, netlist, SPEF, SDC of each mode and the chain map of a level |
 | `make signoff` | every level from a clean checkout to its hand-off views, `signoff run` on both, and the project's own checks: flat timing, the shift simulation, the four-state check, targets, floorplan and scan, shift IR and the IR maps |
 | `signoff run signoff/svc_top.toml` | the sign-off of a level (svc_slice first) |
