@@ -165,7 +165,9 @@ route for this slice, and flow/flow.mk now takes it (736dd7a); the path above is
   vt: hold pass 1, 137 swaps, setup -44.7 ps (TNS -44.7 ps), hold 2.9 ps
   vt: after, setup -44.7 ps (TNS -44.7 ps), hold 3.8 ps
 
-The final stage, the sign-off run and the top against the routed slice were not run in this pass.
+A second round in a new session read −44.7 ps and +2.3 ps, took setup to −41.4 ps in nine passes of one swap each
+on the same endpoint, and was stopped there at the end of the session, so no 5_vt database was written. The final
+stage, the sign-off run and the top against the routed slice were not run in this pass.
 
 Top-18
 ------
