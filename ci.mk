@@ -13,7 +13,7 @@ CI_STAGE := 3_1_global_place
 CI_DATABASE := build/svc_slice/$(CI_STAGE).odb
 
 .PHONY: ci ci-parts ci-lock ci-function-svc_slice ci-function-svc_top ci-place ci-views
-.PHONY: ci-early-svc_slice ci-early-svc_top ci-scan ci-floorplan ci-bad-inputs ci-bad-placement
+.PHONY: ci-early-svc_slice ci-early-svc_top ci-scan ci-floorplan ci-bad-inputs ci-bad-placement ci-bad-constraints
 
 define ci_timed
 	@mkdir -p $(CI_DIR)
@@ -31,7 +31,7 @@ ci:
 	  echo "ci: all parts $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(CI_DIR)/times.txt; \
 	  exit $$status
 
-ci-parts: ci-lock ci-function-svc_slice ci-function-svc_top ci-early-svc_slice ci-early-svc_top ci-floorplan
+ci-parts: ci-lock ci-function-svc_slice ci-function-svc_top ci-early-svc_slice ci-early-svc_top ci-floorplan ci-bad-constraints
 
 ci-lock:
 	$(call ci_timed,signoff lock)
@@ -98,4 +98,28 @@ ci-bad-placement:
 	    echo "bad placement $$damage: no finding on $$finding"; exit 1; \
 	  fi; \
 	  grep -h '^damage:\|^placement:\|^Error' $(CI_DIR)/bad_place_$$damage.log; \
+	done
+
+# global placement must stop on each copy of the slice's constraints with one query that matches nothing;
+# the floorplan comes from ci-place, whose global placement reads the real constraints
+CI_BAD_CONSTRAINTS := $(CI_DIR)/bad_constraints
+CI_BAD_CONSTRAINTS_SOURCE ?= build/svc_slice/2_floorplan.odb
+
+ci-bad-constraints: ci-place
+	@mkdir -p $(CI_BAD_CONSTRAINTS)
+	cp $(CI_BAD_CONSTRAINTS_SOURCE) $(CI_BAD_CONSTRAINTS)/2_floorplan.odb
+	@for case in 'port/set_false_path -from [get_ports no_such_port]' \
+	    'pin/set_max_delay 500 -through [get_pins no_such_cell/A]' \
+	    'cell/set_dont_touch [get_cells no_such_cell]' \
+	    'clock/set_clock_uncertainty 10 [get_clocks no_such_clock]'; do \
+	  damage=$${case%%/*}; command=$${case#*/}; sdc=$(CI_BAD_CONSTRAINTS)/$$damage.sdc; \
+	  { echo "source $(CURDIR)/constraints/svc_slice.func.sdc"; echo "$$command"; } > $$sdc; \
+	  if BUILD_DIR=$(CI_BAD_CONSTRAINTS) DESIGN=svc_slice THREADS=4 SDC=$$sdc \
+	    $(CI_OPENROAD) flow/global_place.tcl > $(CI_BAD_CONSTRAINTS)/$$damage.log 2>&1; then \
+	    echo "bad constraints $$damage: global placement went on"; exit 1; \
+	  fi; \
+	  if ! grep -q "^constraints: .*no_such" $(CI_BAD_CONSTRAINTS)/$$damage.log; then \
+	    echo "bad constraints $$damage: no finding on its query"; tail -3 $(CI_BAD_CONSTRAINTS)/$$damage.log; exit 1; \
+	  fi; \
+	  echo "bad constraints $$damage: $$command"; grep -h '^constraints:' $(CI_BAD_CONSTRAINTS)/$$damage.log; \
 	done

@@ -165,7 +165,7 @@ Resets
 
 core_rst_n and range_rst_n are asynchronous at the pins and active low. Each is synchronized into both domains. Every register has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous one. What each reset alone does at the ports is given in the interface manual (Resets). Inside the block, a core reset clears all clk_core state, both range FIFO pointers and the grid initialization state, and then writes the far radius into both grids. A range reset clears both FIFO pointers and keeps the grids and all clk_core state.
 
-The core reset reaches the logic through a pipeline of registers. Each pin enters through two synchronizer stages, and the second stage takes the pin as well as the first stage. A pulse therefore clears both stages at the first rising edge that it covers, and only the release passes through both. The root register resets the top's own logic. Three stages for each slice mouth carry the reset to the channel stage and then to the slice: a feed stage, a copy of the root on the mouth's clock that lies between the top's region and the mouth, so that the reset reaches slice 3's mouth, about 800 um from the synchronizer, in two cycles, then the mouth stage and the slice stage. The table gives the edges after which each stage is low when a pulse covers edge 0 alone.
+The core reset reaches the logic through a pipeline of registers. Each pin enters through two synchronizer stages, and the second stage takes the pin as well as the first stage. A pulse therefore clears both stages at the first rising edge that it covers, and only the release passes through both. The root register resets the top's own logic. Three stages for each slice mouth carry the reset to the channel stage and then to the slice: a feed stage, a copy of the root on the mouth's clock that lies between the top's region and the mouth, so that the reset reaches slice 3's mouth, about 800 um from the synchronizer, in two cycles, then the mouth stage and the slice stage. The slice stage holds the reset active-high, so that the inverted output of its flop drives the slice's core_rst_n with no gate after it, as the slice's input budget assumes. The table gives the edges after which each stage is low when a pulse covers edge 0 alone.
 
 .. list-table::
    :header-rows: 1

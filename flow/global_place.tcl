@@ -3,7 +3,16 @@ source [file dirname [info script]]/$::env(DESIGN)/setup.tcl
 
 read_libraries $macros $blocks
 read_db $build_dir/2_floorplan.odb
-read_sdc $::env(SDC)
+
+# every object that the constraints name exists: read_sdc only warns on a query that matches nothing
+tee -variable sdc_messages [list read_sdc $::env(SDC)]
+set unmatched [regexp -all -inline -line {^.*(?:not found|no valid objects).*$} $sdc_messages]
+foreach line $unmatched {
+  puts "constraints: $line"
+}
+if {[llength $unmatched]} {
+  error "constraints: $::env(SDC) names objects that do not exist ([llength $unmatched] warnings)"
+}
 set_kit_rc
 mark_dont_use
 

@@ -455,12 +455,13 @@ module svc_cache #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= '0;
-      advance <= 1'b1;
     end else begin
       reserved <= reserved_leave ? reserved_returned : reserved_kept;
-      advance <= reserved_leave ? reserved_returned < RESERVE_WIDTH'(QUEUE_DEPTH / 2) : reserved_kept < RESERVE_WIDTH'(QUEUE_DEPTH / 2);
     end
   end
+
+  // below half the queue is the count's top bit clear, so advance comes from a register without logic
+  assign advance = reserved < RESERVE_WIDTH'(QUEUE_DEPTH / 2);
 
   // banks: {row parity, pair parity}, word {line, row[2:1]}
   // the banks read whenever the head holds a footprint, to keep the issue decision off the enables

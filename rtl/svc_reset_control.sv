@@ -97,19 +97,21 @@ module svc_reset_control (
   // The feed stage is a copy of the root on the mouth's clock. It lies between the synchronizer in the west and
   // the mouth, so that the reset reaches slice 3's mouth, some 800 um away, in two cycles and still on the
   // root's edges (design review, DR-17). The mouth stage resets the channel stage and the slice stage the slice.
+  // The slice stage holds the reset high-active: the kit's flops have only an inverted output, which then drives
+  // the slice's core_rst_n with no gate after the flop, as the slice's budget for that input assumes.
   for (genvar k = 0; k < 4; k++) begin : gen_mouth
     logic feed_stage_n;
     logic mouth_stage_n;
-    logic slice_stage_n;
+    logic slice_stage;
 
     always_ff @(posedge mouth_clock[k]) begin
       feed_stage_n <= phase_reset_n;
       mouth_stage_n <= feed_stage_n;
-      slice_stage_n <= mouth_stage_n;
+      slice_stage <= !mouth_stage_n;
     end
 
     assign mouth_reset_n[k] = mouth_stage_n;
-    assign slice_reset_n[k] = slice_stage_n;
+    assign slice_reset_n[k] = !slice_stage;
   end
 
 endmodule

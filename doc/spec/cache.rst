@@ -136,7 +136,7 @@ Miss queue and advance
 
 The memory answers a read after 120 cycles. A block costs eight reads issued one a cycle and 16 fill words, and the request and fill buses add a register stage at each slice mouth, so a block is back about 150 cycles after its request. At PIXEL_INTERVAL 8 about 19 pixels arrive meanwhile. The secant loop and the projector cannot stall and hold about 20 pixels between the ray generator and the cache. The queue must take every pixel in flight, and should cover a fill as well, so it holds 32 pixels (64 projections): the 20 in flight and 12 more (96 cycles). A miss that blocks the head therefore holds the ray generator for about 50 cycles.
 
-The cache reserves a pixel slot when ray_issue is high and returns it when sample b of that pixel leaves the queue. advance is registered and is high while fewer than 32 slots are reserved. The ray generator must issue a pixel only in a cycle in which advance is high and pulse ray_issue in that cycle. advance falls in the cycle after the issue that takes the last slot, so every pixel that has been issued fits.
+The cache reserves a pixel slot when ray_issue is high and returns it when sample b of that pixel leaves the queue. advance is high while fewer than 32 slots are reserved; it is the inverted top bit of the registered slot count, so it leaves the cache straight from a register. The ray generator must issue a pixel only in a cycle in which advance is high and pulse ray_issue in that cycle. advance falls in the cycle after the issue that takes the last slot, so every pixel that has been issued fits.
 
 A second count limits the pixels between the queue and the packer to 16, the two rows that the packer can hold. It is lowered when sample a leaves the queue and raised by 8 when the packer sends the last data flit of a row.
 

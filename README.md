@@ -61,7 +61,8 @@ The flow, the bench and the checks need these tools on the PATH: the sign-off co
 | `make model` | fixed-point source coordinates against double precision, fails above 1/16 pixel |
 | `make cases` | regenerates the bench cases in tests/cases from the model |
 | `make unit` | the unit benches in tests/unit |
-| `make global-place-svc_slice` | synthesis, floorplan, power grid and global placement, as CI runs them; the stage fails on an illegal macro or a supply pin off VDD or VSS |
+| `make global-place-svc_slice` | synthesis, floorplan, power grid and global placement, as CI runs them; the stage fails on a constraint that names an object that does not exist, an illegal macro or a supply pin off VDD or VSS |
+| `make ci-bad-constraints` | part of `make ci`: global placement must stop on each of four copies of the slice's constraints with one query that matches nothing |
 | `make ci-bad-placement` | damages copies of the globally placed slice and expects each to fail those checks |
 | `make place-LEVEL`, `scan-LEVEL`, `cts-LEVEL`, `global-route-LEVEL`, `route-LEVEL`, `eco-place-LEVEL`, `eco-LEVEL`, `eco2-LEVEL`, `vt-LEVEL`, `final-LEVEL`, `gds-LEVEL` | each stage of a level (svc_slice or svc_top) and the ones before it; eco-place is the routed repair up to its legal placement, eco its detailed route from the guides, eco2 a second round that keeps untouched wires, vt the threshold swaps on the routed stage that flow/flow.mk names for the level (the slice's first detailed route, the top's second repair round) |
 | `make handoff-LEVEL` | GDS, abstract, Liberty for each corner, netlist, SPEF, SDC of each mode and the chain map of a level |
