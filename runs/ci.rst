@@ -187,8 +187,8 @@ asynchronous port fails the same way as a real miss. The other three conditions 
      - cells added in placement (port buffers, repair buffers, ties) get no supply net, 9,818 pins in the stand-in's
        placed database, and ``check_power_grid`` still reports ``All shapes on net VDD are connected``
 
-Global placement now stops on an illegal macro and on an unconnected supply (see Macro and supply checks). A
-constraint that matches nothing still passes it.
+Global placement now stops on an illegal macro and on an unconnected supply (see Macro and supply checks), and on
+a constraint that matches nothing (see Constraints that match nothing).
 
 State at a096da1
 ----------------
@@ -410,3 +410,27 @@ is not part of ``make ci``. It took 27 s on the globally placed slice above.
 
 Each run ended with ``Error: placement_checks.tcl, 89 placement: failed on illegal macros`` or ``unconnected supply
 pins`` and the count, and exit 1. With a missing source database the target stops at ``[ERROR ORD-0007]`` and fails.
+
+Constraints that match nothing
+------------------------------
+
+From 577526c, ``flow/global_place.tcl`` reads the SDC inside OpenROAD's ``tee -variable`` and stops with exit 1 when
+a message says ``not found`` or ``no valid objects``; every such line is printed with the prefix ``constraints:``.
+The slice's global placement of slice-11 (the real SDC) passed it with no such message. ``make ci-bad-constraints``,
+part of ``make ci`` from that commit, sources the slice's SDC into four copies, adds one command whose query
+matches nothing to each, and fails unless global placement stops on each with that query named. On a copy of
+slice-10's floorplan it took 55 s and printed::
+
+    bad constraints port: set_false_path -from [get_ports no_such_port]
+    constraints: [WARNING STA-0366] port 'no_such_port' not found.
+    constraints: [WARNING STA-0471] no valid objects specified for -from.
+    bad constraints pin: set_max_delay 500 -through [get_pins no_such_cell/A]
+    constraints: [WARNING STA-0363] pin 'no_such_cell/A' not found.
+    constraints: [WARNING STA-0472] no valid objects specified for -through
+    bad constraints cell: set_dont_touch [get_cells no_such_cell]
+    constraints: [WARNING STA-0349] instance 'no_such_cell' not found.
+    bad constraints clock: set_clock_uncertainty 10 [get_clocks no_such_clock]
+    constraints: [WARNING STA-0351] clock 'no_such_clock' not found.
+
+The check reads only the func SDC, which global placement loads. The shift and capture SDCs are read by
+``make report-LEVEL`` and by sign-off, and are not checked so.

@@ -31,9 +31,9 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | scan | 64 chains within 2% of one length | 1,357 to 1,359 flops (0.15%) across top-17w and slice-9w; the shift simulation passes 260,728 bits of all 64 chains on their final netlists | tests/checks/floorplan.tcl and tests/scan/shift.py on top-17w and slice-9w, eleventh pass |
 | hold buffers | under 10% of cell area | slice 3.10% (slice-9w final, 9,380 buffers); top 6.45% (top-17w final, 2,349 buffers) | tests/checks/targets.tcl, eleventh pass |
 | SLVT | at most 25% of cells | slice 2.1% (slice-9w final, 3,271 of 153,103 cells); top 1.0% (top-17w final, 231 of 23,817) | tests/checks/targets.tcl, eleventh pass |
-| bench | every run passes, under 40 s | 15 of 15 items at the slice and 16 of 16 at the top pass, 426 pixels per 1000 cycles; the sign-off bench check passes at both levels, with 92 s and 77 s of wall time for the whole bench while flow runs shared the machine | the same runs at 391bd09 |
-| coverage | 90% of lines and branches | top 99.2% and 98.8%; slice 99.2% and 99.1% | `signoff run --only lock,design,bench,mutants,coverage` on both levels at 391bd09 |
-| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, slice 27 of 30 and 19 of 20; every survivor is listed with its reason among the known weaknesses of the tests in the specification | the same runs at 391bd09 |
+| bench | every run passes, under 40 s | 15 of 15 items at the slice and 16 of 16 at the top pass, 426 pixels per 1000 cycles; the sign-off bench check passes at both levels, with 127 s and 101 s of wall time for the whole bench while flow runs shared the machine | the same runs at 577526c |
+| coverage | 90% of lines and branches | top 99.2% and 98.8%; slice 99.2% and 99.1% | `signoff run --only lock,design,bench,mutants,coverage` on both levels at 577526c |
+| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, slice 27 of 30 and 19 of 20; every survivor is listed with its reason among the known weaknesses of the tests in the specification | the same runs at 577526c |
 | four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at 9d4197d and on top-16's synthesis |
 | shift IR | 0.75% slice, 2.25% top | slice 0.367% VDD and 0.348% VSS on slice-9w (passes); top, each slice's current drawn along its M6 straps: every shift slot passes (up to 1.020% VDD and 1.150% VSS on top-17w, as on top-17v); top-17g, with the slices fed at their straps' middles, read up to 2.786% | tests/ir on slice-9w and top-17w, eleventh pass |
 | routing | no overflow, no DRC | slice-10: no global-route overflow (26.4% used), no violations after the detailed route and after the routed repair's route; top-18: no global-route overflow. Before: slice-9r: no global-route overflow, no violations after the repair's detailed route; top-17g: no global-route overflow (top-17), no violations after both repair rounds' routes; top-17f's, top-17w's and slice-9w's sign-off drc and routing pass every item | slice-10 and top-18 (twelfth pass); slice-9r, top-17, top-17f, top-17g, slice-9w, top-17w |
