@@ -314,6 +314,10 @@ Seventh pass
    * - c96931f
      - 895 s
      - function 496 (slice, with coverage) and 644, placement 628, scan 12, floorplan 11, views 129, early 51 and 267
+   * - 7cc8b7b
+     - 993 s
+     - function 537 and 688, placement 695, scan 14, floorplan 13, views 134, early 55 and 298; the bad constraints
+       part is not timed
 
 At 9d4197d, with the misses run's lone-slice view, neither level's bench check noted a total over 40 s, and the
 mutants passed with survivors 20, 26, 31 and 96 at the slice and 7, 24 and 106 at the top, each listed among the
@@ -332,6 +336,10 @@ and the top's own IR check.
 
 At c96931f, the first commit with the slice's coverage in CI, the new secant loop and range FIFO, and the placement
 checks, CI ran beside the slice's extraction and routed repair.
+
+At 7cc8b7b, the first commit with the constraints check in global placement and ``ci-bad-constraints`` in ``make
+ci``, CI ran beside the slice's tree stage and global route (eight threads). Each of the four damaged copies
+stopped global placement with its query named, and the real SDC passed.
 
 Coverage at the slice
 ---------------------
