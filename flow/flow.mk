@@ -5,10 +5,11 @@ FLOW_ROUTE_THREADS ?= $(FLOW_THREADS)
 
 # The final database takes the routed round that each level's threshold swaps start from. On slice-10 the routed
 # repair's new route of every net took setup from -64.5 ps to -186.6 ps, and swaps on it stayed at -86.3 ps, while
-# swaps on the first detailed route reached -44.7 ps with hold at +3.8 ps, so the slice's takes that route. On
-# top-17f the repair's second round ended with no violations, so the top's takes that round.
+# swaps on the first detailed route reached -44.7 ps with hold at +3.8 ps, so the slice's takes that route.
+# Top-19's first detailed route read -2.6 ps of setup and -1.4 ps of hold, which the swaps took to +15.5 and
+# +1.0 ps without a repair round, so the top's takes its first route as well.
 FLOW_ROUTED_svc_slice := 5_route
-FLOW_ROUTED_svc_top := 5_eco2
+FLOW_ROUTED_svc_top := 5_route
 # Slack that the threshold swaps aim for at setup and hold, in ps. The top's sign-off counts its port budgets from
 # the reference pin with the derate on the whole latency, and read setup 7.7 ps below the flow's own figure on
 # top-17g, so the top aims higher. The sign-off command's notes on closing give hold inside a block as 4 to 6 ps
@@ -165,6 +166,15 @@ build/$(1)/5_vt.odb: build/$(1)/5_vt.stamp
 	done
 	cat build/$(1)/5_vt.log.round* > build/$(1)/5_vt.log
 
+# a buffer for the far loads of each net over its slew limit at the extracted parasitics, every other wire kept
+# (not yet on the final database's path: tried on a copy of slice-11's swapped database)
+build/$(1)/5_slew.stamp: build/$(1)/5_vt.odb flow-force
+	$$(call flow_stamp,build/$(1)/5_vt.odb flow/slew.tcl flow/route_eco.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
+
+build/$(1)/5_slew.odb: build/$(1)/5_slew.stamp
+	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_ROUTE_THREADS) SDC=constraints/$(1).func.sdc ROUTED=$$(FLOW_ROUTED_$(1)) \
+	  openroad -exit -no_init flow/slew.tcl > build/$(1)/5_slew.log 2>&1
+
 # final database, netlist, parasitics and clock latency
 build/$(1)/6_final.stamp: build/$(1)/5_vt.odb flow-force
 	$$(call flow_stamp,build/$(1)/5_vt.odb flow/final.tcl flow/final_report.tcl flow/tree.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
@@ -194,7 +204,7 @@ build/$(1)/handoff/$(1).lef: build/$(1)/6_final.odb build/$(1)/6_final.gds flow/
 	cp build/$(1)/6_final.gds build/$(1)/handoff/$(1).gds
 	cp build/$(1)/chains.txt build/$(1)/handoff/$(1).chains.txt
 
-.PHONY: scan-$(1) cts-$(1) global-route-$(1) route-$(1) eco-place-$(1) eco-$(1) eco2-place-$(1) eco2-$(1) vt-$(1) final-$(1) gds-$(1) handoff-$(1)
+.PHONY: scan-$(1) cts-$(1) global-route-$(1) route-$(1) eco-place-$(1) eco-$(1) eco2-place-$(1) eco2-$(1) vt-$(1) slew-$(1) final-$(1) gds-$(1) handoff-$(1)
 handoff-$(1): build/$(1)/handoff/$(1).lef
 scan-$(1): build/$(1)/3_scan.odb
 cts-$(1): build/$(1)/4_cts.odb
@@ -205,6 +215,7 @@ eco-$(1): build/$(1)/5_eco.odb
 eco2-place-$(1): build/$(1)/5_eco2_place.odb
 eco2-$(1): build/$(1)/5_eco2.odb
 vt-$(1): build/$(1)/5_vt.odb
+slew-$(1): build/$(1)/5_slew.odb
 final-$(1): build/$(1)/6_final.odb
 gds-$(1): build/$(1)/6_final.gds
 

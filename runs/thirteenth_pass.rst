@@ -1,0 +1,162 @@
+Thirteenth pass
+===============
+
+This pass took the cache's issue loop off the slice's critical path, moved the inverter of the top's slice reset
+stage ahead of its flop, and built both levels again from synthesis. Slice-11 is the slice of 577526c and top-19
+the top of the same commit, built against slice-11's final views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - commit
+   * - u_cache.advance is the compare of the registered slot count with 32, the count's inverted top bit, in place of
+       a register of its own loaded from the same issue decision
+     - the register was the one endpoint left after slice-10's threshold swaps (−44.7 ps), clocked 58 ps before
+       the count's flops; its value equalled the compare in every cycle, so the cache's behaviour is unchanged
+     - 577526c
+   * - the top's slice reset stage holds the reset high-active, so that its flop's inverted output drives the
+       slice's core_rst_n
+     - the active-low stage needed an inverter after its QN-only flop, and flat timing of the eleventh pass missed
+       setup by 16.6 ps from it into slice 3's clock gates
+     - 577526c
+   * - global placement stops on a constraint whose query matches nothing, and make ci shows it on four damaged
+       copies of the slice's SDC
+     - read_sdc only warns on such a query
+     - 577526c
+
+Function
+--------
+
+``signoff run --only lock,design,bench,mutants,coverage`` at 577526c, each level at four jobs beside the slice's
+flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - lines / branches
+     - mutants, all / control
+     - survivors
+   * - svc_slice
+     - 15 of 15 (127 s)
+     - 99.24% / 99.10%
+     - 27 of 30 / 19 of 20
+     - 20, 26, 31 and 96, as at 391bd09
+   * - svc_top
+     - 16 of 16 (101 s)
+     - 99.20% / 98.79%
+     - 29 of 30 / 19 of 20
+     - 7 and 105 (the blend packer's origin read pointer, numbered 106 at 391bd09)
+
+The cache unit bench, the top control unit benches (16 of 16) and the four-state check (2 of 2) pass. A synthesis
+of svc_reset_control alone with the flow's flop map gave each slice_reset_n straight from a DFFHQNx1's QN.
+
+Slice-11
+--------
+
+Synthesis gave 143,728 cells (39,185 in LVT, 104,543 in RVT), 148 more than slice-10. The flow ran at eight
+threads to global route, in 47 minutes from synthesis, beside CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - note
+   * - placed (ideal clocks)
+     - −22.1
+     - −431.3
+     -
+     -
+   * - after the tree
+     - −14.7
+     - −16.6
+     - +5.5
+     -
+   * - global route, after repair
+     - −8.4
+     - −316.7
+     - −3.0
+     - no overflow (25.9% of M2 to M6 used); −48.7 ps before the repair
+
+At global route no endpoint of the cache's queue control is among the 40 worst. The misses are spread over the
+secant loop's product stages (u_newton, u_point_x, u_point_z, u_radius), the cache's block request register
+(block_data) and the filter, each under 10 ps (a session of its own on the global route database, which read
+−9.3 ps).
+
+The placed slice is runs/svc_slice_place_5.png. The slice was routed at twelve threads: no violations after 51
+minutes (peak 35.9 GB), and no antenna violations. Its extracted parasitics read −16.8 ps of setup (TNS
+−116.1 ps) and −6.2 ps of hold, against −81.9 ps and −3.4 ps on slice-10.
+
+The threshold swaps on that route (flow/vt.tcl, make vt-svc_slice at eight threads) first moved 28 clock drivers
+whose sinks saw 62 to 69 ps of slew to SLVT (ICGx4 gates and leaf buffers), which read −16.8 ps with TNS −147.5 ps,
+then met setup in ten passes and hold in four and a clock pass, with 241 swaps in all:
+
+::
+
+  vt: before, setup -16.8 ps (TNS -116.1 ps), hold -6.2 ps
+  vt: setup pass 3, 5 swaps, setup 1.7 ps (TNS 0.0 ps), hold -6.2 ps
+  vt: setup pass 10, 0 swaps, setup 5.0 ps (TNS 0.0 ps), hold -6.2 ps
+  vt: hold pass 1, 109 swaps, setup 5.0 ps (TNS 0.0 ps), hold -2.7 ps
+  vt: hold pass 4, 0 swaps, setup 5.0 ps (TNS 0.0 ps), hold -0.3 ps
+  vt: capture clock pass 1, 1 swaps, setup 5.0 ps (TNS 0.0 ps), hold 2.2 ps
+  vt: after, setup 5.0 ps (TNS 0.0 ps), hold 2.2 ps
+
+The second round read the same figures in a new session and ended at once (``both checks met as read in a new
+session``). Hold is 2.2 ps, under the 6 ps that the swaps aim for; its worst endpoints are the configuration
+store's address and the port registers of the fill bus (u_config.u_store.u_macro/addr_in[3] +2.2 ps,
+u_config.port_data[2] and port_fill_data[1] +2.5 ps). The final stage's report (its own session, parasitics read
+for each corner) read +5.0 ps of setup, +2.2 ps of hold and no TNS. The whole slice took 2 h 35 min from synthesis
+to its views.
+
+Top-19
+------
+
+Top-19 is the top of 577526c, built from synthesis against slice-11's final views (its abstract, its Liberty for
+each corner, each written in a session of its own, its chain map and its clock latency). Synthesis gave 16,375
+cells; each slice_rst_n now leaves a DFFHQNx1's QN with no gate after it. The flow ran at eight threads to global
+route in 12 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - note
+   * - placed (ideal clocks)
+     - +44.6
+     - 0.0
+     -
+     -
+   * - after the tree
+     - −2.2
+     - −2.2
+     - +3.4
+     -
+   * - global route, after repair
+     - −4.6
+     - −8.8
+     - +5.5
+     - no overflow (15.1% of M2 to M7 used); −26.5 / −9.5 ps before the repair
+
+The top was routed at twelve threads: no violations after 36 minutes (peak 16.9 GB). Its extracted parasitics
+read −2.6 ps of setup and −1.4 ps of hold, so the threshold swaps started from that route instead of the two
+routed repair rounds that the eleventh pass's top took (FLOW_ROUTED_svc_top = 5_route). They met both in one
+round of 25 swaps, and the second round ended at once:
+
+::
+
+  vt: before, setup -2.6 ps (TNS -2.6 ps), hold -1.4 ps
+  vt: setup pass 2, 1 swaps, setup 15.5 ps (TNS 0.0 ps), hold -1.4 ps
+  vt: hold pass 1, 2 swaps, setup 15.5 ps (TNS 0.0 ps), hold 1.0 ps
+  vt: after, setup 15.5 ps (TNS 0.0 ps), hold 1.0 ps
+
+The final stage's report read +15.5 ps of setup and +1.0 ps of hold. The placed top is runs/svc_top_place_7.png.
+The top took 64 minutes from synthesis to its GDS.
