@@ -247,7 +247,8 @@ The static drop limit of 3% per rail at 1.25 times the sustained workload's powe
 RTL freeze
 ----------
 
-The RTL is frozen at commit d06a58d. The outline then holds as follows.
+The RTL is frozen at commit d06a58d. The outline is sized from the synthesized netlist, so it follows each later
+change of the RTL; at 577526c it is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -255,11 +256,11 @@ The RTL is frozen at commit d06a58d. The outline then holds as follows.
    * - item
      - size
    * - slice core
-     - 218.916 x 198.720 um, 54% utilization from the cell area of the netlist with scan flops swapped in and the macros
+     - 222.210 x 201.690 um, 54% utilization from the cell area of the netlist with scan flops swapped in and the macros
    * - slice die
-     - 221.076 x 200.880 um, 1.08 um margin on each side
+     - 224.370 x 203.850 um, 1.08 um margin on each side
    * - strip die
-     - 969.516 x 214.920 um (4.51:1)
+     - 982.692 x 217.890 um (4.51:1)
    * - west region
      - 75 um
    * - space between slices
@@ -269,7 +270,7 @@ The RTL is frozen at commit d06a58d. The outline then holds as follows.
 
 A later change of the RTL needs a reason from a report, a review or a failing test.
 
-Since the freeze the RTL has changed twice, both times for the top's setup after its clock tree. At d1a03a6, for DR-12 of the design review, the top's command and AXI inputs were put straight into registers and the write engine's completion count was registered. For DR-13 and DR-15 the write engine forms its address products in two stages, and the fill engine adds the upper bits of two partial products one stage earlier.
+Since the freeze the RTL has changed twice, both times for the top's setup after its clock tree. At d1a03a6, for DR-12 of the design review, the top's command and AXI inputs were put straight into registers and the write engine's completion count was registered. For DR-13 and DR-15 the write engine forms its address products in two stages, and the fill engine adds the upper bits of two partial products one stage earlier. At 8a72ab1 and 391bd09 the secant loop's wall step, the azimuth and the range FIFO's reset handshake changed to mend three faults found at the ports. At 577526c, for the slice's setup and for flat timing, the cache's advance became the inverted top bit of the registered slot count in place of a register of its own, and the top's slice reset stage holds the reset high-active so that its flop drives the slice's core_rst_n with no gate after it.
 
 Implementation
 --------------

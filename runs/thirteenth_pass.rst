@@ -114,6 +114,52 @@ u_config.port_data[2] and port_fill_data[1] +2.5 ps). The final stage's report (
 for each corner) read +5.0 ps of setup, +2.2 ps of hold and no TNS. The whole slice took 2 h 35 min from synthesis
 to its views.
 
+Slice-11's sign-off
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/svc_slice.toml --record -j 4`` on the final database, with the tree at c14bb2c (the RTL of 577526c),
+beside the top's flow, took 86 minutes (5,122 s to its last check) and ended::
+
+  SIGNOFF FAIL svc_slice (not signed off): 22 passed; failed: slack, clocks, electrical; open: size, rtl
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup +5.0 ps at SS and hold +2.2 ps at FF; it failed only because the pending row svc_slice:slack, which the
+       run read at its start, had nothing left to cover. The row is removed
+   * - clocks
+     - passes its items; it failed only on the pending row svc_slice:clocks (clock-pin slew of slice-9w), which had
+       nothing left to cover, since the swaps moved the clock drivers of slow leaves to SLVT. The row is removed
+   * - electrical
+     - fails: 15 scan enable pins of the cache's split clock gates over 320 ps at SS (worst
+       u_cache.clock_gate_5_part6/SE, 358.8 ps) and 12 at TT and FF, in every mode, all on one net (signoff/pending
+       svc_slice:electrical)
+   * - size
+     - open: 133,560 cells, buffers and ties aside, against 52,000
+   * - rtl
+     - open: 24 of 21,374 registers' next states differ, 96 registers of the RTL without a partner and 3 of 434
+       macro inputs undecided, as on slice-9w (25, 90 and 15)
+   * - passed
+     - lock, structure, design, equiv, bench, placement, crossings, coverage, lvs, grid, parasitics, corners, power,
+       exceptions, constrained, sdc, macros, ir, gatesim, routing, drc, mutants (27 of 30, 19 of 20, survivors
+       20, 26, 31 and 96)
+
+Its figures: 143,728 cells at synthesis, die 45,738 um² (core 44,818 um², cell area 22,428 um²), 843,702 um of
+wire, 64.1 mW, 129,300 timed endpoints; runs/signoff.csv holds them.
+
+The net of the failing pins, net1262, is driven by the repair buffer load_slew1262 (BUFx16f) at (154.3, 44.3) um
+and has 86 loads: queue entries' scan enables beside the driver and the clock gates' enables up to 70 um north of
+it, where the slew grows from 142 ps to 359 ps. flow/slew.tcl puts one buffer among the loads within 10% of the
+limit and routes only the nets on it, keeping every other wire. On a copy of slice-11's swapped database it found
+the one net, placed slew_buffer_110205 for its 21 loads over 288 ps at (157.37, 92.55) um with no other cell
+moved, and began the detailed route. With that route and both levels' sign-off runs side by side the machine ran out of
+memory, which ended the top's first sign-off run; the stage's run was then stopped, so it has not yet been seen to
+clear the pins. It is not on the final
+database's path (make slew-LEVEL runs it).
+
 Top-19
 ------
 

@@ -570,11 +570,15 @@ modes = ["func"]
 from = ["core_rst_n", "range_rst_n", "u_reset_control.core_hold_n"]
 reason = "each reset pin enters each domain through a synchronizer of its own, and the stretched core reset clears the range side through the range domain's synchronizer"
 
-# A top segment that ends in the range FIFO's write side reaches its lockup latch in func mode too, as the FIFO's
-# entries do below; this entry comes first so that the synchronizers' entry takes only their first stages.
+# The stitcher puts the range flops behind the core flops of the westmost top segments, so a segment can end in any
+# range flop, whose lockup latch is on the mouth's clk_core gate; the path reaches the latch in func mode too. The
+# latch drives only a slice scan input, which scan flops read only while scan_en is high, and in shift both domains
+# run on the top group clock. Which flops end segments follows placement (the FIFO's write pointer and state on
+# top-17, its words and read_gray_seen[0] on top-19), so the entry takes every range flop. It comes first, so that
+# the synchronizers' entry takes only their first stages.
 [[crossing]]
 scheme = "other"
-from = ["u_range_ingress.u_fifo.u_write_pointer_sync.d", "u_range_ingress.u_fifo.write_state[1]"]
+from = ["u_range_ingress.*"]
 to = ["scan_lockup_*"]
 reason = "scan path only, read only in shift"
 
@@ -601,10 +605,3 @@ from = ["u_range_ingress.u_fifo.memory"]
 to = ["u_range_filter.head_radius", "u_range_filter.head_sector"]
 reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
 
-# A top segment that ends in the range FIFO reaches its lockup latch in func mode too. The latch drives only a slice
-# scan input, which scan flops read only while scan_en is high, and in shift both domains run on the top group clock.
-[[crossing]]
-scheme = "other"
-from = ["u_range_ingress.u_fifo.memory"]
-to = ["scan_lockup_*"]
-reason = "scan path only, read only in shift"

@@ -8,7 +8,7 @@ The design is **not signed off**. The RTL changed at 8a72ab1 and 391bd09 to mend
 
 ## RTL freeze
 
-The RTL is frozen at d06a58d. From here on the outline holds: the slice core is 218.916 x 198.720 um (die 221.076 x 200.880 um), sized at 54% utilization from the cell area of the netlist with scan flops swapped in and the macros, and the strip's die is 969.516 x 214.920 um (4.51:1), with a 75 um west region, 2 um between slices and a channel of 11.88 um under them. A later RTL change needs a reason from a report, a review or a failing test. Two open items already give such reasons: the slice's cell count (signoff/pending svc_slice:size) and the accuracy on rays that meet an obstacle (model-accuracy).
+The RTL is frozen at d06a58d. The outline is sized at 54% utilization from the cell area of the synthesized netlist with scan flops swapped in and the macros, so it follows each later change of the RTL: at 577526c the slice core is 222.210 x 201.690 um (die 224.370 x 203.850 um) and the strip's die 982.692 x 217.890 um (4.51:1), with a 75 um west region, 2 um between slices and a channel of 11.88 um under them. A later RTL change needs a reason from a report, a review or a failing test. Two open items already give such reasons: the slice's cell count (signoff/pending svc_slice:size) and the accuracy on rays that meet an obstacle (model-accuracy).
 
 Four changes have been made since the freeze. The first, at d1a03a6, is for the reason in row DR-12 of the design review: top-8's input ports missed setup by up to 242.5 ps after its tree, so every command and AXI input of the top now goes straight into a register, and the write engine registers its completion count. The second is for rows DR-13 to DR-15: top-9 still missed setup after its tree by 178.2 ps, so the write engine forms its address products in two stages, the fill engine adds the upper bits of two partial products a stage earlier, and synthesis puts no clock gate on the AXI output registers. Built with it through its tree stage on the flow of fbe8aa3 (run top-9r), the top meets setup (0.0 ps, TNS 0.0 ps) and hold (+3.2 ps). The layouts of the fourth pass are still those of d06a58d. The third, at 817b083 and 0e01aab, is for rows DR-16 and DR-17, from the top's timing at global route: top-13b missed setup at slice 1's request_ready by 49.4 ps, because a channel stage's ready was a gate behind the stage to its east, so each stage now registers the flit from the east first (a flit of slice k reaches the top after 2k + 1 cycles); and top-14 missed by 59.1 ps from the root reset to slice 3's mouth stage and by up to 53.3 ps at the AXI valid outputs, so each mouth's reset starts at a feed stage that stands between the west and the mouth, the port gate keeps its own copy of the root, and the engines' AXI valids are their output registers alone. Top-15, built with them, reads -3.6 ps at global route. The fourth change, at 8a72ab1 and 391bd09, mends three faults found at the ports, each with a test that fails on the RTL before it: the secant loop's wall step depended on the residual scale c, so that wall rays from a FAR_T start were off by up to 205 mm or rejected for any c far from the wall's radius (Specification, Secant loop, Start and steps); the azimuth was off by up to 3.8 units of 2⁻¹⁸ turn, which moved wall hits on a grid that changes from sector to sector by up to 0.67 pixel (Secant loop, Internal formats); and a range reset that only clk_range sampled let the range FIFO hand its old entries to the grid again (Top control, Resets). The slice grew from 139,502 to 143,580 cells at synthesis.
 
@@ -18,28 +18,28 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock, slice | 1.0 GHz | slice-10 (RTL of 8a72ab1): -46.2 ps setup at global route, -81.9 ps after the detailed route, -44.7 ps after threshold swaps on that route with hold at +3.8 ps, one endpoint (u_cache.advance), not yet a final database (fails). On the RTL before it, slice-9w (slice-9r with the eleventh pass's threshold swaps, parasitics read for each corner): setup +5.2 ps at SS and hold +0.4 ps at FF in sign-off (passes); slice-9v read +5.2 / -8.5 ps, slice-9r -18.2 / -14.6 ps | slice-10 on c96931f, twelfth pass (flow report); slice-9w on db2353d, eleventh pass; `signoff run --record` |
+| clock, slice | 1.0 GHz | slice-11 (RTL of 577526c, threshold swaps on its first detailed route): setup +5.0 ps at SS and hold +2.2 ps at FF in sign-off (passes); -8.4 ps at global route and -16.8 / -6.2 ps after the detailed route before the swaps. Slice-10, on the RTL before, stopped at -44.7 ps on u_cache.advance | slice-11 on c14bb2c, thirteenth pass; `signoff run --record` |
 | clock, top | 1.0 GHz | top-18 (RTL of 391bd09, against slice-10's tree-stage views): -11.2 ps setup and -17.1 ps hold at global route, not routed. On the RTL before it, top-17w (top-17g with the eleventh pass's threshold swaps, against slice-9w's views): setup +8.6 ps at SS and hold +1.45 ps at FF in sign-off (passes). Top-17v read +2.7 / -0.06 ps, top-17g -5.3 / -4.9 ps | top-18 on c96931f, twelfth pass (flow report); top-17w on db2353d, eleventh pass; `signoff run --record` |
 | throughput | at least 333 pixels per 1000 cycles | 426 | bench run workload in CI at 95a8da7 |
 | accuracy | within 1/16 pixel of double precision | 2,132 disagreements, all on rays next to an obstacle, worst 90.4 pixels (fails); every other ray class within 0.046 pixel. The secant unit bench's exact cases pass: constant bowls from FAR_T starts at every c from 1 to 63.75 m within 0.013 pixel, a grid of 5.8 and 6.2 m in turn within 0.042 pixel (3/64 allowed) | make model and the secant unit bench at 8a72ab1 |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at d06a58d |
 | cache hit | at most 9 cycles | 6 to 9 | cache unit bench at 3d01cea |
-| cells, slice | 26,000 planned, 52,000 ceiling | 143,580 at synthesis of 8a72ab1 (139,502 for slice-9); 129,880 on slice-9w's final database, buffers and ties aside, against the 52,000 that sign-off allows (fails) | synthesis of slice-10 and slice-9; sign-off size check |
+| cells, slice | 26,000 planned, 52,000 ceiling | 143,728 at synthesis of 577526c; 133,560 on slice-11's final database, buffers and ties aside, against the 52,000 that sign-off allows (fails) | synthesis of slice-11; sign-off size check |
 | cells, top | 14,000 planned, 28,000 ceiling | 16,341 at synthesis of 0e01aab (15,281 at d06a58d), under the 28,000 that sign-off allows | synthesis of top-15 and top-8 |
-| slice utilization | 54% | 54.0% at the floorplan (core 218.916 x 198.720 um); 58.1% on slice-9w's final database, with 9,380 hold buffers, as on slice-9v and slice-9r (fails) | slice-9w, tests/checks/targets.tcl |
-| strip | 4.5:1, channels at most 12 um | 969.516 x 214.920 um, 4.51:1; channel 11.88 um | top-7 floorplan |
+| slice utilization | 54% | 54.0% at the floorplan (core 222.210 x 201.690 um); 57.8% on slice-11's final database, with 7,747 hold buffers (fails) | slice-11, tests/checks/targets.tcl, thirteenth pass |
+| strip | 4.5:1, channels at most 12 um | 982.692 x 217.890 um, 4.51:1; channel 11.88 um, 2.00 um between slices | top-19 floorplan and tests/checks/targets.tcl |
 | scan | 64 chains within 2% of one length | 1,357 to 1,359 flops (0.15%) across top-17w and slice-9w; the shift simulation passes 260,728 bits of all 64 chains on their final netlists | tests/checks/floorplan.tcl and tests/scan/shift.py on top-17w and slice-9w, eleventh pass |
-| hold buffers | under 10% of cell area | slice 3.10% (slice-9w final, 9,380 buffers); top 6.45% (top-17w final, 2,349 buffers) | tests/checks/targets.tcl, eleventh pass |
-| SLVT | at most 25% of cells | slice 2.1% (slice-9w final, 3,271 of 153,103 cells); top 1.0% (top-17w final, 231 of 23,817) | tests/checks/targets.tcl, eleventh pass |
+| hold buffers | under 10% of cell area | slice 2.52% (slice-11 final, 7,747 buffers); top 5.22% (top-19 final, 1,855 buffers) | tests/checks/targets.tcl, thirteenth pass |
+| SLVT | at most 25% of cells | slice 5.9% (slice-11 final, 9,150 of 155,747 cells); top 0.4% (top-19 final, 81 of 22,814) | tests/checks/targets.tcl, thirteenth pass |
 | bench | every run passes, under 40 s | 15 of 15 items at the slice and 16 of 16 at the top pass, 426 pixels per 1000 cycles; the sign-off bench check passes at both levels, with 127 s and 101 s of wall time for the whole bench while flow runs shared the machine | the same runs at 577526c |
 | coverage | 90% of lines and branches | top 99.2% and 98.8%; slice 99.2% and 99.1% | `signoff run --only lock,design,bench,mutants,coverage` on both levels at 577526c |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, slice 27 of 30 and 19 of 20; every survivor is listed with its reason among the known weaknesses of the tests in the specification | the same runs at 577526c |
 | four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at 9d4197d and on top-16's synthesis |
 | shift IR | 0.75% slice, 2.25% top | slice 0.367% VDD and 0.348% VSS on slice-9w (passes); top, each slice's current drawn along its M6 straps: every shift slot passes (up to 1.020% VDD and 1.150% VSS on top-17w, as on top-17v); top-17g, with the slices fed at their straps' middles, read up to 2.786% | tests/ir on slice-9w and top-17w, eleventh pass |
 | routing | no overflow, no DRC | slice-10: no global-route overflow (26.4% used), no violations after the detailed route and after the routed repair's route; top-18: no global-route overflow. Before: slice-9r: no global-route overflow, no violations after the repair's detailed route; top-17g: no global-route overflow (top-17), no violations after both repair rounds' routes; top-17f's, top-17w's and slice-9w's sign-off drc and routing pass every item | slice-10 and top-18 (twelfth pass); slice-9r, top-17, top-17f, top-17g, slice-9w, top-17w |
-| sign-off of the slice | SIGNOFF PASS | slice-9w, complete run with --record: SIGNOFF OPEN with 24 checks passed (lock, design, structure, bench, placement, coverage, equiv, crossings, grid, lvs, macros, gatesim, power, drc, parasitics, electrical, slack, corners, mutants, ir, exceptions, constrained, sdc, routing); open: size (129,880 cells against 78,000, the limit of that run; the limit is now 52,000), rtl (25 registers differ) and clocks (73.7 ps at 2 pins against 60 ps) | `signoff run signoff/svc_slice.toml --record` on db2353d, 3,081 s; runs/eleventh_pass.rst |
+| sign-off of the slice | SIGNOFF PASS | slice-11, complete run with --record: SIGNOFF FAIL with 22 checks passed (lock, structure, design, equiv, bench, placement, crossings, coverage, lvs, grid, parasitics, corners, power, exceptions, constrained, sdc, macros, ir, gatesim, routing, drc, mutants); failed: electrical (15 scan enable pins of the cache's clock gates at up to 358.8 ps against 320 ps, one net), and slack and clocks only on pending rows with nothing left to cover (setup +5.0 ps, hold +2.2 ps; rows removed since); open: size (133,560 cells against 52,000) and rtl (24 registers differ) | `signoff run signoff/svc_slice.toml --record` on c14bb2c, 5,122 s; runs/thirteenth_pass.rst |
 | static IR, top at workload power (own stand-in) | 1.8% | VDD 1.122% and VSS 2.007% (fails) at clkbuf_macro_1 between the register files, with each slice's current drawn along its straps; sign-off's ir check reads 2.898% VSS and 2.762% VDD at a slice's node on top-17w | tests/ir group func on top-17w (as on top-17v); runs/svc_top_workload_VSS.png |
-| boundary skew | slice port registers and channel stage within 30 ps | 62.4 to 68.6 ps at SS, 37.0 to 42.6 ps at FF (fails); a slice's own 248 port registers span 62.4 ps at SS | tests/checks/targets.tcl on top-17w's and slice-9w's final databases (the same figures as top-17g's and top-17v's) |
+| boundary skew | slice port registers and channel stage within 30 ps | 52.3 to 73.7 ps at SS, 31.9 to 49.5 ps at FF (fails); a slice's own 251 port registers span 52.3 ps at SS | tests/checks/targets.tcl on top-19's and slice-11's final databases, thirteenth pass |
 | sign-off of the top | SIGNOFF PASS | top-17w, complete run with --record: SIGNOFF OPEN with 27 checks passed (lock, size, structure, design, crossings, bench, placement, equiv, coverage, parasitics, electrical, slack, corners, power, grid, gatesim, constrained, clocks, exceptions, sdc, rtl, macros, routing, mutants, lvs, drc, goals); open: ir (2.898% VSS and 2.762% VDD at a slice's node against 1.8%) and levels (the slice's run is not PASS) | `signoff run signoff/svc_top.toml --record` on db2353d, 3,600 s; runs/eleventh_pass.rst |
 
 `signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s, at 9a057fd in 953 s, at 9d4197d in 1,145 s, at 1109bf5 in 807 s, at 51c82ef in 1,038 s, at 9471add in 1,145 s, at d4d02f6 in 886 s, at ca4ce50 in 762 s, at c96931f in 895 s and at 7cc8b7b in 993 s (it failed at 737ba33 on the top's early sign-off, mended in 9471add). The shift simulation (tests/scan/shift.py) passes on top-16's netlist with slice-9's final netlist (260,728 bits of all 64 chains), and on the third pass's stitched netlists with their chain map (258,904 bits), where it fails with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). On top-17g's final netlist with slice-9r's, on top-17v's with slice-9v's and on top-17w's with slice-9w's, it passes the same 260,728 bits. Flat timing of the strip (tests/flat/run.sh) on top-17w and slice-9w fails 4 of 9 sessions: setup -16.6 ps at SS at clock-gate enables of slice 3's configuration, reached from the top's reset stage at its mouth, and hold -14.8 ps at FF on the top's command inputs (the flat session counts the slices' registers in the top's port budgets); shift at FF now passes (runs/eleventh_pass.rst, signoff/pending flat-timing). `make signoff` as a whole, from a clean checkout, has not been run: its steps were run one by one on the builds of the eleventh pass, and the top's stages before its threshold swaps were built against slice-9r's views (runs/eleventh_pass.rst).
