@@ -446,5 +446,25 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - not routed
      - 969.516 x 214.920 um
      - twelfth pass
+   * - slice-11
+     - 577526c, flow of 577526c, built from synthesis
+     - final database and GDS (threshold swaps on the first detailed route); complete sign-off run with --record
+     - -22.1 placed, -14.7 after the tree, -8.4 at global route, -16.8 routed, +5.0 after the swaps and in sign-off
+     - -431.3 placed, -16.6 after the tree, -316.7 at global route, -116.1 routed, 0.0 after the swaps
+     - +5.5 after the tree, -3.0 at global route, -6.2 routed, +2.2 after the swaps and in sign-off
+     - none at global route (25.86% used)
+     - 0 after the detailed route (51 min at twelve threads, peak 35.9 GB); sign-off drc and routing pass
+     - 143,728 at synthesis / 224.370 x 203.850 um
+     - thirteenth pass
+   * - top-19
+     - 577526c, flow of 0ab7460, slice-11's final views
+     - final database and GDS (threshold swaps on the first detailed route); complete sign-off run with --record
+     - +44.6 placed, -2.2 after the tree, -4.6 at global route, -2.6 routed, +15.5 after the swaps; sign-off: setup passes
+     - 0.0 placed, -2.2 after the tree, -8.8 at global route, -2.6 routed, 0.0 after the swaps
+     - +3.4 after the tree, +5.5 at global route, -1.4 routed, +1.0 after the swaps, -1.7 at FF in sign-off
+     - none at global route (15.12% used)
+     - 0 after the detailed route (36 min at twelve threads, peak 16.9 GB); TOP_DRC
+     - 16,375 at synthesis / 982.692 x 217.890 um
+     - thirteenth pass
 
-The other records are Twelfth pass, Eleventh pass, Tenth pass, Ninth pass, Eighth pass, Seventh pass, Sixth pass, Fifth pass, Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.
+The other records are Thirteenth pass, Twelfth pass, Eleventh pass, Tenth pass, Ninth pass, Eighth pass, Seventh pass, Sixth pass, Fifth pass, Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.

@@ -318,6 +318,10 @@ Seventh pass
      - 993 s
      - function 537 and 688, placement 695, scan 14, floorplan 13, views 134, early 55 and 298; the bad constraints
        part is not timed
+   * - 52e0484
+     - 1,201 s
+     - function 628 and 848, placement 898, scan 14, floorplan 16, views 139, early 55 and 303; the bad constraints
+       part is not timed
 
 At 9d4197d, with the misses run's lone-slice view, neither level's bench check noted a total over 40 s, and the
 mutants passed with survivors 20, 26, 31 and 96 at the slice and 7, 24 and 106 at the top, each listed among the
@@ -340,6 +344,9 @@ checks, CI ran beside the slice's extraction and routed repair.
 At 7cc8b7b, the first commit with the constraints check in global placement and ``ci-bad-constraints`` in ``make
 ci``, CI ran beside the slice's tree stage and global route (eight threads). Each of the four damaged copies
 stopped global placement with its query named, and the real SDC passed.
+
+At 52e0484, with the top's crossing entry for its scan lockups and the slew stage's target, CI ran beside the
+top's complete sign-off run and the shift simulation's build, which is why each part took longer.
 
 Coverage at the slice
 ---------------------

@@ -206,3 +206,80 @@ round of 25 swaps, and the second round ended at once:
 
 The final stage's report read +15.5 ps of setup and +1.0 ps of hold. The placed top is runs/svc_top_place_7.png.
 The top took 64 minutes from synthesis to its GDS.
+
+Top-19's sign-off
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/svc_top.toml --record -j 4`` on the final database. A first run, beside the slice's
+sign-off and the slew stage's route, stopped when the machine ran out of memory, after its crossings check had
+failed on one path that no entry covered: top-19's stitch ended a top segment on
+u_range_ingress.u_fifo.read_gray_seen[0], a range flop whose path to its lockup latch (scan_lockup_6, on clk_core)
+exists in func mode too. The entries for those paths named the flops that ended segments on top-17 (the FIFO's
+write pointer and state, and its words); the entry now takes every flop of u_range_ingress to a lockup latch,
+with the same reason (scan path only, read only in shift). The second run, on 52e0484's checks, began at 06:09:
+
+TOP_SIGNOFF_RESULT
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - fails: hold −1.7 ps at FF in func and capture, from scan_in[45] to
+       u_fill_engine.address_queue[6][14]/SI, one of 9,457 endpoints; setup passes. The flow's final report had read
+       +15.5 / +1.0 ps
+   * - electrical
+     - fails at SS on 53 pins, in every mode: the channel stages' bus nets along the strip, worst
+       u_stage1.upstream_data[6]/D at 390.5 ps on request_data[134], which u_stage2.cell_629 (INVx1, after the
+       stage's QN-only flop) drives 93 um west; TT and FF pass
+   * - ir
+     - open: VSS 2.683% at u_slice1's node and VDD 2.459% at u_slice0's, against 1.8% (top-17w: 2.898% and
+       2.762%)
+   * - crossings
+     - passes with the new entry
+
+Top-17w, whose final database took the two routed repair rounds before its swaps, passed slack and electrical.
+Top-19 went from its detailed route straight to the swaps, which read setup and hold only, so neither the
+channel nets' slew nor the scan input's hold was repaired before sign-off. flow/slew.tcl, which puts a buffer
+among a net's far loads, does not serve these two-pin nets, whose one load lies at the far end.
+
+Own checks
+----------
+
+On slice-11's and top-19's final databases (tests/checks/targets.tcl and tests/checks/floorplan.tcl):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slice utilization
+     - 57.8% against 54 ± 2% (fails), 54.0% at the floorplan
+   * - hold buffers
+     - slice 2.52% of cell area (7,747 buffers), top 5.22% (1,855)
+   * - SLVT
+     - slice 5.9% of cells (9,150 of 155,747), top 0.4% (81 of 22,814)
+   * - channels
+     - 2.00 um between slices, 1.67 um east, 11.88 um south, at most 12 um
+   * - boundary skew
+     - 52.3 to 73.7 ps at SS and 31.9 to 49.5 ps at FF against 30 ps (fails); each slice's 251 port registers span
+       52.3 ps at SS by themselves
+   * - floorplan, slice
+     - FAIL on utilization alone; keep-outs, pins, orientation, layers and chains pass (16 chains of 1,299 and
+       1,300 flops, no segment ending on a synchronizer)
+   * - floorplan, top
+     - FLOORPLAN PASS: 64 chains of 1,366 to 1,368 flops across both levels, 75 lockup latches, no segment ending
+       on a synchronizer
+   * - shift simulation
+     - SCAN PASS: 64 chains, 262,512 bits compared on top-19's and slice-11's final netlists with top-19's chain
+       map (tests/scan/shift.py; 2,620 s to compile, 11 s to run)
+
+Not run
+-------
+
+- Flat timing of the strip (tests/flat/run.sh), which needs both sign-off runs' parasitics and took an hour on
+  the eleventh pass's builds, so the reset stage's change is not yet seen there.
+- The own IR checks (tests/ir/run.sh and tests/ir/signoff_maps.sh) on slice-11 and top-19.
+- The slew stage's detailed route on slice-11 to its end, and the slice's or the top's routed repair rounds.
+- ``make signoff`` as a whole from a clean checkout.

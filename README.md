@@ -4,7 +4,7 @@ Schelde-SVC is the depth-adaptive surround-view compositor of an automotive visi
 
 ![svc_slice after detailed routing, slice-9r (slice-9v keeps its wires), final database with the routed repair](runs/svc_slice_route.png)
 
-The design is **not signed off**. The RTL changed at 8a72ab1 and 391bd09 to mend three faults found at the ports (see RTL freeze), so the last layouts taken through the complete sign-off, slice-9w and top-17w of the eleventh pass (runs/eleventh_pass.rst), are of the RTL before them; their figures stay in the table below and say so. Built again from synthesis in the twelfth pass (runs/twelfth_pass.rst), slice-10 routes with no violations but misses setup in the cache's queue control, where the loop from the queue's head through the issue decision to the ray generator's clock gates reads -46.2 ps at global route and -81.9 ps after the detailed route (slice-9, with the same cache RTL, read -7.2 ps at global route); threshold swaps on that route took it to -44.7 ps with hold at +3.8 ps and u_cache.advance the one endpoint left, while the routed repair's new route of every net had taken it to -186.6 ps. Top-18 reached global route against slice-10's tree-stage views only. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
+The design is **not signed off**. In the thirteenth pass (runs/thirteenth_pass.rst) both levels were built again from synthesis on the RTL of 577526c, where the cache's advance no longer has a register of its own and the top's slice reset stage drives the slice's reset with no gate after its flop. Slice-11 meets timing in its complete sign-off run (setup +5.0 ps, hold +2.2 ps) but fails its electrical check on one scan enable net of the cache's clock gates (358.8 ps against 320 ps) and stays open on size and on the RTL comparison. Top-19, built against slice-11's final views and taken from its first detailed route straight to the threshold swaps, fails its electrical check on the channel stages' bus nets (390.5 ps) and hold by 1.7 ps on one scan input at FF, and stays open on IR drop and on the slice's run. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
 
 ## RTL freeze
 
@@ -14,35 +14,35 @@ Four changes have been made since the freeze. The first, at d1a03a6, is for the 
 
 ## Targets and results
 
-Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the passes in runs/first_pass.rst, runs/second_pass.rst, runs/third_pass.rst, runs/fourth_pass.rst, runs/fifth_pass.rst, runs/sixth_pass.rst, runs/seventh_pass.rst, runs/eighth_pass.rst, runs/ninth_pass.rst, runs/tenth_pass.rst, runs/eleventh_pass.rst and runs/twelfth_pass.rst.
+Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the passes in runs/first_pass.rst, runs/second_pass.rst, runs/third_pass.rst, runs/fourth_pass.rst, runs/fifth_pass.rst, runs/sixth_pass.rst, runs/seventh_pass.rst, runs/eighth_pass.rst, runs/ninth_pass.rst, runs/tenth_pass.rst, runs/eleventh_pass.rst, runs/twelfth_pass.rst and runs/thirteenth_pass.rst.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, slice | 1.0 GHz | slice-11 (RTL of 577526c, threshold swaps on its first detailed route): setup +5.0 ps at SS and hold +2.2 ps at FF in sign-off (passes); -8.4 ps at global route and -16.8 / -6.2 ps after the detailed route before the swaps. Slice-10, on the RTL before, stopped at -44.7 ps on u_cache.advance | slice-11 on c14bb2c, thirteenth pass; `signoff run --record` |
-| clock, top | 1.0 GHz | top-18 (RTL of 391bd09, against slice-10's tree-stage views): -11.2 ps setup and -17.1 ps hold at global route, not routed. On the RTL before it, top-17w (top-17g with the eleventh pass's threshold swaps, against slice-9w's views): setup +8.6 ps at SS and hold +1.45 ps at FF in sign-off (passes). Top-17v read +2.7 / -0.06 ps, top-17g -5.3 / -4.9 ps | top-18 on c96931f, twelfth pass (flow report); top-17w on db2353d, eleventh pass; `signoff run --record` |
+| clock, top | 1.0 GHz | top-19 (RTL of 577526c, against slice-11's final views, threshold swaps on its first detailed route): setup passes and hold -1.7 ps at FF on scan_in[45] in sign-off (fails; the flow's final report read +15.5 / +1.0 ps); -4.6 / +5.5 ps at global route and -2.6 / -1.4 ps after the detailed route before the swaps. On the RTL before, top-17w passed (+8.6 / +1.45 ps) with two routed repair rounds | top-19 on 52e0484, thirteenth pass; `signoff run --record` |
 | throughput | at least 333 pixels per 1000 cycles | 426 | bench run workload in CI at 95a8da7 |
 | accuracy | within 1/16 pixel of double precision | 2,132 disagreements, all on rays next to an obstacle, worst 90.4 pixels (fails); every other ray class within 0.046 pixel. The secant unit bench's exact cases pass: constant bowls from FAR_T starts at every c from 1 to 63.75 m within 0.013 pixel, a grid of 5.8 and 6.2 m in turn within 0.042 pixel (3/64 allowed) | make model and the secant unit bench at 8a72ab1 |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at d06a58d |
 | cache hit | at most 9 cycles | 6 to 9 | cache unit bench at 3d01cea |
 | cells, slice | 26,000 planned, 52,000 ceiling | 143,728 at synthesis of 577526c; 133,560 on slice-11's final database, buffers and ties aside, against the 52,000 that sign-off allows (fails) | synthesis of slice-11; sign-off size check |
-| cells, top | 14,000 planned, 28,000 ceiling | 16,341 at synthesis of 0e01aab (15,281 at d06a58d), under the 28,000 that sign-off allows | synthesis of top-15 and top-8 |
+| cells, top | 14,000 planned, 28,000 ceiling | 16,375 at synthesis of 577526c, under the 28,000 that sign-off allows | synthesis of top-19; sign-off size check |
 | slice utilization | 54% | 54.0% at the floorplan (core 222.210 x 201.690 um); 57.8% on slice-11's final database, with 7,747 hold buffers (fails) | slice-11, tests/checks/targets.tcl, thirteenth pass |
 | strip | 4.5:1, channels at most 12 um | 982.692 x 217.890 um, 4.51:1; channel 11.88 um, 2.00 um between slices | top-19 floorplan and tests/checks/targets.tcl |
-| scan | 64 chains within 2% of one length | 1,357 to 1,359 flops (0.15%) across top-17w and slice-9w; the shift simulation passes 260,728 bits of all 64 chains on their final netlists | tests/checks/floorplan.tcl and tests/scan/shift.py on top-17w and slice-9w, eleventh pass |
+| scan | 64 chains within 2% of one length | 1,366 to 1,368 flops (0.15%) across top-19 and slice-11; the shift simulation passes 262,512 bits of all 64 chains on their final netlists | tests/checks/floorplan.tcl and tests/scan/shift.py on top-19 and slice-11, thirteenth pass |
 | hold buffers | under 10% of cell area | slice 2.52% (slice-11 final, 7,747 buffers); top 5.22% (top-19 final, 1,855 buffers) | tests/checks/targets.tcl, thirteenth pass |
 | SLVT | at most 25% of cells | slice 5.9% (slice-11 final, 9,150 of 155,747 cells); top 0.4% (top-19 final, 81 of 22,814) | tests/checks/targets.tcl, thirteenth pass |
 | bench | every run passes, under 40 s | 15 of 15 items at the slice and 16 of 16 at the top pass, 426 pixels per 1000 cycles; the sign-off bench check passes at both levels, with 127 s and 101 s of wall time for the whole bench while flow runs shared the machine | the same runs at 577526c |
 | coverage | 90% of lines and branches | top 99.2% and 98.8%; slice 99.2% and 99.1% | `signoff run --only lock,design,bench,mutants,coverage` on both levels at 577526c |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, slice 27 of 30 and 19 of 20; every survivor is listed with its reason among the known weaknesses of the tests in the specification | the same runs at 577526c |
-| four-state reset | no control output unknown after reset | passes on the RTL and on a synthesized top, one-edge and 40-cycle resets | tests/xcheck at 9d4197d and on top-16's synthesis |
-| shift IR | 0.75% slice, 2.25% top | slice 0.367% VDD and 0.348% VSS on slice-9w (passes); top, each slice's current drawn along its M6 straps: every shift slot passes (up to 1.020% VDD and 1.150% VSS on top-17w, as on top-17v); top-17g, with the slices fed at their straps' middles, read up to 2.786% | tests/ir on slice-9w and top-17w, eleventh pass |
-| routing | no overflow, no DRC | slice-10: no global-route overflow (26.4% used), no violations after the detailed route and after the routed repair's route; top-18: no global-route overflow. Before: slice-9r: no global-route overflow, no violations after the repair's detailed route; top-17g: no global-route overflow (top-17), no violations after both repair rounds' routes; top-17f's, top-17w's and slice-9w's sign-off drc and routing pass every item | slice-10 and top-18 (twelfth pass); slice-9r, top-17, top-17f, top-17g, slice-9w, top-17w |
+| four-state reset | no control output unknown after reset | passes on the RTL of 577526c, one-edge and 40-cycle resets; on a synthesized top at top-16 | tests/xcheck at 577526c and on top-16's synthesis |
+| shift IR | 0.75% slice, 2.25% top | slice 0.367% VDD and 0.348% VSS on slice-9w (passes); top, each slice's current drawn along its M6 straps: every shift slot passes (up to 1.020% VDD and 1.150% VSS on top-17w, as on top-17v); top-17g, with the slices fed at their straps' middles, read up to 2.786% | tests/ir on slice-9w and top-17w, eleventh pass; not run on slice-11 or top-19 |
+| routing | no overflow, no DRC | slice-11: no global-route overflow (25.9% used), no violations after the detailed route (51 min at twelve threads); top-19: no overflow (15.1%), no violations after the detailed route (36 min); both levels' sign-off routing and drc pass | slice-11 and top-19, thirteenth pass |
 | sign-off of the slice | SIGNOFF PASS | slice-11, complete run with --record: SIGNOFF FAIL with 22 checks passed (lock, structure, design, equiv, bench, placement, crossings, coverage, lvs, grid, parasitics, corners, power, exceptions, constrained, sdc, macros, ir, gatesim, routing, drc, mutants); failed: electrical (15 scan enable pins of the cache's clock gates at up to 358.8 ps against 320 ps, one net), and slack and clocks only on pending rows with nothing left to cover (setup +5.0 ps, hold +2.2 ps; rows removed since); open: size (133,560 cells against 52,000) and rtl (24 registers differ) | `signoff run signoff/svc_slice.toml --record` on c14bb2c, 5,122 s; runs/thirteenth_pass.rst |
-| static IR, top at workload power (own stand-in) | 1.8% | VDD 1.122% and VSS 2.007% (fails) at clkbuf_macro_1 between the register files, with each slice's current drawn along its straps; sign-off's ir check reads 2.898% VSS and 2.762% VDD at a slice's node on top-17w | tests/ir group func on top-17w (as on top-17v); runs/svc_top_workload_VSS.png |
+| static IR, top at workload power (own stand-in) | 1.8% | VDD 1.122% and VSS 2.007% (fails) at clkbuf_macro_1 between the register files, with each slice's current drawn along its straps; sign-off's ir check reads 2.898% VSS and 2.762% VDD at a slice's node on top-17w | tests/ir group func on top-17w (as on top-17v), not run on top-19, whose sign-off ir check reads 2.683% VSS and 2.459% VDD at slice nodes; runs/svc_top_workload_VSS.png |
 | boundary skew | slice port registers and channel stage within 30 ps | 52.3 to 73.7 ps at SS, 31.9 to 49.5 ps at FF (fails); a slice's own 251 port registers span 52.3 ps at SS | tests/checks/targets.tcl on top-19's and slice-11's final databases, thirteenth pass |
 | sign-off of the top | SIGNOFF PASS | top-17w, complete run with --record: SIGNOFF OPEN with 27 checks passed (lock, size, structure, design, crossings, bench, placement, equiv, coverage, parasitics, electrical, slack, corners, power, grid, gatesim, constrained, clocks, exceptions, sdc, rtl, macros, routing, mutants, lvs, drc, goals); open: ir (2.898% VSS and 2.762% VDD at a slice's node against 1.8%) and levels (the slice's run is not PASS) | `signoff run signoff/svc_top.toml --record` on db2353d, 3,600 s; runs/eleventh_pass.rst |
 
-`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s, at 9a057fd in 953 s, at 9d4197d in 1,145 s, at 1109bf5 in 807 s, at 51c82ef in 1,038 s, at 9471add in 1,145 s, at d4d02f6 in 886 s, at ca4ce50 in 762 s, at c96931f in 895 s and at 7cc8b7b in 993 s (it failed at 737ba33 on the top's early sign-off, mended in 9471add). The shift simulation (tests/scan/shift.py) passes on top-16's netlist with slice-9's final netlist (260,728 bits of all 64 chains), and on the third pass's stitched netlists with their chain map (258,904 bits), where it fails with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). On top-17g's final netlist with slice-9r's, on top-17v's with slice-9v's and on top-17w's with slice-9w's, it passes the same 260,728 bits. Flat timing of the strip (tests/flat/run.sh) on top-17w and slice-9w fails 4 of 9 sessions: setup -16.6 ps at SS at clock-gate enables of slice 3's configuration, reached from the top's reset stage at its mouth, and hold -14.8 ps at FF on the top's command inputs (the flat session counts the slices' registers in the top's port budgets); shift at FF now passes (runs/eleventh_pass.rst, signoff/pending flat-timing). `make signoff` as a whole, from a clean checkout, has not been run: its steps were run one by one on the builds of the eleventh pass, and the top's stages before its threshold swaps were built against slice-9r's views (runs/eleventh_pass.rst).
+`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s, at 9a057fd in 953 s, at 9d4197d in 1,145 s, at 1109bf5 in 807 s, at 51c82ef in 1,038 s, at 9471add in 1,145 s, at d4d02f6 in 886 s, at ca4ce50 in 762 s, at c96931f in 895 s, at 7cc8b7b in 993 s and at 52e0484 in 1,201 s (it failed at 737ba33 on the top's early sign-off, mended in 9471add). The shift simulation (tests/scan/shift.py) passes on top-16's netlist with slice-9's final netlist (260,728 bits of all 64 chains), and on the third pass's stitched netlists with their chain map (258,904 bits), where it fails with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). On top-17g's final netlist with slice-9r's, on top-17v's with slice-9v's and on top-17w's with slice-9w's, it passes the same 260,728 bits. On top-19's final netlist with slice-11's it passes 262,512 bits (the chains grew with the slice). Flat timing of the strip (tests/flat/run.sh) has not been run on top-19 and slice-11; on top-17w and slice-9w it failed 4 of 9 sessions: setup -16.6 ps at SS at clock-gate enables of slice 3's configuration, reached from the top's reset stage at its mouth, and hold -14.8 ps at FF on the top's command inputs (the flat session counts the slices' registers in the top's port budgets); shift at FF now passes (runs/eleventh_pass.rst, signoff/pending flat-timing). `make signoff` as a whole, from a clean checkout, has not been run: on the thirteenth pass's builds its sign-off runs, targets, floorplan and shift steps were run one by one, and flat timing and the IR steps were not (runs/thirteenth_pass.rst).
 
 ## Documents
 
