@@ -463,7 +463,7 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - 0.0 placed, -2.2 after the tree, -8.8 at global route, -2.6 routed, 0.0 after the swaps
      - +3.4 after the tree, +5.5 at global route, -1.4 routed, +1.0 after the swaps, -1.7 at FF in sign-off
      - none at global route (15.12% used)
-     - 0 after the detailed route (36 min at twelve threads, peak 16.9 GB); TOP_DRC
+     - 0 after the detailed route (36 min at twelve threads, peak 16.9 GB); sign-off routing passes, its drc had not ended when the pass was recorded
      - 16,375 at synthesis / 982.692 x 217.890 um
      - thirteenth pass
 

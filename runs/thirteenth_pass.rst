@@ -218,7 +218,12 @@ exists in func mode too. The entries for those paths named the flops that ended 
 write pointer and state, and its words); the entry now takes every flop of u_range_ingress to a lockup latch,
 with the same reason (scan path only, read only in shift). The second run, on 52e0484's checks, began at 06:09:
 
-TOP_SIGNOFF_RESULT
+At 07:35, after 5,120 s, the run's drc check had not ended, and the levels check, which reads the slice's run
+(SIGNOFF FAIL), comes after it; the pass was recorded without waiting for them, so the top's figures in
+runs/signoff.csv are still top-17w's. The checks that had ended: 23 passed (lock, size, structure, design, equiv,
+placement, grid, parasitics, bench, corners, power, crossings, coverage, lvs, exceptions, clocks, constrained,
+sdc, rtl, macros, routing, gatesim, mutants with 29 of 30 and 19 of 20, survivors 7 and 105), two failed
+(electrical, slack) and one is open (ir).
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Schelde-SVC is the depth-adaptive surround-view compositor of an automotive visi
 
 ![svc_slice after detailed routing, slice-9r (slice-9v keeps its wires), final database with the routed repair](runs/svc_slice_route.png)
 
-The design is **not signed off**. In the thirteenth pass (runs/thirteenth_pass.rst) both levels were built again from synthesis on the RTL of 577526c, where the cache's advance no longer has a register of its own and the top's slice reset stage drives the slice's reset with no gate after its flop. Slice-11 meets timing in its complete sign-off run (setup +5.0 ps, hold +2.2 ps) but fails its electrical check on one scan enable net of the cache's clock gates (358.8 ps against 320 ps) and stays open on size and on the RTL comparison. Top-19, built against slice-11's final views and taken from its first detailed route straight to the threshold swaps, fails its electrical check on the channel stages' bus nets (390.5 ps) and hold by 1.7 ps on one scan input at FF, and stays open on IR drop and on the slice's run. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
+The design is **not signed off**. In the thirteenth pass (runs/thirteenth_pass.rst) both levels were built again from synthesis on the RTL of 577526c, where the cache's advance no longer has a register of its own and the top's slice reset stage drives the slice's reset with no gate after its flop. Slice-11 meets timing in its complete sign-off run (setup +5.0 ps, hold +2.2 ps) but fails its electrical check on one scan enable net of the cache's clock gates (358.8 ps against 320 ps) and stays open on size and on the RTL comparison. Top-19, built against slice-11's final views and taken from its first detailed route straight to the threshold swaps, fails its electrical check on the channel stages' bus nets (390.5 ps) and hold by 1.7 ps on one scan input at FF, and stays open on IR drop; its run's drc and levels checks had not ended when this was written, and levels reads the slice's failed run. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
 
 ## RTL freeze
 
@@ -40,7 +40,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | sign-off of the slice | SIGNOFF PASS | slice-11, complete run with --record: SIGNOFF FAIL with 22 checks passed (lock, structure, design, equiv, bench, placement, crossings, coverage, lvs, grid, parasitics, corners, power, exceptions, constrained, sdc, macros, ir, gatesim, routing, drc, mutants); failed: electrical (15 scan enable pins of the cache's clock gates at up to 358.8 ps against 320 ps, one net), and slack and clocks only on pending rows with nothing left to cover (setup +5.0 ps, hold +2.2 ps; rows removed since); open: size (133,560 cells against 52,000) and rtl (24 registers differ) | `signoff run signoff/svc_slice.toml --record` on c14bb2c, 5,122 s; runs/thirteenth_pass.rst |
 | static IR, top at workload power (own stand-in) | 1.8% | VDD 1.122% and VSS 2.007% (fails) at clkbuf_macro_1 between the register files, with each slice's current drawn along its straps; sign-off's ir check reads 2.898% VSS and 2.762% VDD at a slice's node on top-17w | tests/ir group func on top-17w (as on top-17v), not run on top-19, whose sign-off ir check reads 2.683% VSS and 2.459% VDD at slice nodes; runs/svc_top_workload_VSS.png |
 | boundary skew | slice port registers and channel stage within 30 ps | 52.3 to 73.7 ps at SS, 31.9 to 49.5 ps at FF (fails); a slice's own 251 port registers span 52.3 ps at SS | tests/checks/targets.tcl on top-19's and slice-11's final databases, thirteenth pass |
-| sign-off of the top | SIGNOFF PASS | top-17w, complete run with --record: SIGNOFF OPEN with 27 checks passed (lock, size, structure, design, crossings, bench, placement, equiv, coverage, parasitics, electrical, slack, corners, power, grid, gatesim, constrained, clocks, exceptions, sdc, rtl, macros, routing, mutants, lvs, drc, goals); open: ir (2.898% VSS and 2.762% VDD at a slice's node against 1.8%) and levels (the slice's run is not PASS) | `signoff run signoff/svc_top.toml --record` on db2353d, 3,600 s; runs/eleventh_pass.rst |
+| sign-off of the top | SIGNOFF PASS | top-19, complete run with --record, not ended when this was written (its drc check was still running after 5,120 s): 23 checks passed (lock, size, structure, design, equiv, placement, grid, parasitics, bench, corners, power, crossings, coverage, lvs, exceptions, clocks, constrained, sdc, rtl, macros, routing, gatesim, mutants); failed: slack (hold -1.7 ps at FF on scan_in[45]) and electrical (53 channel bus pins at up to 390.5 ps at SS); open: ir (2.683% VSS, 2.459% VDD against 1.8%); drc and levels not yet reported, and levels reads the slice's run, which failed | `signoff run signoff/svc_top.toml --record` on 52e0484; runs/thirteenth_pass.rst |
 
 `signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s, at 9a057fd in 953 s, at 9d4197d in 1,145 s, at 1109bf5 in 807 s, at 51c82ef in 1,038 s, at 9471add in 1,145 s, at d4d02f6 in 886 s, at ca4ce50 in 762 s, at c96931f in 895 s, at 7cc8b7b in 993 s and at 52e0484 in 1,201 s (it failed at 737ba33 on the top's early sign-off, mended in 9471add). The shift simulation (tests/scan/shift.py) passes on top-16's netlist with slice-9's final netlist (260,728 bits of all 64 chains), and on the third pass's stitched netlists with their chain map (258,904 bits), where it fails with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). On top-17g's final netlist with slice-9r's, on top-17v's with slice-9v's and on top-17w's with slice-9w's, it passes the same 260,728 bits. On top-19's final netlist with slice-11's it passes 262,512 bits (the chains grew with the slice). Flat timing of the strip (tests/flat/run.sh) has not been run on top-19 and slice-11; on top-17w and slice-9w it failed 4 of 9 sessions: setup -16.6 ps at SS at clock-gate enables of slice 3's configuration, reached from the top's reset stage at its mouth, and hold -14.8 ps at FF on the top's command inputs (the flat session counts the slices' registers in the top's port budgets); shift at FF now passes (runs/eleventh_pass.rst, signoff/pending flat-timing). `make signoff` as a whole, from a clean checkout, has not been run: on the thirteenth pass's builds its sign-off runs, targets, floorplan and shift steps were run one by one, and flat timing and the IR steps were not (runs/thirteenth_pass.rst).
 
