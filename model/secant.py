@@ -231,7 +231,8 @@ def _pass(regs, grid, eye, direction, state):
     rho2 = (x * x + y * y) >> 12
     w = (z * inverse_k) >> 12
     wr = w - rho2
-    dot = (x >> 6) * (direction[0] >> 8) + (y >> 6) * (direction[1] >> 8)
+    # P.D with the direction in its full 2**-18, cut to 2**-10 after the sum
+    dot = ((x >> 6) * direction[0] + (y >> 6) * direction[1]) >> 8
     divisor = b + (scale << 10)
     divisor_position, divisor_mantissa = _normalize(divisor, 24)
     divisor_shift = divisor_position + 4
@@ -272,11 +273,12 @@ def _pass(regs, grid, eye, direction, state):
         major_is_y = _magnitude(y_fine) > _magnitude(x_fine)
         coordinate, rate = (y, direction[1]) if major_is_y else (x, direction[0])
         minor_coordinate, minor_rate = (x, direction[0]) if major_is_y else (y, direction[1])
-        rate_negated = (rate if coordinate < 0 else -rate) >> 8
-        minor_rate_negated = (minor_rate if minor_coordinate < 0 else -minor_rate) >> 8
+        # the rates in the direction's full 2**-18, and the sum cut by 8 bits to the slope term's scale
+        rate_negated = rate if coordinate < 0 else -rate
+        minor_rate_negated = minor_rate if minor_coordinate < 0 else -minor_rate
         if point_long > b:
             rate_negated = rate_negated - (rate_negated >> 3) + (minor_rate_negated >> 1)
-        denominator = (term << 2) + (hw >> 8) * rate_negated
+        denominator = ((term << 10) + (hw >> 8) * rate_negated) >> 8
         hw_position = _fold(hw).bit_length() - 1 if _fold(hw) else 0
         hw_shift = max(0, hw_position - 24)
         step_residual = hw >> hw_shift

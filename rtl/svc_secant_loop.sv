@@ -401,8 +401,8 @@ module svc_secant_loop
 
     assign square_x = pass_at_point ? point_x : 24'(dot_x);
     assign square_y = pass_at_point ? point_y : 24'(dot_y);
-    assign square_dx = pass_at_point ? point_x : 24'($signed(stage[3].dx[21:8]));
-    assign square_dy = pass_at_point ? point_y : 24'($signed(stage[3].dy[21:8]));
+    assign square_dx = pass_at_point ? point_x : 24'(stage[3].dx);
+    assign square_dy = pass_at_point ? point_y : 24'(stage[3].dy);
     assign height_operand = pass_at_point ? point_z : 24'($signed(stage[3].dz));
 
     svc_product_sum #(
@@ -427,9 +427,9 @@ module svc_secant_loop
     );
 
     svc_product_sum #(
-      .A1_WIDTH(18), .B1_WIDTH(14), .A2_WIDTH(18), .B2_WIDTH(14), .C_WIDTH(2), .OUT_WIDTH(50)
+      .A1_WIDTH(18), .B1_WIDTH(22), .A2_WIDTH(18), .B2_WIDTH(22), .C_WIDTH(2), .OUT_WIDTH(50)
     ) u_dot (
-      .clk(clk), .a1(dot_x), .b1(stage[3].dx[21:8]), .a2(dot_y), .b2(stage[3].dy[21:8]),
+      .clk(clk), .a1(dot_x), .b1(stage[3].dx), .a2(dot_y), .b2(stage[3].dy),
       .addend(2'sd0), .sum(dot_product)
     );
 
@@ -444,10 +444,11 @@ module svc_secant_loop
     );
   end
 
-  // squares and height at S4, slope terms at S5
+  // squares and height at S4, slope terms at S5; P.D takes the direction in its full 2^-18 and is cut to 2^-10
+  // after the sum
   assign radius_square = square_product[49:12];
   assign height = height_product[48:12];
-  assign dot_sum = dot_product[32:0];
+  assign dot_sum = dot_product[40:8];
   assign height_rate = height_rate_product[46:14];
 
   logic signed [36:0] height_late;
@@ -644,10 +645,10 @@ module svc_secant_loop
   logic signed [24:0] wall_slope_late;
   logic x_negative;
   logic y_negative;
-  logic signed [14:0] major_rate;
-  logic signed [14:0] minor_rate;
-  logic signed [14:0] radius_rate;
-  logic signed [14:0] radius_rate_late;
+  logic signed [22:0] major_rate;
+  logic signed [22:0] minor_rate;
+  logic signed [22:0] radius_rate;
+  logic signed [22:0] radius_rate_late;
 
   always_ff @(posedge clk) begin
     wall_slope <= 25'((35'(height_rate) - (35'(dot_sum) <<< 1)) >>> 10);
@@ -659,14 +660,14 @@ module svc_secant_loop
     .clk(clk), .in(wall_slope), .out(wall_slope_late)
   );
 
-  // minus the rates of both legs and of the point radius, signs flipped
+  // minus the rates of both legs and of the point radius, signs flipped, in the direction's full 2^-18
   always_ff @(posedge clk) begin
     if (major_is_y) begin
-      major_rate <= 15'((y_negative ? 23'(stage[3].dy) : -23'(stage[3].dy)) >>> 8);
-      minor_rate <= 15'((x_negative ? 23'(stage[3].dx) : -23'(stage[3].dx)) >>> 8);
+      major_rate <= y_negative ? 23'(stage[3].dy) : -23'(stage[3].dy);
+      minor_rate <= x_negative ? 23'(stage[3].dx) : -23'(stage[3].dx);
     end else begin
-      major_rate <= 15'((x_negative ? 23'(stage[3].dx) : -23'(stage[3].dx)) >>> 8);
-      minor_rate <= 15'((y_negative ? 23'(stage[3].dy) : -23'(stage[3].dy)) >>> 8);
+      major_rate <= x_negative ? 23'(stage[3].dx) : -23'(stage[3].dx);
+      minor_rate <= y_negative ? 23'(stage[3].dy) : -23'(stage[3].dy);
     end
   end
 
@@ -678,7 +679,7 @@ module svc_secant_loop
     end
   end
 
-  svc_delay #(.WIDTH(15), .DEPTH(11)) u_radius_rate_delay (
+  svc_delay #(.WIDTH(23), .DEPTH(11)) u_radius_rate_delay (
     .clk(clk), .in(radius_rate), .out(radius_rate_late)
   );
 
@@ -768,8 +769,9 @@ module svc_secant_loop
   logic signed [39:0] numerator_held;
   logic signed [25:0] numerator_scaled;
 
+  // the rate term in 2^-8 of the slope term's scale, cut to it after the sum
   svc_product_sum #(
-    .A1_WIDTH(32), .B1_WIDTH(15), .A2_WIDTH(25), .B2_WIDTH(19), .SHIFT2(2), .OUT_WIDTH(48)
+    .A1_WIDTH(32), .B1_WIDTH(23), .A2_WIDTH(25), .B2_WIDTH(19), .SHIFT2(10), .OUT_WIDTH(56), .DROP(8)
   ) u_newton (
     .clk(clk), .a1(numerator[39:8]), .b1(radius_rate_late), .a2(wall_slope_late), .b2({1'b0, step_divisor[23:6]}),
     .addend(2'sd0), .sum(newton_denominator)

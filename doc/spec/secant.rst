@@ -16,7 +16,7 @@ The start estimate t0 is the floor hit −E_z/D_z, formed with a seed reciprocal
 Every pass evaluates the point at its estimate, reads the grid word of the point's sector, classes the pass as a floor or a wall pass and takes one Newton step. A pass is a floor pass when R² ≥ ρ² at the point, t < FAR_T and D_z < 0, and either the pass before was a floor pass or the point lies below the floor (z < 0). The start counts as a floor pass, so pass 1 is a floor pass exactly when the floor hit lies inside R.
 
 * A floor pass steps on the floor residual z with the slope D_z, Δt = z/D_z. z is linear in t, so the first floor step removes the seed error and the next ones only the rounding.
-* A wall pass steps on H/(ρ̂ + ρ̂*), where H = w − ρ² + R² and w = z/k. ρ̂ estimates the point's radius ρ and ρ̂* the radius √(R² + w) at which H would vanish, so for a radial ray with R and w held H/(ρ + ρ*) equals ρ* − ρ, which is linear in t, where z − k·(ρ² − R²) grows with t². Both are formed as the larger leg plus a share of the smaller, max(u, 7u/8 + v/2) for legs u ≥ v, which is within 3% of √(u² + v²): ρ̂ from the legs b = max(\|x\|, \|y\|) and a = min(\|x\|, \|y\|), and ρ̂* from R and √w_ref, where w_ref = max(w, E_z/k, 0) and the root comes from the leading one and a 32-entry table, within 2%. w_ref takes the eye's height because a ray that comes down toward the wall from a far start meets it higher than its start point. The step is Δt = H·(ρ̂ + ρ̂*)/((w′ − 2·P·D)(ρ̂ + ρ̂*) − H·ρ̂′), where w′ = D_z/k and ρ̂′ is the rate of ρ̂ formed from the rates of the two legs (the sign of each coordinate times its direction component), with ρ̂* and the change of R along the ray left out of the slope. The residual that the acceptance rule reads is G = H/(b + c), with the residual scale c from BOWL_K.
+* A wall pass steps on H/(ρ̂ + ρ̂*), where H = w − ρ² + R² and w = z/k. ρ̂ estimates the point's radius ρ and ρ̂* the radius √(R² + w) at which H would vanish, so for a radial ray with R and w held H/(ρ + ρ*) equals ρ* − ρ, which is linear in t, where z − k·(ρ² − R²) grows with t². Both are formed as the larger leg plus a share of the smaller, max(u, 7u/8 + v/2) for legs u ≥ v, which is within 3% of √(u² + v²): ρ̂ from the legs b = max(\|x\|, \|y\|) and a = min(\|x\|, \|y\|), and ρ̂* from R and √w_ref, where w_ref = max(w, E_z/k, 0) and the root comes from the leading one and a 32-entry table, within 2%. w_ref takes the eye's height because a ray that comes down toward the wall from a far start meets it higher than its start point. The step is Δt = H·(ρ̂ + ρ̂*)/((w′ − 2·P·D)(ρ̂ + ρ̂*) − H·ρ̂′), where w′ = D_z/k and ρ̂′ is the rate of ρ̂ formed from the rates of the two legs (the sign of each coordinate times its direction component), with ρ̂* and the change of R along the ray left out of the slope. P·D and ρ̂′ take the direction in its full 2⁻¹⁸: from a far start the step spans nearly the whole distance to the wall, and the denominator is the difference of two terms, so a direction cut to 2⁻¹⁰ there moves the landing point by metres, past the eye for a wall within a few metres of it. P·D is cut to the slope's scale after its sum, and H·ρ̂′ after the sum of the denominator's two products. The residual that the acceptance rule reads is G = H/(b + c), with the residual scale c from BOWL_K.
 
 The class is taken again in every pass because the start can lie on the wrong side of the rim. A point above the floor inside R lies in front of the wall, so a wall pass that lands there stays on the wall. A wall pass that lands below the floor inside R has passed the floor hit, which is then the first crossing, and the next pass steps onto the floor. A floor pass that lands outside R, where the floor hit lies beyond the rim, turns to the wall.
 
@@ -371,6 +371,9 @@ The same script judges the RTL against exact crossings in double precision, with
      - as above
    * - constant_2
      - the same rays on a constant 6 m grid, 1/k = 2 m
+     - as above
+   * - far_2000, far_1500, far_offaxis
+     - 512 horizontal rays of a constant bowl from a FAR_T start: R = 5 m, 1/k = 2 m, E = (0.012, −0.015, 1.8 m), FAR_T = 2000 m, its first ray D = (0.79492, 0.63502, 0); R = 7.5 m, 1/k = 4 m, E = (−0.021, 0.027, 1.25 m), FAR_T = 1500 m; R = 6 m, 1/k = 1 m, E = (1.4, −1.3, 2.6 m), 1.9 m off the axis, FAR_T = 2000 m; c = 8 m, both bounds at their largest
      - as above
    * - azimuth
      - svc_azimuth alone (``tb_azimuth.sv``, ``azimuth_points.py``): 131,072 points on a circle of 6 m, and 65,896 random and octant-edge points from 0.5 to 200 m

@@ -12,6 +12,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(__file__))
 import measure_accuracy  # noqa: E402
 
+# eye and FAR_T of the scale and alternating cases
 EYE = (0.0, 0.0, 2.0)
 FAR_T = 100.0
 SCALES = (1.0, 2.0, 4.0, 8.0, 16.0, 32.0, 63.75)
@@ -22,15 +23,34 @@ FOCAL_PIXELS = 300.0
 CAMERA_DISTANCE = 4.0
 PIXEL_LIMIT = 3.0 / 64.0
 
+# Horizontal wall rays of constant bowls started at FAR_T = 1500 or 2000 m, from eyes near the bowl axis and 2 m off
+# it: eye (m), radius (m), 1/k (m), FAR_T (m) and a first direction of each case (specification, Secant loop, Start
+# and steps: the first wall step lands near the wall whatever c is).
+FAR_CASES = {
+    "far_2000": ((0.012, -0.015, 1.8), 5.0, 2.0, 2000.0, (0.79492, 0.63502, 0.0)),
+    "far_1500": ((-0.021, 0.027, 1.25), 7.5, 4.0, 1500.0, None),
+    "far_offaxis": ((1.4, -1.3, 2.6), 6.0, 1.0, 2000.0, None),
+}
+
 # one ray in this many is also traced by measure_accuracy.exact_crossing
 CROSS_CHECK_SPACING = 16
 
 
 def case_names():
-    return [f"scale_{c:g}" for c in SCALES] + [f"alternating_{k:g}" for k in INVERSE_KS] + ["constant_2"]
+    return [f"scale_{c:g}" for c in SCALES] + [f"alternating_{k:g}" for k in INVERSE_KS] + ["constant_2"] \
+        + list(FAR_CASES)
 
 
 def setup(name):
+    if name in FAR_CASES:
+        eye, radius, inverse_k, far_t, first = FAR_CASES[name]
+        generator = random.Random(name)
+        directions = [first] if first else []
+        while len(directions) < 512:
+            azimuth = 2 * math.pi * generator.random()
+            directions.append((math.cos(azimuth), math.sin(azimuth), 0.0))
+        return dict(kind="far", radii=[radius] * 256, inverse_k=inverse_k, scale=8.0, bounds=(0xFFFFFF, 0xFFFFFF),
+                    directions=directions, eye=eye, far_t=far_t)
     kind, value = name.split("_")
     value = float(value)
     if kind == "scale":
@@ -57,18 +77,19 @@ def setup(name):
             elevation = math.radians(6 + 10 * generator.random())
             directions.append((math.cos(elevation) * math.cos(azimuth), math.cos(elevation) * math.sin(azimuth),
                                -math.sin(elevation)))
-    return dict(kind=kind, radii=radii, inverse_k=inverse_k, scale=scale, bounds=bounds, directions=directions)
+    return dict(kind=kind, radii=radii, inverse_k=inverse_k, scale=scale, bounds=bounds, directions=directions,
+                eye=EYE, far_t=FAR_T)
 
 
 def registers(case):
     regs = [0] * 32
     for axis in range(3):
-        regs[axis] = int(round(EYE[axis] * 2 ** 14)) & 0xFFFFFF
+        regs[axis] = int(round(case["eye"][axis] * 2 ** 14)) & 0xFFFFFF
     scale = int(round(case["scale"] * 4))
     inverse_k = int(round(case["inverse_k"] * 2 ** 12))
     assert 4 <= scale <= 255 and 0 < inverse_k < 1 << 24
     regs[0x0E] = (scale << 24) | inverse_k
-    regs[0x0F] = int(round(FAR_T * 2 ** 13))
+    regs[0x0F] = int(round(case["far_t"] * 2 ** 13))
     regs[0x10], regs[0x11] = case["bounds"]
     return regs
 
@@ -92,17 +113,25 @@ def radius_at(radii, azimuth):
     return radii[sector] + (radii[(sector + 1) % 256] - radii[sector]) * fraction
 
 
-def crossing(radii, k, direction):
-    """First crossing of a ray from the eye on the bowl axis, where R is constant along the ray."""
+def crossing(case, radii, k, direction):
+    """First crossing of a ray from an eye on the bowl axis, where R is constant along the ray, or from any eye of a
+    constant bowl: the root of k (|E + t D|^2 - R^2) = E_z + t D_z."""
+    eye = case["eye"]
     horizontal = math.hypot(direction[0], direction[1])
     radius = radius_at(radii, math.atan2(direction[1], direction[0]))
-    if direction[2] < 0 and -EYE[2] / direction[2] * horizontal <= radius:
-        t = -EYE[2] / direction[2]
+    if case["kind"] == "far":
+        assert direction[2] == 0
+        a = k * horizontal ** 2
+        b = 2 * k * (eye[0] * direction[0] + eye[1] * direction[1])
+        c = k * (eye[0] ** 2 + eye[1] ** 2 - radius ** 2) - eye[2]
+        t = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
+    elif direction[2] < 0 and -eye[2] / direction[2] * horizontal <= radius:
+        t = -eye[2] / direction[2]
     else:
         a = k * horizontal ** 2
-        t = (direction[2] + math.sqrt(direction[2] ** 2 + 4 * a * (EYE[2] + k * radius ** 2))) / (2 * a)
-    assert 0 < t < FAR_T
-    return t, np.array(EYE) + t * np.array(direction)
+        t = (direction[2] + math.sqrt(direction[2] ** 2 + 4 * a * (eye[2] + k * radius ** 2))) / (2 * a)
+    assert 0 < t < case["far_t"]
+    return t, np.array(eye) + t * np.array(direction)
 
 
 def write(name, folder):
@@ -136,7 +165,7 @@ def name_of(folder):
 
 def cross_check(case, k, exacts):
     # the closed form must agree with the project's sampled crossing
-    view = dict(eye=EYE, diru=(0.0, 0.0, 0.0), dirv=(0.0, 0.0, 0.0), bowl_k=k, far_t=FAR_T)
+    view = dict(eye=case["eye"], diru=(0.0, 0.0, 0.0), dirv=(0.0, 0.0, 0.0), bowl_k=k, far_t=case["far_t"])
     _, radii = grid_words(case["radii"])
     worst = 0.0
     for ray in range(0, len(exacts), CROSS_CHECK_SPACING):
@@ -161,7 +190,7 @@ def check(name, folder):
     case = setup(name)
     k = 2 ** 12 / int(round(case["inverse_k"] * 2 ** 12))
     _, radii = grid_words(case["radii"])
-    exacts = [crossing(radii, k, d) for d in case["directions"]]
+    exacts = [crossing(case, radii, k, d) for d in case["directions"]]
     hits = read_hits(folder, len(exacts))
     agreement = cross_check(case, k, exacts)
     misses = []
