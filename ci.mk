@@ -12,7 +12,7 @@ CI_OPENROAD := openroad -exit -no_init
 CI_STAGE := 3_1_global_place
 CI_DATABASE := build/svc_slice/$(CI_STAGE).odb
 
-.PHONY: ci ci-parts ci-lock ci-function-svc_slice ci-function-svc_top ci-place ci-views
+.PHONY: ci ci-parts ci-lock ci-function-svc_slice ci-function-svc_top ci-place ci-views ci-unit-secant
 .PHONY: ci-early-svc_slice ci-early-svc_top ci-scan ci-floorplan ci-bad-inputs ci-bad-placement ci-bad-constraints
 
 define ci_timed
@@ -31,7 +31,8 @@ ci:
 	  echo "ci: all parts $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(CI_DIR)/times.txt; \
 	  exit $$status
 
-ci-parts: ci-lock ci-function-svc_slice ci-function-svc_top ci-early-svc_slice ci-early-svc_top ci-floorplan ci-bad-constraints
+ci-parts: ci-lock ci-function-svc_slice ci-function-svc_top ci-early-svc_slice ci-early-svc_top ci-floorplan ci-bad-constraints \
+  ci-unit-secant
 
 ci-lock:
 	$(call ci_timed,signoff lock)
@@ -41,6 +42,10 @@ ci-function-svc_slice:
 
 ci-function-svc_top:
 	$(call ci_timed,signoff run signoff/svc_top.toml --only $(CI_TOP_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(CI_DIR)/top)
+
+# the secant loop against its model bit for bit and against exact crossings, far starts among them
+ci-unit-secant:
+	$(call ci_timed,{ env SECANT_BUILD=$(CI_DIR)/secant sh tests/unit/secant/run.sh > $(CI_DIR)/unit_secant.log 2>&1 || { tail -40 $(CI_DIR)/unit_secant.log; false; }; })
 
 ci-place:
 	$(call ci_timed,$(MAKE) --no-print-directory global-place-svc_slice)

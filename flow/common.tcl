@@ -190,6 +190,16 @@ proc port_names {pattern} {
   return [lsort -dictionary $names]
 }
 
+# a pin by its full name, whose brackets are not patterns (a bus pin of a macro is found by its plain name); none for
+# a port or a name that matches nothing
+proc pin_named {name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet $name]
+  }
+  return $pin
+}
+
 proc save_stage {name} {
   write_db $::build_dir/$name.odb
 }

@@ -2,8 +2,8 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/$::env(DESIGN)/setup.tcl
 
 read_libraries $macros $blocks
-# the routed level after its threshold swaps (ROUTED, 5_vt)
-read_db $build_dir/[expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "5_vt"}].odb
+# the routed level after its threshold swaps and patch (ROUTED, 5_patch)
+read_db $build_dir/[expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "5_patch"}].odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_kit_rc

@@ -166,21 +166,22 @@ build/$(1)/5_vt.odb: build/$(1)/5_vt.stamp
 	done
 	cat build/$(1)/5_vt.log.round* > build/$(1)/5_vt.log
 
-# a buffer for the far loads of each net over its slew limit at the extracted parasitics, every other wire kept
-# (not yet on the final database's path: tried on a copy of slice-11's swapped database)
-build/$(1)/5_slew.stamp: build/$(1)/5_vt.odb flow-force
-	$$(call flow_stamp,build/$(1)/5_vt.odb flow/slew.tcl flow/route_eco.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
+# patch of the swapped level: a buffer for the far loads of each net over its slew limit and one in front of each
+# endpoint under the hold target, every other wire kept
+build/$(1)/5_patch.stamp: build/$(1)/5_vt.odb flow-force
+	$$(call flow_stamp,build/$(1)/5_vt.odb flow/patch.tcl flow/route_eco.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
 
-build/$(1)/5_slew.odb: build/$(1)/5_slew.stamp
+build/$(1)/5_patch.odb: build/$(1)/5_patch.stamp
 	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_ROUTE_THREADS) SDC=constraints/$(1).func.sdc ROUTED=$$(FLOW_ROUTED_$(1)) \
-	  openroad -exit -no_init flow/slew.tcl > build/$(1)/5_slew.log 2>&1
+	  PATCH_HOLD_TARGET=$$(word 2,$$(FLOW_VT_TARGETS_$(1))) \
+	  openroad -exit -no_init flow/patch.tcl > build/$(1)/5_patch.log 2>&1
 
 # final database, netlist, parasitics and clock latency
-build/$(1)/6_final.stamp: build/$(1)/5_vt.odb flow-force
-	$$(call flow_stamp,build/$(1)/5_vt.odb flow/final.tcl flow/final_report.tcl flow/tree.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
+build/$(1)/6_final.stamp: build/$(1)/5_patch.odb flow-force
+	$$(call flow_stamp,build/$(1)/5_patch.odb flow/final.tcl flow/final_report.tcl flow/tree.tcl flow/$(1)/setup.tcl $(flow_common) constraints/$(1)*.sdc $(3) $(6))
 
 build/$(1)/6_final.odb: build/$(1)/6_final.stamp
-	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) SDC=constraints/$(1).func.sdc ROUTED=5_vt \
+	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) SDC=constraints/$(1).func.sdc ROUTED=5_patch \
 	  openroad -exit -no_init flow/final.tcl > build/$(1)/6_final.log 2>&1
 	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_THREADS) SDC=constraints/$(1).func.sdc \
 	  openroad -exit -no_init flow/final_report.tcl > build/$(1)/6_final_report.log 2>&1
@@ -204,7 +205,7 @@ build/$(1)/handoff/$(1).lef: build/$(1)/6_final.odb build/$(1)/6_final.gds flow/
 	cp build/$(1)/6_final.gds build/$(1)/handoff/$(1).gds
 	cp build/$(1)/chains.txt build/$(1)/handoff/$(1).chains.txt
 
-.PHONY: scan-$(1) cts-$(1) global-route-$(1) route-$(1) eco-place-$(1) eco-$(1) eco2-place-$(1) eco2-$(1) vt-$(1) slew-$(1) final-$(1) gds-$(1) handoff-$(1)
+.PHONY: scan-$(1) cts-$(1) global-route-$(1) route-$(1) eco-place-$(1) eco-$(1) eco2-place-$(1) eco2-$(1) vt-$(1) patch-$(1) final-$(1) gds-$(1) handoff-$(1)
 handoff-$(1): build/$(1)/handoff/$(1).lef
 scan-$(1): build/$(1)/3_scan.odb
 cts-$(1): build/$(1)/4_cts.odb
@@ -215,7 +216,7 @@ eco-$(1): build/$(1)/5_eco.odb
 eco2-place-$(1): build/$(1)/5_eco2_place.odb
 eco2-$(1): build/$(1)/5_eco2.odb
 vt-$(1): build/$(1)/5_vt.odb
-slew-$(1): build/$(1)/5_slew.odb
+patch-$(1): build/$(1)/5_patch.odb
 final-$(1): build/$(1)/6_final.odb
 gds-$(1): build/$(1)/6_final.gds
 

@@ -2,12 +2,15 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/$::env(DESIGN)/setup.tcl
 source [file dirname [info script]]/route_eco.tcl
 
-# Slew repair of the routed level after its threshold swaps (5_vt to 5_slew). Each net with a pin over its slew
-# limit at the extracted parasitics gets one buffer for its far loads, placed among them; every other cell keeps
-# its place and every other net its wires. A level with no such pin is saved as it is, without a route.
+# Patch of the routed level after its threshold swaps (5_vt to 5_patch). Each net with a pin over its slew limit
+# at the extracted parasitics gets one buffer for its far loads, and each endpoint whose hold slack lies under the
+# level's target (PATCH_HOLD_TARGET, ps) gets a small buffer in front of it where its setup slack allows; every
+# other cell keeps its place and every other net its wires. A level with nothing to patch is saved as it is.
 # On slice-11 the scan enable of the cache's split clock gates (one net of 86 loads reaching 70 um from its
 # driver) read 359 ps at SS against the gates' 320 ps after the route, where the estimate of the global route
-# had passed it. The routed repair of flow/eco.tcl routes every net again, which cost slice-10 100 ps of setup.
+# had passed it; on top-19, 53 channel bus pins read up to 391 ps, each the one load of an INVx1 93 um away, and
+# one scan input's hold read -1.7 ps at FF in sign-off. The routed repair of flow/eco.tcl routes every net again,
+# which cost slice-10 100 ps of setup.
 read_libraries $macros $blocks
 read_db $build_dir/5_vt.odb
 set ::clock_tree_built 1
@@ -20,11 +23,18 @@ set block [ord::get_db_block]
 if {![info exists route_end_iteration]} {
   set route_end_iteration 64
 }
+set hold_target $::env(PATCH_HOLD_TARGET)
+# setup slack (ps) that an endpoint keeps after a hold buffer of about 30 ps at SS, and the most buffers a run adds
+set hold_setup_guard 50.0
+set hold_most 300
 
-# The threshold swaps keep every wire, so the parasitics of the routed stage that they start from serve.
+# The threshold swaps keep every wire, so the parasitics of the routed stage that they start from serve, read for
+# each corner (see flow/vt.tcl).
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/$::env(ROUTED).spef
 }
+puts [format "patch: before, setup %.1f ps, hold %.1f ps, %d slew pins over" [worst_slack -max] [worst_slack -min] \
+  [sta::max_slew_violation_count]]
 
 # pins over their limit, read from the checker's report
 tee -variable report -quiet {report_check_types -max_slew -violators -digits 1}
@@ -34,12 +44,42 @@ foreach line [split $report \n] {
     set net [get_nets -of_objects [get_pins $pin]]
     dict set nets [get_full_name $net] $limit
   } elseif {[string match *VIOLATED* $line]} {
-    error "slew: unread line of the slew report: $line"
+    error "patch: unread line of the slew report: $line"
   }
 }
-puts "slew: [sta::max_slew_violation_count] pins over their limit on [dict size $nets] nets"
-if {![dict size $nets]} {
-  save_stage 5_slew
+puts "patch: [sta::max_slew_violation_count] pins over their slew limit on [dict size $nets] nets"
+
+# endpoints under the hold target, each with its setup slack; the path ends are read whole first, since a later
+# query of the timer frees them
+set ends [lmap path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                           -slack_max $hold_target -sort_by_slack] {
+  list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+}]
+set holds {}
+set skipped 0
+foreach end $ends {
+  lassign $end name hold
+  set pin [pin_named $name]
+  if {$pin eq ""} {
+    puts [format "patch: hold %.1f ps at %s left, not a pin" $hold $name]
+    incr skipped
+    continue
+  }
+  # an endpoint with no setup check (a false path) reads as infinite slack
+  set setup [get_property $pin slack_max]
+  if {![string is double -strict $setup]} {
+    set setup 1e30
+  }
+  if {$setup < $hold_setup_guard || [llength $holds] >= $hold_most} {
+    puts [format "patch: hold %.1f ps at %s left, setup slack %.1f ps" $hold $name $setup]
+    incr skipped
+    continue
+  }
+  lappend holds [list $name $hold]
+}
+puts "patch: [llength $holds] endpoints under $hold_target ps of hold take a buffer, $skipped left"
+if {![dict size $nets] && ![llength $holds]} {
+  save_stage 5_patch
   exit
 }
 
@@ -52,31 +92,71 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
-# the far loads of each net: those within 10% of the limit, with a buffer at their centre
-set buffer_cell [lindex [get_lib_cells BUFx8_ASAP7_75t_R] 0]
+# location of a pin or port (um)
+proc pin_xy {pin} {
+  if {[get_property $pin is_port]} {
+    set box [[sta::sta_to_db_port $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+  return [list $x $y]
+}
+
+# The far loads of each net are those within 10% of the limit. Where some loads stay near the driver, the buffer
+# stands at the far loads' centre; where every load is far (a long net to one load), it stands halfway between
+# the driver and them, so that the weak driver sees half the wire.
+set slew_cell [lindex [get_lib_cells BUFx8_ASAP7_75t_R] 0]
 set index 0
 dict for {name limit} $nets {
+  set net [get_nets $name]
+  set all [get_pins -of_objects $net -filter "direction==input"]
   set loads {}
   set xs 0.0
   set ys 0.0
-  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
+  foreach pin $all {
     if {[get_property $pin slew_max] > 0.9 * $limit} {
       lappend loads $pin
-      set iterm [sta::sta_to_db_pin $pin]
-      lassign [$iterm getAvgXY] - x y
+      lassign [pin_xy $pin] x y
       set xs [expr {$xs + $x}]
       set ys [expr {$ys + $y}]
     }
   }
   set count [llength $loads]
-  set x [ord::dbu_to_microns [expr {round($xs / $count)}]]
-  set y [ord::dbu_to_microns [expr {round($ys / $count)}]]
+  set x [expr {$xs / $count}]
+  set y [expr {$ys / $count}]
+  set where "at the far loads' centre"
+  if {$count == [llength $all]} {
+    set drivers [concat [get_pins -quiet -of_objects $net -filter "direction==output"] \
+                   [get_ports -quiet -of_objects $net -filter "direction==input"]]
+    lassign [pin_xy [lindex $drivers 0]] dx dy
+    set x [expr {($x + $dx) / 2}]
+    set y [expr {($y + $dy) / 2}]
+    set where "halfway from the driver"
+  }
+  set x [ord::dbu_to_microns [expr {round($x)}]]
+  set y [ord::dbu_to_microns [expr {round($y)}]]
   incr index
-  insert_buffer -buffer_cell $buffer_cell -net [get_nets $name] -load_pins $loads -location [list $x $y] \
+  insert_buffer -buffer_cell $slew_cell -net $net -load_pins $loads -location [list $x $y] \
     -buffer_name slew_buffer_$index -net_name slew_net_$index
-  puts [format "slew: net %s, %d loads over %.0f ps behind slew_buffer_%d at %.2f %.2f um" $name $count \
-    [expr {0.9 * $limit}] $index $x $y]
+  puts [format "patch: net %s, %d of %d loads over %.0f ps behind slew_buffer_%d %s, %.2f %.2f um" $name $count \
+    [llength $all] [expr {0.9 * $limit}] $index $where $x $y]
 }
+
+# a hold buffer in front of each endpoint, at the endpoint
+set hold_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_R] 0]
+set index 0
+foreach item $holds {
+  lassign $item name hold
+  set pin [pin_named $name]
+  lassign [pin_xy $pin] x y
+  set x [ord::dbu_to_microns [expr {round($x)}]]
+  set y [ord::dbu_to_microns [expr {round($y)}]]
+  incr index
+  insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -load_pins $pin -location [list $x $y] \
+    -buffer_name hold_buffer_$index -net_name hold_net_$index
+  puts [format "patch: hold %.1f ps at %s behind hold_buffer_%d" $hold $name $index]
+}
+
 global_connect
 set new_insts {}
 foreach inst [$block getInsts] {
@@ -85,13 +165,13 @@ foreach inst [$block getInsts] {
   }
 }
 set new_cells [lmap inst $new_insts {$inst getName}]
-puts "slew: new cells [join $new_cells {, }]"
+puts "patch: [llength $new_cells] new cells"
 
 # Only the new buffers move: every other cell is locked while they are legalized, with one site free on each
 # side (see flow/eco.tcl on DRT-1231).
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells [$inst getName]] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -104,7 +184,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# the nets on the new buffers, the split net and the one that each buffer drives, lose their wires
+# the nets on the new buffers, each split net and the one that each buffer drives, lose their wires
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -113,11 +193,11 @@ foreach inst $new_insts {
     }
   }
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_slew_congestion.rpt
-route_eco $block $build_dir 5_slew
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_patch_congestion.rpt
+route_eco $block $build_dir 5_patch
 
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
-save_stage 5_slew
+save_stage 5_patch

@@ -1,4 +1,4 @@
-# procedures of a detailed route that patches a routed level, for eco_route.tcl and slew.tcl
+# procedures of a detailed route that patches a routed level, for eco_route.tcl and patch.tcl
 
 # cells in the same row within reach (um) of the given cells, for the router's stops below
 proc neighbour_insts {block changed reach} {

@@ -87,10 +87,6 @@ proc refresh {} {
   read_routed_parasitics
 }
 
-proc pin_named {name} {
-  return [get_pins [string map {[ \\[ ] \\]} $name]]
-}
-
 set swaps 0
 # slack that the swaps aim for at each check (ps), named for each level in flow.mk
 set setup_target $::env(VT_SETUP_TARGET)

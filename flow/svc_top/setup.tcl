@@ -82,6 +82,19 @@ proc mark_dont_use {} {
   mark_kit_dont_use
   unset_dont_use [get_lib_cells [lmap cell $::hold_delay_cells {string cat */ $cell}]]
 }
+# Slew margin of the design repairs
+# The channel stages' bus nets run up to 93 um between stages. On top-19, whose route went straight to the
+# threshold swaps, 53 of their pins read up to 391 ps at SS after the route against the 320 ps limit, where the
+# estimate of the global route had passed them with the 10% margin of every repair: the top's repairs keep 40%.
+set slew_margin 40
+rename repair_design repair_kit_design
+proc repair_design {args} {
+  set index [lsearch -exact $args -slew_margin]
+  if {$index >= 0 && [lindex $args [expr {$index + 1}]] < $::slew_margin} {
+    lset args [expr {$index + 1}] $::slew_margin
+  }
+  repair_kit_design {*}$args
+}
 set group_gate ICGx4_ASAP7_75t_R
 # clock nets split after the tree where a sink's slew exceeds this estimate at the slow corner
 set clock_split_slew 65.0

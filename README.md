@@ -21,7 +21,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | clock, slice | 1.0 GHz | slice-11 (RTL of 577526c, threshold swaps on its first detailed route): setup +5.0 ps at SS and hold +2.2 ps at FF in sign-off (passes); -8.4 ps at global route and -16.8 / -6.2 ps after the detailed route before the swaps. Slice-10, on the RTL before, stopped at -44.7 ps on u_cache.advance | slice-11 on c14bb2c, thirteenth pass; `signoff run --record` |
 | clock, top | 1.0 GHz | top-19 (RTL of 577526c, against slice-11's final views, threshold swaps on its first detailed route): setup passes and hold -1.7 ps at FF on scan_in[45] in sign-off (fails; the flow's final report read +15.5 / +1.0 ps); -4.6 / +5.5 ps at global route and -2.6 / -1.4 ps after the detailed route before the swaps. On the RTL before, top-17w passed (+8.6 / +1.45 ps) with two routed repair rounds | top-19 on 52e0484, thirteenth pass; `signoff run --record` |
 | throughput | at least 333 pixels per 1000 cycles | 426 | bench run workload in CI at 95a8da7 |
-| accuracy | within 1/16 pixel of double precision | 2,132 disagreements, all on rays next to an obstacle, worst 90.4 pixels (fails); every other ray class within 0.046 pixel. The secant unit bench's exact cases pass: constant bowls from FAR_T starts at every c from 1 to 63.75 m within 0.013 pixel, a grid of 5.8 and 6.2 m in turn within 0.042 pixel (3/64 allowed) | make model and the secant unit bench at 8a72ab1 |
+| accuracy | within 1/16 pixel of double precision | 2,120 disagreements, all on rays next to an obstacle, worst 90.4 pixels (fails); every other ray class within 0.045 pixel. The secant unit bench's exact cases pass: constant bowls from FAR_T starts at every c from 1 to 63.75 m within 0.013 pixel, a grid of 5.8 and 6.2 m in turn within 0.042 pixel, and horizontal wall rays from FAR_T starts of 1500 and 2000 m, near the bowl axis and 1.9 m off it, within 0.016 pixel (3/64 allowed) | make model and the secant unit bench at f788e1b |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at d06a58d |
 | cache hit | at most 9 cycles | 6 to 9 | cache unit bench at 3d01cea |
 | cells, slice | 26,000 planned, 52,000 ceiling | 143,728 at synthesis of 577526c; 133,560 on slice-11's final database, buffers and ties aside, against the 52,000 that sign-off allows (fails) | synthesis of slice-11; sign-off size check |
@@ -60,11 +60,11 @@ The flow, the bench and the checks need these tools on the PATH: the sign-off co
 | `.ci/run` | the test command of CI: installs what is missing and runs `make ci` |
 | `make model` | fixed-point source coordinates against double precision, fails above 1/16 pixel |
 | `make cases` | regenerates the bench cases in tests/cases from the model |
-| `make unit` | the unit benches in tests/unit |
+| `make unit` | the unit benches in tests/unit; make ci runs the secant loop's bench among its parts |
 | `make global-place-svc_slice` | synthesis, floorplan, power grid and global placement, as CI runs them; the stage fails on a constraint that names an object that does not exist, an illegal macro or a supply pin off VDD or VSS |
 | `make ci-bad-constraints` | part of `make ci`: global placement must stop on each of four copies of the slice's constraints with one query that matches nothing |
 | `make ci-bad-placement` | damages copies of the globally placed slice and expects each to fail those checks |
-| `make place-LEVEL`, `scan-LEVEL`, `cts-LEVEL`, `global-route-LEVEL`, `route-LEVEL`, `eco-place-LEVEL`, `eco-LEVEL`, `eco2-LEVEL`, `vt-LEVEL`, `final-LEVEL`, `gds-LEVEL` | each stage of a level (svc_slice or svc_top) and the ones before it; eco-place is the routed repair up to its legal placement, eco its detailed route from the guides, eco2 a second round that keeps untouched wires, vt the threshold swaps on the routed stage that flow/flow.mk names for the level (the slice's first detailed route, the top's second repair round) |
+| `make place-LEVEL`, `scan-LEVEL`, `cts-LEVEL`, `global-route-LEVEL`, `route-LEVEL`, `eco-place-LEVEL`, `eco-LEVEL`, `eco2-LEVEL`, `vt-LEVEL`, `patch-LEVEL`, `final-LEVEL`, `gds-LEVEL` | each stage of a level (svc_slice or svc_top) and the ones before it; eco-place is the routed repair up to its legal placement, eco its detailed route from the guides, eco2 a second round that keeps untouched wires, vt the threshold swaps on the routed stage that flow/flow.mk names for the level (the first detailed route at both levels), patch a buffer for each net over its slew limit and for each endpoint under the level's hold target, which routes only their nets; the final stage reads the patch |
 | `make handoff-LEVEL` | GDS, abstract, Liberty for each corner, netlist, SPEF, SDC of each mode and the chain map of a level |
 | `make signoff` | every level from a clean checkout to its hand-off views, `signoff run` on both, and the project's own checks: flat timing, the shift simulation, the four-state check, targets, floorplan and scan, shift IR and the IR maps |
 | `signoff run signoff/svc_top.toml` | the sign-off of a level (svc_slice first) |
