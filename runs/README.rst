@@ -468,3 +468,13 @@ Every run that decided something, in order. Slack is read with each mode's own S
      - thirteenth pass
 
 The other records are Thirteenth pass, Twelfth pass, Eleventh pass, Tenth pass, Ninth pass, Eighth pass, Seventh pass, Sixth pass, Fifth pass, Fourth pass, Third full pass, Second full pass, First full pass, First synthesis of svc_slice (the per-unit count and PIXEL_INTERVAL), Synthesis mapping, and CI.
+   * - slice-12
+     - f788e1b, flow of 9ae1a1e, built from synthesis
+     - final database and GDS (threshold swaps on the first detailed route, then the patch stage: 7 slew buffers); complete sign-off run with --record
+     - -45.5 placed, -35.5 after the tree, -11.3 at global route, -27.6 routed, +5.2 after the swaps, +4.7 after the patch and in sign-off
+     - -3,248.7 placed, -530.1 after the tree, -255.0 at global route, -302.2 routed, 0.0 after the swaps and the patch
+     - +7.1 after the tree, -4.4 at global route, -4.3 routed, +6.0 after the swaps, +5.7 after the patch and at FF in sign-off
+     - none at global route (25.70% used)
+     - 0 after the detailed route (43 min at twelve threads, peak 36.1 GB) and after the patch's route (19 min, peak 39.8 GB); sign-off drc and routing pass
+     - 144,699 at synthesis / 224.964 x 204.390 um
+     - fourteenth pass

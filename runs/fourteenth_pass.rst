@@ -1,0 +1,163 @@
+Fourteenth pass
+===============
+
+This pass mended the secant loop's wall step from far starts, put a patch stage for slew and hold between the
+threshold swaps and the final database, and built both levels again from synthesis. Slice-12 is the slice of
+f788e1b with the flow of 9ae1a1e, and top-20 the top of the same tree, built against slice-12's final views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - commit
+   * - the wall step's P·D and the rate of the point radius take the direction in its full 2⁻¹⁸, cut to the
+       slope's scale after their sums (secant loop and model/secant.py; the bench cases generated again)
+     - from a FAR_T start of 2000 m the first wall step overshot the eye by metres for some horizontal rays of a
+       constant bowl, and t was held at 0; the secant unit bench's new cases far_2000 and far_offaxis failed on
+       the RTL before the change with 10 and 5 of 512 rays off (up to 920.6 pixels) and pass after it (worst
+       0.0153 pixel), with far_1500
+     - f788e1b
+   * - flow/patch.tcl (5_vt to 5_patch, read by the final stage): a buffer for each net over its slew limit, and
+       a BUFx2 in front of each endpoint under the level's hold target where setup allows, routing only their
+       nets
+     - slice-11's and top-19's sign-off failed electrical on slew after the route that the global route's
+       estimate had passed, and top-19's slack on 1.7 ps of hold at one scan input
+     - 9ae1a1e
+   * - the top's design repairs keep a slew margin of 40% (a wrapper of repair_design in the top's setup)
+     - top-19's 53 channel bus pins over the limit had passed the global route's estimate at the 10% margin
+     - 9ae1a1e
+   * - make ci runs the secant unit bench (ci-unit-secant)
+     - the far-start cases guard the wall step
+     - 9ae1a1e
+
+Function
+--------
+
+``signoff run --only design,bench,coverage,mutants`` at f788e1b, each level at three jobs beside the slice's flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - lines / branches
+     - mutants, all / control
+     - survivors
+   * - svc_slice
+     - 15 of 15 (196 s)
+     - 99.24% / 99.11%
+     - 27 of 30 / 19 of 20
+     - 20, 26, 31 and 96, as at 577526c (31 is now u_secant_loop.newton_magnitude[44], line 816)
+   * - svc_top
+     - 16 of 16 (138 s)
+     - 99.20% / 98.80%
+     - 29 of 30 / 19 of 20
+     - 7 and 105, as at 577526c
+
+The secant unit bench (tests/unit/secant/run.sh) passes: the horizon and floor views equal the model bit for bit at
+intervals 6, 8 and 12, with and without stalls, and every exact case is within 3/64 pixel (worst 0.0415 pixel on
+alternating_3, 0.0153 on far_2000). make model reads 2,120 disagreements, all on rays next to an obstacle (2,132 at
+8a72ab1); floor, rim, wall, horizon, seam and far rays stay within 0.045 pixel.
+
+Slice-12
+--------
+
+Synthesis gave 144,699 cells, 971 more than slice-11 (the Newton denominator's rate term is 23 bits wide where it
+was 15). The flow ran at eight threads to global route and twelve for each detailed route, alone on the machine
+from its route on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - note
+   * - placed (ideal clocks)
+     - −45.5
+     - −3,248.7
+     -
+     -
+   * - after the tree
+     - −35.5
+     - −530.1
+     - +7.1
+     - worst paths in the cache's queue control (head_pointer to reserved), 63 ps of hold buffers at the head of
+       the worst
+   * - global route, after repair
+     - −11.3
+     - −255.0
+     - −4.4
+     - no overflow (25.7% of M2 to M6 used); −59.4 ps before the repair
+   * - detailed route, extracted
+     - −27.6
+     - −302.2
+     - −4.3
+     - no violations after 43 minutes (peak 36.1 GB)
+   * - threshold swaps
+     - +5.2
+     - 0.0
+     - +6.0
+     - 349 swaps (68 clock drivers to a faster flavour); met in the first round, confirmed in a new session
+   * - patch
+     - 
+     - 
+     - 
+     - 153 pins over their slew limit at the extracted parasitics on 7 nets: 7 buffers (4 at their far loads'
+       centre, 3 halfway from a driver to all its loads), no endpoint under 6 ps of hold; route of their nets
+       with no violations after 19 minutes (peak 39.8 GB), no DRT-1231
+   * - final report
+     - +4.7
+     - 0.0
+     - +5.7
+     - parasitics extracted again and read for each corner
+
+The slice took 2 h 52 min from synthesis to its views. Its final database is runs/svc_slice_final.png (fillers
+drawn as cells).
+
+Slice-12's sign-off
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/svc_slice.toml --record -j 4`` on the final database, with the tree at 9ae1a1e, beside the
+top's flow, took 78 minutes (4,638 s to its last check) and ended::
+
+  SIGNOFF FAIL svc_slice (not signed off): 23 passed; failed: ir; open: size, rtl, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - passes: setup +4.7 ps at SS (u_cache.lookup_pointer[5] to u_cache.check_tag[5]) and hold +5.7 ps at FF, in
+       every mode
+   * - electrical
+     - open: slew passes everywhere; capacitance is over its limit at one pin, u_cache.cell_24466/Y, 23.54 fF
+       at SS against 23.04 fF, in every mode and corner (signoff/pending svc_slice:electrical). The patch stage
+       reads slew alone
+   * - ir
+     - fails: VSS 0.63% (4.41 mV) at clkbuf_leaf_297_clk_core against 0.6%; VDD 0.564%. Slice-11 passed both
+       (signoff/pending svc_slice:ir)
+   * - size
+     - open: 134,265 cells, buffers and ties aside, against 52,000 (svc_slice:size)
+   * - rtl
+     - open: 25 of 21,483 registers' next states differ from the RTL (u_projector.factor[0] and more), 107
+       registers of the RTL have no partner (the secant loop's eye-height and height product stages), and 13 of
+       434 macro inputs are undecided (svc_slice:rtl)
+   * - every other check
+     - passes: lock, structure, design, bench, equiv, coverage, lvs, crossings, grid, placement, power,
+       parasitics, corners, gatesim, macros, drc (97 of 483 windows), exceptions, constrained, clocks, sdc,
+       routing, mutants
+
+The netlist that the sign-off run read as synthesized (build/svc_slice/1_synth.v) comes from a second synthesis
+of the same RTL and scripts, made by a make run that was stopped at the tree stage: common.tcl had changed after
+the first synthesis had started, and every stage's stamp names it. Slice-12's layout was built from the first. A
+third synthesis gave a netlist that differs from the second in its internal names and order; the equiv check
+passes with the second. That run also wrote the floorplan and placement stages again before it was stopped; the tree, route, swaps, patch and final databases and the views are the first run's.
+
+The project's own checks on slice-12's final database: tests/checks/targets.tcl reads utilization 57.9% (fails,
+54 ± 2%), SLVT 7.6% of cells (11,911 of 157,001; passes) and hold buffers 2.59% of cell area (8,032; passes);
+tests/checks/floorplan.tcl passes its pins, layers and chain items (16 chains of 1,306 to 1,307 flops, 20,900 of
+20,900 scan flops) and fails on utilization alone.
