@@ -161,3 +161,82 @@ The project's own checks on slice-12's final database: tests/checks/targets.tcl 
 54 ± 2%), SLVT 7.6% of cells (11,911 of 157,001; passes) and hold buffers 2.59% of cell area (8,032; passes);
 tests/checks/floorplan.tcl passes its pins, layers and chain items (16 chains of 1,306 to 1,307 flops, 20,900 of
 20,900 scan flops) and fails on utilization alone.
+
+Top-20
+------
+
+Built against slice-12's final views, at eight threads and twelve for the detailed route, with the top's design
+repairs at a slew margin of 40%. Global placement counted 17,161 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - note
+   * - placed (ideal clocks)
+     - +32.0
+     - 0.0
+     -
+     -
+   * - after the tree
+     - −24.9
+     - −94.8
+     - −1.4
+     -
+   * - global route, after repair
+     - −1.1
+     - −1.1
+     - +4.3
+     - no overflow (14.6% used); −49.0 / −2.4 ps before the repair
+   * - detailed route, extracted
+     - −6.4
+     - −6.4
+     - +3.4
+     - no violations after 45 minutes (peak 16.1 GB)
+   * - threshold swaps
+     - +12.2
+     - 0.0
+     - +3.3
+     - 30 swaps (8 clock drivers); met in the first round, confirmed in a new session
+   * - patch
+     -
+     -
+     -
+     - stopped: one pin over its slew limit (request_data[250], the one load of a channel stage's driver), one
+       buffer halfway; its route stopped twice on DRT-1231 at scan enable pins of cells it had not touched
+       (u_command_parser.frame_base[98], u_write_engine.u_data_slice.spare_data[91]), and in its third round
+       the violations stayed at 936 (M1 and M2 metal spacing) through three iterations, so it was stopped
+   * - final report
+     - +12.2
+     - 0.0
+     - +3.3
+     - the final stage run by hand from the swapped database (ROUTED=5_vt), which make does not do
+
+The 40% slew margin took the pins over their limit after the swaps from 53 (top-19) to one. The final database,
+netlist, parasitics and GDS of top-20 therefore come from its swaps without the patch: flow/flow.mk's final stage
+reads 5_patch, and make would run the patch stage again. The cause of the patch route's stalled spacing
+violations at the top was not found; the slice's patch route, with no DRT-1231, converged in four iterations.
+
+The project's own checks on top-20's final database with slice-12's: tests/checks/targets.tcl reads SLVT 0.9% of
+cells (220 of 23,829), hold buffers 5.38% of cell area (1,974), every channel within 12 um (south 11.880 um),
+and boundary skew 87.1 ps at SS and 52.7 ps at FF against 30 ps (fails; a slice's own 250 port registers span
+880.0 to 967.1 ps at SS); tests/checks/floorplan.tcl passes 9 of 9 items (chains of 1,373 to 1,375 flops across
+both levels, 0.15%).
+
+Weaknesses and what was not run
+-------------------------------
+
+- The patch stage's detailed route walks the whole level like a full route (19 minutes and 39.8 GB on the slice
+  at twelve threads). Run beside another large job, its first try on slice-11 was killed by the kernel at 30 GB.
+- At the top the patch stage's route stopped on DRT-1231 at scan enable pins of cells that the patch had not
+  touched, in two rounds, and then stalled at 936 spacing violations on M1 and M2; its cause was not found. On
+  top-19's swapped database, in a trial before this pass's build, it also stopped once on DRT-1231 at a scan
+  enable pin.
+- The patch stage reads slew, not capacitance: slice-12's one pin over its capacitance limit stayed.
+- Synthesis of the slice is not repeatable in its names: a second and a third run of the same RTL and scripts
+  wrote netlists that differ in internal net names and their order.
+- Not run on this pass's builds: flat timing of the strip (tests/flat/run.sh), the project's own IR checks
+  (tests/ir), the four-state check on a synthesized top, and make signoff as a whole from a clean checkout.

@@ -2,9 +2,11 @@
 
 Schelde-SVC is the depth-adaptive surround-view compositor of an automotive vision SoC. Every output pixel is a ray from a virtual eye that is intersected with a bowl shaped by the range sensors, projected into one or two of four fisheye cameras, sampled through a read-only cache, filtered and blended at the seams. The block is an ASAP7 strip at 1.0 GHz with four hardened camera slices (svc_slice) and a top (svc_top) that owns the command, range and AXI ports and the buses along the strip.
 
-![svc_slice after detailed routing, slice-9r (slice-9v keeps its wires), final database with the routed repair](runs/svc_slice_route.png)
+![svc_slice-12 final database, fillers drawn as cells (fourteenth pass)](runs/svc_slice_final.png)
 
-The design is **not signed off**. In the thirteenth pass (runs/thirteenth_pass.rst) both levels were built again from synthesis on the RTL of 577526c, where the cache's advance no longer has a register of its own and the top's slice reset stage drives the slice's reset with no gate after its flop. Slice-11 meets timing in its complete sign-off run (setup +5.0 ps, hold +2.2 ps) but fails its electrical check on one scan enable net of the cache's clock gates (358.8 ps against 320 ps) and stays open on size and on the RTL comparison. Top-19, built against slice-11's final views and taken from its first detailed route straight to the threshold swaps, fails its electrical check on the channel stages' bus nets (390.5 ps) and hold by 1.7 ps on one scan input at FF, and stays open on IR drop; its run's drc and levels checks had not ended when this was written, and levels reads the slice's failed run. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
+![svc_top-20 final database with the four slices (fourteenth pass)](runs/svc_top_final.png)
+
+The design is **not signed off**. In the fourteenth pass (runs/fourteenth_pass.rst) both levels were built again from synthesis on the RTL of f788e1b, whose secant loop takes the ray direction in its full precision in the wall step, so that horizontal wall rays from a FAR_T start of 2000 m no longer overshoot the eye, with a patch stage after the threshold swaps that buffers nets over their slew limit and endpoints under the hold target and routes only their nets. Slice-12 meets timing in its complete sign-off run (setup +4.7 ps, hold +5.7 ps) and passes slew; it fails its ir check (VSS 0.63% against 0.6% at a clock leaf buffer) and stays open on one pin 2% over its capacitance limit, on size and on the RTL comparison. Top-20, built against slice-12's final views with its design repairs at a 40% slew margin, met +12.2 / +3.3 ps in the flow with one pin over its slew limit after the swaps; its patch stage's route did not converge and was stopped, so its final database is the swapped one, and its complete sign-off run had not ended when this was written. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
 
 ## RTL freeze
 
@@ -14,33 +16,33 @@ Five changes have been made since the freeze. The first, at d1a03a6, is for the 
 
 ## Targets and results
 
-Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the passes in runs/first_pass.rst, runs/second_pass.rst, runs/third_pass.rst, runs/fourth_pass.rst, runs/fifth_pass.rst, runs/sixth_pass.rst, runs/seventh_pass.rst, runs/eighth_pass.rst, runs/ninth_pass.rst, runs/tenth_pass.rst, runs/eleventh_pass.rst, runs/twelfth_pass.rst and runs/thirteenth_pass.rst.
+Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the passes in runs/first_pass.rst, runs/second_pass.rst, runs/third_pass.rst, runs/fourth_pass.rst, runs/fifth_pass.rst, runs/sixth_pass.rst, runs/seventh_pass.rst, runs/eighth_pass.rst, runs/ninth_pass.rst, runs/tenth_pass.rst, runs/eleventh_pass.rst, runs/twelfth_pass.rst, runs/thirteenth_pass.rst and runs/fourteenth_pass.rst.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock, slice | 1.0 GHz | slice-11 (RTL of 577526c, threshold swaps on its first detailed route): setup +5.0 ps at SS and hold +2.2 ps at FF in sign-off (passes); -8.4 ps at global route and -16.8 / -6.2 ps after the detailed route before the swaps. Slice-10, on the RTL before, stopped at -44.7 ps on u_cache.advance | slice-11 on c14bb2c, thirteenth pass; `signoff run --record` |
-| clock, top | 1.0 GHz | top-19 (RTL of 577526c, against slice-11's final views, threshold swaps on its first detailed route): setup passes and hold -1.7 ps at FF on scan_in[45] in sign-off (fails; the flow's final report read +15.5 / +1.0 ps); -4.6 / +5.5 ps at global route and -2.6 / -1.4 ps after the detailed route before the swaps. On the RTL before, top-17w passed (+8.6 / +1.45 ps) with two routed repair rounds | top-19 on 52e0484, thirteenth pass; `signoff run --record` |
+| clock, slice | 1.0 GHz | slice-12 (RTL of f788e1b, threshold swaps on its first detailed route, then the patch stage): setup +4.7 ps at SS and hold +5.7 ps at FF in sign-off (passes); -11.3 ps at global route, -27.6 / -4.3 ps after the detailed route and +5.2 / +6.0 ps after the swaps | slice-12 on 9ae1a1e, fourteenth pass; `signoff run --record` |
+| clock, top | 1.0 GHz | top-20 (RTL of f788e1b, against slice-12's final views, threshold swaps on its first detailed route; its patch stage was stopped, so the final database is the swapped one): +12.2 / +3.3 ps in the flow's final report; -1.1 / +4.3 ps at global route and -6.4 / +3.4 ps after the detailed route. Its sign-off run had not reached slack when this was written | top-20 on c95642e, fourteenth pass |
 | throughput | at least 333 pixels per 1000 cycles | 426 | bench run workload in CI at 95a8da7 |
 | accuracy | within 1/16 pixel of double precision | 2,120 disagreements, all on rays next to an obstacle, worst 90.4 pixels (fails); every other ray class within 0.045 pixel. The secant unit bench's exact cases pass: constant bowls from FAR_T starts at every c from 1 to 63.75 m within 0.013 pixel, a grid of 5.8 and 6.2 m in turn within 0.042 pixel, and horizontal wall rays from FAR_T starts of 1500 and 2000 m, near the bowl axis and 1.9 m off it, within 0.016 pixel (3/64 allowed) | make model and the secant unit bench at f788e1b |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at d06a58d |
 | cache hit | at most 9 cycles | 6 to 9 | cache unit bench at 3d01cea |
-| cells, slice | 26,000 planned, 52,000 ceiling | 143,728 at synthesis of 577526c; 133,560 on slice-11's final database, buffers and ties aside, against the 52,000 that sign-off allows (fails) | synthesis of slice-11; sign-off size check |
-| cells, top | 14,000 planned, 28,000 ceiling | 16,375 at synthesis of 577526c, under the 28,000 that sign-off allows | synthesis of top-19; sign-off size check |
-| slice utilization | 54% | 54.0% at the floorplan (core 222.210 x 201.690 um); 57.8% on slice-11's final database, with 7,747 hold buffers (fails) | slice-11, tests/checks/targets.tcl, thirteenth pass |
-| strip | 4.5:1, channels at most 12 um | 982.692 x 217.890 um, 4.51:1; channel 11.88 um, 2.00 um between slices | top-19 floorplan and tests/checks/targets.tcl |
-| scan | 64 chains within 2% of one length | 1,366 to 1,368 flops (0.15%) across top-19 and slice-11; the shift simulation passes 262,512 bits of all 64 chains on their final netlists | tests/checks/floorplan.tcl and tests/scan/shift.py on top-19 and slice-11, thirteenth pass |
-| hold buffers | under 10% of cell area | slice 2.52% (slice-11 final, 7,747 buffers); top 5.22% (top-19 final, 1,855 buffers) | tests/checks/targets.tcl, thirteenth pass |
-| SLVT | at most 25% of cells | slice 5.9% (slice-11 final, 9,150 of 155,747 cells); top 0.4% (top-19 final, 81 of 22,814) | tests/checks/targets.tcl, thirteenth pass |
-| bench | every run passes, under 40 s | 15 of 15 items at the slice and 16 of 16 at the top pass, 426 pixels per 1000 cycles; the sign-off bench check passes at both levels, with 127 s and 101 s of wall time for the whole bench while flow runs shared the machine | the same runs at 577526c |
-| coverage | 90% of lines and branches | top 99.2% and 98.8%; slice 99.2% and 99.1% | `signoff run --only lock,design,bench,mutants,coverage` on both levels at 577526c |
-| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, slice 27 of 30 and 19 of 20; every survivor is listed with its reason among the known weaknesses of the tests in the specification | the same runs at 577526c |
+| cells, slice | 26,000 planned, 52,000 ceiling | 144,699 at synthesis of f788e1b; 134,265 on slice-12's final database, buffers and ties aside, against the 52,000 that sign-off allows (fails) | synthesis of slice-12; sign-off size check |
+| cells, top | 14,000 planned, 28,000 ceiling | 17,161 at global placement of f788e1b's top (the design repairs now keep a 40% slew margin; top-19 had 16,375 at synthesis), under the 28,000 that sign-off allows | top-20's global placement |
+| slice utilization | 54% | 54.0% at the floorplan (core 222.804 x 202.230 um); 57.9% on slice-12's final database, with 8,032 hold buffers (fails) | slice-12, tests/checks/targets.tcl, fourteenth pass |
+| strip | 4.5:1, channels at most 12 um | 985.068 x 218.430 um, 4.51:1; channel 11.88 um, 1.8 to 2.3 um between slices | top-20 floorplan and tests/checks/targets.tcl |
+| scan | 64 chains within 2% of one length | 1,373 to 1,375 flops (0.15%) across top-20 and slice-12; the shift simulation passed 262,512 bits of all 64 chains on top-19's and slice-11's final netlists, and had not ended on top-20's and slice-12's when this was written | tests/checks/floorplan.tcl on top-20 and slice-12, fourteenth pass; tests/scan/shift.py, thirteenth pass |
+| hold buffers | under 10% of cell area | slice 2.59% (slice-12 final, 8,032 buffers); top 5.38% (top-20 final, 1,974 buffers) | tests/checks/targets.tcl, fourteenth pass |
+| SLVT | at most 25% of cells | slice 7.6% (slice-12 final, 11,911 of 157,001 cells); top 0.9% (top-20 final, 220 of 23,829) | tests/checks/targets.tcl, fourteenth pass |
+| bench | every run passes, under 40 s | 15 of 15 items at the slice and 16 of 16 at the top pass, 426 pixels per 1000 cycles; the sign-off bench check passes at both levels, with 196 s and 138 s of wall time for the whole bench while flow runs shared the machine | `signoff run --only design,bench,coverage,mutants` at f788e1b |
+| coverage | 90% of lines and branches | top 99.2% and 98.8%; slice 99.2% and 99.1% | the same runs at f788e1b |
+| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, slice 27 of 30 and 19 of 20; every survivor is listed with its reason among the known weaknesses of the tests in the specification | the same runs at f788e1b |
 | four-state reset | no control output unknown after reset | passes on the RTL of 577526c, one-edge and 40-cycle resets; on a synthesized top at top-16 | tests/xcheck at 577526c and on top-16's synthesis |
 | shift IR | 0.75% slice, 2.25% top | slice 0.367% VDD and 0.348% VSS on slice-9w (passes); top, each slice's current drawn along its M6 straps: every shift slot passes (up to 1.020% VDD and 1.150% VSS on top-17w, as on top-17v); top-17g, with the slices fed at their straps' middles, read up to 2.786% | tests/ir on slice-9w and top-17w, eleventh pass; not run on slice-11 or top-19 |
-| routing | no overflow, no DRC | slice-11: no global-route overflow (25.9% used), no violations after the detailed route (51 min at twelve threads); top-19: no overflow (15.1%), no violations after the detailed route (36 min); both levels' sign-off routing and drc pass | slice-11 and top-19, thirteenth pass |
-| sign-off of the slice | SIGNOFF PASS | slice-11, complete run with --record: SIGNOFF FAIL with 22 checks passed (lock, structure, design, equiv, bench, placement, crossings, coverage, lvs, grid, parasitics, corners, power, exceptions, constrained, sdc, macros, ir, gatesim, routing, drc, mutants); failed: electrical (15 scan enable pins of the cache's clock gates at up to 358.8 ps against 320 ps, one net), and slack and clocks only on pending rows with nothing left to cover (setup +5.0 ps, hold +2.2 ps; rows removed since); open: size (133,560 cells against 52,000) and rtl (24 registers differ) | `signoff run signoff/svc_slice.toml --record` on c14bb2c, 5,122 s; runs/thirteenth_pass.rst |
+| routing | no overflow, no DRC | slice-12: no global-route overflow (25.7% used), no violations after the detailed route (43 min at twelve threads) and after the patch's route (19 min); top-20: no overflow (14.6%), no violations after the detailed route (45 min); the slice's sign-off routing and drc pass | slice-12 and top-20, fourteenth pass |
+| sign-off of the slice | SIGNOFF PASS | slice-12, complete run with --record: SIGNOFF FAIL with 23 checks passed (lock, structure, design, bench, equiv, coverage, lvs, crossings, grid, placement, power, parasitics, slack, corners, gatesim, macros, drc, exceptions, constrained, clocks, sdc, routing, mutants); failed: ir (VSS 0.63% against 0.6% at a clock leaf buffer); open: electrical (one pin at 23.54 fF against 23.04 fF; slew passes), size (134,265 cells against 52,000) and rtl (25 registers differ) | `signoff run signoff/svc_slice.toml --record` on 9ae1a1e, 4,638 s; runs/fourteenth_pass.rst |
 | static IR, top at workload power (own stand-in) | 1.8% | VDD 1.122% and VSS 2.007% (fails) at clkbuf_macro_1 between the register files, with each slice's current drawn along its straps; sign-off's ir check reads 2.898% VSS and 2.762% VDD at a slice's node on top-17w | tests/ir group func on top-17w (as on top-17v), not run on top-19, whose sign-off ir check reads 2.683% VSS and 2.459% VDD at slice nodes; runs/svc_top_workload_VSS.png |
-| boundary skew | slice port registers and channel stage within 30 ps | 52.3 to 73.7 ps at SS, 31.9 to 49.5 ps at FF (fails); a slice's own 251 port registers span 52.3 ps at SS | tests/checks/targets.tcl on top-19's and slice-11's final databases, thirteenth pass |
-| sign-off of the top | SIGNOFF PASS | top-19, complete run with --record, not ended when this was written (its drc check was still running after 5,120 s): 23 checks passed (lock, size, structure, design, equiv, placement, grid, parasitics, bench, corners, power, crossings, coverage, lvs, exceptions, clocks, constrained, sdc, rtl, macros, routing, gatesim, mutants); failed: slack (hold -1.7 ps at FF on scan_in[45]) and electrical (53 channel bus pins at up to 390.5 ps at SS); open: ir (2.683% VSS, 2.459% VDD against 1.8%); drc and levels not yet reported, and levels reads the slice's run, which failed | `signoff run signoff/svc_top.toml --record` on 52e0484; runs/thirteenth_pass.rst |
+| boundary skew | slice port registers and channel stage within 30 ps | 87.1 ps at SS, 52.7 ps at FF (fails); a slice's own 250 port registers span 87.1 ps at SS (880.0 to 967.1 ps in slice 0) | tests/checks/targets.tcl on top-20's and slice-12's final databases, fourteenth pass |
+| sign-off of the top | SIGNOFF PASS | top-20, complete run with --record, started at 14:04 on c95642e's tree with top-20's final database, and not ended when this was written; top-19 (thirteenth pass) failed slack (hold -1.7 ps at FF on scan_in[45]) and electrical (53 channel bus pins at up to 390.5 ps), with ir open (2.683% VSS) | `signoff run signoff/svc_top.toml --record`; runs/fourteenth_pass.rst |
 
 `signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s, at 9a057fd in 953 s, at 9d4197d in 1,145 s, at 1109bf5 in 807 s, at 51c82ef in 1,038 s, at 9471add in 1,145 s, at d4d02f6 in 886 s, at ca4ce50 in 762 s, at c96931f in 895 s, at 7cc8b7b in 993 s and at 52e0484 in 1,201 s (it failed at 737ba33 on the top's early sign-off, mended in 9471add). The shift simulation (tests/scan/shift.py) passes on top-16's netlist with slice-9's final netlist (260,728 bits of all 64 chains), and on the third pass's stitched netlists with their chain map (258,904 bits), where it fails with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). On top-17g's final netlist with slice-9r's, on top-17v's with slice-9v's and on top-17w's with slice-9w's, it passes the same 260,728 bits. On top-19's final netlist with slice-11's it passes 262,512 bits (the chains grew with the slice). Flat timing of the strip (tests/flat/run.sh) has not been run on top-19 and slice-11; on top-17w and slice-9w it failed 4 of 9 sessions: setup -16.6 ps at SS at clock-gate enables of slice 3's configuration, reached from the top's reset stage at its mouth, and hold -14.8 ps at FF on the top's command inputs (the flat session counts the slices' registers in the top's port budgets); shift at FF now passes (runs/eleventh_pass.rst, signoff/pending flat-timing). `make signoff` as a whole, from a clean checkout, has not been run: on the thirteenth pass's builds its sign-off runs, targets, floorplan and shift steps were run one by one, and flat timing and the IR steps were not (runs/thirteenth_pass.rst).
 
