@@ -136,6 +136,38 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 report_state "after clock drivers"
 
+# data pins' slew
+# A driver whose load pin is over its slew limit takes a faster flavour, which keeps its wires; the patch stage
+# (flow/patch.tcl) buffers what this leaves. Top-20's swaps left one channel bus pin at 330.4 ps against 320 ps,
+# the one load of an RVT INVx2 104 um away.
+for {set round 1} {$round <= 2} {incr round} {
+  tee -variable report -quiet {report_check_types -max_slew -violators -digits 1}
+  set faster [dict create]
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line - name limit slew]} {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [pin_named $name]] -filter "direction==output"] {
+        set inst [get_cells -of_objects $driver]
+        set master [vt_neighbour [get_property $inst ref_name] faster]
+        if {$master ne "" && ![dict exists $::clock_drivers [get_full_name $driver]]} {
+          dict set faster [get_full_name $inst] [list $master $name $slew]
+        }
+      }
+    } elseif {[string match *VIOLATED* $line]} {
+      error "vt: unread line of the slew report: $line"
+    }
+  }
+  dict for {name item} $faster {
+    lassign $item master load slew
+    puts [format "vt: slew driver %s to %s, %s at %.1f ps" $name $master $load $slew]
+    swap_vt [get_cells [string map {[ \\[ ] \\]} $name]] $master
+  }
+  if {![dict size $faster]} {
+    break
+  }
+  refresh
+}
+report_state "after slew drivers"
+
 # A later round whose new session finds both checks met and no clock driver to swap leaves the last round's
 # database as it is.
 if {$from ne $::env(ROUTED) && $swaps == 0 && [worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
