@@ -480,11 +480,11 @@ The other records are Thirteenth pass, Twelfth pass, Eleventh pass, Tenth pass, 
      - fourteenth pass
    * - top-20
      - f788e1b, flow of 9ae1a1e, slice-12's final views
-     - final database and GDS from the threshold swaps (the patch stage's route was stopped, see the record); complete sign-off run with --record started
+     - final database and GDS through make (swaps again with the driver pass of 9c24d53, patch with nothing to do; the first patch route was stopped, see the record); complete sign-off run with --record started
      - +32.0 placed, -24.9 after the tree, -1.1 at global route, -6.4 routed, +12.2 after the swaps and in the final report
      - 0.0 placed, -94.8 after the tree, -1.1 at global route, -6.4 routed, 0.0 after the swaps
      - -1.4 after the tree, +4.3 at global route, +3.4 routed, +3.3 after the swaps and in the final report
      - none at global route (14.63% used)
-     - 0 after the detailed route (45 min at twelve threads, peak 16.1 GB); the patch's route stalled at 936 M1 and M2 spacing violations and was stopped
+     - 0 after the detailed route (45 min at twelve threads, peak 16.1 GB); the first patch route stalled at 936 M1 and M2 spacing violations and was stopped
      - 17,161 at global placement / 985.068 x 218.430 um
      - fourteenth pass

@@ -30,6 +30,9 @@ f788e1b with the flow of 9ae1a1e, and top-20 the top of the same tree, built aga
    * - make ci runs the secant unit bench (ci-unit-secant)
      - the far-start cases guard the wall step
      - 9ae1a1e
+   * - the threshold swaps move the driver of a pin over its slew limit to a faster flavour
+     - top-20's patch route for its one slew pin did not converge; a swap keeps every wire
+     - 9c24d53
 
 Function
 --------
@@ -201,7 +204,7 @@ repairs at a slew margin of 40%. Global placement counted 17,161 cells.
      - 0.0
      - +3.3
      - 30 swaps (8 clock drivers); met in the first round, confirmed in a new session
-   * - patch
+   * - patch (first run)
      -
      -
      -
@@ -209,16 +212,30 @@ repairs at a slew margin of 40%. Global placement counted 17,161 cells.
        buffer halfway; its route stopped twice on DRT-1231 at scan enable pins of cells it had not touched
        (u_command_parser.frame_base[98], u_write_engine.u_data_slice.spare_data[91]), and in its third round
        the violations stayed at 936 (M1 and M2 metal spacing) through three iterations, so it was stopped
+   * - threshold swaps again, with a pass for data drivers (flow/vt.tcl of 9c24d53)
+     - +12.2
+     - 0.0
+     - +3.3
+     - the driver of the one pin over its slew limit, u_stage1.cell_577 (INVx2, RVT), 104 um from its load,
+       went to LVT, and no pin stayed over; 31 swaps in all
+   * - patch again
+     -
+     -
+     -
+     - nothing to patch: no pin over its slew limit and no endpoint under 3 ps of hold, so the database is saved
+       as it is, without a route
    * - final report
      - +12.2
      - 0.0
      - +3.3
-     - the final stage run by hand from the swapped database (ROUTED=5_vt), which make does not do
+     -
 
-The 40% slew margin took the pins over their limit after the swaps from 53 (top-19) to one. The final database,
-netlist, parasitics and GDS of top-20 therefore come from its swaps without the patch: flow/flow.mk's final stage
-reads 5_patch, and make would run the patch stage again. The cause of the patch route's stalled spacing
-violations at the top was not found; the slice's patch route, with no DRT-1231, converged in four iterations.
+The 40% slew margin took the pins over their limit after the swaps from 53 (top-19) to one, and the new pass of
+the threshold swaps that moves a slew-violating net's driver to a faster flavour, which keeps every wire, took
+that one away. make then ran the swaps, the patch stage (which had nothing to do) and the final stage. The first
+patch route's stalled spacing violations at the top were not explained; the slice's patch route, with no
+DRT-1231, converged in four iterations. A complete sign-off run of the final database taken by hand from the
+first swaps was stopped after its bench check, when the stages after the swaps were run again.
 
 The project's own checks on top-20's final database with slice-12's: tests/checks/targets.tcl reads SLVT 0.9% of
 cells (220 of 23,829), hold buffers 5.38% of cell area (1,974), every channel within 12 um (south 11.880 um),
@@ -232,11 +249,12 @@ Weaknesses and what was not run
 - The patch stage's detailed route walks the whole level like a full route (19 minutes and 39.8 GB on the slice
   at twelve threads). Run beside another large job, its first try on slice-11 was killed by the kernel at 30 GB.
 - At the top the patch stage's route stopped on DRT-1231 at scan enable pins of cells that the patch had not
-  touched, in two rounds, and then stalled at 936 spacing violations on M1 and M2; its cause was not found. On
-  top-19's swapped database, in a trial before this pass's build, it also stopped once on DRT-1231 at a scan
-  enable pin.
+  touched, in two rounds, and then stalled at 936 spacing violations on M1 and M2; its cause was not found, and
+  the stage's route has not yet been seen to finish at the top. On top-19's swapped database, in a trial before
+  this pass's build, it also stopped once on DRT-1231 at a scan enable pin.
 - The patch stage reads slew, not capacitance: slice-12's one pin over its capacitance limit stayed.
 - Synthesis of the slice is not repeatable in its names: a second and a third run of the same RTL and scripts
   wrote netlists that differ in internal net names and their order.
 - Not run on this pass's builds: flat timing of the strip (tests/flat/run.sh), the project's own IR checks
-  (tests/ir), the four-state check on a synthesized top, and make signoff as a whole from a clean checkout.
+  (tests/ir), the four-state check on a synthesized top, and make signoff as a whole from a clean checkout. The
+  four-state check on the RTL of f788e1b passes (2 of 2, 56 s).

@@ -6,7 +6,7 @@ Schelde-SVC is the depth-adaptive surround-view compositor of an automotive visi
 
 ![svc_top-20 final database with the four slices (fourteenth pass)](runs/svc_top_final.png)
 
-The design is **not signed off**. In the fourteenth pass (runs/fourteenth_pass.rst) both levels were built again from synthesis on the RTL of f788e1b, whose secant loop takes the ray direction in its full precision in the wall step, so that horizontal wall rays from a FAR_T start of 2000 m no longer overshoot the eye, with a patch stage after the threshold swaps that buffers nets over their slew limit and endpoints under the hold target and routes only their nets. Slice-12 meets timing in its complete sign-off run (setup +4.7 ps, hold +5.7 ps) and passes slew; it fails its ir check (VSS 0.63% against 0.6% at a clock leaf buffer) and stays open on one pin 2% over its capacitance limit, on size and on the RTL comparison. Top-20, built against slice-12's final views with its design repairs at a 40% slew margin, met +12.2 / +3.3 ps in the flow with one pin over its slew limit after the swaps; its patch stage's route did not converge and was stopped, so its final database is the swapped one, and its complete sign-off run had not ended when this was written. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
+The design is **not signed off**. In the fourteenth pass (runs/fourteenth_pass.rst) both levels were built again from synthesis on the RTL of f788e1b, whose secant loop takes the ray direction in its full precision in the wall step, so that horizontal wall rays from a FAR_T start of 2000 m no longer overshoot the eye, with a patch stage after the threshold swaps that buffers nets over their slew limit and endpoints under the hold target and routes only their nets. Slice-12 meets timing in its complete sign-off run (setup +4.7 ps, hold +5.7 ps) and passes slew; it fails its ir check (VSS 0.63% against 0.6% at a clock leaf buffer) and stays open on one pin 2% over its capacitance limit, on size and on the RTL comparison. Top-20, built against slice-12's final views with its design repairs at a 40% slew margin, met +12.2 / +3.3 ps in the flow. Its swaps left one pin over its slew limit, whose patch route did not converge; a new pass of the swaps moved that pin's driver to a faster flavour, after which the patch stage had nothing to do. Its complete sign-off run had not ended when this was written. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
 
 ## RTL freeze
 
@@ -21,7 +21,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, slice | 1.0 GHz | slice-12 (RTL of f788e1b, threshold swaps on its first detailed route, then the patch stage): setup +4.7 ps at SS and hold +5.7 ps at FF in sign-off (passes); -11.3 ps at global route, -27.6 / -4.3 ps after the detailed route and +5.2 / +6.0 ps after the swaps | slice-12 on 9ae1a1e, fourteenth pass; `signoff run --record` |
-| clock, top | 1.0 GHz | top-20 (RTL of f788e1b, against slice-12's final views, threshold swaps on its first detailed route; its patch stage was stopped, so the final database is the swapped one): +12.2 / +3.3 ps in the flow's final report; -1.1 / +4.3 ps at global route and -6.4 / +3.4 ps after the detailed route. Its sign-off run had not reached slack when this was written | top-20 on c95642e, fourteenth pass |
+| clock, top | 1.0 GHz | top-20 (RTL of f788e1b, against slice-12's final views, threshold swaps on its first detailed route with the driver pass of 9c24d53, patch with nothing to do): +12.2 / +3.3 ps in the flow's final report; -1.1 / +4.3 ps at global route and -6.4 / +3.4 ps after the detailed route. Its sign-off run had not reached slack when this was written | top-20 on 9c24d53, fourteenth pass |
 | throughput | at least 333 pixels per 1000 cycles | 426 | bench run workload in CI at 95a8da7 |
 | accuracy | within 1/16 pixel of double precision | 2,120 disagreements, all on rays next to an obstacle, worst 90.4 pixels (fails); every other ray class within 0.045 pixel. The secant unit bench's exact cases pass: constant bowls from FAR_T starts at every c from 1 to 63.75 m within 0.013 pixel, a grid of 5.8 and 6.2 m in turn within 0.042 pixel, and horizontal wall rays from FAR_T starts of 1500 and 2000 m, near the bowl axis and 1.9 m off it, within 0.016 pixel (3/64 allowed) | make model and the secant unit bench at f788e1b |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at d06a58d |
@@ -36,7 +36,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | bench | every run passes, under 40 s | 15 of 15 items at the slice and 16 of 16 at the top pass, 426 pixels per 1000 cycles; the sign-off bench check passes at both levels, with 196 s and 138 s of wall time for the whole bench while flow runs shared the machine | `signoff run --only design,bench,coverage,mutants` at f788e1b |
 | coverage | 90% of lines and branches | top 99.2% and 98.8%; slice 99.2% and 99.1% | the same runs at f788e1b |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, slice 27 of 30 and 19 of 20; every survivor is listed with its reason among the known weaknesses of the tests in the specification | the same runs at f788e1b |
-| four-state reset | no control output unknown after reset | passes on the RTL of 577526c, one-edge and 40-cycle resets; on a synthesized top at top-16 | tests/xcheck at 577526c and on top-16's synthesis |
+| four-state reset | no control output unknown after reset | passes on the RTL of f788e1b, one-edge and 40-cycle resets; on a synthesized top at top-16 | tests/xcheck at f788e1b and on top-16's synthesis |
 | shift IR | 0.75% slice, 2.25% top | slice 0.367% VDD and 0.348% VSS on slice-9w (passes); top, each slice's current drawn along its M6 straps: every shift slot passes (up to 1.020% VDD and 1.150% VSS on top-17w, as on top-17v); top-17g, with the slices fed at their straps' middles, read up to 2.786% | tests/ir on slice-9w and top-17w, eleventh pass; not run on slice-11 or top-19 |
 | routing | no overflow, no DRC | slice-12: no global-route overflow (25.7% used), no violations after the detailed route (43 min at twelve threads) and after the patch's route (19 min); top-20: no overflow (14.6%), no violations after the detailed route (45 min); the slice's sign-off routing and drc pass | slice-12 and top-20, fourteenth pass |
 | sign-off of the slice | SIGNOFF PASS | slice-12, complete run with --record: SIGNOFF FAIL with 23 checks passed (lock, structure, design, bench, equiv, coverage, lvs, crossings, grid, placement, power, parasitics, slack, corners, gatesim, macros, drc, exceptions, constrained, clocks, sdc, routing, mutants); failed: ir (VSS 0.63% against 0.6% at a clock leaf buffer); open: electrical (one pin at 23.54 fF against 23.04 fF; slew passes), size (134,265 cells against 52,000) and rtl (25 registers differ) | `signoff run signoff/svc_slice.toml --record` on 9ae1a1e, 4,638 s; runs/fourteenth_pass.rst |
