@@ -322,6 +322,14 @@ Seventh pass
      - 1,201 s
      - function 628 and 848, placement 898, scan 14, floorplan 16, views 139, early 55 and 303; the bad constraints
        part is not timed
+   * - 9ae1a1e
+     - 875 s
+     - unit-secant 166, function 533 and 675, placement 636, scan 11, floorplan 11, views 112, early 42 and 239; the
+       bad constraints part is not timed
+   * - 6ba4af8
+     - 1,080 s
+     - unit-secant 244, function 625 and 815, placement 815, scan 12, floorplan 12, views 121, early 47 and 265; the
+       bad constraints part is not timed
 
 At 9d4197d, with the misses run's lone-slice view, neither level's bench check noted a total over 40 s, and the
 mutants passed with survivors 20, 26, 31 and 96 at the slice and 7, 24 and 106 at the top, each listed among the
@@ -347,6 +355,10 @@ stopped global placement with its query named, and the real SDC passed.
 
 At 52e0484, with the top's crossing entry for its scan lockups and the slew stage's target, CI ran beside the
 top's complete sign-off run and the shift simulation's build, which is why each part took longer.
+
+At 9ae1a1e, the first commit with the secant unit bench in ``make ci`` (``ci-unit-secant``, with the exact cases
+from far starts), CI ran beside the slice's threshold swaps. At 6ba4af8, with the driver pass of the threshold
+swaps, it ran beside the top's complete sign-off run and the shift simulation.
 
 Coverage at the slice
 ---------------------
