@@ -243,6 +243,60 @@ and boundary skew 87.1 ps at SS and 52.7 ps at FF against 30 ps (fails; a slice'
 880.0 to 967.1 ps at SS); tests/checks/floorplan.tcl passes 9 of 9 items (chains of 1,373 to 1,375 flops across
 both levels, 0.15%).
 
+Top-20's sign-off
+~~~~~~~~~~~~~~~~~
+
+The complete run with --record, started on the final database, was killed by the kernel for memory after 7
+minutes (it shared the machine with CI and the shift simulation's build). Its layout and logic checks were then
+run with ``signoff run signoff/svc_top.toml --only lock,size,structure,equiv,rtl,crossings,placement,grid,routing,
+power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,macros,levels -j 8``, alone on
+the machine, in 1,013 s::
+
+  SIGNOFF FAIL svc_top (not signed off): 19 passed; failed: slack; open: ir, levels; not run: design, bench,
+  coverage, mutants, gatesim, frozen, antenna, drc, rebuilt, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - electrical
+     - passes at every corner and mode (19 of 19); top-19 failed 53 pins
+   * - slack
+     - fails: hold −3.1 ps at FF in func and capture, scan_in[43] to u_fill_engine.block_x[6][0]/SI, 3 of
+       9,457 endpoints, all from scan inputs (TNS −6.1 ps); setup +12.2 ps at SS (u_reset_control's mouth stage
+       of slice 3 to u_slice3/request_ready). Pending row svc_top:slack, added after the run
+   * - ir
+     - open: VSS 2.99% at u_slice3's node and VDD 2.712% at u_slice2's, against 1.8% (svc_top:ir)
+   * - levels
+     - open: slice-12's run says FAIL (svc_top:levels)
+   * - every other check run
+     - passes: lock, size (16,367 cells at synthesis), structure, crossings, equiv, placement, grid,
+       parasitics, power, corners, rtl, macros, clocks, constrained, exceptions, sdc, routing, lvs
+
+Not run on top-20's final database: drc, gatesim, and the function checks (bench, coverage and mutants passed at
+f788e1b on the RTL); runs/signoff.csv keeps top-19's top rows, since no run of top-20 was recorded.
+
+Shift simulation
+----------------
+
+tests/scan/shift.py on top-20's final netlist before its driver swap (one INVx2 in RVT where the final netlist has
+it in LVT) with slice-12's, and the chain map build/svc_top/chains.txt, ended ``SCAN FAIL: 41744 of 87908 bits
+differ after the load`` (compile 2,557 s). The first miss is chain 0, position 69, at slice 0's first flops. The
+slice's chain map in the build folder (build/svc_slice/chains.txt) was written at 12:10 by the stitch stage of
+the make run that was stopped at the tree stage, from its own placement, and the top's stitch read it at 12:19;
+slice-12's final database was stitched by the first run. Traced from slice-12's final database with
+tests/checks/floorplan.tcl's chain walk, 33 of the map's 20,900 flops stand where the map has them. The chains in
+both layouts are whole (floorplan checks pass at both levels); the maps in this build folder do not describe
+them, so neither level's hand-off chain map from this build may be used. A build from an empty folder writes each
+map with its layout.
+
+A probe outside the project then wrote both maps again from slice-12's final database: the slice's segments in
+the order of floorplan.tcl's chain walk from each scan input, each flop's polarity alternating from 1 as the
+stitch stage writes it (every scan flop drives its successor from QN), and the top's chains with their slice
+part replaced by those segments; the chains' lengths and output polarities came out as in the maps of the stopped
+run. SHIFT_RESULT_PLACEHOLDER
+
 Weaknesses and what was not run
 -------------------------------
 
