@@ -14,8 +14,13 @@ FLOW_ROUTED_svc_top := 5_route
 # the reference pin with the derate on the whole latency, and read setup 7.7 ps below the flow's own figure on
 # top-17g, so the top aims higher. The sign-off command's notes on closing give hold inside a block as 4 to 6 ps
 # worse in flat timing than alone, so the slice aims at 6 ps of hold.
+# The top's swaps aim at 10 ps of hold: top-20's sign-off read hold 6.4 ps below the flow's own figure on its scan
+# inputs, whose budget counts from a reference pin some 580 ps down the tree at FF (-3.1 ps against +3.3 ps).
 FLOW_VT_TARGETS_svc_slice := 5 6
-FLOW_VT_TARGETS_svc_top := 12 3
+FLOW_VT_TARGETS_svc_top := 12 10
+# hold target (ps) of the patch stage's buffers
+FLOW_PATCH_HOLD_svc_slice := 6
+FLOW_PATCH_HOLD_svc_top := 3
 FLOW_KIT := $(FLOW_HOME)/platforms/asap7
 FLOW_KIT_LIBS := $(FLOW_KIT)/lib/NLDM
 FLOW_TECH_LEF := $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef
@@ -173,7 +178,7 @@ build/$(1)/5_patch.stamp: build/$(1)/5_vt.odb flow-force
 
 build/$(1)/5_patch.odb: build/$(1)/5_patch.stamp
 	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_ROUTE_THREADS) SDC=constraints/$(1).func.sdc ROUTED=$$(FLOW_ROUTED_$(1)) \
-	  PATCH_HOLD_TARGET=$$(word 2,$$(FLOW_VT_TARGETS_$(1))) \
+	  PATCH_HOLD_TARGET=$$(FLOW_PATCH_HOLD_$(1)) \
 	  openroad -exit -no_init flow/patch.tcl > build/$(1)/5_patch.log 2>&1
 
 # final database, netlist, parasitics and clock latency

@@ -488,3 +488,13 @@ The other records are Thirteenth pass, Twelfth pass, Eleventh pass, Tenth pass, 
      - 0 after the detailed route (45 min at twelve threads, peak 16.1 GB); the first patch route stalled at 936 M1 and M2 spacing violations and was stopped
      - 17,161 at global placement / 985.068 x 218.430 um
      - fourteenth pass
+   * - top-20h
+     - f788e1b, flow of this pass's last commit (swaps at a hold target of 10 ps), slice-12's final views
+     - top-20's first detailed route, swaps again, patch with nothing to do, final database and GDS; sign-off run with --only (no drc, no function checks)
+     - +12.1 after the swaps and in sign-off
+     - 0.0 after the swaps
+     - +6.3 after the swaps and in the final report, -0.14 at FF in sign-off (one scan-input path)
+     - as top-20
+     - as top-20
+     - 16,367 at synthesis / 985.068 x 218.430 um
+     - fourteenth pass

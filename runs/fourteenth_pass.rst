@@ -33,6 +33,10 @@ f788e1b with the flow of 9ae1a1e, and top-20 the top of the same tree, built aga
    * - the threshold swaps move the driver of a pin over its slew limit to a faster flavour
      - top-20's patch route for its one slew pin did not converge; a swap keeps every wire
      - 9c24d53
+   * - the top's swaps aim at 10 ps of hold, and the patch stage's hold target is its own setting
+       (FLOW_PATCH_HOLD_LEVEL, 3 ps at the top, 6 at the slice)
+     - top-20's sign-off read hold 6.4 ps below the flow on its scan inputs (−3.1 ps against +3.3 ps)
+     - this pass's last commit
 
 Function
 --------
@@ -275,7 +279,27 @@ the machine, in 1,013 s::
        parasitics, power, corners, rtl, macros, clocks, constrained, exceptions, sdc, routing, lvs
 
 Not run on top-20's final database: drc, gatesim, and the function checks (bench, coverage and mutants passed at
-f788e1b on the RTL); runs/signoff.csv keeps top-19's top rows, since no run of top-20 was recorded.
+f788e1b on the RTL); runs/signoff.csv keeps top-19's top rows, since no run of top-20 or top-20h was recorded.
+
+Top-20h
+~~~~~~~
+
+Top-20 with the swaps run again at a hold target of 10 ps (flow/flow.mk: FLOW_VT_TARGETS_svc_top = 12 10, and
+the patch stage's target kept at 3 ps in FLOW_PATCH_HOLD_svc_top; the swaps' stamp was removed by hand, since
+the targets are not in it). The swaps read −6.4 / +3.4 ps, moved one driver for slew, and then 87 cells to slower
+flavours in three hold passes, ending at setup +12.1 ps and hold +6.3 ps; no path could take more from a swap.
+The patch stage had nothing to do, and make ran the final stage and the GDS.
+
+The same ``signoff run --only`` as for top-20, alone on the machine, 975 s::
+
+  SIGNOFF PARTIAL svc_top (not signed off): 19 passed; open: ir, slack, levels; not run: design, bench,
+  coverage, mutants, gatesim, frozen, antenna, drc, rebuilt, goals, faults, record
+
+Hold is −0.14 ps at FF on one endpoint, scan_in[43] to u_fill_engine.block_x[6][0]/SI (top-20: −3.1 ps on three);
+the run read the pending row svc_top:slack written for top-20, which it lists as open, and the row now states
+top-20h's figures. Setup +12.1 ps, electrical passes, ir 2.99% VSS and 2.712% VDD (as on top-20), levels open on
+the slice's run. The check stays unmet: sign-off reads this path about 6 ps below the flow, and the swaps had no
+more to give.
 
 Shift simulation
 ----------------
@@ -295,7 +319,9 @@ A probe outside the project then wrote both maps again from slice-12's final dat
 the order of floorplan.tcl's chain walk from each scan input, each flop's polarity alternating from 1 as the
 stitch stage writes it (every scan flop drives its successor from QN), and the top's chains with their slice
 part replaced by those segments; the chains' lengths and output polarities came out as in the maps of the stopped
-run. SHIFT_RESULT_PLACEHOLDER
+run. With those maps, tests/scan/shift.py on top-20's final netlist (before the
+hold swaps of top-20h, which change only flavours) and slice-12's ended ``SCAN PASS: 64 chains, 263816 bits
+compared`` (compile 2,261 s). The maps that pass are the probe's, not the flow's.
 
 Weaknesses and what was not run
 -------------------------------
@@ -309,6 +335,8 @@ Weaknesses and what was not run
 - The patch stage reads slew, not capacitance: slice-12's one pin over its capacitance limit stayed.
 - Synthesis of the slice is not repeatable in its names: a second and a third run of the same RTL and scripts
   wrote netlists that differ in internal net names and their order.
+- duplicates reports three runs of six to eight lines shared by flow/patch.tcl's session preamble (libraries,
+  database, constraints, parasitic settings) with flow/global_route.tcl, flow/eco.tcl and flow/cts.tcl.
 - Not run on this pass's builds: flat timing of the strip (tests/flat/run.sh), the project's own IR checks
   (tests/ir), the four-state check on a synthesized top, and make signoff as a whole from a clean checkout. The
   four-state check on the RTL of f788e1b passes (2 of 2, 56 s).

@@ -6,7 +6,7 @@ Schelde-SVC is the depth-adaptive surround-view compositor of an automotive visi
 
 ![svc_top-20 final database with the four slices (fourteenth pass)](runs/svc_top_final.png)
 
-The design is **not signed off**. In the fourteenth pass (runs/fourteenth_pass.rst) both levels were built again from synthesis on the RTL of f788e1b, whose secant loop takes the ray direction in its full precision in the wall step, so that horizontal wall rays from a FAR_T start of 2000 m no longer overshoot the eye, with a patch stage after the threshold swaps that buffers nets over their slew limit and endpoints under the hold target and routes only their nets. Slice-12 meets timing in its complete sign-off run (setup +4.7 ps, hold +5.7 ps) and passes slew; it fails its ir check (VSS 0.63% against 0.6% at a clock leaf buffer) and stays open on one pin 2% over its capacitance limit, on size and on the RTL comparison. Top-20, built against slice-12's final views with its design repairs at a 40% slew margin, met +12.2 / +3.3 ps in the flow. Its swaps left one pin over its slew limit, whose patch route did not converge; a new pass of the swaps moved that pin's driver to a faster flavour, after which the patch stage had nothing to do. Its sign-off run without drc and the function checks passes electrical and setup and fails hold by 3.1 ps on three paths from scan inputs, with ir and levels open. The chain maps in this build folder do not describe either layout's chains (runs/fourteenth_pass.rst, Shift simulation). Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
+The design is **not signed off**. In the fourteenth pass (runs/fourteenth_pass.rst) both levels were built again from synthesis on the RTL of f788e1b, whose secant loop takes the ray direction in its full precision in the wall step, so that horizontal wall rays from a FAR_T start of 2000 m no longer overshoot the eye, with a patch stage after the threshold swaps that buffers nets over their slew limit and endpoints under the hold target and routes only their nets. Slice-12 meets timing in its complete sign-off run (setup +4.7 ps, hold +5.7 ps) and passes slew; it fails its ir check (VSS 0.63% against 0.6% at a clock leaf buffer) and stays open on one pin 2% over its capacitance limit, on size and on the RTL comparison. Top-20, built against slice-12's final views with its design repairs at a 40% slew margin, met +12.2 / +3.3 ps in the flow. Its swaps left one pin over its slew limit, whose patch route did not converge; a new pass of the swaps moved that pin's driver to a faster flavour, after which the patch stage had nothing to do. Its sign-off run without drc and the function checks passed electrical and setup and missed hold by 3.1 ps on three paths from scan inputs; with its swaps run again at a hold target of 10 ps (top-20h) it misses by 0.14 ps on one such path, with ir and levels open. The chain maps in this build folder do not describe either layout's chains (runs/fourteenth_pass.rst, Shift simulation). Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
 
 ## RTL freeze
 
@@ -21,7 +21,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, slice | 1.0 GHz | slice-12 (RTL of f788e1b, threshold swaps on its first detailed route, then the patch stage): setup +4.7 ps at SS and hold +5.7 ps at FF in sign-off (passes); -11.3 ps at global route, -27.6 / -4.3 ps after the detailed route and +5.2 / +6.0 ps after the swaps | slice-12 on 9ae1a1e, fourteenth pass; `signoff run --record` |
-| clock, top | 1.0 GHz | top-20 (RTL of f788e1b, against slice-12's final views, threshold swaps on its first detailed route with the driver pass of 9c24d53, patch with nothing to do): setup +12.2 ps at SS passes and hold -3.1 ps at FF fails in sign-off, on 3 paths from scan inputs (the flow's final report read +12.2 / +3.3 ps); -1.1 / +4.3 ps at global route and -6.4 / +3.4 ps after the detailed route | top-20 on 9c24d53, fourteenth pass; `signoff run --only` (no drc, no function checks) |
+| clock, top | 1.0 GHz | top-20h (RTL of f788e1b, against slice-12's final views, threshold swaps on its first detailed route at a hold target of 10 ps, with the driver pass of 9c24d53; patch with nothing to do): setup +12.1 ps at SS passes and hold -0.14 ps at FF fails in sign-off on one path from scan_in[43] (the flow's final report read +12.1 / +6.3 ps); top-20, with the swaps at 3 ps, read -3.1 ps on three such paths. -1.1 / +4.3 ps at global route and -6.4 / +3.4 ps after the detailed route | top-20h, fourteenth pass; `signoff run --only` (no drc, no function checks) |
 | throughput | at least 333 pixels per 1000 cycles | 426 | bench run workload in CI at 95a8da7 |
 | accuracy | within 1/16 pixel of double precision | 2,120 disagreements, all on rays next to an obstacle, worst 90.4 pixels (fails); every other ray class within 0.045 pixel. The secant unit bench's exact cases pass: constant bowls from FAR_T starts at every c from 1 to 63.75 m within 0.013 pixel, a grid of 5.8 and 6.2 m in turn within 0.042 pixel, and horizontal wall rays from FAR_T starts of 1500 and 2000 m, near the bowl axis and 1.9 m off it, within 0.016 pixel (3/64 allowed) | make model and the secant unit bench at f788e1b |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at d06a58d |
@@ -30,7 +30,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | cells, top | 14,000 planned, 28,000 ceiling | 16,367 at synthesis of f788e1b, under the 28,000 that sign-off allows | synthesis of top-20; sign-off size check |
 | slice utilization | 54% | 54.0% at the floorplan (core 222.804 x 202.230 um); 57.9% on slice-12's final database, with 8,032 hold buffers (fails) | slice-12, tests/checks/targets.tcl, fourteenth pass |
 | strip | 4.5:1, channels at most 12 um | 985.068 x 218.430 um, 4.51:1; channel 11.88 um, 1.8 to 2.3 um between slices | top-20 floorplan and tests/checks/targets.tcl |
-| scan | 64 chains within 2% of one length | 1,373 to 1,375 flops (0.15%) across top-20 and slice-12; the shift simulation passed 262,512 bits of all 64 chains on top-19's and slice-11's final netlists, and had not ended on top-20's and slice-12's when this was written | tests/checks/floorplan.tcl on top-20 and slice-12, fourteenth pass; tests/scan/shift.py, thirteenth pass |
+| scan | 64 chains within 2% of one length | 1,373 to 1,375 flops (0.15%) across top-20 and slice-12. The shift simulation on their final netlists passes 263,816 bits of all 64 chains with chain maps traced from slice-12's final database by a probe, and fails (41,744 of 87,908 bits) with the build folder's maps, which a stopped make run's stitch wrote (runs/fourteenth_pass.rst) | tests/checks/floorplan.tcl and tests/scan/shift.py on top-20 and slice-12, fourteenth pass |
 | hold buffers | under 10% of cell area | slice 2.59% (slice-12 final, 8,032 buffers); top 5.38% (top-20 final, 1,974 buffers) | tests/checks/targets.tcl, fourteenth pass |
 | SLVT | at most 25% of cells | slice 7.6% (slice-12 final, 11,911 of 157,001 cells); top 0.9% (top-20 final, 220 of 23,829) | tests/checks/targets.tcl, fourteenth pass |
 | bench | every run passes, under 40 s | 15 of 15 items at the slice and 16 of 16 at the top pass, 426 pixels per 1000 cycles; the sign-off bench check passes at both levels, with 196 s and 138 s of wall time for the whole bench while flow runs shared the machine | `signoff run --only design,bench,coverage,mutants` at f788e1b |
@@ -42,7 +42,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | sign-off of the slice | SIGNOFF PASS | slice-12, complete run with --record: SIGNOFF FAIL with 23 checks passed (lock, structure, design, bench, equiv, coverage, lvs, crossings, grid, placement, power, parasitics, slack, corners, gatesim, macros, drc, exceptions, constrained, clocks, sdc, routing, mutants); failed: ir (VSS 0.63% against 0.6% at a clock leaf buffer); open: electrical (one pin at 23.54 fF against 23.04 fF; slew passes), size (134,265 cells against 52,000) and rtl (25 registers differ) | `signoff run signoff/svc_slice.toml --record` on 9ae1a1e, 4,638 s; runs/fourteenth_pass.rst |
 | static IR, top at workload power (own stand-in) | 1.8% | VDD 1.122% and VSS 2.007% (fails) at clkbuf_macro_1 between the register files, with each slice's current drawn along its straps; sign-off's ir check reads 2.898% VSS and 2.762% VDD at a slice's node on top-17w | tests/ir group func on top-17w (as on top-17v), not run on top-19, whose sign-off ir check reads 2.683% VSS and 2.459% VDD at slice nodes; runs/svc_top_workload_VSS.png |
 | boundary skew | slice port registers and channel stage within 30 ps | 87.1 ps at SS, 52.7 ps at FF (fails); a slice's own 250 port registers span 87.1 ps at SS (880.0 to 967.1 ps in slice 0) | tests/checks/targets.tcl on top-20's and slice-12's final databases, fourteenth pass |
-| sign-off of the top | SIGNOFF PASS | top-20, run without drc, gatesim and the function checks (its complete run was killed for memory): SIGNOFF FAIL with 19 checks passed (lock, size, structure, crossings, equiv, placement, grid, parasitics, electrical, power, corners, rtl, macros, clocks, constrained, exceptions, sdc, routing, lvs); failed: slack (hold -3.1 ps at FF on 3 paths from scan inputs); open: ir (2.99% VSS, 2.712% VDD against 1.8%) and levels (slice-12's run failed) | `signoff run signoff/svc_top.toml --only ...` on 9c24d53's tree, 1,013 s; runs/fourteenth_pass.rst |
+| sign-off of the top | SIGNOFF PASS | top-20h, run without drc, gatesim and the function checks (top-20's complete run was killed for memory): SIGNOFF PARTIAL with 19 checks passed (lock, size, structure, crossings, equiv, placement, power, grid, parasitics, electrical, corners, rtl, clocks, constrained, exceptions, sdc, macros, routing, lvs); open: slack (hold -0.14 ps at FF on one scan-input path, a miss listed in signoff/pending), ir (2.99% VSS, 2.712% VDD against 1.8%) and levels (slice-12's run failed) | `signoff run signoff/svc_top.toml --only ...`, 975 s; runs/fourteenth_pass.rst |
 
 `signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s, at 9a057fd in 953 s, at 9d4197d in 1,145 s, at 1109bf5 in 807 s, at 51c82ef in 1,038 s, at 9471add in 1,145 s, at d4d02f6 in 886 s, at ca4ce50 in 762 s, at c96931f in 895 s, at 7cc8b7b in 993 s, at 52e0484 in 1,201 s, at 9ae1a1e in 875 s and at 6ba4af8 in 1,080 s (it failed at 737ba33 on the top's early sign-off, mended in 9471add). The shift simulation (tests/scan/shift.py) passes on top-16's netlist with slice-9's final netlist (260,728 bits of all 64 chains), and on the third pass's stitched netlists with their chain map (258,904 bits), where it fails with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). On top-17g's final netlist with slice-9r's, on top-17v's with slice-9v's and on top-17w's with slice-9w's, it passes the same 260,728 bits. On top-19's final netlist with slice-11's it passes 262,512 bits (the chains grew with the slice). Flat timing of the strip (tests/flat/run.sh) has not been run on top-20 and slice-12, nor on top-19 and slice-11; on top-17w and slice-9w it failed 4 of 9 sessions: setup -16.6 ps at SS at clock-gate enables of slice 3's configuration, reached from the top's reset stage at its mouth, and hold -14.8 ps at FF on the top's command inputs (the flat session counts the slices' registers in the top's port budgets); shift at FF now passes (runs/eleventh_pass.rst, signoff/pending flat-timing). `make signoff` as a whole, from a clean checkout, has not been run: on the fourteenth pass's builds its sign-off runs, targets, floorplan, shift and four-state (RTL) steps were run one by one, and flat timing and the IR steps were not (runs/fourteenth_pass.rst).
 
