@@ -489,7 +489,7 @@ The other records are Thirteenth pass, Twelfth pass, Eleventh pass, Tenth pass, 
      - 17,161 at global placement / 985.068 x 218.430 um
      - fourteenth pass
    * - top-20h
-     - f788e1b, flow of this pass's last commit (swaps at a hold target of 10 ps), slice-12's final views
+     - f788e1b, flow of 95c2ef6 (swaps at a hold target of 10 ps), slice-12's final views
      - top-20's first detailed route, swaps again, patch with nothing to do, final database and GDS; sign-off run with --only (no drc, no function checks)
      - +12.1 after the swaps and in sign-off
      - 0.0 after the swaps

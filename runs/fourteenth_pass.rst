@@ -36,7 +36,7 @@ f788e1b with the flow of 9ae1a1e, and top-20 the top of the same tree, built aga
    * - the top's swaps aim at 10 ps of hold, and the patch stage's hold target is its own setting
        (FLOW_PATCH_HOLD_LEVEL, 3 ps at the top, 6 at the slice)
      - top-20's sign-off read hold 6.4 ps below the flow on its scan inputs (−3.1 ps against +3.3 ps)
-     - this pass's last commit
+     - 95c2ef6
 
 Function
 --------

@@ -21,7 +21,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, slice | 1.0 GHz | slice-12 (RTL of f788e1b, threshold swaps on its first detailed route, then the patch stage): setup +4.7 ps at SS and hold +5.7 ps at FF in sign-off (passes); -11.3 ps at global route, -27.6 / -4.3 ps after the detailed route and +5.2 / +6.0 ps after the swaps | slice-12 on 9ae1a1e, fourteenth pass; `signoff run --record` |
-| clock, top | 1.0 GHz | top-20h (RTL of f788e1b, against slice-12's final views, threshold swaps on its first detailed route at a hold target of 10 ps, with the driver pass of 9c24d53; patch with nothing to do): setup +12.1 ps at SS passes and hold -0.14 ps at FF fails in sign-off on one path from scan_in[43] (the flow's final report read +12.1 / +6.3 ps); top-20, with the swaps at 3 ps, read -3.1 ps on three such paths. -1.1 / +4.3 ps at global route and -6.4 / +3.4 ps after the detailed route | top-20h, fourteenth pass; `signoff run --only` (no drc, no function checks) |
+| clock, top | 1.0 GHz | top-20h (RTL of f788e1b, against slice-12's final views, threshold swaps on its first detailed route at a hold target of 10 ps, with the driver pass of 9c24d53; patch with nothing to do): setup +12.1 ps at SS passes and hold -0.14 ps at FF fails in sign-off on one path from scan_in[43] (the flow's final report read +12.1 / +6.3 ps); top-20, with the swaps at 3 ps, read -3.1 ps on three such paths. -1.1 / +4.3 ps at global route and -6.4 / +3.4 ps after the detailed route | top-20h on 95c2ef6, fourteenth pass; `signoff run --only` (no drc, no function checks) |
 | throughput | at least 333 pixels per 1000 cycles | 426 | bench run workload in CI at 95a8da7 |
 | accuracy | within 1/16 pixel of double precision | 2,120 disagreements, all on rays next to an obstacle, worst 90.4 pixels (fails); every other ray class within 0.045 pixel. The secant unit bench's exact cases pass: constant bowls from FAR_T starts at every c from 1 to 63.75 m within 0.013 pixel, a grid of 5.8 and 6.2 m in turn within 0.042 pixel, and horizontal wall rays from FAR_T starts of 1500 and 2000 m, near the bowl axis and 1.9 m off it, within 0.016 pixel (3/64 allowed) | make model and the secant unit bench at f788e1b |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at d06a58d |
