@@ -37,14 +37,14 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | coverage | 90% of lines and branches | top 99.2% and 98.8%; slice 99.2% and 99.1% | the same runs at f788e1b |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, slice 27 of 30 and 19 of 20; every survivor is listed with its reason among the known weaknesses of the tests in the specification | the same runs at f788e1b |
 | four-state reset | no control output unknown after reset | passes on the RTL of f788e1b, one-edge and 40-cycle resets; on a synthesized top at top-16 | tests/xcheck at f788e1b and on top-16's synthesis |
-| shift IR | 0.75% slice, 2.25% top | slice 0.367% VDD and 0.348% VSS on slice-9w (passes); top, each slice's current drawn along its M6 straps: every shift slot passes (up to 1.020% VDD and 1.150% VSS on top-17w, as on top-17v); top-17g, with the slices fed at their straps' middles, read up to 2.786% | tests/ir on slice-9w and top-17w, eleventh pass; not run on slice-11 or top-19 |
+| shift IR | 0.75% slice, 2.25% top | slice 0.367% VDD and 0.348% VSS on slice-9w (passes); top, each slice's current drawn along its M6 straps: every shift slot passes (up to 1.020% VDD and 1.150% VSS on top-17w, as on top-17v); top-17g, with the slices fed at their straps' middles, read up to 2.786% | tests/ir on slice-9w and top-17w, eleventh pass; not run on slice-12, top-20, slice-11 or top-19 |
 | routing | no overflow, no DRC | slice-12: no global-route overflow (25.7% used), no violations after the detailed route (43 min at twelve threads) and after the patch's route (19 min); top-20: no overflow (14.6%), no violations after the detailed route (45 min); the slice's sign-off routing and drc pass | slice-12 and top-20, fourteenth pass |
 | sign-off of the slice | SIGNOFF PASS | slice-12, complete run with --record: SIGNOFF FAIL with 23 checks passed (lock, structure, design, bench, equiv, coverage, lvs, crossings, grid, placement, power, parasitics, slack, corners, gatesim, macros, drc, exceptions, constrained, clocks, sdc, routing, mutants); failed: ir (VSS 0.63% against 0.6% at a clock leaf buffer); open: electrical (one pin at 23.54 fF against 23.04 fF; slew passes), size (134,265 cells against 52,000) and rtl (25 registers differ) | `signoff run signoff/svc_slice.toml --record` on 9ae1a1e, 4,638 s; runs/fourteenth_pass.rst |
-| static IR, top at workload power (own stand-in) | 1.8% | VDD 1.122% and VSS 2.007% (fails) at clkbuf_macro_1 between the register files, with each slice's current drawn along its straps; sign-off's ir check reads 2.898% VSS and 2.762% VDD at a slice's node on top-17w | tests/ir group func on top-17w (as on top-17v), not run on top-19, whose sign-off ir check reads 2.683% VSS and 2.459% VDD at slice nodes; runs/svc_top_workload_VSS.png |
+| static IR, top at workload power (own stand-in) | 1.8% | VDD 1.122% and VSS 2.007% (fails) at clkbuf_macro_1 between the register files, with each slice's current drawn along its straps; sign-off's ir check reads 2.898% VSS and 2.762% VDD at a slice's node on top-17w | tests/ir group func on top-17w (as on top-17v), not run on top-19 or top-20; top-20h's sign-off ir check reads 2.99% VSS and 2.712% VDD at slice nodes; runs/svc_top_workload_VSS.png |
 | boundary skew | slice port registers and channel stage within 30 ps | 87.1 ps at SS, 52.7 ps at FF (fails); a slice's own 250 port registers span 87.1 ps at SS (880.0 to 967.1 ps in slice 0) | tests/checks/targets.tcl on top-20's and slice-12's final databases, fourteenth pass |
 | sign-off of the top | SIGNOFF PASS | top-20h, run without drc, gatesim and the function checks (top-20's complete run was killed for memory): SIGNOFF PARTIAL with 19 checks passed (lock, size, structure, crossings, equiv, placement, power, grid, parasitics, electrical, corners, rtl, clocks, constrained, exceptions, sdc, macros, routing, lvs); open: slack (hold -0.14 ps at FF on one scan-input path, a miss listed in signoff/pending), ir (2.99% VSS, 2.712% VDD against 1.8%) and levels (slice-12's run failed) | `signoff run signoff/svc_top.toml --only ...`, 975 s; runs/fourteenth_pass.rst |
 
-`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s, at 9a057fd in 953 s, at 9d4197d in 1,145 s, at 1109bf5 in 807 s, at 51c82ef in 1,038 s, at 9471add in 1,145 s, at d4d02f6 in 886 s, at ca4ce50 in 762 s, at c96931f in 895 s, at 7cc8b7b in 993 s, at 52e0484 in 1,201 s, at 9ae1a1e in 875 s and at 6ba4af8 in 1,080 s (it failed at 737ba33 on the top's early sign-off, mended in 9471add). The shift simulation (tests/scan/shift.py) passes on top-16's netlist with slice-9's final netlist (260,728 bits of all 64 chains), and on the third pass's stitched netlists with their chain map (258,904 bits), where it fails with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). On top-17g's final netlist with slice-9r's, on top-17v's with slice-9v's and on top-17w's with slice-9w's, it passes the same 260,728 bits. On top-19's final netlist with slice-11's it passes 262,512 bits (the chains grew with the slice). Flat timing of the strip (tests/flat/run.sh) has not been run on top-20 and slice-12, nor on top-19 and slice-11; on top-17w and slice-9w it failed 4 of 9 sessions: setup -16.6 ps at SS at clock-gate enables of slice 3's configuration, reached from the top's reset stage at its mouth, and hold -14.8 ps at FF on the top's command inputs (the flat session counts the slices' registers in the top's port budgets); shift at FF now passes (runs/eleventh_pass.rst, signoff/pending flat-timing). `make signoff` as a whole, from a clean checkout, has not been run: on the fourteenth pass's builds its sign-off runs, targets, floorplan, shift and four-state (RTL) steps were run one by one, and flat timing and the IR steps were not (runs/fourteenth_pass.rst).
+`signoff run --only lock,design,bench,mutants,coverage` passes on both levels, and CI (`.ci/run` with an empty HOME, in a fresh copy) passed at bcdd7ac in 1,046 s, at 95a8da7 in 1,133 s, at 868b1a3 in 910 s, at 9a057fd in 953 s, at 9d4197d in 1,145 s, at 1109bf5 in 807 s, at 51c82ef in 1,038 s, at 9471add in 1,145 s, at d4d02f6 in 886 s, at ca4ce50 in 762 s, at c96931f in 895 s, at 7cc8b7b in 993 s, at 52e0484 in 1,201 s, at 9ae1a1e in 875 s and at 6ba4af8 in 1,080 s (it failed at 737ba33 on the top's early sign-off, mended in 9471add). The shift simulation (tests/scan/shift.py) passes on top-16's netlist with slice-9's final netlist (260,728 bits of all 64 chains), and on the third pass's stitched netlists with their chain map (258,904 bits), where it fails with chain 17's polarity flipped (1,349 bits) and with two cells swapped (2 bits). On top-17g's final netlist with slice-9r's, on top-17v's with slice-9v's and on top-17w's with slice-9w's, it passes the same 260,728 bits. On top-19's final netlist with slice-11's it passes 262,512 bits (the chains grew with the slice), and on top-20's with slice-12's 263,816 bits, with chain maps traced from slice-12's final database, since the build folder's maps were written by a stopped make run (runs/fourteenth_pass.rst). Flat timing of the strip (tests/flat/run.sh) has not been run on top-20 and slice-12, nor on top-19 and slice-11; on top-17w and slice-9w it failed 4 of 9 sessions: setup -16.6 ps at SS at clock-gate enables of slice 3's configuration, reached from the top's reset stage at its mouth, and hold -14.8 ps at FF on the top's command inputs (the flat session counts the slices' registers in the top's port budgets); shift at FF now passes (runs/eleventh_pass.rst, signoff/pending flat-timing). `make signoff` as a whole, from a clean checkout, has not been run: on the fourteenth pass's builds its sign-off runs, targets, floorplan, shift and four-state (RTL) steps were run one by one, and flat timing and the IR steps were not (runs/fourteenth_pass.rst).
 
 ## Documents
 
