@@ -330,6 +330,10 @@ Seventh pass
      - 1,080 s
      - unit-secant 244, function 625 and 815, placement 815, scan 12, floorplan 12, views 121, early 47 and 265; the
        bad constraints part is not timed
+   * - 95c2ef6
+     - 847 s
+     - unit-secant 151, function 509 and 640, placement 616, scan 10, floorplan 9, views 100, early 39 and 231; the
+       bad constraints part is not timed
 
 At 9d4197d, with the misses run's lone-slice view, neither level's bench check noted a total over 40 s, and the
 mutants passed with survivors 20, 26, 31 and 96 at the slice and 7, 24 and 106 at the top, each listed among the
@@ -358,7 +362,8 @@ top's complete sign-off run and the shift simulation's build, which is why each 
 
 At 9ae1a1e, the first commit with the secant unit bench in ``make ci`` (``ci-unit-secant``, with the exact cases
 from far starts), CI ran beside the slice's threshold swaps. At 6ba4af8, with the driver pass of the threshold
-swaps, it ran beside the top's complete sign-off run and the shift simulation.
+swaps, it ran beside the top's complete sign-off run and the shift simulation. At 95c2ef6, with the top's hold target of
+10 ps, it ran alone.
 
 Coverage at the slice
 ---------------------
