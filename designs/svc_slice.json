@@ -20,6 +20,7 @@
     "rtl/svc_normalize.sv",
     "rtl/svc_product_sum.sv",
     "rtl/svc_reciprocal.sv",
+    "rtl/svc_step_reciprocal.sv",
     "rtl/svc_azimuth.sv",
     "rtl/svc_delay.sv",
     "rtl/svc_ram_256x32.sv",

@@ -24,6 +24,10 @@ def _recip_entry(index):
 
 RECIP = [_recip_entry(i) for i in range(256)]
 
+# the step's divide takes 10 bits below the leading one: a step from a far start spans nearly all of
+# FAR_T, and the 8-bit table's 2**-9 would move its landing point by up to FAR_T/512
+STEP_RECIP = [int(math.floor(2 ** 26 / (1024 + i + 0.5) + 0.5)) for i in range(1024)]
+
 # atan(r) in 2^-20 turn, raised by half the chord's sag so that the interpolation error is centred;
 # the seed's error takes the ratio up to 1 + 2^-9, so the last interval runs past 1
 ATAN_A = [int(round((math.atan(i / 128) + (i / 128) / (1 + (i / 128) ** 2) ** 2 / 8 / 128 ** 2)
@@ -73,6 +77,10 @@ def _root(value):
 
 def _recip(mantissa):
     return RECIP[(mantissa >> 7) & 0xFF]
+
+
+def _step_recip(mantissa):
+    return STEP_RECIP[(mantissa >> 5) & 0x3FF]
 
 
 def _shift(value, amount):
@@ -287,7 +295,7 @@ def _pass(regs, grid, eye, direction, state):
     position, mantissa = _normalize(magnitude, 64)
     zero = magnitude == 0
 
-    reciprocal = _recip(mantissa)
+    reciprocal = _step_recip(mantissa)
     if negative:
         reciprocal = -reciprocal
     product = step_residual * dt

@@ -120,7 +120,7 @@ module svc_secant_loop
     logic zero;
     logic negative;
     logic signed [7:0] exponent;
-    logic [7:0] index;
+    logic [9:0] index;
   } quotient_t;
 
   logic signed [23:0] eye_x_value;
@@ -621,13 +621,13 @@ module svc_secant_loop
   // floor quotient, newton with the slope dz in every pass
   logic [20:0] drop_magnitude;
   logic [4:0] drop_slope_position;
-  logic [7:0] drop_slope_index;
+  logic [9:0] drop_slope_index;
   quotient_t floor_candidate;
   quotient_t floor_candidate_late;
 
   assign drop_magnitude = stage[3].dz[21] ? ~stage[3].dz[20:0] : stage[3].dz[20:0];
 
-  svc_normalize #(.WIDTH(21)) u_drop_slope_normalize (
+  svc_normalize #(.WIDTH(21), .FRACTION_WIDTH(10)) u_drop_slope_normalize (
     .magnitude(drop_magnitude), .position(drop_slope_position), .fraction(drop_slope_index)
   );
 
@@ -683,7 +683,7 @@ module svc_secant_loop
     .clk(clk), .in(radius_rate), .out(radius_rate_late)
   );
 
-  svc_delay #(.WIDTH(18), .DEPTH(14)) u_floor_candidate_delay (
+  svc_delay #(.WIDTH($bits(quotient_t)), .DEPTH(14)) u_floor_candidate_delay (
     .clk(clk), .in(floor_candidate), .out(floor_candidate_late)
   );
 
@@ -807,7 +807,7 @@ module svc_secant_loop
   logic signed [25:0] interval_select;
   logic [46:0] newton_magnitude;
   logic [5:0] newton_position;
-  logic [7:0] newton_index;
+  logic [9:0] newton_index;
 
   assign residual_shifted = residual_raw >>> divisor_shift_late;
   assign wall_residual = (residual_shifted > 57'sd33554431) ? 26'sd33554431
@@ -815,7 +815,7 @@ module svc_secant_loop
 
   assign newton_magnitude = newton_denominator[47] ? ~newton_denominator[46:0] : newton_denominator[46:0];
 
-  svc_normalize #(.WIDTH(47)) u_newton_normalize (
+  svc_normalize #(.WIDTH(47), .FRACTION_WIDTH(10)) u_newton_normalize (
     .magnitude(newton_magnitude), .position(newton_position), .fraction(newton_index)
   );
 
@@ -862,7 +862,8 @@ module svc_secant_loop
     bound_value <= stage[18].floor ? floor_limit : residual_limit;
   end
 
-  svc_reciprocal u_quotient_reciprocal (
+  // 10 bits of the mantissa, since a step from a far start spans nearly all of FAR_T
+  svc_step_reciprocal u_quotient_reciprocal (
     .index(quotient.index), .value(quotient_reciprocal_value)
   );
 

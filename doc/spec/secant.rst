@@ -20,7 +20,7 @@ Every pass evaluates the point at its estimate, reads the grid word of the point
 
 The class is taken again in every pass because the start can lie on the wrong side of the rim. A point above the floor inside R lies in front of the wall, so a wall pass that lands there stays on the wall. A wall pass that lands below the floor inside R has passed the floor hit, which is then the first crossing, and the next pass steps onto the floor. A floor pass that lands outside R, where the floor hit lies beyond the rim, turns to the wall.
 
-Every new t is clamped to [0, FAR_T], and a step is saturated to ±2²⁷ units before it is applied. The divide is a reciprocal from a 256-entry table (the 8 bits below the leading one, midpoint values) followed by a product, and a zero slope holds t. The only root is the table estimate of √w_ref.
+Every new t is clamped to [0, FAR_T], and a step is saturated to ±2²⁷ units before it is applied. The divide is a reciprocal from a 1024-entry table (the 10 bits below the leading one, midpoint values, about 2⁻¹¹ relative error) followed by a product, and a zero slope holds t. A step from a far start spans nearly all of FAR_T, so the table's relative error moves its landing point by up to FAR_T/2048, 1 m at the largest FAR_T. The table is written into rtl/svc_step_reciprocal.sv by model/write_step_reciprocal.py. The only root is the table estimate of √w_ref.
 
 The step rule was chosen with the model over the views of ``make model``. A Newton step from far out lands near the scale of its divisor, so a step on G itself depends on c: from a FAR_T start 100 m out, the first step toward a crossing at 6.3 m lands between 1.7 m (c = 1 m) and 30.7 m (c = 63.75 m), and only c near the wall's radius leaves the remaining passes close enough to converge. With ρ̂ + ρ̂* the first step lands near the wall whatever c is, and constant bowls of 2 to 40 m converge in four passes. Secant steps on G, as in an earlier version, take their slope from the residual of the pass before, which is held in 2⁻¹² m. Near the root that difference is one or two units, and the last step then moved some wall rays by a millimetre. A Newton step needs no residual from the pass before. A class fixed once at the start let a wall ray whose start lay just outside R settle on the extended wall below the floor. A class taken from the point alone sent a wall pass that fell short of the wall, above the floor inside R, to the floor hit behind the wall.
 

@@ -23,13 +23,16 @@ FOCAL_PIXELS = 300.0
 CAMERA_DISTANCE = 4.0
 PIXEL_LIMIT = 3.0 / 64.0
 
-# Horizontal wall rays of constant bowls started at FAR_T = 1500 or 2000 m, from eyes near the bowl axis and 2 m off
+# Horizontal wall rays of constant bowls started at FAR_T = 1500 to 2048 m, from eyes near the bowl axis and 2 m off
 # it: eye (m), radius (m), 1/k (m), FAR_T (m) and a first direction of each case (specification, Secant loop, Start
 # and steps: the first wall step lands near the wall whatever c is).
 FAR_CASES = {
     "far_2000": ((0.012, -0.015, 1.8), 5.0, 2.0, 2000.0, (0.79492, 0.63502, 0.0)),
     "far_1500": ((-0.021, 0.027, 1.25), 7.5, 4.0, 1500.0, None),
     "far_offaxis": ((1.4, -1.3, 2.6), 6.0, 1.0, 2000.0, None),
+    # walls 2 to 2.5 m from the eye, from FAR_T = 1500 m and from the register's top, 0xFFFFFF
+    "near_1500": ((0.05, -0.04, 1.2), 2.0, 2.0, 1500.0, (-0.70711, -0.70711, 0.0)),
+    "near_2048": ((0.05, -0.04, 1.2), 2.5, 4.0, 0xFFFFFF / 2 ** 13, (0.42262, 0.90631, 0.0)),
 }
 
 # one ray in this many is also traced by measure_accuracy.exact_crossing
@@ -48,7 +51,10 @@ def setup(name):
         directions = [first] if first else []
         while len(directions) < 512:
             azimuth = 2 * math.pi * generator.random()
-            directions.append((math.cos(azimuth), math.sin(azimuth), 0.0))
+            direction = (math.cos(azimuth), math.sin(azimuth), 0.0)
+            # FAR_T is legal while |E| + FAR_T |D| stays below 2047 m on each axis
+            if max(abs(eye[a]) + far_t * abs(direction[a]) for a in range(3)) < 2047.0:
+                directions.append(direction)
         return dict(kind="far", radii=[radius] * 256, inverse_k=inverse_k, scale=8.0, bounds=(0xFFFFFF, 0xFFFFFF),
                     directions=directions, eye=eye, far_t=far_t)
     kind, value = name.split("_")

@@ -8,7 +8,7 @@ mkdir -p "$build"
 
 sources="$root/rtl/svc_booth_rows.sv $root/rtl/svc_carry_save.sv $root/rtl/svc_multiply.sv $root/tb/macros/fakeram7_256x32.v $root/rtl/svc_ram_256x32.sv
   $root/rtl/svc_delay.sv $root/rtl/svc_normalize.sv $root/rtl/svc_product_sum.sv
-  $root/rtl/svc_reciprocal.sv $root/rtl/svc_arctangent.sv $root/rtl/svc_azimuth.sv $root/rtl/svc_secant_loop.sv
+  $root/rtl/svc_reciprocal.sv $root/rtl/svc_step_reciprocal.sv $root/rtl/svc_arctangent.sv $root/rtl/svc_azimuth.sv $root/rtl/svc_secant_loop.sv
   $root/rtl/svc_ray_gen.sv"
 
 compile() {
