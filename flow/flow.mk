@@ -18,9 +18,10 @@ FLOW_ROUTED_svc_top := 5_route
 # inputs, whose budget counts from a reference pin some 580 ps down the tree at FF (-3.1 ps against +3.3 ps).
 FLOW_VT_TARGETS_svc_slice := 5 6
 FLOW_VT_TARGETS_svc_top := 12 10
-# hold target (ps) of the patch stage's buffers
+# hold target (ps) of the patch stage's buffers: the swaps' own targets, so that a buffer goes before each endpoint
+# that the swaps could not lift (top-20h ended at +6.3 ps in the flow and -0.14 ps in sign-off on a scan input)
 FLOW_PATCH_HOLD_svc_slice := 6
-FLOW_PATCH_HOLD_svc_top := 3
+FLOW_PATCH_HOLD_svc_top := 10
 FLOW_KIT := $(FLOW_HOME)/platforms/asap7
 FLOW_KIT_LIBS := $(FLOW_KIT)/lib/NLDM
 FLOW_TECH_LEF := $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef

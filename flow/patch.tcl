@@ -3,7 +3,8 @@ source [file dirname [info script]]/$::env(DESIGN)/setup.tcl
 source [file dirname [info script]]/route_eco.tcl
 
 # Patch of the routed level after its threshold swaps (5_vt to 5_patch). Each net with a pin over its slew limit
-# at the extracted parasitics gets one buffer for its far loads, and each endpoint whose hold slack lies under the
+# at the extracted parasitics gets one buffer for its far loads, each net whose driver is within 2% of its
+# capacitance limit one for its farther half of loads, and each endpoint whose hold slack lies under the
 # level's target (PATCH_HOLD_TARGET, ps) gets a small buffer in front of it where its setup slack allows; every
 # other cell keeps its place and every other net its wires. A level with nothing to patch is saved as it is.
 # On slice-11 the scan enable of the cache's split clock gates (one net of 86 loads reaching 70 um from its
@@ -49,6 +50,31 @@ foreach line [split $report \n] {
 }
 puts "patch: [sta::max_slew_violation_count] pins over their slew limit on [dict size $nets] nets"
 
+# Drivers within 2% of their capacitance limit, read from the checker's worst pins: in this release the checker's
+# -violators list and its count leave out a pin that its worst-pin report shows over the limit (slice-12,
+# u_cache.cell_24466/Y at 23.65 fF against 23.04 fF). Each such net's farther half of loads goes behind a buffer.
+set cap_margin 0.02
+tee -variable report -quiet {report_check_types -max_capacitance -max_count 200 -digits 2}
+set cap_nets [dict create]
+set cap_rows 0
+foreach line [split $report \n] {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line - pin limit cap slack]} {
+    incr cap_rows
+    if {$cap > (1.0 - $cap_margin) * $limit} {
+      set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+      if {![dict exists $nets $net]} {
+        dict set cap_nets $net [list $pin $limit $cap]
+      }
+    }
+  } elseif {[regexp {VIOLATED|MET} $line]} {
+    error "patch: unread line of the capacitance report: $line"
+  }
+}
+if {!$cap_rows} {
+  error "patch: the capacitance report has no pin"
+}
+puts "patch: [dict size $cap_nets] nets within [expr {round($cap_margin * 100)}]% of their driver's capacitance limit"
+
 # endpoints under the hold target, each with its setup slack; the path ends are read whole first, since a later
 # query of the timer frees them
 set ends [lmap path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
@@ -78,7 +104,7 @@ foreach end $ends {
   lappend holds [list $name $hold]
 }
 puts "patch: [llength $holds] endpoints under $hold_target ps of hold take a buffer, $skipped left"
-if {![dict size $nets] && ![llength $holds]} {
+if {![dict size $nets] && ![dict size $cap_nets] && ![llength $holds]} {
   save_stage 5_patch
   exit
 }
@@ -140,6 +166,45 @@ dict for {name limit} $nets {
     -buffer_name slew_buffer_$index -net_name slew_net_$index
   puts [format "patch: net %s, %d of %d loads over %.0f ps behind slew_buffer_%d %s, %.2f %.2f um" $name $count \
     [llength $all] [expr {0.9 * $limit}] $index $where $x $y]
+}
+
+# The farther half of each capacitance net's loads, by distance from the driver, goes behind a buffer at their centre;
+# a net of one load gets its buffer halfway, as above.
+dict for {name item} $cap_nets {
+  lassign $item driver limit cap
+  set net [get_nets $name]
+  lassign [pin_xy [get_pins $driver]] dx dy
+  set ranked {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    lassign [pin_xy $pin] x y
+    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $pin $x $y]
+  }
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+  set count [expr {max(1, [llength $ranked] / 2)}]
+  set loads {}
+  set xs 0.0
+  set ys 0.0
+  foreach entry [lrange $ranked 0 [expr {$count - 1}]] {
+    lassign $entry - pin x y
+    lappend loads $pin
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set x [expr {$xs / $count}]
+  set y [expr {$ys / $count}]
+  set where "at the far loads' centre"
+  if {$count == [llength $ranked]} {
+    set x [expr {($x + $dx) / 2}]
+    set y [expr {($y + $dy) / 2}]
+    set where "halfway from the driver"
+  }
+  set x [ord::dbu_to_microns [expr {round($x)}]]
+  set y [ord::dbu_to_microns [expr {round($y)}]]
+  incr index
+  insert_buffer -buffer_cell $slew_cell -net $net -load_pins $loads -location [list $x $y] \
+    -buffer_name slew_buffer_$index -net_name slew_net_$index
+  puts [format "patch: net %s, driver %s at %.2f fF against %.2f fF, %d of %d loads behind slew_buffer_%d %s, %.2f %.2f um" \
+    $name $driver $cap $limit $count [llength $ranked] $index $where $x $y]
 }
 
 # a hold buffer in front of each endpoint, at the endpoint
