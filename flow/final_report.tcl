@@ -7,12 +7,13 @@ source [file dirname [info script]]/$::env(DESIGN)/setup.tcl
 read_libraries $macros $blocks
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 set_kit_rc
-free_scan_controls $flow_case
+# parasitics before the SDC, for its reference pins (see flow/vt.tcl)
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+read_sdc $::env(SDC)
+free_scan_controls $flow_case
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

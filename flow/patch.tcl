@@ -15,10 +15,7 @@ source [file dirname [info script]]/route_eco.tcl
 read_libraries $macros $blocks
 read_db $build_dir/5_vt.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 set_kit_rc
-mark_dont_use
-free_scan_controls $flow_case
 set_routing_layers -signal ${min_layer}-${max_layer} -clock M4-${max_layer}
 set block [ord::get_db_block]
 if {![info exists route_end_iteration]} {
@@ -30,10 +27,13 @@ set hold_setup_guard 50.0
 set hold_most 300
 
 # The threshold swaps keep every wire, so the parasitics of the routed stage that they start from serve, read for
-# each corner (see flow/vt.tcl).
+# each corner (see flow/vt.tcl), and before the SDC, for its reference pins (see flow/vt.tcl).
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/$::env(ROUTED).spef
 }
+read_sdc $::env(SDC)
+mark_dont_use
+free_scan_controls $flow_case
 puts [format "patch: before, setup %.1f ps, hold %.1f ps, %d slew pins over" [worst_slack -max] [worst_slack -min] \
   [sta::max_slew_violation_count]]
 

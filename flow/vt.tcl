@@ -10,9 +10,7 @@ set from [expr {[info exists ::env(VT_FROM)] ? $::env(VT_FROM) : $::env(ROUTED)}
 read_libraries $macros $blocks
 read_db $build_dir/$from.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 set_kit_rc
-free_scan_controls $flow_case
 # The parasitics are read for each corner: read once with both corners loaded, they reached only the slow one, and
 # slice-9v's flow read hold at -0.3 ps where sign-off, one corner a session, read -8.5 ps (the wires of a clock leaf
 # to its clock gates had no delay at the fast corner).
@@ -22,6 +20,12 @@ proc read_routed_parasitics {} {
   }
 }
 read_routed_parasitics
+# The parasitics are read before the SDC, as sign-off reads them: the SDC's port budgets take as reference the
+# register nearest the mean clock arrival when it is read. Read after the SDC, top-20h's final database gave hold
+# +6.35 ps against a reference pin about 5 ps off the extracted mean; read before it, +1.37 ps, where sign-off
+# read -0.14 ps.
+read_sdc $::env(SDC)
+free_scan_controls $flow_case
 set block [ord::get_db_block]
 
 proc report_state {label} {
