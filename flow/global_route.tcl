@@ -17,8 +17,11 @@ foreach {layer adjustment} $route_adjustments {
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 save_stage 5_1_global_route_unrepaired
 
-# repair with global-route parasitics
+# repair with global-route parasitics, and the SDC read again with them, so that its port budgets take the
+# reference pins nearest the mean clock arrival that the wires give (see flow/vt.tcl)
 estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+free_scan_controls $flow_case
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
