@@ -334,6 +334,10 @@ Seventh pass
      - 847 s
      - unit-secant 151, function 509 and 640, placement 616, scan 10, floorplan 9, views 100, early 39 and 231; the
        bad constraints part is not timed
+   * - 47c9f55
+     - 1,151 s
+     - unit-secant 218, function 598 and 842, placement 875, scan 13, floorplan 14, views 132, early 47 and 275; the
+       bad constraints part is not timed
 
 At 9d4197d, with the misses run's lone-slice view, neither level's bench check noted a total over 40 s, and the
 mutants passed with survivors 20, 26, 31 and 96 at the slice and 7, 24 and 106 at the top, each listed among the
@@ -364,6 +368,10 @@ At 9ae1a1e, the first commit with the secant unit bench in ``make ci`` (``ci-uni
 from far starts), CI ran beside the slice's threshold swaps. At 6ba4af8, with the driver pass of the threshold
 swaps, it ran beside the top's complete sign-off run and the shift simulation. At 95c2ef6, with the top's hold target of
 10 ps, it ran alone.
+
+At 47c9f55, the first commit with the step's 1024-entry reciprocal and the exact cases near_1500 and near_2048, CI
+ran beside the slice's synthesis to global placement, a threshold-swap round and a patch on copies of the top's
+routed database, and the function checks of both levels.
 
 Coverage at the slice
 ---------------------

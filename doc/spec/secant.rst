@@ -375,6 +375,9 @@ The same script judges the RTL against exact crossings in double precision, with
    * - far_2000, far_1500, far_offaxis
      - 512 horizontal rays of a constant bowl from a FAR_T start: R = 5 m, 1/k = 2 m, E = (0.012, −0.015, 1.8 m), FAR_T = 2000 m, its first ray D = (0.79492, 0.63502, 0); R = 7.5 m, 1/k = 4 m, E = (−0.021, 0.027, 1.25 m), FAR_T = 1500 m; R = 6 m, 1/k = 1 m, E = (1.4, −1.3, 2.6 m), 1.9 m off the axis, FAR_T = 2000 m; c = 8 m, both bounds at their largest
      - as above
+   * - near_1500, near_2048
+     - 512 horizontal rays of a constant bowl whose wall stands 2 to 2.5 m from the eye, from a FAR_T start: E = (0.05, −0.04, 1.2 m), c = 8 m, both bounds at their largest; R = 2 m, 1/k = 2 m, FAR_T = 1500 m, its first ray D = (−0.70711, −0.70711, 0); R = 2.5 m, 1/k = 4 m, FAR_T = 0xFFFFFF (2047.9999 m), its first ray D = (0.42262, 0.90631, 0). The far and near cases draw only directions for which FAR_T is legal, \|E\| + FAR_T·\|D\| below 2047 m on each axis
+     - as above
    * - azimuth
      - svc_azimuth alone (``tb_azimuth.sv``, ``azimuth_points.py``): 131,072 points on a circle of 6 m, and 65,896 random and octant-edge points from 0.5 to 200 m
      - within 1 unit of 2⁻¹⁸ turn of atan2 up to 16 m and 1.5 units beyond, mean within 0.25 units
