@@ -36,11 +36,20 @@ proc neighbour_insts {block changed reach} {
 
 # The router can still stop on a pin without an access point (DRT-1231) on a net that the repair did not touch.
 # The nets of every cell that it has named, and of the cells beside them, then lose their wires as well, and the
-# route is run again, at most five times. The error carries only its number, so the pins are read from the
-# stage's log, where the router names them.
+# route is run again, at most five times; a cell named again takes a wider reach of neighbours (0.3, 1 and then
+# 3 um). Clock nets keep their wires: on slice-13's patch, routed again from the incremental guides, the tree's
+# nets next to a named cell ended 64 iterations with 107 spacing violations against the M1 and M2 rails. The error
+# carries only its number, so the pins are read from the stage's log, where the router names them. A route that
+# ends with violations stops the stage.
 proc route_eco {block build_dir to} {
   for {set round 1} {$round <= 5} {incr round} {
     if {![catch {detailed_route -output_drc $build_dir/${to}_drc.rpt -droute_end_iter $::route_end_iteration -verbose 1} err]} {
+      set report [open $build_dir/${to}_drc.rpt]
+      set violations [regexp -all {violation type:} [read $report]]
+      close $report
+      if {$violations} {
+        error "eco: detailed routing ended with $violations violations (${to}_drc.rpt)"
+      }
       return
     }
     set text $err
@@ -53,20 +62,27 @@ proc route_eco {block build_dir to} {
     if {![llength $found]} {
       error $err
     }
-    # every cell named so far, with the cells beside it, loses the wires of all its nets
+    # every cell named so far, with the cells beside it, loses the wires of its signal nets
     set insts [dict create]
+    set times [dict create]
     foreach {- inst_name pin_name} $found {
       set inst [$block findInst $inst_name]
       if {$inst ne "NULL"} {
         dict set insts $inst_name $inst
+        dict incr times $inst_name
       }
     }
-    set cells [concat [dict values $insts] [neighbour_insts $block [dict values $insts] 0.3]]
+    set cells [dict values $insts]
+    dict for {inst_name inst} $insts {
+      set count [dict get $times $inst_name]
+      set reach [expr {$count <= 1 ? 0.3 : ($count == 2 ? 1.0 : 3.0)}]
+      lappend cells {*}[neighbour_insts $block [list $inst] $reach]
+    }
     set destroyed 0
     foreach inst $cells {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
           incr destroyed
         }
