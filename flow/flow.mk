@@ -18,10 +18,14 @@ FLOW_ROUTED_svc_top := 5_route
 # inputs, whose budget counts from a reference pin some 580 ps down the tree at FF (-3.1 ps against +3.3 ps).
 FLOW_VT_TARGETS_svc_slice := 5 6
 FLOW_VT_TARGETS_svc_top := 12 10
-# hold target (ps) of the patch stage's buffers: the swaps' own targets, so that a buffer goes before each endpoint
-# that the swaps could not lift (top-20h ended at +6.3 ps in the flow and -0.14 ps in sign-off on a scan input)
-FLOW_PATCH_HOLD_svc_slice := 6
-FLOW_PATCH_HOLD_svc_top := 10
+# hold target (ps) of the patch stage's buffers, and whether it buffers nets over their slew or capacitance limit
+# (1) or only lists them (0). Slice-13's patch route of two scan enable nets of 121 and 74 loads, split by slew
+# buffers in the cache, and ten hold buffers ended 64 iterations with 107 spacing violations, twice; this pass's
+# final databases therefore take the swaps alone, with buffers only before endpoints under 0 ps of hold.
+FLOW_PATCH_HOLD_svc_slice := 0
+FLOW_PATCH_HOLD_svc_top := 0
+FLOW_PATCH_SLEW_svc_slice := 0
+FLOW_PATCH_SLEW_svc_top := 0
 FLOW_KIT := $(FLOW_HOME)/platforms/asap7
 FLOW_KIT_LIBS := $(FLOW_KIT)/lib/NLDM
 FLOW_TECH_LEF := $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef
@@ -179,7 +183,7 @@ build/$(1)/5_patch.stamp: build/$(1)/5_vt.odb flow-force
 
 build/$(1)/5_patch.odb: build/$(1)/5_patch.stamp
 	BUILD_DIR=build/$(1) DESIGN=$(1) THREADS=$(FLOW_ROUTE_THREADS) SDC=constraints/$(1).func.sdc ROUTED=$$(FLOW_ROUTED_$(1)) \
-	  PATCH_HOLD_TARGET=$$(FLOW_PATCH_HOLD_$(1)) \
+	  PATCH_HOLD_TARGET=$$(FLOW_PATCH_HOLD_$(1)) PATCH_SLEW=$$(FLOW_PATCH_SLEW_$(1)) \
 	  openroad -exit -no_init flow/patch.tcl > build/$(1)/5_patch.log 2>&1
 
 # final database, netlist, parasitics and clock latency

@@ -74,6 +74,12 @@ if {!$cap_rows} {
   error "patch: the capacitance report has no pin"
 }
 puts "patch: [dict size $cap_nets] nets within [expr {round($cap_margin * 100)}]% of their driver's capacitance limit"
+# PATCH_SLEW = 0 lists those nets and leaves them as they are
+if {[info exists ::env(PATCH_SLEW)] && !$::env(PATCH_SLEW)} {
+  puts "patch: slew and capacitance buffers off; [dict size $nets] slew nets and [dict size $cap_nets] capacitance nets left"
+  set nets [dict create]
+  set cap_nets [dict create]
+}
 
 # endpoints under the hold target, each with its setup slack; the path ends are read whole first, since a later
 # query of the timer frees them
