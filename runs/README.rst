@@ -498,3 +498,13 @@ The other records are Thirteenth pass, Twelfth pass, Eleventh pass, Tenth pass, 
      - as top-20
      - 16,367 at synthesis / 985.068 x 218.430 um
      - fourteenth pass
+   * - slice-13
+     - 7ae0002, flow of 6a808c9 (patch with no slew buffers and a hold target of 0 ps), built from synthesis
+     - final database and GDS (threshold swaps on the first detailed route; two patch runs with routes that ended at 107 violations were set aside); complete sign-off run with --record
+     - -26.4 placed, -19.1 after the tree, -21.0 at global route, -31.3 routed, +3.6 after the swaps and in the final report
+     - -1,014.1 placed, -28.1 after the tree, -201.0 at global route, -275.9 routed, 0.0 after the swaps
+     - +6.7 after the tree, -3.4 at global route, -5.4 routed, +0.8 after the swaps and in the final report
+     - none at global route (26.00% used)
+     - 0 after the detailed route (53 min at twelve threads, peak 36.3 GB); both patch routes ended 64 iterations at 107 violations
+     - 146,716 at synthesis / 225.990 x 205.200 um
+     - fifteenth pass

@@ -2,28 +2,28 @@
 
 Schelde-SVC is the depth-adaptive surround-view compositor of an automotive vision SoC. Every output pixel is a ray from a virtual eye that is intersected with a bowl shaped by the range sensors, projected into one or two of four fisheye cameras, sampled through a read-only cache, filtered and blended at the seams. The block is an ASAP7 strip at 1.0 GHz with four hardened camera slices (svc_slice) and a top (svc_top) that owns the command, range and AXI ports and the buses along the strip.
 
-![svc_slice-12 final database, fillers drawn as cells (fourteenth pass)](runs/svc_slice_final.png)
+![svc_slice-13 final database, fillers drawn as cells (fifteenth pass)](runs/svc_slice_final.png)
 
 ![svc_top-20 final database with the four slices (fourteenth pass)](runs/svc_top_final.png)
 
-The design is **not signed off**. In the fourteenth pass (runs/fourteenth_pass.rst) both levels were built again from synthesis on the RTL of f788e1b, whose secant loop takes the ray direction in its full precision in the wall step, so that horizontal wall rays from a FAR_T start of 2000 m no longer overshoot the eye, with a patch stage after the threshold swaps that buffers nets over their slew limit and endpoints under the hold target and routes only their nets. Slice-12 meets timing in its complete sign-off run (setup +4.7 ps, hold +5.7 ps) and passes slew; it fails its ir check (VSS 0.63% against 0.6% at a clock leaf buffer) and stays open on one pin 2% over its capacitance limit, on size and on the RTL comparison. Top-20, built against slice-12's final views with its design repairs at a 40% slew margin, met +12.2 / +3.3 ps in the flow. Its swaps left one pin over its slew limit, whose patch route did not converge; a new pass of the swaps moved that pin's driver to a faster flavour, after which the patch stage had nothing to do. Its sign-off run without drc and the function checks passed electrical and setup and missed hold by 3.1 ps on three paths from scan inputs; with its swaps run again at a hold target of 10 ps (top-20h) it misses by 0.14 ps on one such path, with ir and levels open. The chain maps in this build folder do not describe either layout's chains (runs/fourteenth_pass.rst, Shift simulation). Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
+The design is **not signed off**. In the fifteenth pass (runs/fifteenth_pass.rst) the slice was built again from synthesis on the RTL of 7ae0002, whose secant loop takes the step's reciprocal from a 1024-entry table, so that wall steps from a far start no longer overshoot walls within 2 to 4 m of the eye. The stages after the route now read the parasitics before the SDC, so that the port budgets count from the reference pins that sign-off picks. Slice-13's patch route (two split scan enable nets and ten hold buffers) ended twice with 107 routing violations, so slice-13 takes its threshold swaps alone: setup +3.6 ps and hold +0.8 ps in the flow, with 86 pins of two scan enable nets over their slew limit. The fourteenth pass's layouts (slice-12, top-20, top-20h) are of the RTL before 7ae0002. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
 
 ## RTL freeze
 
 The RTL is frozen at d06a58d. The outline is sized at 54% utilization from the cell area of the synthesized netlist with scan flops swapped in and the macros, so it follows each later change of the RTL: at f788e1b the slice core is 222.804 x 202.230 um (die 224.964 x 204.390 um) and the strip's die 985.068 x 218.430 um (4.51:1), with a 75 um west region, 2 um between slices and a channel of 11.88 um under them. A later RTL change needs a reason from a report, a review or a failing test. Two open items already give such reasons: the slice's cell count (signoff/pending svc_slice:size) and the accuracy on rays that meet an obstacle (model-accuracy).
 
-Five changes have been made since the freeze. The first, at d1a03a6, is for the reason in row DR-12 of the design review: top-8's input ports missed setup by up to 242.5 ps after its tree, so every command and AXI input of the top now goes straight into a register, and the write engine registers its completion count. The second is for rows DR-13 to DR-15: top-9 still missed setup after its tree by 178.2 ps, so the write engine forms its address products in two stages, the fill engine adds the upper bits of two partial products a stage earlier, and synthesis puts no clock gate on the AXI output registers. Built with it through its tree stage on the flow of fbe8aa3 (run top-9r), the top meets setup (0.0 ps, TNS 0.0 ps) and hold (+3.2 ps). The layouts of the fourth pass are still those of d06a58d. The third, at 817b083 and 0e01aab, is for rows DR-16 and DR-17, from the top's timing at global route: top-13b missed setup at slice 1's request_ready by 49.4 ps, because a channel stage's ready was a gate behind the stage to its east, so each stage now registers the flit from the east first (a flit of slice k reaches the top after 2k + 1 cycles); and top-14 missed by 59.1 ps from the root reset to slice 3's mouth stage and by up to 53.3 ps at the AXI valid outputs, so each mouth's reset starts at a feed stage that stands between the west and the mouth, the port gate keeps its own copy of the root, and the engines' AXI valids are their output registers alone. Top-15, built with them, reads -3.6 ps at global route. The fourth change, at 8a72ab1 and 391bd09, mends three faults found at the ports, each with a test that fails on the RTL before it: the secant loop's wall step depended on the residual scale c, so that wall rays from a FAR_T start were off by up to 205 mm or rejected for any c far from the wall's radius (Specification, Secant loop, Start and steps); the azimuth was off by up to 3.8 units of 2⁻¹⁸ turn, which moved wall hits on a grid that changes from sector to sector by up to 0.67 pixel (Secant loop, Internal formats); and a range reset that only clk_range sampled let the range FIFO hand its old entries to the grid again (Top control, Resets). The slice grew from 139,502 to 143,580 cells at synthesis. The fifth, at f788e1b, mends a fault found at the ports, with three exact cases of the secant unit bench, two of which fail on the RTL before it: from a FAR_T start of 1500 or 2000 m the first wall step, formed with the direction cut to 2⁻¹⁰ in P·D and in the rate of the point radius, could overshoot a wall within a few metres of the eye, and t was then held at 0, so that the pixel showed the eye's point or BACKGROUND (Secant loop, Start and steps). Both now take the direction in its full 2⁻¹⁸; the slice has 144,699 cells at synthesis.
+Six changes have been made since the freeze. The first, at d1a03a6, is for the reason in row DR-12 of the design review: top-8's input ports missed setup by up to 242.5 ps after its tree, so every command and AXI input of the top now goes straight into a register, and the write engine registers its completion count. The second is for rows DR-13 to DR-15: top-9 still missed setup after its tree by 178.2 ps, so the write engine forms its address products in two stages, the fill engine adds the upper bits of two partial products a stage earlier, and synthesis puts no clock gate on the AXI output registers. Built with it through its tree stage on the flow of fbe8aa3 (run top-9r), the top meets setup (0.0 ps, TNS 0.0 ps) and hold (+3.2 ps). The layouts of the fourth pass are still those of d06a58d. The third, at 817b083 and 0e01aab, is for rows DR-16 and DR-17, from the top's timing at global route: top-13b missed setup at slice 1's request_ready by 49.4 ps, because a channel stage's ready was a gate behind the stage to its east, so each stage now registers the flit from the east first (a flit of slice k reaches the top after 2k + 1 cycles); and top-14 missed by 59.1 ps from the root reset to slice 3's mouth stage and by up to 53.3 ps at the AXI valid outputs, so each mouth's reset starts at a feed stage that stands between the west and the mouth, the port gate keeps its own copy of the root, and the engines' AXI valids are their output registers alone. Top-15, built with them, reads -3.6 ps at global route. The fourth change, at 8a72ab1 and 391bd09, mends three faults found at the ports, each with a test that fails on the RTL before it: the secant loop's wall step depended on the residual scale c, so that wall rays from a FAR_T start were off by up to 205 mm or rejected for any c far from the wall's radius (Specification, Secant loop, Start and steps); the azimuth was off by up to 3.8 units of 2⁻¹⁸ turn, which moved wall hits on a grid that changes from sector to sector by up to 0.67 pixel (Secant loop, Internal formats); and a range reset that only clk_range sampled let the range FIFO hand its old entries to the grid again (Top control, Resets). The slice grew from 139,502 to 143,580 cells at synthesis. The fifth, at f788e1b, mends a fault found at the ports, with three exact cases of the secant unit bench, two of which fail on the RTL before it: from a FAR_T start of 1500 or 2000 m the first wall step, formed with the direction cut to 2⁻¹⁰ in P·D and in the rate of the point radius, could overshoot a wall within a few metres of the eye, and t was then held at 0, so that the pixel showed the eye's point or BACKGROUND (Secant loop, Start and steps). Both now take the direction in its full 2⁻¹⁸; the slice had 144,699 cells at synthesis. The sixth, at 7ae0002, mends a fault found at the ports, with two exact cases of the secant unit bench that fail on the RTL before it: the step's divide took its reciprocal from a 256-entry table, whose error of up to 2⁻⁹ moved the first landing point of a step from a far start by up to FAR_T/512, past the eye for walls within 2 to 4 m of it (Secant loop, Start and steps). The divide now takes 10 bits below the leading one from a 1024-entry table; the slice has 146,716 cells at synthesis.
 
 ## Targets and results
 
-Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the passes in runs/first_pass.rst, runs/second_pass.rst, runs/third_pass.rst, runs/fourth_pass.rst, runs/fifth_pass.rst, runs/sixth_pass.rst, runs/seventh_pass.rst, runs/eighth_pass.rst, runs/ninth_pass.rst, runs/tenth_pass.rst, runs/eleventh_pass.rst, runs/twelfth_pass.rst, runs/thirteenth_pass.rst and runs/fourteenth_pass.rst.
+Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at FF. Runs are listed in runs/README.rst, the passes in runs/first_pass.rst, runs/second_pass.rst, runs/third_pass.rst, runs/fourth_pass.rst, runs/fifth_pass.rst, runs/sixth_pass.rst, runs/seventh_pass.rst, runs/eighth_pass.rst, runs/ninth_pass.rst, runs/tenth_pass.rst, runs/eleventh_pass.rst, runs/twelfth_pass.rst, runs/thirteenth_pass.rst, runs/fourteenth_pass.rst and runs/fifteenth_pass.rst.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, slice | 1.0 GHz | slice-12 (RTL of f788e1b, threshold swaps on its first detailed route, then the patch stage): setup +4.7 ps at SS and hold +5.7 ps at FF in sign-off (passes); -11.3 ps at global route, -27.6 / -4.3 ps after the detailed route and +5.2 / +6.0 ps after the swaps | slice-12 on 9ae1a1e, fourteenth pass; `signoff run --record` |
 | clock, top | 1.0 GHz | top-20h (RTL of f788e1b, against slice-12's final views, threshold swaps on its first detailed route at a hold target of 10 ps, with the driver pass of 9c24d53; patch with nothing to do): setup +12.1 ps at SS passes and hold -0.14 ps at FF fails in sign-off on one path from scan_in[43] (the flow's final report read +12.1 / +6.3 ps); top-20, with the swaps at 3 ps, read -3.1 ps on three such paths. -1.1 / +4.3 ps at global route and -6.4 / +3.4 ps after the detailed route | top-20h on 95c2ef6, fourteenth pass; `signoff run --only` (no drc, no function checks) |
 | throughput | at least 333 pixels per 1000 cycles | 426 | bench run workload in CI at 95a8da7 |
-| accuracy | within 1/16 pixel of double precision | 2,120 disagreements, all on rays next to an obstacle, worst 90.4 pixels (fails); every other ray class within 0.045 pixel. The secant unit bench's exact cases pass: constant bowls from FAR_T starts at every c from 1 to 63.75 m within 0.013 pixel, a grid of 5.8 and 6.2 m in turn within 0.042 pixel, and horizontal wall rays from FAR_T starts of 1500 and 2000 m, near the bowl axis and 1.9 m off it, within 0.016 pixel (3/64 allowed) | make model and the secant unit bench at f788e1b |
+| accuracy | within 1/16 pixel of double precision | 2,122 disagreements, all on rays next to an obstacle, worst 90.4 pixels (fails); every other ray class within 0.044 pixel. The secant unit bench's exact cases pass: constant bowls from FAR_T starts at every c from 1 to 63.75 m within 0.013 pixel, a grid of 5.8 and 6.2 m in turn within 0.042 pixel, horizontal wall rays from FAR_T starts of 1500 and 2000 m, near the bowl axis and 1.9 m off it, within 0.0162 pixel, and horizontal wall rays whose wall stands 2 to 2.5 m from the eye, from FAR_T starts of 1500 m and 0xFFFFFF, within 0.0157 pixel (3/64 allowed) | make model and the secant unit bench at 7ae0002 |
 | secant pass | at most 28 cycles | 26 at an interval of 8 | secant unit bench at d06a58d |
 | cache hit | at most 9 cycles | 6 to 9 | cache unit bench at 3d01cea |
 | cells, slice | 26,000 planned, 52,000 ceiling | 144,699 at synthesis of f788e1b; 134,265 on slice-12's final database, buffers and ties aside, against the 52,000 that sign-off allows (fails) | synthesis of slice-12; sign-off size check |
