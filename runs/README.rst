@@ -508,3 +508,13 @@ The other records are Thirteenth pass, Twelfth pass, Eleventh pass, Tenth pass, 
      - 0 after the detailed route (53 min at twelve threads, peak 36.3 GB); both patch routes ended 64 iterations at 107 violations
      - 146,716 at synthesis / 225.990 x 205.200 um
      - fifteenth pass
+   * - top-21
+     - 7ae0002, flow of 6a808c9, slice-13's final views
+     - final database and GDS through make (swaps alone; the patch had nothing to do at a hold target of 0 ps); sign-off run with --only (no drc, no function checks)
+     - +28.7 placed, -2.3 after the tree, -89.0 at global route (routed again from scratch after its incremental route stopped), -57.8 routed, -14.4 after the swaps and in the final report, +17.4 at SS in sign-off
+     - 0.0 placed, -2.3 after the tree, -170.3 at global route, -134.5 routed, -14.4 after the swaps
+     - +0.2 after the tree, -9.1 at global route, -5.7 routed, 0.0 after the swaps, -2.1 at FF in sign-off (8 command-input endpoints)
+     - none at global route (15.38% used)
+     - 0 after the detailed route (40 min at twelve threads, peak 16.3 GB)
+     - 16,367 at synthesis / 989.172 x 219.240 um
+     - fifteenth pass

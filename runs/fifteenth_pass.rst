@@ -152,3 +152,162 @@ table. The flow ran at eight threads to global route and twelve for each detaile
 
 The slice took 4 h 42 min from synthesis to its views, with the three patch runs. Its final database is
 runs/svc_slice_final.png (fillers drawn as cells).
+
+The outline follows the cell area of the synthesized netlist: the slice core is 223.830 x 203.040 um (die
+225.990 x 205.200 um), and the strip's die 989.172 x 219.240 um.
+
+The project's own checks on slice-13's final database: tests/checks/targets.tcl reads utilization 57.8% (fails,
+54 ± 2%), SLVT 6.5% of cells (10,381 of 158,928; passes) and hold buffers 2.56% of cell area (7,998; passes);
+tests/checks/floorplan.tcl passes its pins, layers and chain items (16 chains of 1,308 to 1,309 flops, 20,932 of
+20,932 scan flops) and fails on utilization alone.
+
+Slice-13's sign-off
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/svc_slice.toml --record -j 4`` on the final database, with the tree at 6a808c9, beside the
+top's flow and then the top's sign-off run, ended::
+
+  (the run had not ended when this record was written; its checks so far are below)
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - passes: 54 of 54 items, setup and hold in every mode and corner
+   * - electrical
+     - open: slew over its limit at up to 86 pins at FF (68 at SS), the scan enable inputs of the cache's split
+       clock gates on the two nets that the patch stage left (worst u_cache.clock_gate_39_part2/SE, 430.1 ps at
+       FF against 320 ps); capacitance passes (svc_slice:electrical)
+   * - ir
+     - fails only on its pending row: the drop passes on both rails, and the row svc_slice:ir, written for
+       slice-12, no longer applies, so the check asks for its removal (done after the run)
+   * - size
+     - open: 136,220 cells, buffers and ties aside, against 52,000 (svc_slice:size)
+   * - rtl
+     - open: 1,204 of 21,392 registers' next states differ from the RTL (u_secant_loop.numerator[39],
+       u_blend_pack.request_data[17] and more) and 14 of 434 macro inputs are undecided, with scan_en held at 0;
+       slice-12 read 25 registers. equiv and gatesim pass on the same run; why the count grew was not looked
+       into (svc_slice:rtl)
+   * - every other check
+     - pass so far: lock, structure, design, equiv, bench, placement, coverage, lvs, grid, gatesim, drc (3 of 3
+       items), crossings, mutants, power, parasitics, corners, macros
+
+Top-21
+------
+
+Built against slice-13's final views, at eight threads and twelve for the detailed route. Global placement
+counted 23,631 instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - note
+   * - placed (ideal clocks)
+     - +28.7
+     - 0.0
+     -
+     -
+   * - after the tree
+     - −2.3
+     - −2.3
+     - +0.2
+     -
+   * - global route, after repair
+     - −89.0
+     - −170.3
+     - −9.1
+     - −56.0 / −8.0 ps before the repair, with the SDC read again after the estimate. The repair reached +0.8 ps
+       of setup in its own estimate (106 buffers for slew, 4 for setup, one for hold; 270 endpoints under the
+       hold margin, RSZ-0064), but the incremental route after it stopped on congestion (GRT-0116), and the
+       level was routed again from scratch, which these figures read; no overflow after it (15.4% used). With
+       the placement estimate the same database reads +6.2 ps of setup
+   * - detailed route, extracted
+     - −57.8
+     - −134.5
+     - −5.7
+     - no violations after 40 minutes (peak 16.3 GB)
+   * - threshold swaps
+     - −14.4
+     - −14.4
+     - +0.0
+     - 235 swaps in the first round (−14.4 / +0.3 ps); the second round's session read −14.4 / −0.6 ps and ended at
+       −14.4 / 0.0 ps
+   * - patch
+     -
+     -
+     -
+     - nothing to patch: no pin over its slew limit, no net near its capacitance limit and no endpoint under 0 ps
+       of hold; the database saved as it is, without a route
+   * - final report
+     - −14.4
+     - −14.4
+     - 0.0
+     -
+
+Top-21 misses setup in the flow by 14.4 ps on one endpoint. Top-20, with the same RTL at the top and its
+incremental route after the repair intact, read −1.1 ps at global route and +12.2 ps after its swaps; the
+repair's work was lost when the level was routed again from scratch, and no repair ran after that route.
+Its final database is runs/svc_top_final.png.
+
+Top-21's sign-off
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/svc_top.toml --only lock,size,structure,equiv,rtl,crossings,placement,grid,routing,power,ir,
+lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,macros,levels -j 6``, beside the end of
+the slice's sign-off run, 1,116 s::
+
+  SIGNOFF FAIL svc_top (not signed off): 19 passed; failed: ir; open: slack, levels; not run: design, bench,
+  coverage, mutants, gatesim, frozen, antenna, drc, rebuilt, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - open: hold −2.1 ps at FF in func and capture, cmd_tdata[35] to u_command_parser.word[35]/D, 8 of 9,457
+       endpoints, all on command inputs (TNS −8.6 ps); setup +17.4 ps at SS (m_axi_wready to
+       u_write_engine.m_axi_wdata[50]), where the flow's final report read −14.4 ps (svc_top:slack)
+   * - ir
+     - fails only on its pending row: the drop passes, VSS 1.372% (9.6 mV) and VDD 0.748% at clkbuf_macro_1,
+       against 1.8%, and the row svc_top:ir no longer applies (removed after the run). Top-20h had read 2.99%
+       VSS at a slice's node
+   * - levels
+     - open: slice-13's run says FAIL (svc_top:levels)
+   * - every other check run
+     - passes: lock, size (16,367 cells at synthesis), structure, crossings, equiv, placement, power, grid,
+       parasitics, electrical, corners, rtl, macros, clocks, constrained, exceptions, sdc, routing, lvs
+
+Not run on top-21's final database: drc, gatesim and the function checks (bench, coverage and mutants passed at
+7ae0002 on the RTL). runs/signoff.csv keeps top-19's top rows, since no top run was recorded.
+
+The project's own checks on top-21's final database with slice-13's: tests/checks/targets.tcl reads SLVT 1.2% of
+cells (286 of 24,159), hold buffers 5.73% of cell area (2,118), every channel within 12 um (south 11.880 um), and
+boundary skew 67.0 ps at SS and 45.9 ps at FF against 30 ps (fails; slice 3's 251 port registers span 939.4 to
+1,001.5 ps at SS); tests/checks/floorplan.tcl passes 9 of 9 items (chains of 1,375 to 1,377 flops across both
+levels).
+
+Weaknesses and what was not run
+-------------------------------
+
+- The patch stage's routes did not converge on slice-13: two scan enable nets of 121 and 74 loads, split by slew
+  buffers in the dense cache, ended 64 iterations at 107 violations twice. A fix that keeps those nets' wires
+  (for example a buffer at the driver rather than among the loads, or a repair before the detailed route) has
+  not been tried, and this pass's levels take their swaps alone, which leaves the slice's slew misses and the
+  top's hold misses on command inputs.
+- The router's DRT-1231 on untouched scan enable pins (u_projector.proj_ray_x[9] on slice-13,
+  u_command_parser.frame_base[98] on top-20 and on a copy of top-20h) has not been explained.
+- The top's global route lost its repair when its incremental route stopped on congestion; the stage routes the
+  level again from scratch and runs no repair after that route.
+- The flow's final report and sign-off disagree on the top's setup (−14.4 ps against +17.4 ps); the flow's worst
+  path was not read.
+- Not run on this pass's builds: flat timing (tests/flat/run.sh), the shift simulation, the own IR checks, the
+  four-state check on the netlist, drc and gatesim at the top, and make signoff from a clean checkout.
+- flow/patch.tcl places the capacitance buffers with lines that repeat the slew buffers' placement (the
+  duplicates tool lists the pair), and rtl/svc_step_reciprocal.sv shares the shape of rtl/svc_reciprocal.sv.
