@@ -165,9 +165,9 @@ Slice-13's sign-off
 ~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/svc_slice.toml --record -j 4`` on the final database, with the tree at 6a808c9, beside the
-top's flow and then the top's sign-off run, ended::
+top's flow and then the top's sign-off run, took 6,404 s and ended::
 
-  (the run had not ended when this record was written; its checks so far are below)
+  SIGNOFF FAIL svc_slice (not signed off): 22 passed; failed: ir, clocks; open: size, rtl, electrical
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +180,10 @@ top's flow and then the top's sign-off run, ended::
      - open: slew over its limit at up to 86 pins at FF (68 at SS), the scan enable inputs of the cache's split
        clock gates on the two nets that the patch stage left (worst u_cache.clock_gate_39_part2/SE, 430.1 ps at
        FF against 320 ps); capacitance passes (svc_slice:electrical)
+   * - clocks
+     - fails: clock-pin slew at TT over the 60 ps limit at 2 of 20,932 register clock pins (worst
+       u_projector.g_multiplier[4].g_narrow.u_multiply.b[2]/CLK, 64.97 ps), in every mode; the other 12 items
+       pass. Slice-12 passed it (pending row svc_slice:clocks, added after the run)
    * - ir
      - fails only on its pending row: the drop passes on both rails, and the row svc_slice:ir, written for
        slice-12, no longer applies, so the check asks for its removal (done after the run)
@@ -191,8 +195,9 @@ top's flow and then the top's sign-off run, ended::
        slice-12 read 25 registers. equiv and gatesim pass on the same run; why the count grew was not looked
        into (svc_slice:rtl)
    * - every other check
-     - pass so far: lock, structure, design, equiv, bench, placement, coverage, lvs, grid, gatesim, drc (3 of 3
-       items), crossings, mutants, power, parasitics, corners, macros
+     - passes: lock, structure, design, equiv, bench, placement, coverage, lvs, grid, gatesim, drc (3 of 3
+       items), crossings, mutants, power, parasitics, corners, macros, exceptions, constrained, sdc, routing;
+       the run wrote its figures to runs/signoff.csv (setup +3.6 ps, hold +1.3 ps, 65.2 mW)
 
 Top-21
 ------

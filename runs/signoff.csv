@@ -1,18 +1,18 @@
 name,figure,value
 svc_slice,bench_cycles,44155
 svc_slice,bench_px_per_kcycle,426
-svc_slice,cell_area_um2,22622.8
-svc_slice,core_area_um2,45057.7
-svc_slice,die_area_um2,45980.4
+svc_slice,cell_area_um2,22799.2
+svc_slice,core_area_um2,45446.4
+svc_slice,die_area_um2,46373.1
 svc_slice,excepted_endpoints,0
 svc_slice,exceptions,6
-svc_slice,hold_slack_ns,0.005661
+svc_slice,hold_slack_ns,0.001297
 svc_slice,period_ns,1
-svc_slice,power_mw,64.7823
-svc_slice,setup_slack_ns,0.004682
-svc_slice,synth_cells,144485
-svc_slice,timed_endpoints,129969
-svc_slice,wire_length_um,844998
+svc_slice,power_mw,65.2025
+svc_slice,setup_slack_ns,0.003616
+svc_slice,synth_cells,146716
+svc_slice,timed_endpoints,130134
+svc_slice,wire_length_um,862802
 svc_top,bench_cycles,44155
 svc_top,bench_px_per_kcycle,426
 svc_top,cell_area_um2,3706.18

@@ -6,7 +6,7 @@ Schelde-SVC is the depth-adaptive surround-view compositor of an automotive visi
 
 ![svc_top-21 final database with the four slices (fifteenth pass)](runs/svc_top_final.png)
 
-The design is **not signed off**. In the fifteenth pass (runs/fifteenth_pass.rst) both levels were built again from synthesis on the RTL of 7ae0002, whose secant loop takes the step's reciprocal from a 1024-entry table, so that wall steps from a far start no longer overshoot walls within 2 to 4 m of the eye. The stages after the route now read the parasitics before the SDC, so that the port budgets count from the reference pins that sign-off picks. Slice-13's patch route (two split scan enable nets and ten hold buffers) ended twice with 107 routing violations, so both levels take their threshold swaps alone. Slice-13 meets setup and hold in sign-off and passes drc, lvs and gatesim; it stays open on 86 scan enable pins over their slew limit, on size and on the RTL comparison. Top-21, built against slice-13's final views, lost its global-route repair when its incremental route stopped on congestion; in its sign-off run without drc and the function checks it passes setup (+17.4 ps), electrical and the drop, and misses hold by 2.1 ps on 8 command inputs. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
+The design is **not signed off**. In the fifteenth pass (runs/fifteenth_pass.rst) both levels were built again from synthesis on the RTL of 7ae0002, whose secant loop takes the step's reciprocal from a 1024-entry table, so that wall steps from a far start no longer overshoot walls within 2 to 4 m of the eye. The stages after the route now read the parasitics before the SDC, so that the port budgets count from the reference pins that sign-off picks. Slice-13's patch route (two split scan enable nets and ten hold buffers) ended twice with 107 routing violations, so both levels take their threshold swaps alone. Slice-13 meets setup and hold in sign-off and passes drc, lvs and gatesim; it fails clock-pin slew at two registers (64.97 ps against 60 ps at TT) and stays open on 86 scan enable pins over their slew limit, on size and on the RTL comparison. Top-21, built against slice-13's final views, lost its global-route repair when its incremental route stopped on congestion; in its sign-off run without drc and the function checks it passes setup (+17.4 ps), electrical and the drop, and misses hold by 2.1 ps on 8 command inputs. Every open item stands in signoff/pending, the one list of open items that the sign-off command accepts.
 
 ## RTL freeze
 
@@ -20,7 +20,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock, slice | 1.0 GHz | slice-13 (RTL of 7ae0002, threshold swaps on its first detailed route, no patch buffers): setup and hold pass in sign-off (54 of 54 slack items); +3.6 / +0.8 ps in the flow's final report; -21.0 ps at global route, -31.3 / -5.4 ps after the detailed route | slice-13 on 6a808c9, fifteenth pass; `signoff run --record` |
+| clock, slice | 1.0 GHz | slice-13 (RTL of 7ae0002, threshold swaps on its first detailed route, no patch buffers): setup +3.6 ps at SS and hold +1.3 ps at FF in sign-off (passes, 54 of 54 slack items); +3.6 / +0.8 ps in the flow's final report; -21.0 ps at global route, -31.3 / -5.4 ps after the detailed route | slice-13 on 6a808c9, fifteenth pass; `signoff run --record` |
 | clock, top | 1.0 GHz | top-21 (RTL of 7ae0002, against slice-13's final views, swaps alone): setup +17.4 ps at SS passes and hold -2.1 ps at FF fails in sign-off, on 8 command-input endpoints (cmd_tdata[35] the worst); the flow read -14.4 / 0.0 ps after the swaps. Its global route's repair was lost when the incremental route stopped on congestion and the level was routed again (-89.0 ps at global route, -57.8 / -5.7 ps after the detailed route) | top-21 on 6a808c9, fifteenth pass; `signoff run --only` (no drc, no function checks) |
 | throughput | at least 333 pixels per 1000 cycles | 426 | bench run workload in CI at 95a8da7 |
 | accuracy | within 1/16 pixel of double precision | 2,122 disagreements, all on rays next to an obstacle, worst 90.4 pixels (fails); every other ray class within 0.044 pixel. The secant unit bench's exact cases pass: constant bowls from FAR_T starts at every c from 1 to 63.75 m within 0.013 pixel, a grid of 5.8 and 6.2 m in turn within 0.042 pixel, horizontal wall rays from FAR_T starts of 1500 and 2000 m, near the bowl axis and 1.9 m off it, within 0.0162 pixel, and horizontal wall rays whose wall stands 2 to 2.5 m from the eye, from FAR_T starts of 1500 m and 0xFFFFFF, within 0.0157 pixel (3/64 allowed) | make model and the secant unit bench at 7ae0002 |
@@ -39,7 +39,7 @@ Slack is setup at SS with 5% OCV and 30 ps uncertainty in func mode, and hold at
 | four-state reset | no control output unknown after reset | passes on the RTL of f788e1b, one-edge and 40-cycle resets; on a synthesized top at top-16 | tests/xcheck at f788e1b and on top-16's synthesis |
 | shift IR | 0.75% slice, 2.25% top | slice 0.367% VDD and 0.348% VSS on slice-9w (passes); top, each slice's current drawn along its M6 straps: every shift slot passes (up to 1.020% VDD and 1.150% VSS on top-17w, as on top-17v); top-17g, with the slices fed at their straps' middles, read up to 2.786% | tests/ir on slice-9w and top-17w, eleventh pass; not run on slice-12, top-20, slice-11 or top-19 |
 | routing | no overflow, no DRC | slice-13: no global-route overflow (26.0% used), no violations after the detailed route (53 min at twelve threads); its patch routes ended at 107 violations twice and were set aside; top-21: no overflow (15.4%) after a second global route from scratch, no violations after the detailed route (40 min); the slice's sign-off routing and drc pass | slice-13 and top-21, fifteenth pass |
-| sign-off of the slice | SIGNOFF PASS | slice-13, complete run with --record, still running at this commit: passed so far slack (54 of 54), lock, structure, design, equiv, bench, placement, coverage, lvs, grid, gatesim, drc, crossings, mutants, power, parasitics, corners and macros; ir failed only on its pending row svc_slice:ir, whose drop now passes (the row is removed); open: electrical (86 scan enable pins over their slew limit), size (136,220 cells) and rtl (1,204 registers differ) | `signoff run signoff/svc_slice.toml --record` on 6a808c9; runs/fifteenth_pass.rst |
+| sign-off of the slice | SIGNOFF PASS | slice-13, complete run with --record: SIGNOFF FAIL with 22 checks passed (lock, structure, design, equiv, bench, placement, coverage, lvs, grid, gatesim, drc, crossings, mutants, power, parasitics, slack, corners, macros, exceptions, constrained, sdc, routing); failed: clocks (clock-pin slew at TT 64.97 ps against 60 ps at 2 pins) and ir, only on its pending row svc_slice:ir, whose drop now passes (the row is removed); open: electrical (86 scan enable pins over their slew limit), size (136,220 cells) and rtl (1,204 registers differ) | `signoff run signoff/svc_slice.toml --record` on 6a808c9, 6,404 s; runs/fifteenth_pass.rst |
 | static IR, top at workload power | 1.8% | sign-off's ir check passes on top-21: VSS 1.372% and VDD 0.748% at clkbuf_macro_1; the own stand-in (tests/ir group func) read VSS 2.007% on top-17w and was not run on this pass | top-21's sign-off run; tests/ir on top-17w |
 | boundary skew | slice port registers and channel stage within 30 ps | 67.0 ps at SS, 45.9 ps at FF (fails); a slice's own 251 port registers span up to 62.1 ps at SS (939.4 to 1001.5 ps in slice 3) | tests/checks/targets.tcl on top-21's and slice-13's final databases, fifteenth pass |
 | sign-off of the top | SIGNOFF PASS | top-21, run without drc, gatesim and the function checks: SIGNOFF FAIL with 19 checks passed (lock, size, structure, crossings, equiv, placement, power, grid, parasitics, electrical, corners, rtl, macros, clocks, constrained, exceptions, sdc, routing, lvs); failed: ir, only on its pending row svc_top:ir, whose drop now passes (VSS 1.372%, VDD 0.748% against 1.8%; the row is removed); open: slack (hold -2.1 ps at FF on 8 command-input endpoints) and levels (slice-13's run) | `signoff run signoff/svc_top.toml --only ...` on 6a808c9, 1,116 s; runs/fifteenth_pass.rst |
