@@ -3,8 +3,8 @@ Fifteenth pass
 
 This pass gave the secant loop's step divide a finer reciprocal, made the stages after the route read the
 parasitics before the SDC, gave the patch stage a capacitance repair, and built both levels again from
-synthesis. Slice-13 is the slice of 7ae0002 with the flow of a33cac2, and top-21 the top of the same tree, built
-against slice-13's final views.
+synthesis. Slice-13 is the slice of 7ae0002 with the flow of 6a808c9 (every stage before the patch as at cc77d3f), and
+top-21 the top of the same tree with the flow of 6a808c9, built against slice-13's final views.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +150,7 @@ table. The flow ran at eight threads to global route and twelve for each detaile
      - +0.8
      - parasitics extracted again and read for each corner, before the SDC
 
-The slice took 4 h 42 min from synthesis to its views, with the three patch runs. Its final database is
+The slice took 4 h 46 min from synthesis to its hand-off views, with the three patch runs. Its final database is
 runs/svc_slice_final.png (fillers drawn as cells).
 
 The outline follows the cell area of the synthesized netlist: the slice core is 223.830 x 203.040 um (die
@@ -258,7 +258,7 @@ counted 23,631 instances.
 Top-21 misses setup in the flow by 14.4 ps on one endpoint. Top-20, with the same RTL at the top and its
 incremental route after the repair intact, read −1.1 ps at global route and +12.2 ps after its swaps; the
 repair's work was lost when the level was routed again from scratch, and no repair ran after that route.
-Its final database is runs/svc_top_final.png.
+The top took 1 h 17 min from synthesis to its hand-off views. Its final database is runs/svc_top_final.png.
 
 Top-21's sign-off
 ~~~~~~~~~~~~~~~~~
