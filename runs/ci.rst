@@ -338,6 +338,10 @@ Seventh pass
      - 1,151 s
      - unit-secant 218, function 598 and 842, placement 875, scan 13, floorplan 14, views 132, early 47 and 275; the
        bad constraints part is not timed
+   * - c4667c3
+     - 1,084 s
+     - unit-secant 171, function 526 and 739, placement 792, scan 14, floorplan 14, views 144, early 51 and 291; the
+       bad constraints part is not timed
 
 At 9d4197d, with the misses run's lone-slice view, neither level's bench check noted a total over 40 s, and the
 mutants passed with survivors 20, 26, 31 and 96 at the slice and 7, 24 and 106 at the top, each listed among the
@@ -372,6 +376,9 @@ swaps, it ran beside the top's complete sign-off run and the shift simulation. A
 At 47c9f55, the first commit with the step's 1024-entry reciprocal and the exact cases near_1500 and near_2048, CI
 ran beside the slice's synthesis to global placement, a threshold-swap round and a patch on copies of the top's
 routed database, and the function checks of both levels.
+
+At c4667c3, with the flow and records of the fifteenth pass (the stages after the route reading the parasitics
+first, the patch stage's capacitance repair and PATCH_SLEW), CI ran alone.
 
 Coverage at the slice
 ---------------------
